@@ -90,7 +90,8 @@ AHB address phase in any cycle after the release is accepted on the bus, and
 the block holds its data phase in wait states (``HREADYOUT`` = 0) until it is
 served. No transfer is completed unserved, and none is dropped.
 
-``rst_apb_n`` resets only the APB side. The registers keep their values. An
+``rst_apb_n`` resets only the APB side, whose outputs are 0 while it is low.
+The registers keep their values. An
 APB transfer that is in flight when ``rst_apb_n`` falls is abandoned on the
 APB side. The register it addressed is then either written completely or left
 unchanged, never partly written.
@@ -377,8 +378,7 @@ previous edge). The integration requirements on the strobe are:
 * after the edge that samples the last beat of a read, the strobe gives at
   least 2 further rising edges with ``ram_rx_valid`` = 0, which write the
   beat into the capture FIFO and update its pointer;
-* the beats of one read arrive no later than 30 ``clk_mem`` cycles after
-  ``ram_cs_n`` rises at its end.
+* every beat of a read, and both trailing edges, come within that time.
 
 A beat that arrives while the capture FIFO is full is dropped and sets the
 FIFO's overflow flag (section 7.4). The PHY may return no beat for a write.

@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst    Review findings against the architecture plan
+.. ============================================================================
+
+============================
+Sunchales-XIP Design Review
+============================
+
+1 Review
+========
+
+The architecture plan was reviewed against the hand-off sheet before any
+design work, by readers who had no part in writing it and who were given only
+the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and each finding below comes with the case that
+fails. The plan was fixed for every finding. Four further cases raised
+against the plan are listed as C1 to C4, with the rules of the design
+specification, section 14.
+
+The findings, their fixes and the runs that cover them are listed below. A
+status of open means that the covering run has not happened yet, and none
+has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - With one entry free, writes to new lines in two consecutive cycles both
+       complete without wait states, the second finds no entry, and a read of
+       its line returns old data.
+     - serious
+     - A write is granted only while the registered flag of three free
+       entries is set, one grant a cycle in the address phase. Every granted
+       write owns its entry before a later read searches the CAM, so the
+       search needs no unallocated writes.
+     - ``ordering``: buffer filled by back-to-back writes from two ports to
+       new lines, each read back on the next cycle. Message model at two
+       entries.
+     - open
+   * - R2
+     - A write to an unmapped region, a region disabled just before, a flash
+       window or the instruction port completes OKAY, because the region hit
+       is known only at the end of cycle 1.
+     - serious
+     - Window and region hit are decoded in the address phase for reads and
+       writes, and ERROR starts in cycle 1. A region change applies to
+       address phases after its APB transfer completes.
+     - ``errors``: each of the four writes with no entry created, and a
+       region disabled one cycle before the write.
+     - open
+   * - R3
+     - A data phase waiting on a fill completes OKAY when the response flops
+       reset, and an address phase just before the internal release completes
+       unserved.
+     - serious
+     - ``rst_mem_n`` is the AHB reset shared with the masters, the response
+       resets with ``HREADYOUT`` high, and a transfer that arrives before the
+       block is ready is held in wait states until served.
+     - ``resets``: ``rst_mem_n`` in mid-traffic, and an address phase in
+       every cycle of the release including the first after it.
+     - open
+   * - R4
+     - Valid bits held in SRAM are not reset. A random tag word can hit after
+       power-up, and a drained line stays valid after a reset before its
+       invalidation.
+     - serious
+     - The valid bits are 1,024 resettable flops in the cache unit.
+     - ``resets``: reset between a drain and its invalidation. Gate-level
+       runs from random SRAM contents and the four-state reset simulation.
+     - open
+   * - R5
+     - A reset synchronizer on a read strobe never releases, because the
+       strobe is quiet after reset, and the first miss hangs.
+     - serious
+     - The FIFO write sides take ``rst_mem_n`` directly. The quiet strobe is
+       an integration requirement, and the minimum reset length covers the
+       strobe tail. The crossing is listed with this reason.
+     - ``resets``: ``rst_mem_n`` in mid-burst with the strobes stopped
+       between bursts, and the first read after release.
+     - open
+   * - R6
+     - A read stalled on a partly covering entry looks up again when the entry
+       frees, and hits the stale line before its invalidation is written.
+     - serious
+     - Invalidation is requested when the drain starts, and the entry stays
+       a stall-only match until the device write and both invalidations are
+       done.
+     - ``ordering``: cached line, partial write, stalled read, drain.
+       Pipeline model.
+     - open
+   * - R7
+     - A fetch of the victim line during a fill returns new words under the
+       old tag, and RAM and flash misses in one set can take the same victim.
+     - serious
+     - The victim is chosen at miss time among ways the other fill has not
+       reserved. Its valid bit is cleared before the first data word, and the
+       new tag and valid bit are written after the last.
+     - ``ordering``: victim line fetched during a fill, and misses to both
+       devices in one set.
+     - open
+   * - R8
+     - A forward read of a word merged at the same edge, or a lookup of a tag
+       word being written, gets undefined bits from the macro.
+     - serious
+     - The bypass of the plan was replaced (C2). No lookup is issued to a set
+       written through port 0 in that cycle, a colliding forward read is
+       retried, and the wrappers assert that no collision reaches a macro.
+     - ``ordering``: forward during a merge and lookup during a fill, with
+       the wrapper assertion active in every run.
+     - open
+   * - R9
+     - A draining entry covering bytes 0 to 7 and a newer entry holding only
+       byte 0 both match, and the read returns the old byte 0 from the older
+       one.
+     - serious
+     - A read forwards only from the newest match, only when it alone covers
+       the bus word and is not draining. Otherwise it stalls until every
+       match has drained.
+     - ``ordering``: write to a line during its drain, then a read of it.
+       Message model.
+     - open
+   * - R10
+     - With one transfer outstanding per port and a 4-cycle hit, the three
+       ports reach at most 0.75 hits a cycle, not one.
+     - moderate
+     - The requirement is read as pipeline capacity, one lookup and one write
+       a cycle. The specification states the port bound.
+     - ``workload``: the three figures and the sustained read-hit and write
+       rates.
+     - open
+   * - R11
+     - At the unit estimate of 0.52 mm\ :sup:`2` of cells no outline that
+       holds the macros reaches 55% utilization, and the size parameter moves
+       only about 8,000 cells.
+     - serious
+     - The outline is derived from the measured cell area at the first
+       synthesis. If the macros set it, the achieved utilization is reported
+       with that reason.
+     - first synthesis and floorplan report
+     - open
+   * - R12
+     - A strip above bank 0 would carry about 250 nets on about 218 tracks,
+       and the south corners have no rows for PHY launch flops or the rck
+       trees.
+     - serious
+     - All AHB pins lie within the centre column's north edge and all PHY
+       pins within its south edge. APB and scan pins enter at a channel of at
+       least 120 um in bank 0's column.
+     - global route at first placement
+     - open
+   * - R13
+     - The hit decision keeps 0.2 to 0.5 ns after the tag data, which a
+       0.4 ns skew between the bank and cache taps removes.
+     - moderate
+     - The tag SRAMs and the decision flops share the cache tap, and the
+       logic after the tag output is held to seven levels.
+     - placed timing at the slow corner
+     - open
+   * - R14
+     - A 0.4 ns offset between taps puts the PHY launch flops 0.34 ns from
+       the mean arrival, past the 0.3 ns window, and an rck target of 0.3 ns
+       uses its whole window.
+     - moderate
+     - The taps that hold port registers are balanced within 0.15 ns, and
+       the rck trees are aimed at 0.2 ns.
+     - region insertion and skew table
+     - open
+   * - C1
+     - A drain that starts before a fill's tag write invalidates nothing, and
+       the fill then leaves a stale line valid.
+     - serious
+     - A drain does not start while a HyperRAM fill of either cache line it
+       covers is active, from the miss until the fill's tag and valid bit are
+       written.
+     - ``ordering``: write to a line whose fill is in progress, with its
+       entry next to drain.
+     - open
+   * - C2
+     - The collision bypass has no source for the unwritten bytes of a
+       partial-word write.
+     - serious
+     - There is no bypass. No lookup is issued to a set written through port
+       0 in the same cycle, and a forward read that would collide is retried.
+     - ``ordering``: forward during a merge and lookup during a fill.
+     - open
+   * - C3
+     - Later writes to a line can stall a read or a fetch forever.
+     - serious
+     - A fetch never waits for entries, since a miss starts a fill only when
+       its own CAM search found none. A read stalled on a partly covering
+       entry can still be held off by newer writes to its line, and has no
+       fix (known weakness).
+     - ``ordering``: write to a line after its fetch's lookup, and a read
+       stalled under a stream of writes to its line.
+     - open, stalled read unresolved
+   * - C4
+     - The read strobe can stop before the last beat reaches the FIFO.
+     - serious
+     - The PHY gives at least two rising strobe edges with ``rx_valid`` low
+       after the last beat, which write the beat and update the pointer.
+     - ``fifo``: exactly two trailing edges after the last beat.
+     - open
