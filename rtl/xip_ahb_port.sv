@@ -1,0 +1,333 @@
+// ============================================================================
+//  xip_ahb_port.sv    AHB-Lite slave port with read and write paths
+// ============================================================================
+
+module xip_ahb_port #(
+    parameter int DATA_WIDTH = 32,
+    parameter int PORT_INDEX = 0
+) (
+    input  logic                  clk_free,
+    input  logic                  clk_ports,
+    input  logic                  rst_n,
+    input  logic                  rst_ahb_n,
+    input  logic                  hsel,
+    input  logic [31:0]           haddr,
+    input  logic [1:0]            htrans,
+    input  logic                  hwrite,
+    input  logic [2:0]            hsize,
+    input  logic [2:0]            hburst,
+    input  logic [3:0]            hprot,
+    input  logic                  hmastlock,
+    input  logic                  hready,
+    input  logic [DATA_WIDTH-1:0] hwdata,
+    output logic [DATA_WIDTH-1:0] hrdata,
+    output logic                  hreadyout,
+    output logic                  hresp,
+    output logic [31:0]           ap_haddr,
+    input  logic [15:0]           ap_match,
+    output logic [15:0]           cap_match,
+    output logic [31:0]           cap_haddr,
+    input  logic                  cap_hit,
+    input  logic                  cap_device,
+    input  logic [25:0]           cap_dev_addr,
+    output logic                  wr_new,
+    output logic                  wr_held,
+    input  logic                  wr_grant,
+    output logic                  rd_req,
+    output logic                  rd_device,
+    output logic [25:3]           rd_addr,
+    output logic [7:0]            rd_mask,
+    input  logic                  rd_grant,
+    input  logic                  hit_valid,
+    input  logic [63:0]           hit_data,
+    input  logic                  fwd_valid,
+    input  logic [63:0]           fwd_data,
+    input  logic                  fwd_retry,
+    input  logic                  retry_valid,
+    input  logic                  retry_wait,
+    input  logic                  retry_wake,
+    output logic                  wr_valid,
+    output logic [25:3]           wr_addr,
+    output logic [7:0]            wr_mask,
+    output logic [63:0]           wr_data,
+    output logic                  busy_front,
+    output logic                  busy
+);
+
+    localparam logic WRITE_PORT = (PORT_INDEX != 0);
+
+    logic        ready;
+    logic        take;
+    logic        write_legal;
+    logic        address_error;
+
+    logic [31:0] cap_haddr_q;
+    logic [2:0]  cap_size_q;
+    logic [15:0] cap_match_q;
+
+    logic        cap_valid_q;
+    logic        hreadyout_q;
+    logic        hresp_q;
+    logic        read_start_q;
+    logic        error_start_q;
+    logic        write_held_q;
+    logic        write_grant_q;
+    logic        busy_front_q;
+
+    logic        cap_valid_d;
+    logic        hreadyout_d;
+    logic        hresp_d;
+    logic        read_start_d;
+    logic        error_start_d;
+    logic        write_held_d;
+    logic        write_grant_d;
+
+    logic        fresh;
+    logic        grant_now;
+    logic        response_retry;
+    logic        response_park;
+    logic        response_any;
+
+    logic        retry_request_q;
+    logic        inflight_q;
+    logic        wait_q;
+    logic        wake_seen_q;
+    logic        busy_q;
+    logic        retry_request_d;
+    logic        inflight_d;
+    logic        wait_d;
+
+    logic        pend_device_q;
+    logic [25:12] pend_page_q;
+
+    logic [DATA_WIDTH-1:0] hit_word;
+    logic [DATA_WIDTH-1:0] fwd_word;
+    logic [DATA_WIDTH-1:0] hrdata_q;
+    logic [7:0]  byte_mask;
+
+    logic        unused_inputs;
+
+    assign unused_inputs = ^{hburst, hprot, hmastlock, cap_hit, htrans[0], cap_haddr_q[1:0], cap_dev_addr[2:0]};
+
+    assign ready = rst_n;
+
+    // ------------------------------------------------------------------------
+    //  Address phase decode
+    // ------------------------------------------------------------------------
+
+    // Only the region compare and the grant sit between the AHB pins and the
+    // response flops. Writes are legal on any RAM region hit, because the RAM
+    // window is searched first.
+    assign take          = hsel & htrans[1] & hready;
+    assign write_legal   = WRITE_PORT & (|ap_match[7:0]);
+    assign address_error = hwrite ? ~write_legal : ~(|ap_match);
+    assign wr_new        = take & hwrite & write_legal & ready;
+    assign wr_held       = write_held_q & ready;
+    assign ap_haddr      = haddr;
+
+    // ------------------------------------------------------------------------
+    //  Address phase capture
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk_free) begin
+        if (hready) begin
+            cap_haddr_q <= haddr;
+            cap_size_q  <= hsize;
+            cap_match_q <= ap_match;
+        end
+    end
+
+    assign cap_haddr = cap_haddr_q;
+    assign cap_match = cap_match_q;
+
+    // ------------------------------------------------------------------------
+    //  Response control
+    // ------------------------------------------------------------------------
+
+    // A transfer taken before the block is ready waits with HREADYOUT low.
+    // Its read, write grant or ERROR starts once ready rises.
+    always_comb begin
+        cap_valid_d   = cap_valid_q;
+        hreadyout_d   = hreadyout_q;
+        hresp_d       = hresp_q;
+        read_start_d  = read_start_q & ~ready;
+        error_start_d = error_start_q;
+        write_held_d  = write_held_q;
+        write_grant_d = 1'b0;
+
+        if (hready) begin
+            cap_valid_d   = take;
+            hreadyout_d   = 1'b1;
+            hresp_d       = 1'b0;
+            read_start_d  = 1'b0;
+            error_start_d = 1'b0;
+            write_held_d  = 1'b0;
+            if (take) begin
+                if (address_error) begin
+                    hreadyout_d   = 1'b0;
+                    hresp_d       = ready;
+                    error_start_d = ~ready;
+                end else if (hwrite) begin
+                    hreadyout_d   = wr_grant;
+                    write_held_d  = ~wr_grant;
+                    write_grant_d = wr_grant;
+                end else begin
+                    hreadyout_d  = 1'b0;
+                    read_start_d = 1'b1;
+                end
+            end
+        end else begin
+            if (hresp_q) begin
+                hreadyout_d = 1'b1;
+            end
+            if (error_start_q & ready) begin
+                hresp_d       = 1'b1;
+                error_start_d = 1'b0;
+            end
+            if (write_held_q & wr_grant) begin
+                hreadyout_d   = 1'b1;
+                write_held_d  = 1'b0;
+                write_grant_d = 1'b1;
+            end
+            if (hit_valid | fwd_valid) begin
+                hreadyout_d = 1'b1;
+            end
+        end
+    end
+
+    // These flops reset with the AHB reset itself, so an address phase in the
+    // cycles between its release and ready is still taken and held.
+    always_ff @(posedge clk_free or negedge rst_ahb_n) begin
+        if (!rst_ahb_n) begin
+            cap_valid_q   <= 1'b0;
+            hreadyout_q   <= 1'b1;
+            hresp_q       <= 1'b0;
+            read_start_q  <= 1'b0;
+            error_start_q <= 1'b0;
+            write_held_q  <= 1'b0;
+            write_grant_q <= 1'b0;
+            busy_front_q  <= 1'b0;
+        end else begin
+            cap_valid_q   <= cap_valid_d;
+            hreadyout_q   <= hreadyout_d;
+            hresp_q       <= hresp_d;
+            read_start_q  <= read_start_d;
+            error_start_q <= error_start_d;
+            write_held_q  <= write_held_d;
+            write_grant_q <= write_grant_d;
+            busy_front_q  <= cap_valid_d | write_held_d | write_grant_d;
+        end
+    end
+
+    assign hreadyout  = hreadyout_q;
+    assign hresp      = hresp_q;
+    assign busy_front = busy_front_q;
+
+    // ------------------------------------------------------------------------
+    //  Byte masks
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        case (cap_size_q)
+            3'd0:    byte_mask = 8'b0000_0001 << cap_haddr_q[2:0];
+            3'd1:    byte_mask = 8'b0000_0011 << {cap_haddr_q[2:1], 1'b0};
+            3'd2:    byte_mask = 8'b0000_1111 << {cap_haddr_q[2], 2'b00};
+            default: byte_mask = (DATA_WIDTH == 64) ? 8'hff : (8'b0000_1111 << {cap_haddr_q[2], 2'b00});
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    //  Write data phase
+    // ------------------------------------------------------------------------
+
+    assign wr_valid = write_grant_q;
+    assign wr_addr  = cap_dev_addr[25:3];
+    assign wr_mask  = byte_mask;
+
+    generate
+        if (DATA_WIDTH == 64) begin : g_wide
+            assign wr_data  = hwdata;
+            assign rd_mask  = 8'hff;
+            assign hit_word = hit_data;
+            assign fwd_word = fwd_data;
+        end else begin : g_narrow
+            assign wr_data  = {hwdata, hwdata};
+            assign rd_mask  = cap_haddr_q[2] ? 8'hf0 : 8'h0f;
+            assign hit_word = cap_haddr_q[2] ? hit_data[63:32] : hit_data[31:0];
+            assign fwd_word = cap_haddr_q[2] ? fwd_data[63:32] : fwd_data[31:0];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    //  Read request
+    // ------------------------------------------------------------------------
+
+    // The first request of a read goes out in cycle 1 through the remapper.
+    // Later requests reuse the page and device resolved then, so a region
+    // change never moves a read that waits for a fill or a drain.
+    assign fresh     = read_start_q & ready;
+    assign rd_req    = fresh | retry_request_q;
+    assign rd_device = fresh ? cap_device : pend_device_q;
+    assign rd_addr   = {(fresh ? cap_dev_addr[25:12] : pend_page_q), cap_haddr_q[11:3]};
+    assign grant_now = rd_req & rd_grant;
+
+    always_ff @(posedge clk_ports) begin
+        if (fresh) begin
+            pend_device_q <= cap_device;
+            pend_page_q   <= cap_dev_addr[25:12];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Lookup response and retry
+    // ------------------------------------------------------------------------
+
+    // A RETRY that must wait still requests again at once when a wake pulse
+    // came between the grant and the response, to avoid losing that wake.
+    assign response_any   = hit_valid | fwd_valid | fwd_retry | retry_valid;
+    assign response_retry = inflight_q & (fwd_retry | (retry_valid & (~retry_wait | wake_seen_q | retry_wake)));
+    assign response_park  = inflight_q & retry_valid & retry_wait & ~wake_seen_q & ~retry_wake;
+
+    assign retry_request_d = (rd_req & ~rd_grant) | response_retry | (wait_q & retry_wake);
+    assign inflight_d      = grant_now | (inflight_q & ~response_any);
+    assign wait_d          = response_park | (wait_q & ~retry_wake);
+
+    always_ff @(posedge clk_ports or negedge rst_n) begin
+        if (!rst_n) begin
+            retry_request_q <= 1'b0;
+            inflight_q      <= 1'b0;
+            wait_q          <= 1'b0;
+            wake_seen_q     <= 1'b0;
+            busy_q          <= 1'b0;
+        end else begin
+            retry_request_q <= retry_request_d;
+            inflight_q      <= inflight_d;
+            wait_q          <= wait_d;
+            wake_seen_q     <= retry_wake | (wake_seen_q & ~grant_now);
+            busy_q          <= retry_request_d | inflight_d | wait_d;
+        end
+    end
+
+    assign busy = busy_q;
+
+    // ------------------------------------------------------------------------
+    //  Read data
+    // ------------------------------------------------------------------------
+
+    // HRDATA returns to 0 after every response, which also gives the 0 of an
+    // ERROR read because this clock runs in every data phase.
+    always_ff @(posedge clk_ports or negedge rst_n) begin
+        if (!rst_n) begin
+            hrdata_q <= '0;
+        end else if (hit_valid) begin
+            hrdata_q <= hit_word;
+        end else if (fwd_valid) begin
+            hrdata_q <= fwd_word;
+        end else begin
+            hrdata_q <= '0;
+        end
+    end
+
+    assign hrdata = hrdata_q;
+
+endmodule
