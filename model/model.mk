@@ -1,0 +1,70 @@
+# ============================================================================
+#  model.mk    Murphi model checks with rumur
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Settings
+# ----------------------------------------------------------------------------
+
+MODEL_DIR     := model
+MODEL_OUT     := build/model
+RUMUR         ?= rumur
+MODEL_THREADS ?= 4
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+MODEL_LIMIT   ?= 300
+
+MODELS        := xip_messages xip_pipeline
+
+# Each variant turns one rule off and must fail. CLEAR_FIRST is not cut in
+# the pipeline, because two lines in two ways never evict a valid line there.
+MESSAGE_CUTS  := FILL_GUARD CLEAR_FIRST KEEP_WAKE FREE_AFTER_INVAL NEWEST_ONLY
+PIPELINE_CUTS := ARB_GUARD FWD_RETRY FILL_GUARD KEEP_WAKE
+
+.PHONY: model model-variants
+.PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.bin
+
+# ----------------------------------------------------------------------------
+#  Checked models
+# ----------------------------------------------------------------------------
+
+model: $(MODELS:%=$(MODEL_OUT)/%.log) model-variants
+
+$(MODEL_OUT)/%.c: $(MODEL_DIR)/%.m
+	mkdir -p $(MODEL_OUT)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_OUT)/%.log: $(MODEL_OUT)/%.bin
+	timeout $(MODEL_LIMIT) $< > $@.tmp 2>&1 || { tail -n 40 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep -E "states, .* rules fired" $@
+
+# ----------------------------------------------------------------------------
+#  Rule variants
+# ----------------------------------------------------------------------------
+
+# The starvation variant turns a writer on rather than a rule off.
+model-variants:
+	mkdir -p $(MODEL_OUT)/variants
+	set -e; cd $(MODEL_OUT)/variants; \
+	run() { \
+	  $(RUMUR) --threads $(MODEL_THREADS) --output $$1.c $$1.m > /dev/null; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$1.bin $$1.c -lpthread; \
+	  if timeout $(MODEL_LIMIT) ./$$1.bin > $$1.log 2>&1; then \
+	    echo "$$1: no failure found"; exit 1; \
+	  fi; \
+	  echo "$$1: $$(grep -m1 -E 'failed|violated|deadlock|^\s+[a-z].*(older|collides|reads an|overrun)' $$1.log | sed 's/^\s*//')"; \
+	}; \
+	for cut in $(MESSAGE_CUTS); do \
+	  sed "s/^\(  $$cut: *\)true;/\1false;/" $(CURDIR)/$(MODEL_DIR)/xip_messages.m > messages_$$cut.m; \
+	  run messages_$$cut; \
+	done; \
+	sed "s/^\(  STARVE: *\)false;/\1true;/" $(CURDIR)/$(MODEL_DIR)/xip_messages.m > messages_STARVE.m; \
+	run messages_STARVE; \
+	for cut in $(PIPELINE_CUTS); do \
+	  sed "s/^\(  $$cut: *\)true;/\1false;/" $(CURDIR)/$(MODEL_DIR)/xip_pipeline.m > pipeline_$$cut.m; \
+	  run pipeline_$$cut; \
+	done
