@@ -1,0 +1,147 @@
+# ============================================================================
+#  func.sdc    Functional mode constraints for sunchales_xip
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+#  Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_mem   -period 10.0 [get_ports clk_mem]
+create_clock -name rck_ram   -period 10.0 [get_ports rck_ram]
+create_clock -name rck_flash -period 10.0 [get_ports rck_flash]
+create_clock -name pclk      -period 20.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks {clk_mem rck_ram rck_flash}]
+set_clock_uncertainty -setup 0.60 [get_clocks pclk]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ----------------------------------------------------------------------------
+#  Mode
+# ----------------------------------------------------------------------------
+
+# Scan is off in functional mode, so the root muxes pass the functional clocks
+# and every flop loads its functional data.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+#  Drive, load and slew
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# The SRAM views limit their inputs to 0.04 ns, which no cell meets, so the
+# design limit below also governs the SRAM input pins.
+set_max_transition 1.0 [current_design]
+
+# ----------------------------------------------------------------------------
+#  Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# AHB-Lite ports
+set ahb_clock   [at_mean_arrival clk_mem]
+set ahb_inputs  [get_ports ahb_* -filter "direction == input"]
+set ahb_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay  {*}$ahb_clock -max 4.5 $ahb_inputs
+set_input_delay  {*}$ahb_clock -min 0.0 $ahb_inputs
+set_output_delay {*}$ahb_clock -max 4.5 $ahb_outputs
+set_output_delay {*}$ahb_clock -min 0.0 $ahb_outputs
+
+# HyperRAM PHY port
+set ram_launch  [at_mean_arrival clk_mem]
+set ram_capture [at_mean_arrival rck_ram]
+set ram_outputs [get_ports ram_* -filter "direction == output"]
+set ram_inputs  [get_ports {ram_dq_in* ram_rx_valid}]
+set_output_delay {*}$ram_launch  -max 6.5 $ram_outputs
+set_output_delay {*}$ram_launch  -min 0.0 $ram_outputs
+set_input_delay  {*}$ram_capture -max 6.5 $ram_inputs
+set_input_delay  {*}$ram_capture -min 0.0 $ram_inputs
+
+# Octal flash PHY port
+set flash_launch  [at_mean_arrival clk_mem]
+set flash_capture [at_mean_arrival rck_flash]
+set flash_outputs [get_ports flash_* -filter "direction == output"]
+set flash_inputs  [get_ports {flash_dq_in* flash_rx_valid}]
+set_output_delay {*}$flash_launch  -max 4.0 $flash_outputs
+set_output_delay {*}$flash_launch  -min 0.0 $flash_outputs
+set_input_delay  {*}$flash_capture -max 4.0 $flash_inputs
+set_input_delay  {*}$flash_capture -min 0.0 $flash_inputs
+
+# APB port
+set apb_clock   [at_mean_arrival pclk]
+set apb_inputs  [get_ports apb_* -filter "direction == input"]
+set apb_outputs [get_ports apb_* -filter "direction == output"]
+set_input_delay  {*}$apb_clock -max 8.0 $apb_inputs
+set_input_delay  {*}$apb_clock -min 0.0 $apb_inputs
+set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
+
+# ----------------------------------------------------------------------------
+#  Capture FIFO crossings
+# ----------------------------------------------------------------------------
+
+# Gray write pointer and storage words into clk_mem. Half a period keeps the
+# skew between pointer bits well under one synchronizer cycle.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks rck_ram] -to [get_clocks clk_mem]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks rck_ram] -to [get_clocks clk_mem]
+# Gray read pointer into the strobe domain, bounded like the write pointer.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks rck_ram]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks rck_ram]
+
+# Gray write pointer and storage words into clk_mem. Half a period keeps the
+# skew between pointer bits well under one synchronizer cycle.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks rck_flash] -to [get_clocks clk_mem]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks rck_flash] -to [get_clocks clk_mem]
+# Gray read pointer into the strobe domain, bounded like the write pointer.
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks rck_flash]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks rck_flash]
+
+# ----------------------------------------------------------------------------
+#  Register handshake crossings
+# ----------------------------------------------------------------------------
+
+# Request, address and write data into clk_mem. The words are held from
+# before the request toggles until it has passed its two-flop synchronizer,
+# so two clk_mem periods bound their settling and decode.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_mem]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_mem]
+# Acknowledge and read data into pclk. The data is held until the
+# acknowledge has passed its synchronizer, so one pclk period bounds it.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks pclk]
+# Hold is meaningless between asynchronous clocks; the bound above stays.
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks pclk]
+
+# ----------------------------------------------------------------------------
+#  Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_mem_n clears the reset synchronizer and the strobe-side FIFO flops
+# directly. Its release is bounded, since the strobe is stopped then.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_mem_n]
+# Removal from an asynchronous reset input has no clock to hold against.
+set_false_path -hold -from [get_ports rst_mem_n]
+# rst_apb_n clears the pclk reset synchronizer only.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_apb_n]
+# Removal from an asynchronous reset input has no clock to hold against.
+set_false_path -hold -from [get_ports rst_apb_n]
+
+# ----------------------------------------------------------------------------
+#  Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAMs have a typical view only, which every corner reuses.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_*]

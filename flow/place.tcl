@@ -1,0 +1,94 @@
+# ============================================================================
+#  place.tcl    Global and detailed placement with design repair
+# ============================================================================
+
+set top   $::env(TOP)
+set build $::env(BUILD)/place
+read_db $::env(SCAN_DB)
+
+read_liberty $::env(LIB_SLOW)
+foreach view $::env(FLOW_SRAM_LIBS) {
+    read_liberty $view
+}
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+#  Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en is held by case analysis here, which hides its load. Free it while
+# repairing so that its scan flops get a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+#  Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 10 -digits 3 > $build/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup WNS and TNS for each path group (clocks, asynchronous, path delay)
+report_checks -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 \
+    -digits 3 > $build/setup_endpoints.rpt
+set group ""
+set worst [dict create]
+set total [dict create]
+set endpoints [open $build/setup_endpoints.rpt]
+while {[gets $endpoints line] >= 0} {
+    if {[regexp {group (.+)$} $line -> group]} {
+        dict set worst $group 1e9
+        dict set total $group 0.0
+    } elseif {$group ne "" && [regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+        dict set worst $group [expr {min([dict get $worst $group], $slack)}]
+        if {$slack < 0} {
+            dict set total $group [expr {[dict get $total $group] + $slack}]
+        }
+    }
+}
+close $endpoints
+puts "path group      setup WNS   setup TNS"
+dict for {group slack} $worst {
+    puts [format "%-14s %10.3f %11.3f" $group $slack [dict get $total $group]]
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $::env(TAP_CELL)} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "placed cells       %d" $cells]
+puts [format "cell area          %.3f mm2" [expr {$area / 1e6}]]
+
+write_db $build/$top.odb
+write_def $build/$top.def
