@@ -689,8 +689,8 @@ length. The chains are stitched by location after global placement. A chain
 stays within one functional root where it can, and a lockup latch
 (``sky130_fd_sc_hd__dlxtn``) is inserted wherever it crosses between roots.
 The scan ports are declared in the RTL, and ``scan_out`` is tied to 0 there
-until stitching. The scan inputs and outputs are budgeted at 16 ns each way
-against ``scan_clk``, 40% of its period as on the APB and flash ports.
+until stitching. The scan inputs and outputs, and the functional ports in shift mode, are
+budgeted at 10 ns each way against ``scan_clk``, a quarter of its period.
 
 10 Floorplan
 ============
