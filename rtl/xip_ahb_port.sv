@@ -58,8 +58,11 @@ module xip_ahb_port #(
 
     logic        ready;
     logic        take;
+    logic        hit_any;
     logic        write_legal;
-    logic        address_error;
+    logic        address_ok;
+    logic        write_take;
+    logic        write_pending;
 
     logic [31:0] cap_haddr_q;
     logic [2:0]  cap_size_q;
@@ -81,6 +84,7 @@ module xip_ahb_port #(
     logic        error_start_d;
     logic        write_held_d;
     logic        write_grant_d;
+    logic        busy_front_d;
 
     logic        fresh;
     logic        grant_now;
@@ -115,14 +119,17 @@ module xip_ahb_port #(
     //  Address phase decode
     // ------------------------------------------------------------------------
 
-    // Only the region compare and the grant sit between the AHB pins and the
-    // response flops. Writes are legal on any RAM region hit, because the RAM
-    // window is searched first.
+    // Only the region compare, these few gates and the write grant sit between
+    // the AHB pins and the response flops. Writes are legal on any RAM region
+    // hit, because the RAM window is searched first. Port 0 never holds a
+    // write, which keeps its flops off the grant of the other ports.
     assign take          = hsel & htrans[1] & hready;
+    assign hit_any       = |ap_match;
     assign write_legal   = WRITE_PORT & (|ap_match[7:0]);
-    assign address_error = hwrite ? ~write_legal : ~(|ap_match);
-    assign wr_new        = take & hwrite & write_legal & ready;
-    assign wr_held       = write_held_q & ready;
+    assign address_ok    = hwrite ? write_legal : hit_any;
+    assign write_take    = take & hwrite & WRITE_PORT;
+    assign wr_new        = write_take & write_legal & ready;
+    assign wr_held       = WRITE_PORT & write_held_q & ready;
     assign ap_haddr      = haddr;
 
     // ------------------------------------------------------------------------
@@ -145,55 +152,19 @@ module xip_ahb_port #(
     // ------------------------------------------------------------------------
 
     // A transfer taken before the block is ready waits with HREADYOUT low.
-    // Its read, write grant or ERROR starts once ready rises.
-    always_comb begin
-        cap_valid_d   = cap_valid_q;
-        hreadyout_d   = hreadyout_q;
-        hresp_d       = hresp_q;
-        read_start_d  = read_start_q & ~ready;
-        error_start_d = error_start_q;
-        write_held_d  = write_held_q;
-        write_grant_d = 1'b0;
+    // Its read, write grant or ERROR starts once ready rises. The late terms
+    // (address_ok, write_legal, wr_grant) enter each flop input last.
+    assign write_pending = WRITE_PORT & (hready ? (write_take & write_legal) : write_held_q);
 
-        if (hready) begin
-            cap_valid_d   = take;
-            hreadyout_d   = 1'b1;
-            hresp_d       = 1'b0;
-            read_start_d  = 1'b0;
-            error_start_d = 1'b0;
-            write_held_d  = 1'b0;
-            if (take) begin
-                if (address_error) begin
-                    hreadyout_d   = 1'b0;
-                    hresp_d       = ready;
-                    error_start_d = ~ready;
-                end else if (hwrite) begin
-                    hreadyout_d   = wr_grant;
-                    write_held_d  = ~wr_grant;
-                    write_grant_d = wr_grant;
-                end else begin
-                    hreadyout_d  = 1'b0;
-                    read_start_d = 1'b1;
-                end
-            end
-        end else begin
-            if (hresp_q) begin
-                hreadyout_d = 1'b1;
-            end
-            if (error_start_q & ready) begin
-                hresp_d       = 1'b1;
-                error_start_d = 1'b0;
-            end
-            if (write_held_q & wr_grant) begin
-                hreadyout_d   = 1'b1;
-                write_held_d  = 1'b0;
-                write_grant_d = 1'b1;
-            end
-            if (hit_valid | fwd_valid) begin
-                hreadyout_d = 1'b1;
-            end
-        end
-    end
+    assign cap_valid_d   = hready ? take : cap_valid_q;
+    assign hreadyout_d   = (write_pending & wr_grant)
+                         | (hready ? ~take : (hreadyout_q | hresp_q | hit_valid | fwd_valid));
+    assign hresp_d       = hready ? (take & ready & ~address_ok) : (hresp_q | (error_start_q & ready));
+    assign error_start_d = hready ? (take & ~ready & ~address_ok) : (error_start_q & ~ready);
+    assign read_start_d  = hready ? (take & ~hwrite & hit_any) : (read_start_q & ~ready);
+    assign write_held_d  = write_pending & ~wr_grant;
+    assign write_grant_d = write_pending & wr_grant;
+    assign busy_front_d  = hready ? take : (cap_valid_q | write_held_q);
 
     // These flops reset with the AHB reset itself, so an address phase in the
     // cycles between its release and ready is still taken and held.
@@ -215,7 +186,7 @@ module xip_ahb_port #(
             error_start_q <= error_start_d;
             write_held_q  <= write_held_d;
             write_grant_q <= write_grant_d;
-            busy_front_q  <= cap_valid_d | write_held_d | write_grant_d;
+            busy_front_q  <= busy_front_d;
         end
     end
 

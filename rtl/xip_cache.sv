@@ -82,33 +82,41 @@ module xip_cache (
     logic [14:0]         s2_tag;
     logic [3:0]          set_valid;
     logic [2:0]          set_plru;
-    logic [1:0]          fill_line_hit;
-    logic                ram_cam_match;
-    logic                tag_eligible;
-    logic [3:0]          valid_eligible;
-    logic                early_retry;
-    logic [1:0]          start_eligible;
-    logic [3:0]          reserved_way [2];
-    logic [3:0]          free_way [2];
-    logic [1:0]          plru_way;
-    logic [1:0]          victim_way [2];
 
     // tag compare (after the tag SRAM output)
     logic [31:0]         tag0_lookup;
     logic [31:0]         tag1_lookup;
     logic [14:0]         way_tag [4];
     logic [3:0]          hit_way;
-    logic                tag_hit;
-    logic                decision_retry;
-    logic [1:0]          start_fill;
+    logic                unused_tag_bits;
 
     // decision stage (cycle 3)
+    logic                s3_valid_q;
     logic [1:0]          s3_port_q;
+    logic                s3_device_q;
+    logic [25:4]         s3_addr_q;
+    logic [7:0]          s3_set;
     logic [3:0]          s3_hit_way_q;
-    logic                s3_retry_q;
-    logic [1:0]          s3_start_q;
-    logic [7:0]          s3_set_q;
+    logic [3:0]          s3_set_valid_q;
+    logic [2:0]          s3_plru_q;
+    logic [1:0]          fill_line_hit;
+    logic                ram_cam_match;
+    logic                tag_eligible;
+    logic                tag_hit;
     logic                s3_hit;
+    logic                s3_retry;
+    logic [1:0]          start_fill;
+    logic [3:0]          reserved_way [2];
+    logic [3:0]          free_way [2];
+    logic [1:0]          plru_way;
+    logic [1:0]          victim_way [2];
+    logic [1:0]          hit_way_index;
+
+    // update stage (cycle 4)
+    logic                s4_hit_q;
+    logic [1:0]          s4_hit_way_q;
+    logic [1:0]          s4_start_q;
+    logic [7:0]          s4_set_q;
 
     // valid bits and pseudo-LRU
     logic [4*SETS-1:0]   valid_q;
@@ -126,6 +134,7 @@ module xip_cache (
     logic [1:0]          fill_way_q [2];
     logic [2:0]          fill_beat_q [2];
     logic [1:0]          fill_gap_q;
+    logic [1:0]          fill_done_q;
     logic [127:0]        fill_data_q [2];
     logic [1:0]          fill_busy;
     logic [1:0]          fill_idle;
@@ -135,6 +144,7 @@ module xip_cache (
     logic [1:0]          fifo_pop;
     logic [1:0]          port0_want;
     logic [1:0]          port0_grant;
+    logic [1:0]          tag_write_engine;
     logic                fill_wake_q;
 
     // port 0 of the tag and way memories
@@ -184,10 +194,12 @@ module xip_cache (
     //  Read arbiter (cycle 1)
     // ------------------------------------------------------------------------
 
-    // A lookup may not read a set that port 0 writes at the same edge.
+    // A lookup may not read a set that port 0 writes at the same edge. Both
+    // engines that want port 0 are checked, to keep the owner mux off this path.
     always_comb begin
         for (int p = 0; p < 3; p++) begin
-            eligible[p] = rd_req[p] & ~(port0_write & (rd_addr[p*23+1 +: 8] == owner_set));
+            eligible[p] = rd_req[p] & ~(port0_want[0] & (rd_addr[p*23+1 +: 8] == fill_line_q[0][11:4]))
+                                    & ~(port0_want[1] & (rd_addr[p*23+1 +: 8] == fill_line_q[1][11:4]));
         end
     end
 
@@ -304,41 +316,87 @@ module xip_cache (
     );
 
     // ------------------------------------------------------------------------
-    //  Early decision terms (cycle 2, from flops)
+    //  Tag compare (cycle 2)
     // ------------------------------------------------------------------------
 
-    assign s2_set   = s2_addr_q[11:4];
-    assign s2_tag   = {s2_device_q, s2_addr_q[25:12]};
+    assign s2_set    = s2_addr_q[11:4];
+    assign s2_tag    = {s2_device_q, s2_addr_q[25:12]};
     assign set_valid = valid_q[s2_set*4 +: 4];
     assign set_plru  = plru_q[s2_set*3 +: 3];
 
+    assign way_tag[0] = tag0_lookup[14:0];
+    assign way_tag[1] = tag0_lookup[30:16];
+    assign way_tag[2] = tag1_lookup[14:0];
+    assign way_tag[3] = tag1_lookup[30:16];
+
+    assign unused_tag_bits = ^{tag0_lookup[31], tag0_lookup[15], tag1_lookup[31], tag1_lookup[15],
+                               tag0_port0_data[31], tag0_port0_data[15], tag1_port0_data[31], tag1_port0_data[15]};
+
+    // Only the compare with the valid flops follows the tag SRAM output. Every
+    // decision that needs the hit waits for cycle 3.
     always_comb begin
-        for (int d = 0; d < 2; d++) begin
-            fill_line_hit[d] = fill_busy[d] & (s2_device_q == 1'(d)) & (fill_line_q[d] == s2_addr_q[25:4]);
+        for (int w = 0; w < 4; w++) begin
+            hit_way[w] = set_valid[w] & &(way_tag[w] ~^ s2_tag);
         end
     end
 
-    assign ram_cam_match  = ~s2_device_q & cam_match;
-    assign tag_eligible   = s2_valid_q & ~ram_cam_match & ~(|fill_line_hit);
-    assign valid_eligible = set_valid & {4{tag_eligible}};
-    assign early_retry    = s2_valid_q & ((ram_cam_match & ~cam_fwd) | (|fill_line_hit & ~ram_cam_match));
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_valid_q     <= 1'b0;
+            s3_port_q      <= 2'd0;
+            s3_device_q    <= 1'b0;
+            s3_addr_q      <= '0;
+            s3_hit_way_q   <= 4'd0;
+            s3_set_valid_q <= 4'd0;
+            s3_plru_q      <= 3'd0;
+        end else begin
+            s3_valid_q     <= s2_valid_q;
+            s3_port_q      <= s2_port_q;
+            s3_device_q    <= s2_device_q;
+            s3_addr_q      <= s2_addr_q;
+            s3_hit_way_q   <= hit_way & {4{s2_valid_q}};
+            s3_set_valid_q <= set_valid;
+            s3_plru_q      <= set_plru;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Decision (cycle 3, from flops)
+    // ------------------------------------------------------------------------
+
+    assign s3_set = s3_addr_q[11:4];
+
+    // A fill that wrote its tag at e2 is still matched here, because the tag
+    // and valid bits of this lookup were read before it completed.
+    always_comb begin
+        for (int d = 0; d < 2; d++) begin
+            fill_line_hit[d] = (fill_busy[d] | fill_done_q[d]) & (s3_device_q == 1'(d))
+                               & &(fill_line_q[d] ~^ s3_addr_q);
+        end
+    end
+
+    assign ram_cam_match = ~s3_device_q & cam_match;
+    assign tag_eligible  = s3_valid_q & ~ram_cam_match & ~(|fill_line_hit);
+    assign tag_hit       = |s3_hit_way_q;
+    assign s3_hit        = tag_eligible & tag_hit;
+    assign s3_retry      = s3_valid_q & ((ram_cam_match & ~cam_fwd) | (|fill_line_hit & ~ram_cam_match) | (tag_eligible & ~tag_hit));
 
     always_comb begin
         for (int d = 0; d < 2; d++) begin
-            start_eligible[d] = tag_eligible & (s2_device_q == 1'(d)) & fill_idle[d];
+            start_fill[d] = tag_eligible & ~tag_hit & (s3_device_q == 1'(d)) & fill_idle[d];
         end
     end
 
     // victim
-    assign plru_way = set_plru[0] ? {1'b1, set_plru[2]} : {1'b0, set_plru[1]};
+    assign plru_way = s3_plru_q[0] ? {1'b1, s3_plru_q[2]} : {1'b0, s3_plru_q[1]};
 
     always_comb begin
         for (int d = 0; d < 2; d++) begin
             reserved_way[d] = '0;
-            if (fill_busy[1-d] && (fill_line_q[1-d][11:4] == s2_set)) begin
+            if (fill_busy[1-d] && (fill_line_q[1-d][11:4] == s3_set)) begin
                 reserved_way[d][fill_way_q[1-d]] = 1'b1;
             end
-            free_way[d] = ~set_valid & ~reserved_way[d];
+            free_way[d] = ~s3_set_valid_q & ~reserved_way[d];
             if (free_way[d][0]) begin
                 victim_way[d] = 2'd0;
             end else if (free_way[d][1]) begin
@@ -355,38 +413,19 @@ module xip_cache (
         end
     end
 
-    // ------------------------------------------------------------------------
-    //  Tag compare and decision (cycle 2, after the tag SRAM output)
-    // ------------------------------------------------------------------------
-
-    assign way_tag[0] = tag0_lookup[14:0];
-    assign way_tag[1] = tag0_lookup[30:16];
-    assign way_tag[2] = tag1_lookup[14:0];
-    assign way_tag[3] = tag1_lookup[30:16];
-
-    always_comb begin
-        for (int w = 0; w < 4; w++) begin
-            hit_way[w] = valid_eligible[w] & (way_tag[w] == s2_tag);
-        end
-    end
-
-    assign tag_hit        = |hit_way;
-    assign decision_retry = early_retry | (tag_eligible & ~tag_hit);
-    assign start_fill     = start_eligible & {2{~tag_hit}};
+    assign hit_way_index = {s3_hit_way_q[3] | s3_hit_way_q[2], s3_hit_way_q[3] | s3_hit_way_q[1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s3_port_q    <= 2'd0;
-            s3_hit_way_q <= 4'd0;
-            s3_retry_q   <= 1'b0;
-            s3_start_q   <= 2'd0;
-            s3_set_q     <= 8'd0;
+            s4_hit_q     <= 1'b0;
+            s4_hit_way_q <= 2'd0;
+            s4_start_q   <= 2'd0;
+            s4_set_q     <= 8'd0;
         end else begin
-            s3_port_q    <= s2_port_q;
-            s3_hit_way_q <= hit_way;
-            s3_retry_q   <= decision_retry;
-            s3_start_q   <= start_fill;
-            s3_set_q     <= s2_set;
+            s4_hit_q     <= s3_hit;
+            s4_hit_way_q <= hit_way_index;
+            s4_start_q   <= start_fill;
+            s4_set_q     <= s3_set;
         end
     end
 
@@ -394,16 +433,14 @@ module xip_cache (
     //  Responses (cycle 3)
     // ------------------------------------------------------------------------
 
-    assign s3_hit = |s3_hit_way_q;
-
     always_comb begin
         for (int p = 0; p < 3; p++) begin
             hit_valid[p]   = s3_hit & (s3_port_q == 2'(p));
-            retry_valid[p] = s3_retry_q & (s3_port_q == 2'(p));
+            retry_valid[p] = s3_retry & (s3_port_q == 2'(p));
         end
     end
 
-    assign retry_wait = s3_retry_q;
+    assign retry_wait = s3_retry;
 
     always_comb begin
         hit_data = '0;
@@ -443,11 +480,13 @@ module xip_cache (
                 fill_way_q[d]   <= 2'd0;
                 fill_beat_q[d]  <= 3'd0;
                 fill_gap_q[d]   <= 1'b0;
+                fill_done_q[d]  <= 1'b0;
             end else begin
-                fill_gap_q[d] <= fifo_pop[d] & (fill_beat_q[d][1:0] == 2'd3);
+                fill_gap_q[d]  <= fifo_pop[d] & (fill_beat_q[d][1:0] == 2'd3);
+                fill_done_q[d] <= tag_write_engine[d];
                 case (fill_state_q[d])
                     FILL_IDLE: begin
-                        fill_line_q[d] <= s2_addr_q[25:4];
+                        fill_line_q[d] <= s3_addr_q;
                         fill_way_q[d]  <= victim_way[d];
                         fill_beat_q[d] <= 3'd0;
                         if (start_fill[d]) begin
@@ -530,6 +569,9 @@ module xip_cache (
 
     assign data_write   = port0_write & (owner_state != FILL_TAG);
     assign tag_write    = port0_write & (owner_state == FILL_TAG);
+
+    assign tag_write_engine[0] = tag_write & ~owner;
+    assign tag_write_engine[1] = tag_write & owner;
     assign bank_wr_en   = {data_write & owner_way[1], data_write & ~owner_way[1]};
     assign bank_wr_way  = owner_way[0];
     assign bank_wr_addr = {owner_set, owner_state == FILL_WORD1};
@@ -609,17 +651,17 @@ module xip_cache (
     //  Valid bits
     // ------------------------------------------------------------------------
 
-    // The victim's valid bit is cleared at the edge after the miss, well ahead
-    // of its first data write, to keep the clear off the tag compare path.
-    assign start_set = s3_start_q[0] ? fill_line_q[0][11:4] : fill_line_q[1][11:4];
-    assign start_way = s3_start_q[0] ? fill_way_q[0] : fill_way_q[1];
+    // The victim's valid bit is cleared at the edge after the fill starts, well
+    // ahead of its first data write, to keep the clear off the decision path.
+    assign start_set = s4_start_q[0] ? fill_line_q[0][11:4] : fill_line_q[1][11:4];
+    assign start_way = s4_start_q[0] ? fill_way_q[0] : fill_way_q[1];
 
     always_comb begin
         for (int s = 0; s < SETS; s++) begin
             set_select_fill[s]  = (owner_set == 8'(s));
             set_select_start[s] = (start_set == 8'(s));
             set_select_inval[s] = (inval_clear_set == 8'(s));
-            set_select_plru[s]  = (s3_set_q == 8'(s));
+            set_select_plru[s]  = (s4_set_q == 8'(s));
         end
     end
 
@@ -627,7 +669,7 @@ module xip_cache (
         for (int s = 0; s < SETS; s++) begin
             for (int w = 0; w < 4; w++) begin
                 valid_next[s*4+w] = (valid_q[s*4+w] | (tag_write & set_select_fill[s] & (owner_way == 2'(w))))
-                                    & ~(|s3_start_q & set_select_start[s] & (start_way == 2'(w)))
+                                    & ~(|s4_start_q & set_select_start[s] & (start_way == 2'(w)))
                                     & ~(inval_clear_q & set_select_inval[s] & inval_match_q[w])
                                     & ~cache_inv;
             end
@@ -647,8 +689,9 @@ module xip_cache (
     // ------------------------------------------------------------------------
 
     // bit 0 points to the older pair, bits 1 and 2 to the older way of each pair
-    assign plru_update     = s3_hit | |s3_start_q;
-    assign plru_update_way = s3_hit ? {s3_hit_way_q[3] | s3_hit_way_q[2], s3_hit_way_q[3] | s3_hit_way_q[1]} : start_way;
+    // Hits and fill starts update the set one cycle after their decision.
+    assign plru_update     = s4_hit_q | |s4_start_q;
+    assign plru_update_way = s4_hit_q ? s4_hit_way_q : start_way;
     assign plru_value      = plru_update_way[1] ? {~plru_update_way[0], 1'b0, 1'b0} : {1'b0, ~plru_update_way[0], 1'b1};
     assign plru_keep       = plru_update_way[1] ? 3'b010 : 3'b100;
 
@@ -678,8 +721,8 @@ module xip_cache (
         if (!rst_n) begin
             busy_q <= 1'b0;
         end else begin
-            busy_q <= |rd_req | s2_valid_q | s3_hit | s3_retry_q | |s3_start_q
-                      | |fill_busy | fill_wake_q
+            busy_q <= |rd_req | s2_valid_q | s3_valid_q | s4_hit_q | |s4_start_q
+                      | |fill_busy | |fill_done_q | fill_wake_q
                       | inval_req | (inval_step_q != INVAL_IDLE) | inval_read_q | inval_clear_q | inval_done_q
                       | cache_inv;
         end

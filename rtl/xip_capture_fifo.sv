@@ -116,15 +116,17 @@ module xip_capture_fifo (
         .q     (wr_gray_rd)
     );
 
-    logic pop;
+    logic       pop;
+    logic [4:0] level_stay;
+    logic [4:0] level_pop;
+    logic [4:0] level_q;
+    logic       empty_q;
+    logic       almost_empty_q;
+    logic       almost_full_q;
 
     assign wr_binary_rd   = {wr_gray_rd[4], ^wr_gray_rd[4:3], ^wr_gray_rd[4:2], ^wr_gray_rd[4:1], ^wr_gray_rd[4:0]};
-    assign level          = wr_binary_rd - rd_binary;
-    assign empty          = (level == 5'd0);
-    assign almost_full    = (level >= af_level);
-    assign almost_empty   = (level <= ae_level);
     assign rd_data        = storage[rd_binary[3:0]];
-    assign pop            = rd_en && !empty;
+    assign pop            = rd_en && !empty_q;
     assign rd_binary_next = rd_binary + 5'd1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -136,6 +138,40 @@ module xip_capture_fifo (
             rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
         end
     end
+
+    // ------------------------------------------------------------------------
+    //  Level flags
+    // ------------------------------------------------------------------------
+
+    // The level and its flags are registered one cycle after the synchronized
+    // write pointer. They are taken against the read pointer after this edge,
+    // so a flag may lag a write but never shows a beat that is not there.
+    assign level_stay = wr_binary_rd - rd_binary;
+    assign level_pop  = wr_binary_rd - rd_binary_next;
+
+    always_ff @(posedge sync_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            level_q        <= '0;
+            empty_q        <= 1'b1;
+            almost_empty_q <= 1'b1;
+            almost_full_q  <= 1'b0;
+        end else if (pop) begin
+            level_q        <= level_pop;
+            empty_q        <= (level_pop == 5'd0);
+            almost_empty_q <= (level_pop <= ae_level);
+            almost_full_q  <= (level_pop >= af_level);
+        end else begin
+            level_q        <= level_stay;
+            empty_q        <= (level_stay == 5'd0);
+            almost_empty_q <= (level_stay <= ae_level);
+            almost_full_q  <= (level_stay >= af_level);
+        end
+    end
+
+    assign level        = level_q;
+    assign empty        = empty_q;
+    assign almost_empty = almost_empty_q;
+    assign almost_full  = almost_full_q;
 
     // ------------------------------------------------------------------------
     //  Sticky flags
@@ -165,7 +201,7 @@ module xip_capture_fifo (
             end else if (overflow_clear) begin
                 overflow <= 1'b0;
             end
-            if (rd_en && empty) begin
+            if (rd_en && empty_q) begin
                 underflow <= 1'b1;
             end else if (underflow_clear) begin
                 underflow <= 1'b0;

@@ -186,15 +186,28 @@ module xip_ram_seq (
 
     logic        drive_command;
     logic        drive_data;
+    logic [3:0]  beat;
+    logic [3:0]  beat_next;
     logic [15:0] data_beat;
     logic [1:0]  mask_beat;
 
     // Write beats are picked from wr_data as they go out. The requester holds
-    // its line and mask stable from wr_req until wr_done.
+    // its line and mask stable from wr_req until wr_done. The beat index is
+    // kept in its own flops one beat ahead, so that the wide select comes
+    // straight from a register and not from count_next.
     assign drive_command = (state_next == COMMAND);
     assign drive_data    = (state_next == DATA) && write_next;
-    assign data_beat     = wr_data[16*count_next[3:0] +: 16];
-    assign mask_beat     = ~wr_mask[2*count_next[3:0] +: 2];
+    assign beat_next     = (state_next == DATA) ? count_next[3:0] + 4'd1 : 4'd0;
+    assign data_beat     = wr_data[16*beat +: 16];
+    assign mask_beat     = ~wr_mask[2*beat +: 2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat <= '0;
+        end else begin
+            beat <= beat_next;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

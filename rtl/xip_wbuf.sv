@@ -57,6 +57,7 @@ module xip_wbuf #(
     logic [31:0]           entry_mask_q [WB_ENTRIES];
     logic [5:0]            head_q;
     logic [5:0]            tail_q;
+    logic [5:0]            tail_after;
     logic [6:0]            count_q;
     logic [6:0]            count_next;
     logic                  wb_room_q;
@@ -67,28 +68,40 @@ module xip_wbuf #(
     logic [7:0]            w2_mask_q;
     logic [63:0]           w2_data_q;
     logic [WB_ENTRIES-1:0] write_match;
+    logic                  write_chain;
     logic                  write_merge;
-    logic                  write_allocate;
     logic [5:0]            merge_entry;
-    logic [5:0]            write_entry;
+    logic [5:0]            free_entry;
+
+    // update stage (cycle 3)
+    logic                  w3_valid_q;
+    logic                  w3_allocate_q;
+    logic [5:0]            w3_entry_q;
+    logic [25:3]           w3_addr_q;
+    logic [7:0]            w3_mask_q;
+    logic [63:0]           w3_data_q;
+    logic                  write_allocate;
     logic [31:0]           write_line_mask;
+    logic [WB_ENTRIES-1:0] write_select;
 
     // lookup stage (cycle 2)
     logic                  l2_valid_q;
     logic                  l2_device_q;
     logic [25:3]           l2_addr_q;
-    logic [31:0]           l2_line_mask_q;
+    logic [7:0]            l2_mask_q;
     logic [1:0]            l2_port_q;
+    logic [31:0]           lookup_line_mask;
     logic [WB_ENTRIES-1:0] lookup_match;
     logic [WB_ENTRIES-1:0] lookup_open;
     logic [WB_ENTRIES-1:0] lookup_cover;
     logic                  lookup_ram;
     logic [5:0]            forward_entry;
+    logic                  cam_match_q;
 
     // forward read (cycles 3 and 4)
     logic                  f3_valid_q;
     logic [5:0]            f3_entry_q;
-    logic [25:3]           f3_addr_q;
+    logic [1:0]            f3_word_q;
     logic [1:0]            f3_port_q;
     logic                  forward_collide;
     logic                  forward_read;
@@ -108,6 +121,9 @@ module xip_wbuf #(
     // drain
     logic [1:0]            drain_state_q;
     logic [25:5]           drain_line_q;
+    logic [25:5]           head_line_q;
+    logic                  head_ready_q;
+    logic [WB_ENTRIES-1:0] head_select;
     logic [2:0]            stage_issue_q;
     logic                  stage_read;
     logic                  stage_pending_q;
@@ -117,9 +133,11 @@ module xip_wbuf #(
     logic                  drain_start;
     logic                  drain_free;
     logic                  fill_conflict;
+    logic                  write_conflict;
     logic                  inval_req_q;
     logic                  inval_seen_q;
     logic                  free_wake_q;
+    logic                  unused_fill_bit;
 
     logic                  busy_q;
 
@@ -143,22 +161,68 @@ module xip_wbuf #(
         end
     end
 
-    // At most one entry per line is open (not draining), so merge is one-hot.
+    // At most one entry per line is open (not draining), so the match is
+    // one-hot and is encoded with one OR per index bit.
     always_comb begin
         merge_entry = 6'd0;
         for (int i = 0; i < WB_ENTRIES; i++) begin
-            write_match[i] = entry_valid_q[i] & ~entry_draining_q[i] & (entry_line_q[i] == w2_addr_q[25:5]);
-            if (write_match[i]) begin
-                merge_entry = merge_entry | 6'(i);
+            write_match[i] = entry_valid_q[i] & ~entry_draining_q[i] & &(entry_line_q[i] ~^ w2_addr_q[25:5]);
+        end
+        for (int b = 0; b < 6; b++) begin
+            for (int i = 0; i < WB_ENTRIES; i++) begin
+                if (((i >> b) & 1) == 1) begin
+                    merge_entry[b] = merge_entry[b] | write_match[i];
+                end
             end
         end
     end
 
-    assign write_merge     = w2_valid_q & |write_match;
-    assign write_allocate  = w2_valid_q & ~|write_match;
-    assign write_entry     = write_merge ? merge_entry : tail_q;
-    assign write_line_mask = 32'(w2_mask_q) << {w2_addr_q[4:3], 3'b000};
-    assign port0_addr      = {write_entry, w2_addr_q[4:3]};
+    // The entry of the write one stage ahead is not yet in the CAM. A write
+    // to the same line follows it into that entry.
+    assign write_chain = w3_valid_q & &(w3_addr_q[25:5] ~^ w2_addr_q[25:5]);
+    assign write_merge = write_chain | |write_match;
+
+    assign tail_after = (tail_q == LAST_ENTRY) ? 6'd0 : tail_q + 6'd1;
+    assign free_entry = write_allocate ? tail_after : tail_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w3_valid_q    <= 1'b0;
+            w3_allocate_q <= 1'b0;
+            w3_entry_q    <= 6'd0;
+        end else begin
+            w3_valid_q    <= w2_valid_q;
+            w3_allocate_q <= w2_valid_q & ~write_merge;
+            if (write_chain) begin
+                w3_entry_q <= w3_entry_q;
+            end else if (|write_match) begin
+                w3_entry_q <= merge_entry;
+            end else begin
+                w3_entry_q <= free_entry;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        w3_addr_q <= w2_addr_q;
+        w3_mask_q <= w2_mask_q;
+        w3_data_q <= w2_data_q;
+    end
+
+    // ------------------------------------------------------------------------
+    //  Update stage (cycle 3)
+    // ------------------------------------------------------------------------
+
+    assign write_allocate  = w3_valid_q & w3_allocate_q;
+    assign write_line_mask = 32'(w3_mask_q) << {w3_addr_q[4:3], 3'b000};
+    assign port0_addr      = {w3_entry_q, w3_addr_q[4:3]};
+
+    always_comb begin
+        for (int i = 0; i < WB_ENTRIES; i++) begin
+            write_select[i] = w3_valid_q & (w3_entry_q == 6'(i));
+            head_select[i]  = (head_q == 6'(i));
+        end
+    end
 
     // ------------------------------------------------------------------------
     //  Data memories
@@ -166,11 +230,11 @@ module xip_wbuf #(
 
     xip_sram_256x32 u_data_lo (
         .clk    (clk),
-        .cs0    (w2_valid_q),
-        .we0    (w2_valid_q),
-        .wmask0 (w2_mask_q[3:0]),
+        .cs0    (w3_valid_q),
+        .we0    (w3_valid_q),
+        .wmask0 (w3_mask_q[3:0]),
         .addr0  (port0_addr),
-        .din0   (w2_data_q[31:0]),
+        .din0   (w3_data_q[31:0]),
         .dout0  (data_lo_unused),
         .cs1    (port1_read),
         .addr1  (port1_addr),
@@ -179,11 +243,11 @@ module xip_wbuf #(
 
     xip_sram_256x32 u_data_hi (
         .clk    (clk),
-        .cs0    (w2_valid_q),
-        .we0    (w2_valid_q),
-        .wmask0 (w2_mask_q[7:4]),
+        .cs0    (w3_valid_q),
+        .we0    (w3_valid_q),
+        .wmask0 (w3_mask_q[7:4]),
         .addr0  (port0_addr),
-        .din0   (w2_data_q[63:32]),
+        .din0   (w3_data_q[63:32]),
         .dout0  (data_hi_unused),
         .cs1    (port1_read),
         .addr1  (port1_addr),
@@ -201,23 +265,23 @@ module xip_wbuf #(
                 entry_valid_q[i]    <= 1'b0;
                 entry_draining_q[i] <= 1'b0;
             end else begin
-                if (write_allocate && (tail_q == 6'(i))) begin
+                if (write_allocate && write_select[i]) begin
                     entry_valid_q[i]    <= 1'b1;
                     entry_draining_q[i] <= 1'b0;
-                end else if (drain_free && (head_q == 6'(i))) begin
+                end else if (drain_free && head_select[i]) begin
                     entry_valid_q[i]    <= 1'b0;
                     entry_draining_q[i] <= 1'b0;
-                end else if (drain_start && (head_q == 6'(i))) begin
+                end else if (drain_start && head_select[i]) begin
                     entry_draining_q[i] <= 1'b1;
                 end
             end
         end
 
         always_ff @(posedge clk) begin
-            if (write_allocate && (tail_q == 6'(i))) begin
-                entry_line_q[i] <= w2_addr_q[25:5];
+            if (write_allocate && write_select[i]) begin
+                entry_line_q[i] <= w3_addr_q[25:5];
                 entry_mask_q[i] <= write_line_mask;
-            end else if (write_merge && write_match[i]) begin
+            end else if (write_select[i]) begin
                 entry_mask_q[i] <= entry_mask_q[i] | write_line_mask;
             end
         end
@@ -227,6 +291,8 @@ module xip_wbuf #(
     // allocation order queue
     assign count_next = count_q + 7'(write_allocate) - 7'(drain_free);
 
+    // Room is counted from allocated entries, so it covers the writes granted
+    // at the three previous edges and the one granted at the next.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_q    <= 6'd0;
@@ -235,13 +301,13 @@ module xip_wbuf #(
             wb_room_q <= 1'b1;
         end else begin
             if (write_allocate) begin
-                tail_q <= (tail_q == LAST_ENTRY) ? 6'd0 : tail_q + 6'd1;
+                tail_q <= tail_after;
             end
             if (drain_free) begin
                 head_q <= (head_q == LAST_ENTRY) ? 6'd0 : head_q + 6'd1;
             end
             count_q   <= count_next;
-            wb_room_q <= (ENTRY_COUNT - count_next) >= 7'd3;
+            wb_room_q <= (ENTRY_COUNT - count_next) >= 7'd4;
         end
     end
 
@@ -259,68 +325,76 @@ module xip_wbuf #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            l2_valid_q     <= 1'b0;
-            l2_device_q    <= 1'b0;
-            l2_port_q      <= 2'd0;
-            l2_addr_q      <= '0;
-            l2_line_mask_q <= 32'd0;
+            l2_valid_q  <= 1'b0;
+            l2_device_q <= 1'b0;
+            l2_port_q   <= 2'd0;
+            l2_addr_q   <= '0;
+            l2_mask_q   <= 8'd0;
         end else begin
             l2_valid_q <= lk_valid;
             if (lk_valid) begin
-                l2_device_q    <= lk_device;
-                l2_port_q      <= lk_port;
-                l2_addr_q      <= lk_addr;
-                l2_line_mask_q <= 32'(lk_mask) << {lk_addr[4:3], 3'b000};
+                l2_device_q <= lk_device;
+                l2_port_q   <= lk_port;
+                l2_addr_q   <= lk_addr;
+                l2_mask_q   <= lk_mask;
             end
         end
     end
 
+    assign lookup_line_mask = 32'(l2_mask_q) << {l2_addr_q[4:3], 3'b000};
+
     always_comb begin
         forward_entry = 6'd0;
         for (int i = 0; i < WB_ENTRIES; i++) begin
-            lookup_match[i] = entry_valid_q[i] & (entry_line_q[i] == l2_addr_q[25:5]);
+            lookup_match[i] = entry_valid_q[i] & &(entry_line_q[i] ~^ l2_addr_q[25:5]);
             lookup_open[i]  = lookup_match[i] & ~entry_draining_q[i];
-            lookup_cover[i] = lookup_open[i] & &(entry_mask_q[i] | ~l2_line_mask_q);
-            if (lookup_open[i]) begin
-                forward_entry = forward_entry | 6'(i);
+            lookup_cover[i] = lookup_open[i] & &(entry_mask_q[i] | ~lookup_line_mask);
+        end
+        for (int b = 0; b < 6; b++) begin
+            for (int i = 0; i < WB_ENTRIES; i++) begin
+                if (((i >> b) & 1) == 1) begin
+                    forward_entry[b] = forward_entry[b] | lookup_open[i];
+                end
             end
         end
     end
 
     // Only the open entry can forward, because it is the newest for its line.
     assign lookup_ram = l2_valid_q & ~l2_device_q;
-    assign cam_match  = lookup_ram & |lookup_match;
-    assign cam_fwd    = lookup_ram & |lookup_cover;
 
     // ------------------------------------------------------------------------
     //  Forward read (cycles 3 and 4)
     // ------------------------------------------------------------------------
 
+    // The search result is registered at e2 and reaches the cache in cycle 3.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            f3_valid_q <= 1'b0;
-            f3_entry_q <= 6'd0;
-            f3_addr_q  <= '0;
-            f3_port_q  <= 2'd0;
-            f4_valid_q <= 1'b0;
-            f4_retry_q <= 1'b0;
-            f4_port_q  <= 2'd0;
+            cam_match_q <= 1'b0;
+            f3_valid_q  <= 1'b0;
+            f3_entry_q  <= 6'd0;
+            f3_word_q   <= 2'd0;
+            f3_port_q   <= 2'd0;
+            f4_valid_q  <= 1'b0;
+            f4_retry_q  <= 1'b0;
+            f4_port_q   <= 2'd0;
         end else begin
-            f3_valid_q <= cam_fwd;
-            if (cam_fwd) begin
-                f3_entry_q <= forward_entry;
-                f3_addr_q  <= l2_addr_q;
-                f3_port_q  <= l2_port_q;
-            end
-            f4_valid_q <= forward_read;
-            f4_retry_q <= f3_valid_q & forward_collide;
-            f4_port_q  <= f3_port_q;
+            cam_match_q <= lookup_ram & |lookup_match;
+            f3_valid_q  <= lookup_ram & |lookup_cover;
+            f3_entry_q  <= forward_entry;
+            f3_word_q   <= l2_addr_q[4:3];
+            f3_port_q   <= l2_port_q;
+            f4_valid_q  <= forward_read;
+            f4_retry_q  <= f3_valid_q & forward_collide;
+            f4_port_q   <= f3_port_q;
         end
     end
 
-    // A write of the same word at this edge can only be a merge into the
-    // forwarded entry, so comparing word addresses is enough and stays early.
-    assign forward_collide = w2_valid_q & (w2_addr_q == f3_addr_q);
+    assign cam_match = cam_match_q;
+    assign cam_fwd   = f3_valid_q;
+
+    // A write merged into the forwarded word at this edge would leave the
+    // read data undefined, so the forward is retried instead.
+    assign forward_collide = w3_valid_q & (port0_addr == {f3_entry_q, f3_word_q});
     assign forward_read    = f3_valid_q & ~forward_collide;
 
     always_comb begin
@@ -336,15 +410,32 @@ module xip_wbuf #(
     //  Drain
     // ------------------------------------------------------------------------
 
-    assign fill_conflict = ram_fill_active & (ram_fill_addr[25:5] == entry_line_q[head_q]);
-    assign drain_start   = (drain_state_q == DRAIN_IDLE) & (count_q != 7'd0) & ~fill_conflict;
-    assign drain_free    = (drain_state_q == DRAIN_FINISH) & inval_seen_q;
+    // The head entry is registered one cycle ahead of the start. It is not
+    // ready in the cycle after it was freed or before it was allocated.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_line_q  <= '0;
+            head_ready_q <= 1'b0;
+        end else begin
+            head_line_q  <= entry_line_q[head_q];
+            head_ready_q <= entry_valid_q[head_q] & ~drain_free;
+        end
+    end
+
+    // A write still on its way into the head entry would land after the start,
+    // where staging may already read that word, so the start waits for it.
+    assign unused_fill_bit = ram_fill_addr[4];
+    assign fill_conflict  = ram_fill_active & &(ram_fill_addr[25:5] ~^ head_line_q);
+    assign write_conflict = (w2_valid_q & &(w2_addr_q[25:5] ~^ head_line_q))
+                            | (w3_valid_q & &(w3_addr_q[25:5] ~^ head_line_q));
+    assign drain_start    = (drain_state_q == DRAIN_IDLE) & head_ready_q & ~fill_conflict & ~write_conflict;
+    assign drain_free     = (drain_state_q == DRAIN_FINISH) & inval_seen_q;
 
     // Staging reads take port 1 only in cycles without a forward. A draining
     // entry never takes merges, so port 0 cannot write the staged words.
     assign stage_read = (drain_state_q == DRAIN_STAGE) & ~stage_issue_q[2] & ~forward_read;
     assign port1_read = forward_read | stage_read;
-    assign port1_addr = forward_read ? {f3_entry_q, f3_addr_q[4:3]} : {head_q, stage_issue_q[1:0]};
+    assign port1_addr = forward_read ? {f3_entry_q, f3_word_q} : {head_q, stage_issue_q[1:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -373,7 +464,7 @@ module xip_wbuf #(
                 DRAIN_IDLE: begin
                     stage_issue_q <= 3'd0;
                     if (drain_start) begin
-                        drain_line_q  <= entry_line_q[head_q];
+                        drain_line_q  <= head_line_q;
                         drain_state_q <= DRAIN_STAGE;
                     end
                 end
@@ -423,7 +514,7 @@ module xip_wbuf #(
             busy_q <= 1'b0;
         end else begin
             busy_q <= wr_valid | lk_valid | drain_done | inval_done
-                      | w2_valid_q | l2_valid_q | f3_valid_q | f4_valid_q | f4_retry_q
+                      | w2_valid_q | w3_valid_q | l2_valid_q | cam_match_q | f3_valid_q | f4_valid_q | f4_retry_q
                       | (count_q != 7'd0) | (drain_state_q != DRAIN_IDLE)
                       | stage_pending_q | inval_req_q | free_wake_q;
         end
