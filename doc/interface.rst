@@ -174,7 +174,7 @@ Transfer                            Cycles     Condition
 =================================== ========== ===========================
 read, cache hit                     4          no write-buffer match
 read, forwarded from write buffer   5          newest match covers every byte read
-posted write                        1          write buffer has three free entries
+posted write                        1          write buffer has four free entries
 write ERROR                         2          section 4.3
 read ERROR                          2          section 4.3
 read miss                           about 23 + latency   device idle
@@ -193,7 +193,7 @@ A port holds a data phase in wait states in the following cases:
 * a read missed in the cache, and waits for its line fill;
 * a read matched a write-buffer entry that does not cover it alone
   (section 4.5), and waits for the matching entries to drain;
-* a write found fewer than three free write-buffer entries, or another port
+* a write found fewer than four free write-buffer entries, or another port
   was granted the write path in the same cycle;
 * the block is not ready after ``rst_mem_n`` (section 2.3).
 
@@ -494,7 +494,7 @@ invalidates only while ``FLASH_BUSY`` is 0.
 -----------------
 
 Each capture FIFO holds 16 beats. Its fill level is counted in ``clk_mem``
-from the synchronized write pointer, so it can lag the PHY by up to three
+from the synchronized write pointer, so it can lag the PHY by up to four
 ``clk_mem`` cycles.
 
 ======= ================== ====== ============================================

@@ -142,15 +142,16 @@ The stages of a read hit and of a forward are given below.
        is registered at e1.
    * - 2
      - decide
-     - Tag words arrive after the falling edge. The four tag compares with the
-       valid flops and the CAM search of line address bits 25:5 give one
-       decision (HIT, FWD, MISS or RETRY), registered at e2 together with the
-       four ways' 64-bit words.
+     - Tag words arrive after the falling edge. The four tag compares with
+       the valid flops give the hit-way vector, and the CAM search of line
+       address bits 25:5 gives the match and forward flags. Both are
+       registered at e2, together with the four ways' 64-bit words.
    * - 3
      - select
-     - HIT selects the way into the port's ``HRDATA`` flop at e3. MISS and
-       RETRY are reported to the port. FWD reads the write-buffer data SRAM
-       through port 1.
+     - The decision (HIT, FWD, MISS or RETRY) is taken from those registers.
+       HIT selects the way into the port's ``HRDATA`` flop at e3. MISS starts
+       a fill at e3, and MISS and RETRY are reported to the port. FWD reads
+       the write-buffer data SRAM through port 1.
    * - 4
      - respond
      - A hit ends its data phase with ``HREADYOUT`` = 1. A forward loads
@@ -170,7 +171,7 @@ pipeline, and the workload run reports the sustained rates.
 2.2 Lookup decision
 -------------------
 
-The decision in cycle 2 depends on the device and on the CAM search. The CAM
+The decision in cycle 3 depends on the device and on the CAM search. The CAM
 search is used only for the HyperRAM (device 0), because the write buffer
 holds no flash line. The cases are listed below.
 
@@ -194,7 +195,7 @@ system port), not only the bytes that ``hsize`` selects.
 2.3 Write path
 --------------
 
-A posted write passes through the three stages below. Neither stage after the
+A posted write passes through the four stages below. No stage after the
 grant can stall.
 
 .. list-table::
@@ -216,11 +217,16 @@ grant can stall.
        address (bits 25:3), the byte mask of the 64-bit word and ``HWDATA``
        from the pins, and the write buffer registers them at e1.
    * - 2
+     - search
+     - The CAM is searched for the write's line, and the merge target (the
+       non-draining entry of its line, or the next free entry in allocation
+       order) is registered at e2. A write to the line of the write one
+       stage ahead joins that write's entry.
+   * - 3
      - allocate
-     - The CAM is searched for the write's line. The write merges into the
-       non-draining entry of its line, or takes the lowest free entry. Its
-       bytes are written through port 0 of the data SRAMs at word address
-       ``entry * 4 + addr[4:3]``, and the entry mask is updated at e2.
+     - The write's bytes are written through port 0 of the data SRAMs at
+       word address ``entry * 4 + addr[4:3]``, and the entry's line and mask
+       are updated at e3.
 
 A write that is not granted is held by its port with ``HREADYOUT`` = 0 and
 competes again in every following cycle. A write that fails the decode
@@ -346,17 +352,17 @@ writes.
 --------------------
 
 The write arbiter grants one write a cycle, in the address phase, and only
-while the registered flag ``wb_room`` is 1. The flag is 1 when at least three
+while the registered flag ``wb_room`` is 1. The flag is 1 when at least four
 entries are free. Because it is registered, it lags the entry count, and the
-writes granted at the two previous edges may not have an entry yet. Three
-free entries cover those two and the new one, counting a merge as an entry.
+writes granted at the three previous edges may not have an entry yet. Four
+free entries cover those three and the new one, counting a merge as an entry.
 
 The grant in the address phase also makes every accepted write visible. A
-granted write ends its data phase in cycle 1 and owns its entry at e2,
-because the stages after the grant never stall and only one write arrives a
-cycle. A read whose address phase starts after the write ended is in cycle 2
-at the earliest, and its CAM search is two cycles later, so it always finds
-the entry. The CAM search therefore covers allocated entries only, and writes
+granted write ends its data phase at e1 and owns its entry at e3, because the
+stages after the grant never stall and only one write arrives a cycle. A read
+whose address phase starts after the write ended is captured at e2 at the
+earliest, and its CAM search is in the cycle after e3, so it always finds the
+entry. The CAM search therefore covers allocated entries only, and writes
 that are held or granted but not yet allocated need no comparison. A read
 whose address phase starts in the cycle in which the write's data phase ends,
 or earlier, may see either value, as the interface specification, section
@@ -443,7 +449,7 @@ write pointer and the read pointer are 5-bit Gray counters. The write pointer
 crosses to the free-running ``clk_mem`` branch through two stages, and the
 read pointer crosses to the strobe through two stages for the full check.
 The level, almost-full and almost-empty outputs are formed on the ``clk_mem``
-side from the synchronized write pointer, so they lag the PHY by up to three
+side from the synchronized write pointer, so they lag the PHY by up to four
 cycles. Their thresholds come from the ``*_FIFO_LEVEL`` registers and compare
 as the interface specification, section 7.4, states. The word at the head is
 read combinationally by the fill engine. This is safe because a word is

@@ -123,12 +123,15 @@ module xip_ahb_port #(
     // the AHB pins and the response flops. Writes are legal on any RAM region
     // hit, because the RAM window is searched first. Port 0 never holds a
     // write, which keeps its flops off the grant of the other ports.
+    // The write request to the arbiter leaves out the legality decode, so no
+    // port's region compare reaches another port's grant. A grant won by an
+    // illegal write is not used, and the rival is granted in the next cycle.
     assign take          = hsel & htrans[1] & hready;
     assign hit_any       = |ap_match;
     assign write_legal   = WRITE_PORT & (|ap_match[7:0]);
     assign address_ok    = hwrite ? write_legal : hit_any;
     assign write_take    = take & hwrite & WRITE_PORT;
-    assign wr_new        = write_take & write_legal & ready;
+    assign wr_new        = write_take & ready;
     assign wr_held       = WRITE_PORT & write_held_q & ready;
     assign ap_haddr      = haddr;
 

@@ -75,6 +75,7 @@ module xip_regs (
     logic        write;
     logic [31:0] response_q;
     logic [31:0] read_value;
+    logic [31:0] read_value_q;
     logic        busy_q;
     logic        ready_q;
     logic        unused_data;
@@ -233,9 +234,16 @@ module xip_regs (
         end
     end
 
+    // The read value is sampled on the free clock every cycle, which splits
+    // the long region mux from the response register. The request address is
+    // stable for several cycles before access, so the sample is current.
+    always_ff @(posedge clk_free) begin
+        read_value_q <= read_value;
+    end
+
     always_ff @(posedge clk_ports) begin
         if (access) begin
-            response_q <= read_value;
+            response_q <= read_value_q;
         end
     end
 
