@@ -38,6 +38,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
+
+# Setup is repaired on a legal placement, because legalization moves some
+# cells by over 250 um and leaves long wires that an earlier repair misses.
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -27,6 +27,7 @@ export FLOW_SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT_DIR)/$(m).lef)
 # ----------------------------------------------------------------------------
 
 export SYNTH_THREADS  := 8
+export EQUIV_THREADS  := 8
 
 # Scan and enable flops stay out of synthesis, so that every register maps to
 # a plain flop with one scan twin.
@@ -72,6 +73,7 @@ export SCAN_EXCEPTIONS    := *stage1*
 
 export PLACE_THREADS      := 8
 export PLACE_DENSITY      := 0.62
+export SETUP_SLACK_MARGIN := 0.1
 export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
                              sky130_fd_sc_hd__lpflow_*
 
