@@ -44,7 +44,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # The regional gates and root muxes are placed by hand at their taps.
 set_dont_touch [get_cells {u_clocks.u_gate_* u_clocks.u_mux_*}]
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $build/stages
 
 # ----------------------------------------------------------------------------
 #  Results

@@ -6,44 +6,79 @@
 #  Commands
 # ----------------------------------------------------------------------------
 
-SYNTH_CMD  := gatesyn
-SYNTH_OPTS := --run-record $(BUILD)/synth/run_record.json
+SYNTH_CMD    := gatesyn
+SYNTH_OPTS   := --run-record $(BUILD)/synth/run_record.json
+SYNTH_SCRIPT := tools/synth.tcl
 
-PNR_CMD    := laypnr
-PNR_OPTS   := -no_splash -exit -threads $(PLACE_THREADS)
+PNR_CMD      := laypnr
+PNR_OPTS     := -no_splash -exit -threads $(PLACE_THREADS)
 
-SIM_CMD    := poppy sim
-SIM_OPTS   := --seed 1
+SIM_CMD      := poppy sim
+SIM_OPTS     := --seed 1
 
-EQUIV_CMD  := eqcheck
-EQUIV_OPTS :=
+EQUIV_CMD    := eqcheck
+EQUIV_JOB    := tools/equiv.yaml
 
 # ----------------------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES)
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(BUILD)/synth/stages
 	mkdir -p $(BUILD)/synth
 	/usr/bin/time -v -o $(BUILD)/synth/time.log \
-	  $(SYNTH_CMD) $(SYNTH_OPTS) tools/synth.tcl $(RTL_FILES) \
+	  $(SYNTH_CMD) $(SYNTH_OPTS) $(SYNTH_SCRIPT) $(RTL_FILES) \
 	  > $(BUILD)/synth/synth.log 2>&1
 
 # ----------------------------------------------------------------------------
 #  Layout stages
 # ----------------------------------------------------------------------------
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(KIT_VIEWS) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc flow/settings.mk
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
 	mkdir -p $(BUILD)/floorplan
 	$(PYTHON) flow/floorplan.py > $(BUILD)/floorplan/plan.log
 	/usr/bin/time -v -o $(BUILD)/floorplan/time.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl
+$(SCAN_DB): $(STAMPS)/scan
 	mkdir -p $(BUILD)/scan
 	/usr/bin/time -v -o $(BUILD)/scan/time.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/scan/scan.log flow/scan_swap.tcl
 
-$(PLACE_DB): $(SCAN_DB) flow/place.tcl constraints/func.sdc
+$(PLACE_DB): $(STAMPS)/place
 	mkdir -p $(BUILD)/place
 	/usr/bin/time -v -o $(BUILD)/place/time.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/place/place.log flow/place.tcl
+
+# ----------------------------------------------------------------------------
+#  Equivalence of the synthesized netlist and the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real folder behind build/equiv with its inputs in
+# a folder below. Only exit 0 is a proof, as 2 means no answer.
+EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_INPUTS := $(EQUIV_DIR)/inputs
+EQUIV_LIBS   := $(LIB_SLOW) $(SRAM_LIBS)
+comma        := ,
+empty        :=
+space        := $(empty) $(empty)
+yaml_list     = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_INPUTS)
+	cp $(SYNTH_NETLIST) $(EQUIV_INPUTS)/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_INPUTS)/stages
+	$(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(SRAM_MACROS),--blackbox $(macro)) \
+	  -o $(EQUIV_INPUTS)/reference.v --findings $(EQUIV_INPUTS)/reference.findings \
+	  $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && \
+	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
