@@ -121,24 +121,24 @@ supported.
 Each port is an AHB-Lite slave interface. The ports differ in data width and
 in the presence of write data.
 
-========================= ========= ========= ========= =====================
-Signal (suffix)           ahb_i_    ahb_d_    ahb_s_    Direction
-========================= ========= ========= ========= =====================
-hsel                      1         1         1         in
-haddr                     32        32        32        in
-htrans                    2         2         2         in
-hwrite                    1         1         1         in
-hsize                     3         3         3         in
-hburst                    3         3         3         in
-hprot                     4         4         4         in
-hmastlock                 1         1         1         in
-hready                    1         1         1         in
-hwdata                    none      32        64        in
-hrdata                    32        32        64        out
-hreadyout                 1         1         1         out
-hresp                     1         1         1         out
-Pins                      82        114       178
-========================= ========= ========= ========= =====================
+========================= ========== ========== ========== =====================
+Signal (suffix)           ``ahb_i_`` ``ahb_d_`` ``ahb_s_`` Direction
+========================= ========== ========== ========== =====================
+hsel                      1          1          1          in
+haddr                     32         32         32         in
+htrans                    2          2          2          in
+hwrite                    1          1          1          in
+hsize                     3          3          3          in
+hburst                    3          3          3          in
+hprot                     4          4          4          in
+hmastlock                 1          1          1          in
+hready                    1          1          1          in
+hwdata                    none       32         64         in
+hrdata                    32         32         64         out
+hreadyout                 1          1          1          out
+hresp                     1          1          1          out
+Pins                      82         114        178
+========================= ========== ========== ========== =====================
 
 The ports are ``ahb_i_`` (CPU instruction fetch), ``ahb_d_`` (CPU data) and
 ``ahb_s_`` (system: display and DMA). ``hwrite`` is present on ``ahb_i_`` so
