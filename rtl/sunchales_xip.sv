@@ -520,6 +520,7 @@ module sunchales_xip #(
         .rst_n              (rst_mem_sync_n),
         .clk_pclk           (clk_pclk),
         .rst_apb_n          (rst_apb_sync_n),
+        .rst_mem_direct_n   (rst_mem_direct_n),
         .apb_psel           (apb_psel),
         .apb_penable        (apb_penable),
         .apb_pwrite         (apb_pwrite),

@@ -14,6 +14,7 @@ module xip_apb_shim (
     output logic        apb_pready,
     output logic        apb_pslverr,
     input  logic        mem_ready,
+    input  logic        mem_reset_n,
     output logic        request,
     output logic        request_write,
     output logic [11:2] request_address,
@@ -44,6 +45,7 @@ module xip_apb_shim (
 
     logic        acknowledge_sync;
     logic        mem_ready_sync;
+    logic        mem_alive;
     logic [31:0] response_sync;
 
     logic        write_q;
@@ -74,6 +76,16 @@ module xip_apb_shim (
         .rst_n (rst_n),
         .d     (mem_ready),
         .q     (mem_ready_sync)
+    );
+
+    // The clk_mem reset itself clears this flag at once, so a transfer that
+    // has not ended when the reset falls still ends with PSLVERR. The ready
+    // flag above only follows the clk_mem side two pclk edges late.
+    xip_reset_sync u_mem_reset_sync (
+        .clk        (clk),
+        .rst_n      (mem_reset_n),
+        .scan_mode  (1'b0),
+        .rst_sync_n (mem_alive)
     );
 
     // The clk_mem side holds its response word from the acknowledge until the
@@ -116,7 +128,7 @@ module xip_apb_shim (
 
     // An access ends no earlier than its third cycle. A clk_mem reset ends it
     // with PSLVERR, and the request is then dropped unserved.
-    assign mem_down   = ~mem_ready_sync;
+    assign mem_down   = ~mem_ready_sync | ~mem_alive;
     assign may_finish = (state_q == ACCESS) & (elapsed_q != 2'd0);
     assign finish     = may_finish & (mem_down | (request_q & acknowledge_sync));
 
@@ -140,7 +152,7 @@ module xip_apb_shim (
                     if (apb_psel) begin
                         state_q   <= ACCESS;
                         elapsed_q <= 2'd0;
-                        request_q <= ~acknowledge_sync & mem_ready_sync;
+                        request_q <= ~acknowledge_sync & mem_ready_sync & mem_alive;
                     end
                 end
                 ACCESS: begin
@@ -153,7 +165,7 @@ module xip_apb_shim (
                         pready_q    <= 1'b1;
                         pslverr_q   <= mem_down | ~mapped;
                         read_data_q <= ~mem_down & mapped & ~write_q;
-                    end else if (~request_q & ~acknowledge_sync & mem_ready_sync) begin
+                    end else if (~request_q & ~acknowledge_sync & mem_ready_sync & mem_alive) begin
                         request_q <= 1'b1;
                     end
                 end
