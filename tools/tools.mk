@@ -15,6 +15,7 @@ PNR_OPTS     := -no_splash -exit -threads $(PLACE_THREADS)
 
 SIM_CMD      := poppy sim
 SIM_OPTS     := --seed 1
+BENCH_SIM    := $(SIM_CMD) $(SIM_OPTS) --top tb_sunchales_xip -f
 
 EQUIV_CMD    := eqcheck
 EQUIV_JOB    := tools/equiv.yaml
@@ -82,3 +83,11 @@ equiv: $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && \
 	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
+
+# ----------------------------------------------------------------------------
+#  Testbench in the project's simulator and in Verilator
+# ----------------------------------------------------------------------------
+
+.PHONY: bench
+bench:
+	SIM_CMD="$(BENCH_SIM)" tb/run.sh all
