@@ -23,6 +23,7 @@ export PLACE_DEF     := $(BUILD)/place/$(TOP).def
 KIT_VIEWS            := $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 include tools/tools.mk
+include flow/scan.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
