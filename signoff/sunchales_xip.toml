@@ -49,3 +49,22 @@ name      = ["ahb_*", "ram_*", "flash_*", "apb_*", "scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+#  SRAM pins, scan and lockup latches
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM views limit address and mask slew to 0.04 ns, which no cell of the kit can drive; the SDC's 1.0 ns limit holds there instead."
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The scan chains are stitched after global placement, and the RTL ties scan_out low until then."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain crosses between clock roots."
