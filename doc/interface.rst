@@ -81,7 +81,8 @@ reset synchronizer, the strobe tail of section 5.4 and the APB handshake.
   its idle value of section 5 and 6 while the reset is low;
 * the AHB outputs are ``HREADYOUT`` = 1, ``HRESP`` = 0 while the reset is low;
 * an APB transfer that is in flight when the reset falls, or starts while it
-  is low, ends with ``PSLVERR`` = 1 and has no register effect. One that
+  is low, ends with ``PSLVERR`` = 1 and has no register effect, unless its
+  ``PREADY`` is already high when the reset falls. One that
   starts in the 8 ``pclk`` cycles after the release ends either so or
   normally, and the testbench must accept both.
 
@@ -91,10 +92,10 @@ the block holds its data phase in wait states (``HREADYOUT`` = 0) until it is
 served. No transfer is completed unserved, and none is dropped.
 
 ``rst_apb_n`` resets only the APB side, whose outputs are 0 while it is low.
-The registers keep their values. An
-APB transfer that is in flight when ``rst_apb_n`` falls is abandoned on the
-APB side. The register it addressed is then either written completely or left
-unchanged, never partly written.
+The registers keep their values. An APB transfer that is in flight when
+``rst_apb_n`` falls is abandoned on the APB side. The register it addressed is
+then either written completely or left unchanged, never partly written. A
+transfer may start in the first ``pclk`` cycle after ``rst_apb_n`` rises.
 
 2.4 Modes
 ---------
@@ -284,7 +285,7 @@ write completes, then a read of its bytes    read returns the written bytes
 starts on another port
 read address phase in the cycle in which a   free: old or new bytes, never a mix within
 write's data phase ends, or earlier          one written transfer
-read of a line while its entry drains        read waits until the drain is complete
+read of a line whose only entries drain      read waits until the drain is complete
 write to a line while its entry drains       accepted. A new entry is allocated for it
 read of a line whose fill is in progress     read waits for the fill, then hits
 write to a line whose fill is in progress    accepted. The fill completes, and reads of
@@ -321,6 +322,8 @@ ram_rx_valid      1     in    rck_ram   ram_dq_in holds a beat
 Every output comes straight from a flip-flop and every input goes straight
 into one. A beat carries two bytes: bits 7:0 are the byte at the lower
 address and bits 15:8 the byte above it. ``ram_rwds_out[0]`` masks bits 7:0.
+The idle values hold whenever ``ram_cs_n`` is 1, ``ram_rwds_oe`` is 0 during
+the CA and latency cycles, and the data of a masked byte is undefined.
 
 5.2 Transactions
 ----------------
@@ -513,7 +516,9 @@ Bits    Field              Access Meaning
 A sequencer starts a read only while its FIFO is not almost full. A line fill
 takes beats from its FIFO four at a time, and starts a group of four only
 while the FIFO is not almost empty. With the reset levels neither threshold
-ever limits a correct PHY. An ``AE_LEVEL`` below 3 lets a fill take a beat
+ever limits a correct PHY. ``AE_LEVEL`` must not exceed 3, because a
+higher level holds back the last group of a fill for good. An ``AE_LEVEL``
+below 3 lets a fill take a beat
 from an empty FIFO: the beat is then the last one taken, the pointer does not
 move, the underflow flag is set and the line is filled with wrong data. An
 ``AF_LEVEL`` of 0 stops the sequencer. Beats that a PHY returns beyond a
