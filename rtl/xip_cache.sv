@@ -528,10 +528,12 @@ module xip_cache (
             end
         end
 
-        // line assembly, beat k holds bytes 2k and 2k+1
+        // Line assembly: beats shift in from the top, so after eight beats
+        // beat k holds bytes 2k and 2k+1. A whole-word update also keeps
+        // simulators from splitting the write into bit writes of an array.
         always_ff @(posedge clk) begin
             if (fifo_pop[d]) begin
-                fill_data_q[d][fill_beat_q[d]*16 +: 16] <= fifo_data[d];
+                fill_data_q[d] <= {fifo_data[d], fill_data_q[d][127:16]};
             end
         end
 
