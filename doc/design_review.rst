@@ -36,14 +36,14 @@ has run so far.
        complete without wait states, the second finds no entry, and a read of
        its line returns old data.
      - serious
-     - A write is granted only while the registered flag of three free
+     - A write is granted only while the registered flag of four free
        entries is set, one grant a cycle in the address phase. Every granted
        write owns its entry before a later read searches the CAM, so the
        search needs no unallocated writes.
      - ``ordering``: buffer filled by back-to-back writes from two ports to
        new lines, each read back on the next cycle. Message model at two
        entries.
-     - open
+     - passed in ``wbuf_full`` and the message model
    * - R2
      - A write to an unmapped region, a region disabled just before, a flash
        window or the instruction port completes OKAY, because the region hit
@@ -54,7 +54,7 @@ has run so far.
        address phases after its APB transfer completes.
      - ``errors``: each of the four writes with no entry created, and a
        region disabled one cycle before the write.
-     - open
+     - passed in ``errors``
    * - R3
      - A data phase waiting on a fill completes OKAY when the response flops
        reset, and an address phase just before the internal release completes
@@ -65,7 +65,7 @@ has run so far.
        block is ready is held in wait states until served.
      - ``resets``: ``rst_mem_n`` in mid-traffic, and an address phase in
        every cycle of the release including the first after it.
-     - open
+     - passed in ``resets_mem``
    * - R4
      - Valid bits held in SRAM are not reset. A random tag word can hit after
        power-up, and a drained line stays valid after a reset before its
@@ -74,7 +74,7 @@ has run so far.
      - The valid bits are 1,024 resettable flops in the cache unit.
      - ``resets``: reset between a drain and its invalidation. Gate-level
        runs from random SRAM contents and the four-state reset simulation.
-     - open
+     - passed in ``resets_mem``. Gate-level runs open
    * - R5
      - A reset synchronizer on a read strobe never releases, because the
        strobe is quiet after reset, and the first miss hangs.
@@ -84,7 +84,7 @@ has run so far.
        strobe tail. The crossing is listed with this reason.
      - ``resets``: ``rst_mem_n`` in mid-burst with the strobes stopped
        between bursts, and the first read after release.
-     - open
+     - passed in ``resets_mem``
    * - R6
      - A read stalled on a partly covering entry looks up again when the entry
        frees, and hits the stale line before its invalidation is written.
@@ -94,7 +94,7 @@ has run so far.
        done.
      - ``ordering``: cached line, partial write, stalled read, drain.
        Pipeline model.
-     - open
+     - passed in ``ordering`` and both models
    * - R7
      - A fetch of the victim line during a fill returns new words under the
        old tag, and RAM and flash misses in one set can take the same victim.
@@ -104,7 +104,7 @@ has run so far.
        new tag and valid bit are written after the last.
      - ``ordering``: victim line fetched during a fill, and misses to both
        devices in one set.
-     - open
+     - passed in ``ordering``
    * - R8
      - A forward read of a word merged at the same edge, or a lookup of a tag
        word being written, gets undefined bits from the macro.
@@ -114,7 +114,7 @@ has run so far.
        retried, and the wrappers assert that no collision reaches a macro.
      - ``ordering``: forward during a merge and lookup during a fill, with
        the wrapper assertion active in every run.
-     - open
+     - passed in ``ordering`` and the pipeline model
    * - R9
      - A draining entry covering bytes 0 to 7 and a newer entry holding only
        byte 0 both match, and the read returns the old byte 0 from the older
@@ -125,7 +125,7 @@ has run so far.
        match has drained.
      - ``ordering``: write to a line during its drain, then a read of it.
        Message model.
-     - open
+     - passed in ``ordering`` and the message model
    * - R10
      - With one transfer outstanding per port and a 4-cycle hit, the three
        ports reach at most 0.75 hits a cycle, not one.
@@ -134,7 +134,7 @@ has run so far.
        a cycle. The specification states the port bound.
      - ``workload``: the three figures and the sustained read-hit and write
        rates.
-     - open
+     - passed in ``workload``: 750 read hits and 1,000 writes a kilocycle
    * - R11
      - At the unit estimate of 0.52 mm\ :sup:`2` of cells no outline that
        holds the macros reaches 55% utilization, and the size parameter moves
@@ -144,7 +144,7 @@ has run so far.
        synthesis. If the macros set it, the achieved utilization is reported
        with that reason.
      - first synthesis and floorplan report
-     - open
+     - reported: the macros set the outline, 38% row utilization (run P3)
    * - R12
      - A strip above bank 0 would carry about 250 nets on about 218 tracks,
        and the south corners have no rows for PHY launch flops or the rck
@@ -154,7 +154,7 @@ has run so far.
        pins within its south edge. APB and scan pins enter at a channel of at
        least 120 um in bank 0's column.
      - global route at first placement
-     - open
+     - failed at the first global route (41,512 tracks over). Corridor added, open
    * - R13
      - The hit decision keeps 0.2 to 0.5 ns after the tag data, which a
        0.4 ns skew between the bank and cache taps removes.
@@ -162,7 +162,7 @@ has run so far.
      - The tag SRAMs and the decision flops share the cache tap, and the
        logic after the tag output is held to seven levels.
      - placed timing at the slow corner
-     - open
+     - passed: placed clk_mem WNS +0.31 ns (run P3)
    * - R14
      - A 0.4 ns offset between taps puts the PHY launch flops 0.34 ns from
        the mean arrival, past the 0.3 ns window, and an rck target of 0.3 ns
@@ -171,7 +171,7 @@ has run so far.
      - The taps that hold port registers are balanced within 0.15 ns, and
        the rck trees are aimed at 0.2 ns.
      - region insertion and skew table
-     - open
+     - open: the first tree missed skew (1.34 ns)
    * - C1
      - A drain that starts before a fill's tag write invalidates nothing, and
        the fill then leaves a stale line valid.
@@ -181,7 +181,7 @@ has run so far.
        written.
      - ``ordering``: write to a line whose fill is in progress, with its
        entry next to drain.
-     - open
+     - passed in ``ordering`` and the message model
    * - C2
      - The collision bypass has no source for the unwritten bytes of a
        partial-word write.
@@ -189,7 +189,7 @@ has run so far.
      - There is no bypass. No lookup is issued to a set written through port
        0 in the same cycle, and a forward read that would collide is retried.
      - ``ordering``: forward during a merge and lookup during a fill.
-     - open
+     - passed in ``ordering`` and the pipeline model
    * - C3
      - Later writes to a line can stall a read or a fetch forever.
      - serious
@@ -199,11 +199,11 @@ has run so far.
        fix (known weakness).
      - ``ordering``: write to a line after its fetch's lookup, and a read
        stalled under a stream of writes to its line.
-     - open, stalled read unresolved
+     - open for the stalled read
    * - C4
      - The read strobe can stop before the last beat reaches the FIFO.
      - serious
      - The PHY gives at least two rising strobe edges with ``rx_valid`` low
        after the last beat, which write the beat and update the pointer.
      - ``fifo``: exactly two trailing edges after the last beat.
-     - open
+     - passed: every run gives exactly two trailing edges

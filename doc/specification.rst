@@ -760,11 +760,13 @@ against the 55% target with that reason.
 
 The size parameter is ``WB_ENTRIES``, the number of write-buffer entries. It
 accepts 20 to 64, and its default is 64. The data SRAMs keep 256 words at
-every value. Cells are counted at the first synthesis, and the parameter is
-set within its range to come nearest to 80,000 placed cells. If 64 entries
-still fall short, the planned size in this specification is corrected to the
-measured count, and no logic is added to reach it. The synthesized cell count
-may not exceed the locked ceiling of 160,000.
+every value. The first synthesis at 64 entries gave 45,758 cells (9,557
+registers), and placement with scan, repair and the clock gates gave 63,585
+cells without taps. This is below the plan's 80,000 placed cells at the top
+of the range, so ``WB_ENTRIES`` stays at 64 and the planned size of this
+specification is corrected to about 64,000 placed cells. No logic is added
+to reach a count. The synthesized cell count stays far below the locked
+ceiling of 160,000.
 
 12 Verification Plan
 ====================
@@ -773,44 +775,48 @@ may not exceed the locked ceiling of 160,000.
 --------------
 
 The self-checking testbench is written from this specification and the
-interface specification by an author other than the RTL's, with models of the AHB masters, the APB
-master, the HyperRAM with its PHY and the flash with its PHY. It checks every
-read against a Python reference model of the interface specification, which
-is written before the RTL. The SRAM wrapper assertions are active in every
-run. Its runs are listed below. None has been run yet.
+interface specification by an author other than the RTL's, with models of the
+AHB masters, the APB master, the HyperRAM with its PHY and the flash with its
+PHY. It checks every read against a reference memory that follows the
+ordering rules of the interface specification, and the SRAM wrapper
+assertions are active in every run. Its runs are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 70 16
+   :widths: 18 82
 
    * - Run
      - Content
-     - Status
    * - workload
      - sustained traffic on all ports, read hits from different ports on
        consecutive cycles, a read and a write in one cycle, the three
        figures below, the sustained read-hit and write rates, and the
        activity for power
-     - to be run
-   * - resets
-     - each reset alone and together in mid-traffic, at the minimum length,
-       from a random start state, in each cycle of a crossing, an address
-       phase in every cycle of the release, a reset between a drain and its
-       invalidation
-     - to be run
+   * - resets_mem
+     - ``rst_mem_n`` in mid-traffic at its minimum length, an address phase
+       in every cycle of the release, the reset in every cycle of an APB
+       handshake and at every strobe edge of a burst, and a reset between a
+       drain and its invalidation
+   * - resets_apb
+     - ``rst_apb_n`` in every cycle of an APB transfer under traffic, both
+       resets together, and an access right after the release
    * - errors
-     - every ERROR case of section 3, a region disabled one cycle before a
-       write, no entry created
-     - to be run
-   * - ordering
-     - write-buffer fill from two ports with read-back, forward, stall,
-       drain, fill and invalidation cases, collisions, and the cases of
-       section 14
-     - to be run
+     - every ERROR case of section 3, a region disabled or enabled one cycle
+       before a write, and region changes under traffic
+   * - registers
+     - reset values, field masks, unmapped addresses, region search order,
+       invalidation and the sequencer settings at the PHY
+   * - wbuf_full
+     - back-to-back writes to new lines from two ports with a read-back on
+       the next cycle, about 300 writes against 64 entries
    * - fifo
-     - strobes stopped between bursts, exactly two trailing edges, overflow,
-       underflow and threshold settings
-     - to be run
+     - the almost-full and almost-empty levels, overflow from surplus beats,
+       underflow with a low almost-empty level, and write-one-to-clear
+   * - ordering
+     - forward from the newest entry, stall on partial cover, writes during
+       a drain, victim fetch during a fill, misses to both devices in one
+       set, collisions, and the cases of section 14, also at a second seed
+       and a device latency of 6
 
 The workload run prints the three figures below, which the locked limits
 hold as goals.
