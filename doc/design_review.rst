@@ -40,7 +40,7 @@ has run so far.
        entries is set, one grant a cycle in the address phase. Every granted
        write owns its entry before a later read searches the CAM, so the
        search needs no unallocated writes.
-     - ``ordering``: buffer filled by back-to-back writes from two ports to
+     - ``wbuf_full``: buffer filled by back-to-back writes from two ports to
        new lines, each read back on the next cycle. Message model at two
        entries.
      - passed in ``wbuf_full`` and the message model
