@@ -487,10 +487,12 @@ module xip_wbuf #(
         end
     end
 
-    // The mask is taken after staging, when no merge can reach the entry.
+    // The words are read in order, so each shifts in from the top and word 0
+    // ends at the bottom. The mask is taken after staging, when no merge can
+    // reach the entry.
     always_ff @(posedge clk) begin
         if (stage_pending_q) begin
-            drain_data_q[stage_word_q*64 +: 64] <= {data_hi, data_lo};
+            drain_data_q <= {data_hi, data_lo, drain_data_q[255:64]};
         end
         if (stage_pending_q && (stage_word_q == 2'd3)) begin
             drain_mask_q <= entry_mask_q[head_q];
