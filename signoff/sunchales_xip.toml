@@ -68,3 +68,54 @@ reason = "The scan chains are stitched after global placement, and the RTL ties 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain crosses between clock roots."
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_*_hburst*", "ahb_*_hprot*", "ahb_*_hmastlock", "ahb_*_htrans[0]", "apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]"]
+reason = "AHB-Lite and APB inputs that the interface specification, sections 3.2 and 7.1, lets the block ignore: bursts, protection and lock, SEQ against NONSEQ, the byte lanes of a word-wide APB access, PENABLE, since an access is held from PSEL until PREADY, and write data bits 7:5, which no register field holds (section 7.2)."
+
+# ----------------------------------------------------------------------------
+#  Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_apb_n"]
+modes  = ["func"]
+reason = "The APB reset reaches the pclk domain only through its reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mem_n"]
+to     = ["u_clocks.u_rst_mem.u_sync.*", "u_regs.u_shim.u_mem_reset_sync.u_sync.*"]
+modes  = ["func"]
+reason = "The clk_mem reset is released into clk_mem, and seen on pclk, through reset synchronizers."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_mem_n"]
+to     = ["u_ram_fifo.*", "u_flash_fifo.*"]
+modes  = ["func"]
+reason = "Review finding R5: the capture FIFO write sides take rst_mem_n directly, because their strobe toggles only around read data and a synchronizer on it would never release. The strobe is quiet whenever rst_mem_n changes (interface specification, section 5.4), so no edge meets the release."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_mem_n"]
+to     = ["u_port_i.*", "u_port_d.*", "u_port_s.*"]
+modes  = ["func"]
+reason = "rst_mem_n is the AHB reset of the masters and is released synchronously to clk_mem, as AHB-Lite requires (interface specification, section 2.2). The address-phase capture and response flops take it directly so that an address phase in the first cycle after release is held in wait states and served (review finding R3)."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ram_fifo.wr_gray", "u_ram_fifo.rd_gray", "u_ram_fifo.overflow_toggle", "u_flash_fifo.wr_gray", "u_flash_fifo.rd_gray", "u_flash_fifo.overflow_toggle", "u_regs.u_shim.request_q", "u_regs.acknowledge_q", "u_regs.response_q", "u_regs.ready_q"]
+reason = "Gray pointers and toggle flags of the capture FIFOs, and the request, acknowledge, response word and ready flag of the APB handshake, each through a two-flop synchronizer. The response word is held from the acknowledge until the request falls, so it is stable when used."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ram_fifo.storage", "u_flash_fifo.storage"]
+reason = "FIFO words are read only behind the synchronized write pointer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_shim.address_q", "u_regs.u_shim.data_q", "u_regs.u_shim.write_q"]
+reason = "The APB request words are held from before the request rises until the acknowledge falls, and are used only behind the synchronized request."
