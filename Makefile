@@ -24,6 +24,7 @@ KIT_VIEWS            := $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 
 include tools/tools.mk
 include flow/scan.mk
+include model/model.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
