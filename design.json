@@ -84,7 +84,9 @@
       "+test=wbuf_full",
       "+test=fifo",
       "+test=ordering",
-      "+test=ordering +seed=2 +latency=6"
+      "+test=ordering +seed=2 +latency=6",
+      "+test=regions",
+      "+test=cache"
     ]
   },
   "spec": "doc/specification.rst",

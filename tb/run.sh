@@ -41,7 +41,7 @@ kit="$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram/sky130_sram_1kbyte_1rw1r_32
 if [ $# -gt 0 ]; then
   runs=$*
 else
-  runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast"
+  runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast regions cache"
 fi
 
 plusargs_of() {
