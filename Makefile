@@ -25,6 +25,8 @@ KIT_VIEWS            := $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
 include tools/tools.mk
 include flow/scan.mk
 include model/model.mk
+include flow/cts.mk
+include flow/route.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs

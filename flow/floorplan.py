@@ -3,6 +3,7 @@
 #  floorplan.py    Outline, macro, pin and tap plan from synthesis
 # ============================================================================
 
+import fnmatch
 import math
 import os
 import re
@@ -78,6 +79,7 @@ macro_names = set(env["SRAM_MACROS"].split())
 cell_count = 0
 cell_area = 0.0
 flops = 0
+flop_areas = []
 for master, name in cells:
     if master in macro_names:
         continue
@@ -89,6 +91,7 @@ for master, name in cells:
         twin = "sky130_fd_sc_hd__s" + found.group(1)
         if not re.search(r"stage1", name) and twin in areas:
             area = areas[twin]
+        flop_areas.append((name, area))
     cell_area += area
 
 # ----------------------------------------------------------------------------
@@ -143,7 +146,8 @@ target_area = macro_area + cell_area / setting("TARGET_UTILIZATION")
 aspect = setting("ASPECT_RATIO")
 
 height = max(column_height, math.sqrt(target_area / aspect))
-min_width = 2 * way_width + 2 * small_width + 3 * channel
+corridor = setting("CENTRE_CORRIDOR")
+min_width = 2 * way_width + 2 * small_width + 2 * channel + corridor
 width = max(min_width, target_area / height)
 height = snap(height, ROW_HEIGHT, 0.0, "up")
 width = snap(width, SITE_WIDTH, 0.0, "up")
@@ -182,9 +186,13 @@ for (way, orient), y in zip(bank_rows, column):
 centre_x0 = core_x0 + way_width
 centre_x1 = core_x1 - way_width
 centre_width = centre_x1 - centre_x0
-side_gap = (centre_width - 2 * small_width) / 3
-left_x = snap(centre_x0 + side_gap, SITE_WIDTH, core_x0, "nearest")
-right_x = snap(centre_x1 - side_gap - small_width, SITE_WIDTH, core_x0, "nearest")
+# The small SRAMs stand at the sides of the centre column, one channel from
+# the bank columns, so that the corridor between them carries the vertical
+# wires between the ports in the north and the cache, write buffer and
+# sequencers below. Three 60 um gaps overflowed global routing by 41,000
+# tracks.
+left_x = snap(centre_x0 + channel, SITE_WIDTH, core_x0, "nearest")
+right_x = snap(centre_x1 - channel - small_width, SITE_WIDTH, core_x0, "nearest")
 
 free_height = (core_y1 - core_y0) - 2 * small_height
 wbuf_y = sram_y(core_y0 + 0.25 * free_height, small_height, "nearest")
@@ -268,18 +276,123 @@ pin_x = {p: x for p, _, x, _, _ in pins}
 pin_y = {p: y for p, _, _, y, _ in pins}
 
 # ----------------------------------------------------------------------------
+#  Placement regions
+# ----------------------------------------------------------------------------
+
+# Each clock region's flops are kept in boxes near its tap. Members are found
+# by instance name. The combinational cells of the flat netlist carry no
+# module name, so they stay free and follow their flops.
+FIFO_WRITE_SIDE = ["storage*", "beat_*", "wr_*", "u_sync_rd_pointer.*", "overflow_toggle$*"]
+
+REGIONS = [
+    ("ports",    ["u_port_*", "u_remap_*", "u_regs.*", "u_write_arb.*", "u_clocks.u_rst_mem.*"],
+                 ["u_regs.u_shim.*"]),
+    ("cache",    ["u_cache.*"], []),
+    ("bank0",    ["u_bank0.*"], []),
+    ("bank1",    ["u_bank1.*"], []),
+    ("wbuf",     ["u_wbuf.*"], []),
+    ("ramseq",   ["u_ram_seq.*", "u_ram_fifo.*"], ["u_ram_fifo." + p for p in FIFO_WRITE_SIDE]),
+    ("flashseq", ["u_flash_seq.*", "u_flash_fifo.*"], ["u_flash_fifo." + p for p in FIFO_WRITE_SIDE]),
+]
+
+
+def member(name, include, exclude):
+    return any(fnmatch.fnmatchcase(name, p) for p in include) \
+        and not any(fnmatch.fnmatchcase(name, p) for p in exclude)
+
+
+region_area = {}
+region_flops = {}
+for region, include, exclude in REGIONS:
+    found = [area for name, area in flop_areas if member(name, include, exclude)]
+    region_area[region] = sum(found)
+    region_flops[region] = len(found)
+
+# A box holds its flops at REGION_DENSITY, which leaves the rest of the box
+# to their logic, the tree and repair buffers.
+density = setting("REGION_DENSITY")
+gap = setting("REGION_GAP")
+tag_top = tag_y + small_height
+wbuf_top = wbuf_y + small_height
+inner_x0 = centre_x0 + halo
+inner_x1 = centre_x1 - halo
+
+
+def height_for(region, width, least):
+    return max(least, snap(region_area[region] / density / width, ROW_HEIGHT, 0.0, "up"))
+
+
+# Cache control fills the corridor between the tag SRAMs, at their address
+# pins, and a strip above them. The ports and remappers hold the north edge.
+slot_x0 = left_x + small_width + halo
+slot_x1 = right_x - halo
+slot_area = (slot_x1 - slot_x0) * (tag_top - tag_y + 2 * halo)
+ports_height = height_for("ports", inner_x1 - inner_x0, 80)
+cache_height = max(40, snap((region_area["cache"] / density - slot_area) / (inner_x1 - inner_x0),
+                            ROW_HEIGHT, 0.0, "up"))
+north_room = core_y1 - (tag_top + halo)
+if ports_height + cache_height + gap > north_room:
+    sys.exit(f"ports and cache boxes need {ports_height + cache_height + gap:.0f} um of {north_room:.0f}")
+cache_y0 = tag_top + halo
+cache_y1 = cache_y0 + cache_height
+ports_y0 = core_y1 - ports_height
+
+# Middle band: write-buffer entries and CAM above the write-buffer SRAMs
+wbuf_width = (right_x + small_width) - left_x
+wbuf_height = height_for("wbuf", wbuf_width, 100)
+wbuf_y0 = wbuf_top + halo
+if wbuf_y0 + wbuf_height > tag_y - halo - gap:
+    sys.exit(f"write-buffer box needs {wbuf_height:.0f} um above its SRAMs")
+
+# Way registers along the inner edge of each bank column, between the read channels
+bank_y0 = column[0] + way_height
+bank_y1 = min(column[3], tag_top)
+
+# Sequencers at the south edge, flash west and RAM east of the centre
+south_height = max(height_for("ramseq", centre_mid - gap - inner_x0, 60),
+                   height_for("flashseq", centre_mid - gap - inner_x0, 60))
+if core_y0 + south_height > wbuf_y - halo:
+    sys.exit("sequencer boxes reach the write-buffer SRAMs")
+
+region_boxes = {
+    "ports":    [(inner_x0, ports_y0, inner_x1, core_y1)],
+    "cache":    [(inner_x0, cache_y0, inner_x1, cache_y1), (slot_x0, tag_y - halo, slot_x1, cache_y0)],
+    "bank0":    [(inner_x0, bank_y0, left_x - halo, bank_y1)],
+    "bank1":    [(right_x + small_width + halo, bank_y0, inner_x1, bank_y1)],
+    "wbuf":     [(left_x, wbuf_y0, left_x + wbuf_width, wbuf_y0 + wbuf_height)],
+    "ramseq":   [(centre_mid + gap / 2, core_y0, inner_x1, core_y0 + south_height)],
+    "flashseq": [(inner_x0, core_y0, centre_mid - gap / 2, core_y0 + south_height)],
+}
+
+
+def box_area(boxes):
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
+
+
+def box_centre(box):
+    x0, y0, x1, y1 = box
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+# ----------------------------------------------------------------------------
 #  Clock taps
 # ----------------------------------------------------------------------------
 
-mid_y = (core_y0 + core_y1) / 2
+# Each gate stands at the middle of its region's main box, except the cache
+# gate, which sits at the mouth of the corridor between the tag SRAMs. The
+# bank gates sit in the middle of the APB channel of their column, because
+# each way SRAM has its clk0 pin on the outer core edge and its clk1 pin on
+# the inner one, and a gate at the inner edge made the bank trees the
+# slowest of all.
+channel_middle = {name: ((x0 + x1) / 2, (y0 + y1) / 2) for name, kind, x0, y0, x1, y1 in channels}
 taps = [
-    ("u_clocks.u_gate_ports.*", centre_mid, core_y1 - 80),
-    ("u_clocks.u_gate_cache.*", centre_mid, tag_y + small_height / 2),
-    ("u_clocks.u_gate_bank0.*", core_x0 + way_width + halo + 20, mid_y),
-    ("u_clocks.u_gate_bank1.*", core_x1 - way_width - halo - 30, mid_y),
-    ("u_clocks.u_gate_wbuf.*", centre_mid, wbuf_y + small_height + 40),
-    ("u_clocks.u_gate_ramseq.*", centre_x1 - halo - 60, core_y0 + 40),
-    ("u_clocks.u_gate_flashseq.*", centre_x0 + halo + 60, core_y0 + 40),
+    ("u_clocks.u_gate_ports.*", *box_centre(region_boxes["ports"][0])),
+    ("u_clocks.u_gate_cache.*", centre_mid, cache_y0 + 10),
+    ("u_clocks.u_gate_bank0.*", *channel_middle["west_1_2"]),
+    ("u_clocks.u_gate_bank1.*", *channel_middle["east_1_2"]),
+    ("u_clocks.u_gate_wbuf.*", *box_centre(region_boxes["wbuf"][0])),
+    ("u_clocks.u_gate_ramseq.*", *box_centre(region_boxes["ramseq"][0])),
+    ("u_clocks.u_gate_flashseq.*", *box_centre(region_boxes["flashseq"][0])),
     ("u_clocks.u_mux_mem.*", pin_x["clk_mem"], core_y1 - 20),
     ("u_clocks.u_mux_rck_ram.*", pin_x["rck_ram"], core_y0 + 15),
     ("u_clocks.u_mux_rck_flash.*", pin_x["rck_flash"], core_y0 + 15),
@@ -352,6 +465,68 @@ with open(os.path.join(build, "plan.tcl"), "w") as plan:
         plan.write(f"    {{{pattern} {round(x, 3)} {round(y, 3)}}}\n")
     plan.write("}\n")
 
+# The members are assigned again after any step that recreates the flops
+# (the scan swap does), so the region script stands on its own.
+REGION_SCRIPT = """\
+# ============================================================================
+#  regions.tcl    Clock-region boxes and their members
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set region_plan {
+@PLAN@}
+
+foreach {name spec} $region_plan {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box [dict get $spec boxes] {
+            lassign $box x0 y0 x1 y1
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \\
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        }
+    }
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} {
+        set group [odb::dbGroup_create $region $name]
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set cell [$inst getName]
+        set inside 0
+        foreach pattern [dict get $spec include] {
+            if {[string match $pattern $cell]} {
+                set inside 1
+                break
+            }
+        }
+        foreach pattern [dict get $spec exclude] {
+            if {[string match $pattern $cell]} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "region %-9s %6d members" $name $count]
+}
+"""
+
+region_text = ""
+for region, include, exclude in REGIONS:
+    boxes = " ".join("{" + " ".join(f"{value:.2f}" for value in box) + "}" for box in region_boxes[region])
+    region_text += (f"    {region} {{\n        boxes   {{{boxes}}}\n"
+                    f"        include {{{' '.join(include)}}}\n        exclude {{{' '.join(exclude)}}}\n    }}\n")
+with open(os.path.join(build, "regions.tcl"), "w") as script:
+    script.write(REGION_SCRIPT.replace("@PLAN@", region_text))
+
 # ----------------------------------------------------------------------------
 #  Report
 # ----------------------------------------------------------------------------
@@ -371,3 +546,8 @@ print(f"pin pitch          north {north_pitch:.2f}, south {flash_pitch:.2f}/{ram
 print("channel            kind   height  nets  tracks (met1+met3)")
 for name, kind, size, nets, tracks in channel_report:
     print(f"{name:18} {kind:6} {size:6.1f}  {nets:4}  {tracks:5}  {nets / tracks:.0%}")
+print("region     flops  flop area (um2)  box area (um2)  flop density")
+for region, include, exclude in REGIONS:
+    area = box_area(region_boxes[region])
+    print(f"{region:9s} {region_flops[region]:6d}  {region_area[region]:15.0f}  {area:14.0f}  "
+          f"{region_area[region] / area:.0%}")

@@ -6,6 +6,10 @@ set top   $::env(TOP)
 set build $::env(BUILD)/place
 read_db $::env(SCAN_DB)
 
+# The scan swap recreates every flop, which drops it from its placement
+# region, so the membership is applied again.
+source $::env(BUILD)/floorplan/regions.tcl
+
 read_liberty $::env(LIB_SLOW)
 foreach view $::env(FLOW_SRAM_LIBS) {
     read_liberty $view

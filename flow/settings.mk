@@ -45,6 +45,7 @@ export MAX_CORE_AREA_MM2  := 7.0
 export CORE_MARGIN        := 12.0
 export SRAM_CHANNEL       := 60.0
 export APB_CHANNEL        := 120.0
+export CENTRE_CORRIDOR    := 480.0
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
@@ -53,6 +54,10 @@ export TAP_DISTANCE       := 14
 export TAP_CELL           := sky130_fd_sc_hd__tapvpwrvgnd_1
 export PIN_LAYER_NS       := met2
 export PIN_LAYER_EW       := met3
+
+# Clock regions: flop density in each box and the gap between boxes
+export REGION_DENSITY     := 0.30
+export REGION_GAP         := 20.0
 
 # Power grid
 export RAIL_WIDTH         := 0.48
@@ -78,8 +83,82 @@ export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_
                              sky130_fd_sc_hd__lpflow_*
 
 # ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_THREADS           := 8
+export LIB_FAST              := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# Spine and branches of the clk_mem trunk, with the longest segment in um
+export TRUNK_BUFFER          := sky130_fd_sc_hd__clkbuf_16
+export FREE_TAP_BUFFER       := sky130_fd_sc_hd__clkbuf_8
+export TRUNK_SEGMENT         := 1200
+export TRUNK_KEEPOUT         := 10
+export FREE_TAP_OFFSET       := 60
+
+# Trees below the taps
+export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW          := 0.3
+export CTS_CLUSTER_SIZE      := 40
+export CTS_CLUSTER_DIAMETER  := 150
+export CTS_HOLD_MARGIN       := 0.12
+
+# Bank tree settings tried in turn: cluster size, diameter (um) and skew (ns)
+export CTS_BANK_TREES        := 40:1500:0.3 30:900:0.3 10:400:0.3 40:1500:0.15 30:900:0.15 \
+                                20:600:0.15
+
+# Delay cells that even out the tap arrivals, and how far a tap may overshoot
+export CTS_DELAY_CELLS       := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 \
+                                sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16
+export CTS_BALANCE_TOLERANCE := 0.03
+
+# ----------------------------------------------------------------------------
 #  Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER  := met1
 export MAX_ROUTING_LAYER  := met5
+
+# Global route capacity kept back on each layer for detailed routing
+export ROUTE_THREADS           := 8
+export ROUTE_LAYER_ADJUSTMENTS := met1 0.3 met2 0.1 met3 0.05 met4 0.05 met5 0.05
+
+# Antenna repair after global routing, with its ratio margin in percent
+export ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN          := 30
+
+# ----------------------------------------------------------------------------
+#  Corners and extraction
+# ----------------------------------------------------------------------------
+
+export RC_RULES_DIR            := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RC_RULES_MAX            := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+export RC_RULES_NOM            := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+export RC_RULES_MIN            := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export VIEW_CORNERS            := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export VIEW_RC_RULES           := ss_100C_1v60 $(RC_RULES_MAX) tt_025C_1v80 $(RC_RULES_NOM) \
+                                  ff_n40C_1v95 $(RC_RULES_MIN)
+
+# ----------------------------------------------------------------------------
+#  Finishing
+# ----------------------------------------------------------------------------
+
+export DECAP_CELLS             := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
+                                  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+                                  sky130_fd_sc_hd__decap_3
+export FILL_CELLS              := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+                                  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                                  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# ----------------------------------------------------------------------------
+#  ECO
+# ----------------------------------------------------------------------------
+
+# Parasitics from a sign-off run (its parasitics folder) and a Tcl file of
+# edits; with neither, the round extracts and repairs timing at both corners.
+export ECO_PARASITICS          ?=
+export ECO_EDITS               ?=
+export ECO_SETUP_MARGIN        := 0.05
+export ECO_HOLD_MARGIN         := 0.15

@@ -1,0 +1,155 @@
+# ============================================================================
+#  clock_report.tcl    Clock arrivals by region at one corner
+# ============================================================================
+
+set corner $::env(CLOCK_CORNER)
+set out    $::env(CLOCK_OUT)
+set_thread_count $::env(CTS_THREADS)
+
+read_db $::env(CLOCK_DB)
+read_liberty [expr {$corner eq "slow" ? $::env(LIB_SLOW) : $::env(LIB_FAST)}]
+foreach macro $::env(FLOW_SRAM_LIBS) {
+    read_liberty $macro
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set spef $::env(CLOCK_SPEF_[string toupper $corner])
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "extracted from $spef"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+#  Sinks below each region root
+# ----------------------------------------------------------------------------
+
+# Clock pins behind buffers and inverters of a net, with the cells on the way
+proc sinks_below {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach each $front {
+            foreach pin [get_pins -quiet -of_objects $each -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[regexp {__(clk)?(buf|inv|dlybuf)} $master]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend found $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        return [list $clock $early $late]
+    }
+    return {}
+}
+
+set roots {}
+foreach region {ports cache bank0 bank1 wbuf ramseq flashseq} {
+    lappend roots $region [get_nets -of_objects [get_pins u_clocks.u_gate_$region.u_cell/GCLK]]
+}
+# The free branch has a north and a south tap.
+set free_taps [dict create]
+foreach cell [get_cells -quiet tap_free*] {
+    set name [get_full_name $cell]
+    dict set free_taps [expr {[string match *south* $name] ? "free_south" : "free"}] $cell
+}
+if {[dict size $free_taps] != 2} {
+    error "expected a north and a south free tap, found [dict keys $free_taps]"
+}
+dict for {tap cell} $free_taps {
+    lappend roots free [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+foreach {region mux} {rck_ram u_mux_rck_ram rck_flash u_mux_rck_flash pclk u_mux_pclk} {
+    lappend roots $region [get_nets -of_objects [get_pins u_clocks.$mux.u_cell/X]]
+}
+
+set table [open $out/arrivals_$corner.csv w]
+puts $table "region,pin,kind,clock,early_ns,late_ns"
+set seen [dict create]
+foreach {region net} $roots {
+    foreach pin [sinks_below $net] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $pin]
+        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+            set kind macro
+        } elseif {[regexp {__s?dl?clkp} [get_property $cell ref_name]]} {
+            set kind gate
+        } elseif {[sta::is_clock $pin] || [get_property $pin is_register_clock]} {
+            set kind flop
+        } else {
+            continue
+        }
+        set time [arrival $pin]
+        if {$time eq ""} {
+            puts $table "$region,$name,$kind,none,,"
+        } else {
+            puts $table "$region,$name,$kind,[join $time ,]"
+        }
+        dict set seen $name 1
+    }
+}
+
+# clk_mem clock pins that no region root reaches
+foreach pin [all_registers -clock [get_clocks clk_mem] -clock_pins] {
+    if {![dict exists $seen [get_full_name $pin]]} {
+        puts $table "none,[get_full_name $pin],flop,[join [arrival $pin] ,]"
+    }
+}
+close $table
+
+# ----------------------------------------------------------------------------
+#  Taps and gate enables
+# ----------------------------------------------------------------------------
+
+set facts [open $out/taps_$corner.csv w]
+puts $facts "region,gate,gates_on_branch,x_um,y_um,tap_early_ns,tap_late_ns,enable_setup_ns,enable_hold_ns"
+foreach region {ports cache bank0 bank1 wbuf ramseq flashseq free free_south} {
+    if {[dict exists $free_taps $region]} {
+        set free_tap [dict get $free_taps $region]
+        set clock_pin [get_pins -of_objects $free_tap -filter "direction == input"]
+        set gate [get_full_name $free_tap]
+    } else {
+        set gate u_clocks.u_gate_$region.u_cell
+        set clock_pin [get_pins $gate/CLK]
+    }
+    set gates 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+        if {[regexp {__s?dl?clkp} [get_property [get_cells -of_objects $load] ref_name]]} {
+            incr gates
+        }
+    }
+    set box [[$block findInst $gate] getBBox]
+    lassign [arrival $clock_pin] clock early late
+    set setup ""
+    set hold ""
+    if {![dict exists $free_taps $region]} {
+        set setup [get_property [get_pins $gate/GATE] slack_max]
+        set hold  [get_property [get_pins $gate/GATE] slack_min]
+    }
+    puts $facts [format "%s,%s,%d,%.2f,%.2f,%s,%s,%s,%s" $region $gate $gates \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $early $late $setup $hold]
+}
+close $facts
+
+set note [open $out/parasitics_$corner.txt w]
+puts $note $parasitics
+close $note

@@ -1,0 +1,416 @@
+# ============================================================================
+#  cts.tcl    clk_mem trunk, tap trees and post-tree repair
+# ============================================================================
+
+set top   $::env(TOP)
+set build $::env(BUILD)/cts
+set_thread_count $::env(CTS_THREADS)
+
+define_corners slow fast
+read_db $::env(PLACE_DB)
+
+foreach corner {slow fast} view [list $::env(LIB_SLOW) $::env(LIB_FAST)] {
+    read_liberty -corner $corner $view
+    foreach macro $::env(FLOW_SRAM_LIBS) {
+        read_liberty -corner $corner $macro
+    }
+}
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc driven_net {inst} {
+    return [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction == output"]]
+}
+
+# Register and SRAM clock pins below a net, through the tree's buffers
+proc sinks_below {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach each $front {
+            foreach pin [get_pins -quiet -of_objects $each -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {__(clk)?(buf|inv|dlybuf)} [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend found $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc late_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [late_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# ----------------------------------------------------------------------------
+#  Free taps
+# ----------------------------------------------------------------------------
+
+set regions {ports cache bank0 bank1 wbuf ramseq flashseq}
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# The free branch clocks the address-phase capture at north centre and the
+# FIFO flag synchronizers at the south edge. Each end gets its own tap, the
+# north one beside the ports gate and the south one between the sequencers.
+set ports_box [[$block findInst u_clocks.u_gate_ports.u_cell] getBBox]
+set ramseq_box [[$block findInst u_clocks.u_gate_ramseq.u_cell] getBBox]
+set flashseq_box [[$block findInst u_clocks.u_gate_flashseq.u_cell] getBBox]
+set free_places [dict create \
+    free [list [expr {[micron [$ports_box xMin]] - $::env(FREE_TAP_OFFSET)}] [micron [$ports_box yMin]]] \
+    free_south [list [expr {([micron [$ramseq_box xMin]] + [micron [$flashseq_box xMin]]) / 2}] \
+        [micron [$ramseq_box yMin]]]]
+
+set mux_net [driven_net u_clocks.u_mux_mem.u_cell]
+set free_loads [dict create free {} free_south {}]
+foreach pin [get_pins -of_objects $mux_net -filter "direction == input"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match u_clocks.u_gate_* $cell]} continue
+    set y [lindex [[$block findInst $cell] getLocation] 1]
+    dict lappend free_loads [expr {$y > $middle_y ? "free" : "free_south"}] [get_full_name $pin]
+}
+
+set trunk_cells {}
+set tap_nets {}
+set tap_inputs [dict create]
+foreach region $regions {
+    dict set tap_inputs $region u_clocks.u_gate_$region.u_cell/CLK
+    lappend tap_nets [get_full_name [driven_net u_clocks.u_gate_$region.u_cell]]
+}
+foreach tap {free free_south} {
+    set name tap_$tap
+    set buffer [insert_buffer -buffer_cell $::env(FREE_TAP_BUFFER) -load_pins [dict get $free_loads $tap] \
+        -location [dict get $free_places $tap] -buffer_name $name -net_name clk_$name]
+    lappend trunk_cells [get_full_name $buffer]
+    lappend tap_nets [get_full_name [driven_net [get_full_name $buffer]]]
+    dict set tap_inputs $tap [get_full_name [get_pins -of_objects $buffer -filter "direction == input"]]
+    puts [format "tap %-11s %4d flops" $tap [llength [dict get $free_loads $tap]]]
+}
+
+# ----------------------------------------------------------------------------
+#  Trunk plan
+# ----------------------------------------------------------------------------
+
+set geometry [open $build/trunk_geometry.txt w]
+puts $geometry "core [micron [$core xMin]] [micron [$core yMin]] [micron [$core xMax]] [micron [$core yMax]]"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $geometry "macro [$inst getName] [micron [$box xMin]] [micron [$box yMin]]\
+            [micron [$box xMax]] [micron [$box yMax]]"
+    }
+}
+foreach region $regions {
+    set box [[$block findInst u_clocks.u_gate_$region.u_cell] getBBox]
+    set count [llength [get_pins -of_objects [driven_net u_clocks.u_gate_$region.u_cell] -filter "direction == input"]]
+    puts $geometry "tap $region [micron [$box xMin]] [micron [$box yMin]] $count"
+}
+dict for {tap place} $free_places {
+    puts $geometry "tap $tap $place [llength [dict get $free_loads $tap]]"
+}
+set mux_box [[$block findInst u_clocks.u_mux_mem.u_cell] getBBox]
+puts $geometry "root [micron [$mux_box xMin]] [expr {[micron [$mux_box yMin]] - 10}]"
+close $geometry
+
+exec python3 flow/trunk.py $build/trunk_geometry.txt $build/trunk_plan.tcl \
+    $::env(TRUNK_SEGMENT) $::env(TRUNK_KEEPOUT) >@ stdout
+source $build/trunk_plan.tcl
+
+# ----------------------------------------------------------------------------
+#  Trunk buffers
+# ----------------------------------------------------------------------------
+
+# Buffers go in from the root down. Each one takes over, from its parent's
+# net, the tap inputs of every region that hangs below it.
+set below [dict create]
+dict for {region parent} $tap_parents {
+    set node $parent
+    while {$node ne ""} {
+        dict lappend below $node [dict get $tap_inputs $region]
+        foreach entry $trunk_nodes {
+            if {[lindex $entry 0] eq $node} {
+                set node [lindex $entry 1]
+                break
+            }
+        }
+    }
+}
+
+set trunk_cell $::env(TRUNK_BUFFER)
+foreach entry $trunk_nodes {
+    lassign $entry name parent place
+    set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [dict get $below $name] \
+        -location $place -buffer_name $name -net_name ${name}_clock]
+    lappend trunk_cells [get_full_name $buffer]
+}
+
+# ----------------------------------------------------------------------------
+#  Legal places and wide wires for the trunk
+# ----------------------------------------------------------------------------
+
+detailed_placement
+foreach name $trunk_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+create_ndr -name trunk_double -width *2 -spacing *2
+set trunk_nets {}
+foreach name $trunk_cells {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set net [get_nets -of_objects $pin]
+        if {$net ne "" && [get_full_name $net] ni $trunk_nets && [get_full_name $net] ni $tap_nets} {
+            lappend trunk_nets [get_full_name $net]
+        }
+    }
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr trunk_double -net $net
+}
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+puts [format "trunk cells %d, trunk nets %d" [llength $trunk_cells] [llength $trunk_nets]]
+
+# ----------------------------------------------------------------------------
+#  Trees below the taps
+# ----------------------------------------------------------------------------
+
+foreach root {u_mux_rck_ram u_mux_rck_flash u_mux_pclk} {
+    lappend tap_nets [get_full_name [driven_net u_clocks.$root.u_cell]]
+}
+# scan_clk reaches the four root muxes behind its port buffer
+lappend tap_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_mux_mem.u_cell/A1]]]
+
+# The bank trees are sparse: a few flops at the inner edge of each column and
+# SRAM clock pins at both of its edges. They set the insertion and much of
+# the skew of the whole clock, so each setting of cluster size, diameter and
+# skew is tried, and the one with the least sum of last arrival and spread
+# is kept.
+set bank_nets {}
+foreach region {bank0 bank1} {
+    lappend bank_nets [get_full_name [driven_net u_clocks.u_gate_$region.u_cell]]
+}
+proc build_banks {nets size diameter skew} {
+    clock_tree_synthesis -clk_nets $nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
+        -max_skew $skew -sink_clustering_size $size -sink_clustering_max_diameter $diameter
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set latest 0.0
+    set spread 0.0
+    foreach net $nets {
+        set arrivals [lmap pin [sinks_below [get_nets $net]] {late_arrival $pin}]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    return [list $latest $spread]
+}
+
+estimate_parasitics -placement
+set best ""
+foreach setting $::env(CTS_BANK_TREES) {
+    lassign [split $setting :] size diameter skew
+    begin_trial
+    lassign [build_banks $bank_nets $size $diameter $skew] latest spread
+    end_trial -undo
+    puts [format "bank trees %3d sinks in %4d um, skew %.2f: last arrival %.3f ns, spread %.3f ns" \
+        $size $diameter $skew $latest $spread]
+    if {$best eq "" || $latest + $spread < [lindex $best 0]} {
+        set best [list [expr {$latest + $spread}] $size $diameter $skew]
+    }
+}
+build_banks $bank_nets {*}[lrange $best 1 end]
+
+set other_nets {}
+foreach net $tap_nets {
+    if {$net ni $bank_nets} {
+        lappend other_nets $net
+    }
+}
+set_cts_config -skip_nets $bank_nets
+clock_tree_synthesis -clk_nets $other_nets \
+    -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# ----------------------------------------------------------------------------
+#  Tap balance
+# ----------------------------------------------------------------------------
+
+# Each tap is delayed until the mean slow-corner arrival below it meets that
+# of the slowest tap. Delay cells go in front of the tap's input one at a
+# time, each the largest that does not overshoot. Arrivals are read at the
+# tap's output, because a delay cell's slow edge also slows the gate.
+estimate_parasitics -placement
+set below_tap [dict create]
+set target 0.0
+set tap_outputs [dict create]
+dict for {tap input} $tap_inputs {
+    set output [get_pins -of_objects [get_cells -of_objects [get_pins $input]] -filter "direction == output"]
+    dict set tap_outputs $tap [get_full_name $output]
+    set mean [mean_arrival [sinks_below [get_nets -of_objects $output]]]
+    dict set below_tap $tap [expr {$mean - [late_arrival $output]}]
+    set target [expr {max($target, $mean)}]
+}
+
+# The trunk is opened for the delay cells and closed again after.
+unset_dont_touch [get_cells $trunk_cells]
+unset_dont_touch [get_nets $trunk_nets]
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set delay_cells {}
+puts "tap          tap (ns)  below (ns)  delayed (ns)  cells"
+dict for {tap input} $tap_inputs {
+    set output [dict get $tap_outputs $tap]
+    set start [late_arrival $output]
+    set wanted [expr {$target - [dict get $below_tap $tap]}]
+    set place [lmap value [[$block findInst [get_full_name [get_cells -of_objects [get_pins $input]]]] getLocation] {
+        expr {double($value) / $dbu}
+    }]
+    set added 0
+    while {1} {
+        set now [late_arrival $output]
+        set best ""
+        set best_gain 0.0
+        foreach cell $::env(CTS_DELAY_CELLS) {
+            begin_trial
+            insert_buffer -buffer_cell $cell -load_pins $input -location $place
+            detailed_placement
+            estimate_parasitics -placement
+            set gain [expr {[late_arrival $output] - $now}]
+            end_trial -undo
+            if {$now + $gain <= $wanted + $tolerance && $gain > $best_gain} {
+                set best $cell
+                set best_gain $gain
+            }
+        }
+        if {$best eq ""} break
+        set buffer [insert_buffer -buffer_cell $best -load_pins $input -location $place \
+            -buffer_name delay_${tap}_$added -net_name delay_${tap}_${added}_clock]
+        lappend delay_cells [get_full_name $buffer]
+        detailed_placement
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%-12s %8.3f %11.3f %13.3f %6d" $tap $start [dict get $below_tap $tap] \
+        [expr {[late_arrival $output] - $start}] $added]
+}
+foreach cell $delay_cells {
+    lappend trunk_nets [get_full_name [driven_net $cell]]
+}
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
+
+# Timing repair would otherwise resize the trees below the taps and undo the
+# balance.
+set tree_cells {}
+dict for {tap output} $tap_outputs {
+    set front [list [get_nets -of_objects [get_pins $output]]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {__clkbuf} [get_property $cell ref_name]]} {
+                    lappend tree_cells $cell
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+            }
+        }
+        set front $next
+    }
+}
+set_dont_touch $tree_cells
+puts "tree cells held [llength $tree_cells]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+#  Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+#  Repair at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+#  Timing at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# WNS and TNS for each path group at one corner and side
+proc report_groups {corner side file} {
+    report_checks -corner $corner -path_delay $side -format end -group_path_count 1000000 \
+        -endpoint_path_count 1 -digits 3 > $file
+    set group ""
+    set worst [dict create]
+    set total [dict create]
+    set endpoints [open $file]
+    while {[gets $endpoints line] >= 0} {
+        if {[regexp {group (.+)$} $line -> group]} {
+            dict set worst $group 1e9
+            dict set total $group 0.0
+        } elseif {$group ne "" && [regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+            dict set worst $group [expr {min([dict get $worst $group], $slack)}]
+            if {$slack < 0} {
+                dict set total $group [expr {[dict get $total $group] + $slack}]
+            }
+        }
+    }
+    close $endpoints
+    dict for {group slack} $worst {
+        puts [format "%-6s %-4s %-14s %9.3f %10.3f" $corner $side $group $slack [dict get $total $group]]
+    }
+}
+
+puts "corner side path group        WNS        TNS"
+foreach corner {slow fast} {
+    report_groups $corner max $build/setup_$corner.rpt
+    report_groups $corner min $build/hold_$corner.rpt
+    report_checks -corner $corner -path_delay max -group_path_count 5 -digits 3 > $build/setup_paths_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 > $build/hold_paths_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/electrical.rpt
+report_clock_skew > $build/clock_skew.rpt
+
+write_db $build/$top.odb
+write_def $build/$top.def

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  trunk.py    Buffer places of the clk_mem spine and branches
+# ============================================================================
+
+import math
+import sys
+
+geometry, plan = sys.argv[1], sys.argv[2]
+longest_segment = float(sys.argv[3])
+keepout = float(sys.argv[4])
+
+# ----------------------------------------------------------------------------
+#  Geometry from the placed database
+# ----------------------------------------------------------------------------
+
+macros = []
+taps = {}
+sinks = {}
+with open(geometry) as text:
+    for line in text:
+        word = line.split()
+        if not word:
+            continue
+        if word[0] == "core":
+            core = [float(value) for value in word[1:5]]
+        elif word[0] == "macro":
+            x0, y0, x1, y1 = (float(value) for value in word[2:6])
+            macros.append((x0 - keepout, y0 - keepout, x1 + keepout, y1 + keepout))
+        elif word[0] == "root":
+            root = (float(word[1]), float(word[2]))
+        elif word[0] == "tap":
+            taps[word[1]] = (float(word[2]), float(word[3]))
+            sinks[word[1]] = int(word[4])
+
+
+def clear(start, end):
+    """True when the straight segment stays in the core and off every macro."""
+    (x0, y0), (x1, y1) = start, end
+    low_x, high_x = min(x0, x1), max(x0, x1)
+    low_y, high_y = min(y0, y1), max(y0, y1)
+    if low_x < core[0] or high_x > core[2] or low_y < core[1] or high_y > core[3]:
+        return False
+    for mx0, my0, mx1, my1 in macros:
+        if low_x < mx1 and high_x > mx0 and low_y < my1 and high_y > my0:
+            return False
+    return True
+
+
+def leg(start, end):
+    """Corner points of an L-shaped leg that avoids the macros, or None."""
+    for corner in ((end[0], start[1]), (start[0], end[1])):
+        if clear(start, corner) and clear(corner, end):
+            return [start, corner, end]
+    return None
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def length(points):
+    return sum(manhattan(a, b) for a, b in zip(points, points[1:]))
+
+
+def point_at(points, distance):
+    for a, b in zip(points, points[1:]):
+        step = manhattan(a, b)
+        if distance <= step and step > 0:
+            share = distance / step
+            return (a[0] + (b[0] - a[0]) * share, a[1] + (b[1] - a[1]) * share)
+        distance -= step
+    return points[-1]
+
+
+# ----------------------------------------------------------------------------
+#  Spine
+# ----------------------------------------------------------------------------
+
+# The spine runs straight south from the root buffer down the centre column,
+# with a station level with each group of taps, and every tap hangs off the
+# nearest station. Branches are not matched in length: the tap arrivals are
+# evened out after the trees below them are built.
+spine_x = root[0]
+if not clear((spine_x, root[1]), (spine_x, min(y for _, y in taps.values()))):
+    sys.exit("trunk.py: the spine crosses a macro")
+
+levels = sorted({round(y, -1) for _, y in taps.values()}, reverse=True)
+stations = [root[1]]
+for level in levels:
+    while stations[-1] - level > longest_segment:
+        stations.append(stations[-1] - longest_segment)
+    if stations[-1] - level > longest_segment / 2:
+        stations.append(level)
+
+station_of = {}
+for region, tap in taps.items():
+    station_of[region] = min(range(len(stations)), key=lambda k: (abs(stations[k] - tap[1]), k))
+
+# At each station the child with the most sinks below it, a tap or the rest
+# of the spine, is driven by the station buffer itself. Every other child
+# with a long way to go gets a head buffer of its own beside the station,
+# and the near taps share one fan buffer, which keeps the station's load
+# light and each long wire on its own driver.
+def way_to(index, region):
+    start = (spine_x, stations[index])
+    return leg(start, taps[region]) or [start, (taps[region][0], start[1]), taps[region]]
+
+
+nodes = []
+parents = {}
+feed = ""
+for index, y in enumerate(stations):
+    name = "trunk_root" if index == 0 else f"trunk_{index}"
+    nodes.append((name, feed, (spine_x, y)))
+    children = [(sinks[region], region) for region in taps if station_of[region] == index]
+    rest = sum(sinks[region] for region in taps if station_of[region] > index)
+    if index + 1 < len(stations):
+        children.append((rest, "spine"))
+    children.sort(reverse=True)
+    near = [region for _, region in children[1:]
+            if region != "spine" and length(way_to(index, region)) <= longest_segment / 3]
+    for position, (count, region) in enumerate(children):
+        holder = name
+        if position > 0 and region in near and len(near) > 1:
+            holder = f"{name}_fan"
+        elif position > 0 and region not in near:
+            holder = f"{name}_{region}"
+            nodes.append((holder, name, (spine_x, y - 5)))
+        if region == "spine":
+            feed = holder
+        else:
+            parents[region] = holder
+    if len(near) > 1:
+        nodes.append((f"{name}_fan", name, (spine_x, y - 5)))
+print(f"spine     {stations[0] - stations[-1]:7.1f} um in {len(stations) - 1} segments")
+
+# ----------------------------------------------------------------------------
+#  Branches
+# ----------------------------------------------------------------------------
+
+# A branch longer than one segment gets buffers at even steps along its leg.
+for region, tap in sorted(taps.items(), key=lambda item: -item[1][1]):
+    way = way_to(station_of[region], region)
+    stages = max(1, math.ceil(length(way) / longest_segment))
+    parent = parents[region]
+    for k in range(1, stages):
+        name = f"branch_{region}_{k}"
+        nodes.append((name, parent, point_at(way, k * length(way) / stages)))
+        parent = name
+    parents[region] = parent
+    print(f"branch {region:10s} {length(way):7.1f} um in {stages} segments from {parents[region]}")
+
+# ----------------------------------------------------------------------------
+#  Plan for the layout script
+# ----------------------------------------------------------------------------
+
+with open(plan, "w") as text:
+    text.write("set trunk_nodes {\n")
+    for name, parent, (x, y) in nodes:
+        text.write(f"    {{{name} {{{parent}}} {{{x:.2f} {y:.2f}}}}}\n")
+    text.write("}\n\nset tap_parents {\n")
+    for region, parent in parents.items():
+        text.write(f"    {region} {parent}\n")
+    text.write("}\n")
