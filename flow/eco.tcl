@@ -1,0 +1,169 @@
+# ============================================================================
+#  eco.tcl    Timing ECO round on the routed database
+# ============================================================================
+
+source flow/corners.tcl
+
+set top   $::env(TOP)
+set build $::env(BUILD)/eco
+set_thread_count $::env(ROUTE_THREADS)
+
+read_db $::env(ROUTE_DB)
+read_corners
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+#  Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's own SPEF is preferred, since the round then repairs what sign-off
+# reported.
+set parasitics $::env(ECO_PARASITICS)
+if {$parasitics ne ""} {
+    read_spef -corner ss $parasitics/ss_100C_1v60.spef
+    read_spef -corner ff $parasitics/ff_n40C_1v95.spef
+} else {
+    extract_corners $build
+}
+report_corner_slack $build
+
+# ----------------------------------------------------------------------------
+#  Filler and decap out
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[string match "FILLER_*" [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Edits and repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+if {$::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+} else {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Cells that kept their master stay where they are, so that only new and
+# resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+#  Touched nets
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "changed cells      %d" $changed]
+puts [format "touched nets       %d" [dict size $touched]]
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+#  Detailed route
+# ----------------------------------------------------------------------------
+
+# A round with no change keeps its wires, and the router is skipped.
+if {[dict size $touched] > 0} {
+    detailed_route -output_drc $build/route_drc.rpt -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+        detailed_route -output_drc $build/route_drc.rpt -verbose 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+#  Filler, decap and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement -prefix FILLER_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+
+# ----------------------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------------------
+
+drt::check_drc -output_file $build/drc.rpt
+set markers 0
+set report [open $build/drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $report
+set antennas [check_antennas -report_file $build/antenna.rpt]
+set opens [check_wiring]
+puts [format "DRC markers        %d" $markers]
+puts [format "antenna violations %d" $antennas]
+puts [format "wiring faults      %d" $opens]
+
+# ----------------------------------------------------------------------------
+#  Results
+# ----------------------------------------------------------------------------
+
+write_def $build/$top.def
+write_db $build/$top.odb.new
+
+extract_corners $build
+report_corner_slack $build
+
+if {$markers > 0 || $antennas > 0 || $opens > 0} {
+    error "ECO left $markers DRC markers, $antennas antenna violations and $opens wiring faults"
+}
+file rename -force $build/$top.odb.new $build/$top.odb

@@ -1,0 +1,117 @@
+# ============================================================================
+#  route.tcl    Global and detailed routing with antenna repair
+# ============================================================================
+
+source flow/corners.tcl
+
+set top   $::env(TOP)
+set build $::env(BUILD)/route
+set_thread_count $::env(ROUTE_THREADS)
+
+read_db $::env(CTS_DB)
+read_corners
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# conb_1 beside some cells breaks npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+#  Global route
+# ----------------------------------------------------------------------------
+
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+# Overflow stops the stage here, ahead of a detailed route that could not
+# close. The report lists the crowded gcells and their nets.
+global_route -congestion_report_file $build/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+#  Antennas
+# ----------------------------------------------------------------------------
+
+# The margin keeps the ratios well under the limit, because the SRAM inputs
+# carry only the gate area added to their run-time LEF.
+repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $build/antenna_global.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+#  Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------------------
+
+set faults {}
+
+set markers 0
+if {[file exists $build/route_drc.rpt]} {
+    set report [open $build/route_drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $report
+}
+if {$markers > 0} {
+    lappend faults "$markers DRC markers"
+}
+
+set antennas [check_antennas -report_file $build/antenna.rpt]
+if {$antennas > 0} {
+    lappend faults "$antennas antenna violations"
+}
+
+set opens [check_wiring]
+if {$opens > 0} {
+    lappend faults "$opens wiring faults"
+}
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    lappend faults "$unrouted unrouted nets"
+}
+
+puts [format "DRC markers        %d" $markers]
+puts [format "antenna violations %d" $antennas]
+puts [format "wiring faults      %d" $opens]
+puts [format "unrouted nets      %d" $unrouted]
+
+# ----------------------------------------------------------------------------
+#  Results
+# ----------------------------------------------------------------------------
+
+# The DEF is written ahead of extraction, which has ended a run before it
+# reached the writers.
+# The database takes its name only once every check has passed, so that a
+# failed route stops the flow and still stays on disk to be looked at.
+write_def $build/$top.def
+write_db $build/$top.odb.new
+
+extract_corners $build
+report_corner_slack $build
+
+if {[llength $faults] > 0} {
+    error "routing left [join $faults {, }]"
+}
+file rename -force $build/$top.odb.new $build/$top.odb
