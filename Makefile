@@ -67,6 +67,44 @@ clean:
 	       $(BUILD)/early $(BUILD)/equiv $(BUILD)/ci $(STAMPS)
 
 # ----------------------------------------------------------------------------
+#  Four-state reset check
+# ----------------------------------------------------------------------------
+
+RESET_X_FILES := $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                 $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                 +define+FUNCTIONAL +define+UNIT_DELAY= $(RTL_FILES) tests/reset_x/tb_reset_x.sv
+
+.PHONY: reset-x
+
+reset-x:
+	mkdir -p $(BUILD)/reset_x
+	printf '%s\n' $(RESET_X_FILES) > $(BUILD)/reset_x/files.f
+	$(SIM_CMD) $(SIM_OPTS) --top tb_reset_x -f $(BUILD)/reset_x/files.f > $(BUILD)/reset_x/sim.log 2>&1 \
+	  || { grep RESET-X $(BUILD)/reset_x/sim.log; exit 1; }
+	grep -q "RESET-X PASS" $(BUILD)/reset_x/sim.log
+	grep RESET-X $(BUILD)/reset_x/sim.log
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the final layout, then the project's own checks:
+# scan shift on the routed netlist, the four-state reset check, the clock
+# tree table from the extracted views at both corners and the floorplan and
+# scan targets on the final DEF.
+.PHONY: signoff
+
+signoff: final views
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB)
+	$(MAKE) reset-x
+	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks \
+	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF)
+
+# ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 

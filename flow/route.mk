@@ -11,8 +11,9 @@ export FINAL_DEF  := $(BUILD)/final/$(TOP).def
 export FINAL_GDS  := $(BUILD)/final/$(TOP).gds
 VIEWS             := $(BUILD)/views
 
-# The final layout comes from the ECO database once that stage has run.
-export FINAL_SOURCE_DB := $(if $(wildcard $(ECO_DB)),$(ECO_DB),$(ROUTE_DB))
+# The final layout always comes from the ECO stage, which passes the routed
+# database through when it has nothing to repair.
+export FINAL_SOURCE_DB := $(ECO_DB)
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
