@@ -67,7 +67,9 @@ foreach entry $channel_plan {
 # ----------------------------------------------------------------------------
 
 # Placement reads the same script again after the scan swap.
-source $build/regions.tcl
+if {$::env(PLACE_REGIONS)} {
+    source $build/regions.tcl
+}
 
 # ----------------------------------------------------------------------------
 #  Power grid

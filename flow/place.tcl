@@ -8,7 +8,9 @@ read_db $::env(SCAN_DB)
 
 # The scan swap recreates every flop, which drops it from its placement
 # region, so the membership is applied again.
-source $::env(BUILD)/floorplan/regions.tcl
+if {$::env(PLACE_REGIONS)} {
+    source $::env(BUILD)/floorplan/regions.tcl
+}
 
 read_liberty $::env(LIB_SLOW)
 foreach view $::env(FLOW_SRAM_LIBS) {

@@ -46,6 +46,12 @@ export CORE_MARGIN        := 12.0
 export SRAM_CHANNEL       := 60.0
 export APB_CHANNEL        := 120.0
 export CENTRE_CORRIDOR    := 480.0
+
+# Flop regions kept each clock region's tree short (run C1, insertion
+# 3.87 ns), but only flops carry module names in the flat netlist, so their
+# logic spread over the die and global routing overflowed by 296,000 tracks
+# across the SRAM rows (run R1). Without them it routes (run R2).
+export PLACE_REGIONS      := 0
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
