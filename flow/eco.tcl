@@ -10,6 +10,9 @@ set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(ROUTE_DB)
 read_corners
+# The tree is built, so the port budgets count from the mean clock arrival
+# at the registers, as at sign-off.
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -35,6 +35,7 @@ read_liberty $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
 foreach view $::env(FLOW_SRAM_LIBS) {
     read_liberty $view
 }
+set ::clock_tree_built 1
 read_sdc $build/func_model.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/${top}_$corner.spef
