@@ -96,6 +96,17 @@ view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.load_layer_props(os.path.join(env["PLATFORM_DIR"], "sky130hd.lyp"))
 view.active_cellview().cell = top
+
+# Routing layers met1 to met4 only: the met5 straps and the fill cover the
+# rest of the picture.
+shown = {(68, 20), (69, 20), (70, 20), (71, 20)}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    properties.visible = (properties.source_layer, properties.source_datatype) in shown
+    view.set_layer_properties(layers, properties)
+    layers.next()
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(env["FINAL_PICTURE"], 800, 620)

@@ -22,7 +22,7 @@ if {$corner eq "layout"} {
         extract_parasitics -ext_model_file $rules
         write_spef $build/${top}_$name.spef
     }
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------
