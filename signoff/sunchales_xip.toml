@@ -27,11 +27,15 @@ sdc  = ["constraints/shift.sdc"]
 #  Macros
 # ----------------------------------------------------------------------------
 
+# The layout reads run-time copies of the SRAM abstracts that give every input
+# pin an antenna gate area, so that the router protects the nets into them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 #  Port drive and load, and shift-mode budgets
