@@ -10,7 +10,7 @@ Run C1: Clock Regions and a Balanced Tree
 =======
 
 Run C1 places the full-size design (64 write-buffer entries, 12 SRAMs) with
-the RTL of commit ``236490c`` on the floorplan with the 480 um corridor
+the RTL of commit ``c39c579`` on the floorplan with the 480 um corridor
 between the small SRAMs, and builds the ``clk_mem`` tree from that
 placement. Timing is read at ss_100C_1v60 and ff_n40C_1v95 with 5% derates,
 10% on the SRAMs and parasitics estimated from the placement, after the
