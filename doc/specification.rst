@@ -482,11 +482,22 @@ advances the pointer, and the second is held in reserve.
 ---------------------
 
 ``clk_mem`` enters at the north centre, passes its scan root mux
-(``u_clocks.u_mux_mem``) and a root buffer, and runs on a trunk of placed
-buffers to a distribution point at the die centre. Branches of matched length
-reach eight taps. Seven taps hold one regional gate each, and the eighth is
-the free-running branch. The tree builder builds only below the taps, and the
-trunk wires use a non-default rule of double width and double spacing.
+(``u_clocks.u_mux_mem``) and a root buffer, and runs on a spine of placed
+buffers down the corridor of the centre column, with a station level with
+each group of taps. The child with the most sinks at each station is driven
+by the station buffer itself, every long branch has a head buffer of its
+own, and near taps share a fan buffer. Seven taps hold one regional gate
+each, and the free-running branch has two taps, one at north centre and one
+at the south edge for the FIFO flag synchronizers. The tree builder builds
+only below the taps, and the trunk wires use a non-default rule of double
+width and double spacing. After the trees are built, delay cells in front of
+the faster taps raise every region's mean arrival to that of the slowest.
+
+The bank gates stand in the APB channel of their column rather than at its
+inner edge, because each way SRAM has its port-0 clock pin on the outer core
+edge and its port-1 clock pin on the inner one. Placement regions that hold
+each clock region's flops near its tap shorten the trees below the taps, but
+they hold only flops, so they are off (section 10 and run R1).
 
 Each gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``xip_clock_gate``, with
 its test enable on ``scan_en``. The taps, their places and their flop counts
@@ -497,8 +508,8 @@ Region     Gate instance             Place                          Est. flops
 ========== ========================= ============================== ========================
 ports      u_clocks.u_gate_ports     north centre                   3,600
 cache      u_clocks.u_gate_cache     centre, between the tag SRAMs  3,200 and 2 SRAM clocks
-bank0      u_clocks.u_gate_bank0     inner edge of west column      260 and 4 SRAM clocks
-bank1      u_clocks.u_gate_bank1     inner edge of east column      260 and 4 SRAM clocks
+bank0      u_clocks.u_gate_bank0     APB channel of west column     260 and 4 SRAM clocks
+bank1      u_clocks.u_gate_bank1     APB channel of east column     260 and 4 SRAM clocks
 wbuf       u_clocks.u_gate_wbuf      centre, above wbuf SRAMs       3,800 and 2 SRAM clocks
 ramseq     u_clocks.u_gate_ramseq    south, east end                400
 flashseq   u_clocks.u_gate_flashseq  south, west end                350
@@ -718,9 +729,10 @@ south edge. Its parts are placed as listed below.
    * - centre column, north
      - AHB ports, remappers and register file
    * - centre column, middle
-     - the two tag SRAMs side by side, cache control between them and the
-       bank columns, then the write-buffer entries and CAM, then the two
-       write-buffer SRAMs
+     - the two tag SRAMs at the sides of the column, one channel from the
+       bank columns, with the cache control in the 480 um corridor between
+       them, then the write-buffer entries and CAM, then the two
+       write-buffer SRAMs at the sides in the same way
    * - centre column, south
      - sequencers, capture FIFOs, PHY launch and capture flops next to their
        pins, HyperRAM in the east half and flash in the west half
@@ -745,6 +757,11 @@ straps are about 1.6 um wide at a pitch of at most 80 um. Signals route on
 met1 to met5, and the block supply pins are the met5 straps at the core
 edge.
 
+The small SRAMs leave a corridor of 480 um between them because no
+vertical routing layer crosses an SRAM. With three gaps of 60 um instead,
+about 800 vertical wires between the ports and the rows below met about 500
+tracks, and global routing overflowed by 41,512 tracks (run G1).
+
 The outline is derived at the first synthesis, from the measured
 standard-cell area *A*\ :sub:`cells`. The core area is
 
@@ -754,6 +771,24 @@ at an aspect ratio of about 1.4:1, and it may not be smaller than the macro
 arrangement of section 13.8. The outline must stay under 7 mm\ :sup:`2`. When
 the macro arrangement sets the outline, the achieved utilization is reported
 against the 55% target with that reason.
+
+The first synthesis gave 0.45 mm\ :sup:`2` of cells, so the formula asks for
+4.1 mm\ :sup:`2` of core, and the macro arrangement sets the outline instead.
+The results are listed below.
+
+================== =========================================
+Figure             Value
+================== =========================================
+Core               2926.06 x 1914.88 um (5.603 mm\ :sup:`2`)
+Die                2950.90 x 1942.08 um (5.731 mm\ :sup:`2`)
+Aspect ratio       1.53 (core)
+Row utilization    about 38% of the rows after placement
+================== =========================================
+
+The 55% starting utilization and the 1.4:1 aspect ratio are therefore not
+reached. The width follows from the two bank columns, the two small SRAMs of
+a row and the corridor, and the height from four 512x32 rows with the APB
+channel.
 
 11 Sizing
 =========
