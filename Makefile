@@ -64,7 +64,7 @@ check: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/kit $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place \
-	       $(BUILD)/early $(BUILD)/equiv $(BUILD)/ci $(STAMPS)
+	       $(BUILD)/early $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/ci $(STAMPS)
 
 # ----------------------------------------------------------------------------
 #  Four-state reset check
@@ -111,17 +111,19 @@ signoff: final views
 CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
-# The sign-off bench runs first, because it finds a fault of the RTL in
-# seconds, ahead of the layout.
+# The bench, its coverage and the mutants run first, because they find a
+# fault of the RTL ahead of the layout. The layout is then built through
+# routing and finishing, and its checks run on the final DEF, the placed DEF
+# and the routed netlist.
 ci:
 	rm -rf $(BUILD)/ci
 	mkdir -p $(BUILD)/ci
-	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/ci/bench
+	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
 	$(timed) $(PYTHON) -m pytest -q tests
-	$(timed) $(MAKE) place
-	$(timed) $(MAKE) check
+	$(timed) $(MAKE) final
+	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF)
 	$(timed) $(MAKE) early
-	$(timed) $(MAKE) equiv
+	$(timed) $(MAKE) equiv-routed
 	cat $(CI_TIMES)
 
 # ----------------------------------------------------------------------------

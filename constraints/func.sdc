@@ -79,6 +79,15 @@ set_input_delay  {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
+# Scan ports. In functional mode scan_en holds every scan mux on its
+# functional input, so these ports carry nothing; they are timed against
+# clk_mem like the other ports so that none is left unconstrained.
+set scan_clock [at_mean_arrival clk_mem]
+set_input_delay  {*}$scan_clock -max 5.0 [get_ports scan_in*]
+set_input_delay  {*}$scan_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_clock -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_out*]
+
 # ----------------------------------------------------------------------------
 #  Capture FIFO crossings
 # ----------------------------------------------------------------------------

@@ -178,12 +178,15 @@ for line in open(os.path.join(platform, "sky130_fd_sc_hd_merged.lef")):
     elif words[:1] == ["SIZE"] and master:
         cell_sizes[master] = float(words[1]) * float(words[3])
 row_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rows)
-cell_area = sum(cell_sizes.get(c[0], 0.0) for c in components.values() if c[0] not in macro_sizes)
+# Filler and decap cells of the final layout count as empty rows.
+spacers = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__fakediode_")
+cell_area = sum(cell_sizes.get(c[0], 0.0) for c in components.values()
+                if c[0] not in macro_sizes and not c[0].startswith(spacers))
 utilization = cell_area / row_area
 way_width = macro_sizes["sky130_sram_2kbyte_1rw1r_32x512_8"][0]
 small_width = macro_sizes["sky130_sram_1kbyte_1rw1r_32x256_8"][0]
 column_top = max(bbox(n)[3] for n in macros if n.startswith("u_bank0."))
-macro_bound_width = 2 * way_width + 2 * small_width + 3 * number("SRAM_CHANNEL")
+macro_bound_width = 2 * way_width + 2 * small_width + 2 * number("SRAM_CHANNEL") + number("CENTRE_CORRIDOR")
 macro_bound = core_width <= macro_bound_width + 0.5 and core_height <= column_top - core[1] + 2.72 + 0.01
 check(len(unplaced) == 0, f"{len(unplaced)} components are not placed")
 target = number("TARGET_UTILIZATION")

@@ -60,3 +60,43 @@ proc report_corner_slack {folder} {
         }
     }
 }
+
+# Keys of sign-off's open items
+proc pending_keys {} {
+    set keys {}
+    if {[file exists signoff/pending]} {
+        set pending [open signoff/pending]
+        while {[gets $pending line] >= 0} {
+            if {[regexp {^(\S+)} $line -> key]} {
+                lappend keys $key
+            }
+        }
+        close $pending
+    }
+    return $keys
+}
+
+# Negative slack of the loaded corners, except where a pending row names its
+# check and corner as sign-off does (slack:setup/func/ss_100C_1v60) or the
+# whole slack check.
+proc slack_faults {top keys} {
+    set faults {}
+    foreach {corner view} {ss ss_100C_1v60 ff ff_n40C_1v95} {
+        foreach {check delay} {setup -max hold -min} {
+            set slack [worst_slack $delay -corner $corner]
+            if {$slack >= 0} continue
+            set item "$check/func/$view"
+            set listed 0
+            foreach key $keys {
+                if {$key eq "$top:slack" || [string match $key "$top:slack:$item"]} {
+                    set listed 1
+                }
+            }
+            puts [format "%-26s %8.3f ns %s" $item $slack [expr {$listed ? "pending" : "fails"}]]
+            if {!$listed} {
+                lappend faults [format "%s slack %.3f ns" $item $slack]
+            }
+        }
+    }
+    return $faults
+}

@@ -166,7 +166,13 @@ write_db $build/$top.odb.new
 extract_corners $build
 report_corner_slack $build
 
-if {$markers > 0 || $antennas > 0 || $opens > 0} {
+set slack_misses [slack_faults $top [pending_keys]]
+if {[llength $slack_misses] > 0} {
+    error "ECO left [join $slack_misses {, }]"
+}
+
+set antenna_listed [expr {[lsearch -glob [pending_keys] "$top:antenna*"] >= 0}]
+if {$markers > 0 || ($antennas > 0 && !$antenna_listed) || $opens > 0} {
     error "ECO left $markers DRC markers, $antennas antenna violations and $opens wiring faults"
 }
 file rename -force $build/$top.odb.new $build/$top.odb

@@ -37,7 +37,28 @@ set opens [check_wiring]
 puts [format "DRC markers        %d" $markers]
 puts [format "wiring faults      %d" $opens]
 
+# Supply pins left without a net after global_connect
 set block [ord::get_db_block]
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            puts "floating supply  [$inst getName]/[[$iterm getMTerm] getName]"
+            incr floating
+        }
+    }
+}
+puts [format "floating supplies  %d" $floating]
+
+# Every shape of each supply, the SRAM rings included, reaches the grid.
+set grid_faults {}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $build/grid_$net.rpt}]} {
+        lappend grid_faults $net
+    }
+}
+
 set decaps 0
 set fills 0
 foreach inst [$block getInsts] {
@@ -58,7 +79,8 @@ puts [format "fill cells         %d" $fills]
 write_def $build/$top.def
 write_db $build/$top.odb.new
 
-if {$markers > 0 || $opens > 0} {
-    error "final layout has $markers DRC markers and $opens wiring faults"
+if {$markers > 0 || $opens > 0 || $floating > 0 || [llength $grid_faults] > 0} {
+    error "final layout has $markers DRC markers, $opens wiring faults,\
+        $floating floating supply pins and grid faults on {$grid_faults}"
 }
 file rename -force $build/$top.odb.new $build/$top.odb

@@ -13,7 +13,8 @@ read_corners
 # The tree is built, so the port budgets count from the mean clock arrival
 # at the registers, as at sign-off.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+with_output_to_variable sdc_messages {read_sdc constraints/func.sdc}
+puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
@@ -40,7 +41,7 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 # The margin keeps the ratios well under the limit, because the SRAM inputs
 # carry only the gate area added to their run-time LEF.
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
+check_placement -verbose -report_file_name $build/placement.rpt
 check_antennas -report_file $build/antenna_global.rpt
 
 estimate_parasitics -global_routing
@@ -76,16 +77,7 @@ if {$markers > 0} {
 # Antenna violations that sign-off's open items list are reported and let
 # through; any other stops the stage.
 set antennas [check_antennas -report_file $build/antenna.rpt]
-set antenna_listed 0
-if {[file exists signoff/pending]} {
-    set pending [open signoff/pending]
-    while {[gets $pending line] >= 0} {
-        if {[string match "$top:antenna*" $line]} {
-            set antenna_listed 1
-        }
-    }
-    close $pending
-}
+set antenna_listed [expr {[lsearch -glob [pending_keys] "$top:antenna*"] >= 0}]
 if {$antennas > 0 && !$antenna_listed} {
     lappend faults "$antennas antenna violations"
 }
@@ -125,6 +117,41 @@ write_db $build/$top.odb.new
 
 extract_corners $build
 report_corner_slack $build
+
+# Slack is judged after the ECO stage, which repairs what routing left.
+
+# ----------------------------------------------------------------------------
+#  Constraints
+# ----------------------------------------------------------------------------
+
+# The timer lists an input that drives nothing as an endpoint. It ends no
+# path, so it is left out, as at sign-off.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
+    > $build/constraints.rpt
+set unconstrained {}
+set text [open $build/constraints.rpt]
+while {[gets $text line] >= 0} {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"} continue
+    lappend unconstrained $name
+    puts "unconstrained      $name"
+}
+close $text
+if {[llength $unconstrained] > 0} {
+    lappend faults "[llength $unconstrained] unconstrained endpoints or clock pins"
+}
+
+set unmatched [regexp -all -line {not found} $sdc_messages]
+if {$unmatched > 0} {
+    lappend faults "$unmatched constraint names that match nothing"
+}
+puts [format "unconstrained      %d" [llength $unconstrained]]
+puts [format "unmatched names    %d" $unmatched]
+
+# ----------------------------------------------------------------------------
+#  Verdict
+# ----------------------------------------------------------------------------
 
 if {[llength $faults] > 0} {
     error "routing left [join $faults {, }]"
