@@ -85,6 +85,50 @@ equiv: $(SYNTH_NETLIST)
 	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
 
 # ----------------------------------------------------------------------------
+#  Equivalence of the routed netlist and the RTL
+# ----------------------------------------------------------------------------
+
+# The netlist is written from the final database without the tap, decap and
+# fill cells. The stitched chains drive the scan outputs, which the RTL ties
+# low, so these ports are taken off the reference and off a copy of the
+# netlist, and the scan controls are held low.
+EQUIV_ROUTED_DIR    := $(BUILD)/equiv_routed
+EQUIV_ROUTED_INPUTS := $(EQUIV_ROUTED_DIR)/inputs
+EQUIV_ROUTED_JOB    := tools/equiv_routed.yaml
+SCAN_OUTPUT_PORT    := scan_out
+SCAN_HELD_PORTS     := $(SCAN_ENABLE_PORT) scan_mode
+PHYSICAL_CELLS      := $(TAP_CELL) $(DECAP_CELLS) $(FILL_CELLS)
+yaml_held           = $(subst @,$(space),$(subst $(space),$(comma)$(space),$(addsuffix :@0,$(strip $(1)))))
+
+.PHONY: equiv-routed
+
+equiv-routed: $(FINAL_DB)
+	rm -rf $(EQUIV_ROUTED_DIR)
+	mkdir -p $(EQUIV_ROUTED_INPUTS)
+	echo 'read_db $(FINAL_DB)' > $(EQUIV_ROUTED_DIR)/netlist.tcl
+	echo 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(EQUIV_ROUTED_DIR)/routed.v' \
+	  >> $(EQUIV_ROUTED_DIR)/netlist.tcl
+	$(PNR_CMD) $(PNR_OPTS) -log $(EQUIV_ROUTED_DIR)/netlist.log $(EQUIV_ROUTED_DIR)/netlist.tcl
+	perl -0pe 's/\n\s*$(SCAN_OUTPUT_PORT),\n/\n/; s/,\n\s*$(SCAN_OUTPUT_PORT)\);/);/;' \
+	     -e 's/^ output (\[\d+:\d+\] )?$(SCAN_OUTPUT_PORT);/ wire $$1$(SCAN_OUTPUT_PORT);/m' \
+	  $(EQUIV_ROUTED_DIR)/routed.v > $(EQUIV_ROUTED_INPUTS)/netlist.v
+	! grep -q '^ *output .*\b$(SCAN_OUTPUT_PORT);' $(EQUIV_ROUTED_INPUTS)/netlist.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_ROUTED_INPUTS)/stages
+	$(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(SRAM_MACROS),--blackbox $(macro)) --remove-port $(SCAN_OUTPUT_PORT) \
+	  -o $(EQUIV_ROUTED_INPUTS)/reference.v --findings $(EQUIV_ROUTED_INPUTS)/reference.findings \
+	  $(RTL_FILES) > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
+	    -e "s|@HELD@|$(call yaml_held,$(SCAN_HELD_PORTS))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    $(EQUIV_ROUTED_JOB) > $(EQUIV_ROUTED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_ROUTED_DIR)) && \
+	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
+
+# ----------------------------------------------------------------------------
 #  Testbench in the project's simulator and in Verilator
 # ----------------------------------------------------------------------------
 
