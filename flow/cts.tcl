@@ -219,12 +219,17 @@ proc build_banks {nets size diameter skew} {
     estimate_parasitics -placement
     set latest 0.0
     set spread 0.0
+    set slew 0.0
     foreach net $nets {
-        set arrivals [lmap pin [sinks_below [get_nets $net]] {late_arrival $pin}]
+        set sinks [sinks_below [get_nets $net]]
+        set arrivals [lmap pin $sinks {late_arrival $pin}]
         set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
         set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+        foreach pin $sinks {
+            set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+        }
     }
-    return [list $latest $spread]
+    return [list $latest $spread $slew]
 }
 
 estimate_parasitics -placement
@@ -232,12 +237,15 @@ set best ""
 foreach setting $::env(CTS_BANK_TREES) {
     lassign [split $setting :] size diameter skew
     begin_trial
-    lassign [build_banks $bank_nets $size $diameter $skew] latest spread
+    lassign [build_banks $bank_nets $size $diameter $skew] latest spread slew
     end_trial -undo
-    puts [format "bank trees %3d sinks in %4d um, skew %.2f: last arrival %.3f ns, spread %.3f ns" \
-        $size $diameter $skew $latest $spread]
-    if {$best eq "" || $latest + $spread < [lindex $best 0]} {
-        set best [list [expr {$latest + $spread}] $size $diameter $skew]
+    puts [format "bank trees %3d sinks in %4d um, skew %.2f: last arrival %.3f ns, spread %.3f ns, slew %.3f ns" \
+        $size $diameter $skew $latest $spread $slew]
+    # A setting whose clock-pin slew breaks the limit is taken only when no
+    # setting keeps it.
+    set score [expr {$latest + $spread + ($slew > $::env(CTS_SINK_SLEW) ? 100.0 : 0.0)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $size $diameter $skew]
     }
 }
 build_banks $bank_nets {*}[lrange $best 1 end]
@@ -324,6 +332,74 @@ foreach cell $delay_cells {
 set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
 
+# ----------------------------------------------------------------------------
+#  Shift balance
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk clocks every register through the four root muxes.
+# The clk_mem trunk and trees are some 4 ns deeper than the pclk and strobe
+# trees, which would put the shift registers of the small roots that far
+# ahead of the rest. Delay cells in front of the scan input (A1) of each
+# small root's mux even out the mean shift arrival; the functional inputs
+# (A0) are not touched. scan_clk is timed here as a clock of its own, which
+# stops at the muxes because scan_mode is held at 0.
+create_clock -name shift_balance -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks shift_balance]
+estimate_parasitics -placement
+
+proc root_depth {sinks mux} {
+    return [expr {[mean_arrival $sinks] - [late_arrival u_clocks.$mux.u_cell/X]}]
+}
+set mem_sinks {}
+dict for {tap output} $tap_outputs {
+    lappend mem_sinks {*}[sinks_below [get_nets -of_objects [get_pins $output]]]
+}
+set shift_target [expr {[late_arrival u_clocks.u_mux_mem.u_cell/A1] + [root_depth $mem_sinks u_mux_mem]}]
+set shift_cells {}
+puts "root             A1 (ns)  below (ns)  delayed (ns)  cells"
+foreach mux {u_mux_pclk u_mux_rck_ram u_mux_rck_flash} {
+    set input u_clocks.$mux.u_cell/A1
+    set sinks [sinks_below [driven_net u_clocks.$mux.u_cell]]
+    set depth [root_depth $sinks $mux]
+    set start [late_arrival $input]
+    set wanted [expr {$shift_target - $depth}]
+    set place [lmap value [[$block findInst u_clocks.$mux.u_cell] getLocation] {
+        expr {double($value) / $dbu}
+    }]
+    set added 0
+    while {1} {
+        set now [late_arrival $input]
+        set best ""
+        set best_gain 0.0
+        foreach cell $::env(CTS_DELAY_CELLS) {
+            begin_trial
+            insert_buffer -buffer_cell $cell -load_pins $input -location $place
+            estimate_parasitics -placement
+            set gain [expr {[late_arrival $input] - $now}]
+            end_trial -undo
+            if {$now + $gain <= $wanted + $tolerance && $gain > $best_gain} {
+                set best $cell
+                set best_gain $gain
+            }
+        }
+        if {$best eq ""} break
+        set buffer [insert_buffer -buffer_cell $best -load_pins $input -location $place \
+            -buffer_name shift_${mux}_$added -net_name shift_${mux}_${added}_clock]
+        lappend shift_cells [get_full_name $buffer]
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "%-16s %8.3f %11.3f %13.3f %6d" $mux $start $depth [expr {[late_arrival $input] - $start}] $added]
+}
+puts [format "shift target %.3f ns at the mean register" $shift_target]
+detailed_placement
+foreach cell $shift_cells {
+    lappend trunk_nets [get_full_name [driven_net $cell]]
+}
+set_dont_touch [get_nets $trunk_nets]
+set_dont_touch [get_cells $shift_cells]
+delete_clock [get_clocks shift_balance]
+
 # Timing repair would otherwise resize the trees below the taps and undo the
 # balance.
 set tree_cells {}
@@ -361,9 +437,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -411,6 +487,26 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/electrical.rpt
 report_clock_skew > $build/clock_skew.rpt
+
+# Clock-pin slew at the slow corner, worst pins first, against the limit
+# that keeps the typical corner within 150 ps
+set clock_slews {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+    lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+set over 0
+foreach entry $clock_slews {
+    if {[lindex $entry 0] > $::env(CTS_SINK_SLEW)} {
+        incr over
+    }
+}
+puts [format "clock pins %d, over %.3f ns at slow: %d" [llength $clock_slews] $::env(CTS_SINK_SLEW) $over]
+foreach entry [lrange $clock_slews 0 9] {
+    lassign $entry slew pin
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+    puts [format "  %.3f %s (driven by %s)" $slew $pin [get_property $driver ref_name]]
+}
 
 write_db $build/$top.odb
 write_def $build/$top.def

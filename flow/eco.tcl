@@ -48,85 +48,98 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-#  Edits and repair
+#  Rounds
 # ----------------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# Repair trades area for slack. Area is cheap on this die (the rows are a
+# third full), and at the default rate the repair stopped 0.1 ns short.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 
-global_route -start_incremental
+# Each round repairs against the last extraction, routes the touched nets
+# and extracts again. Rounds stop once both corners meet setup and hold.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    puts "ECO round $round"
+    # Edits and repair
 
-if {$::env(ECO_EDITS) ne ""} {
-    source $::env(ECO_EDITS)
-} else {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-}
-
-# Cells that kept their master stay where they are, so that only new and
-# resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# ----------------------------------------------------------------------------
-#  Touched nets
-# ----------------------------------------------------------------------------
+    global_route -start_incremental
 
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+    if {$round == 1 && $::env(ECO_EDITS) ne ""} {
+        source $::env(ECO_EDITS)
+    } else {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        dict set touched [$net getName] $net
+
+    # Cells that kept their master stay where they are, so that only new and
+    # resized cells move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts [format "changed cells      %d" $changed]
-puts [format "touched nets       %d" [dict size $touched]]
+    check_placement -verbose
 
-global_route -end_incremental
+    # Touched nets
 
-# ----------------------------------------------------------------------------
-#  Detailed route
-# ----------------------------------------------------------------------------
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts [format "changed cells      %d" $changed]
+    puts [format "touched nets       %d" [dict size $touched]]
 
-# A round with no change keeps its wires, and the router is skipped.
-if {[dict size $touched] > 0} {
-    detailed_route -output_drc $build/route_drc.rpt -verbose 1
-    if {[check_antennas] > 0} {
-        repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    global_route -end_incremental
+
+    # Detailed route
+
+    # A round with no change keeps its wires, and the router is skipped.
+    if {[dict size $touched] > 0} {
         detailed_route -output_drc $build/route_drc.rpt -verbose 1
+        if {[check_antennas] > 0} {
+            repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+            detailed_route -output_drc $build/route_drc.rpt -verbose 1
+        }
+    }
+
+    extract_corners $build
+    report_corner_slack $build
+    if {$changed == 0 || ([worst_slack -max] >= 0 && [worst_slack -min] >= 0)} {
+        break
     }
 }
 

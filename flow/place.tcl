@@ -43,11 +43,12 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 
-# scan_en is held by case analysis here, which hides its load. Free it while
-# repairing so that its scan flops get a buffer tree.
-unset_case_analysis [get_ports scan_en]
+# scan_en and scan_mode are held by case analysis here, which hides their
+# loads. Free them while repairing so that the scan flops, the root mux
+# selects and the reset bypasses get buffer trees.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 detailed_placement
 

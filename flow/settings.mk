@@ -105,8 +105,13 @@ export FREE_TAP_OFFSET       := 60
 # Trees below the taps
 export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW          := 0.3
-export CTS_CLUSTER_SIZE      := 40
-export CTS_CLUSTER_DIAMETER  := 150
+# Leaves of 40 registers in 150 um left 2,736 clock pins at 173 ps at the
+# typical corner, against sign-off's 150 ps. Half the load per leaf driver.
+export CTS_CLUSTER_SIZE      := 20
+export CTS_CLUSTER_DIAMETER  := 100
+# Slowest clock-pin slew at the slow corner that keeps the typical corner
+# within 150 ps
+export CTS_SINK_SLEW         := 0.22
 export CTS_HOLD_MARGIN       := 0.12
 
 # Bank tree settings tried in turn: cluster size, diameter (um) and skew (ns)
@@ -165,6 +170,11 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # Parasitics from a sign-off run (its parasitics folder) and a Tcl file of
 # edits; with neither, the round extracts and repairs timing at both corners.
 export ECO_PARASITICS          ?=
-export ECO_EDITS               ?=
+export ECO_EDITS               ?= flow/eco_port_clock.tcl
+export ECO_PORT_CLOCK_BUFFER   := sky130_fd_sc_hd__clkbuf_2
 export ECO_SETUP_MARGIN        := 0.05
 export ECO_HOLD_MARGIN         := 0.15
+# Rounds of repair, routing and extraction, and the area a repair may spend
+# for one percent of the period
+export ECO_ROUNDS              := 3
+export ECO_AREA_PER_PERIOD     := 20
