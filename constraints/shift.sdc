@@ -68,6 +68,75 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_mem_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_mem_n rst_apb_n}]
 
 # ----------------------------------------------------------------------------
+#  Functional crossings between clock roots
+# ----------------------------------------------------------------------------
+
+# In shift, scan_clk clocks all four roots, so the paths that func times as
+# crossings between clk_mem, pclk, rck_ram and rck_flash meet here under one
+# clock. Their flop D inputs capture nothing in shift: scan_en selects the
+# scan input of every scan flop, and the synchronizer first stages, which
+# are not scanned, feed only the D inputs of scan flops. The scan shift test
+# of the routed netlist shows it: every chain flushes its random pattern
+# exactly with the functional logic live (tests/cases/scan_shift.toml), and
+# fails once one flop's scan enable is held low so that it takes its D input
+# (tests/cases/scan_capture.toml). These D inputs therefore keep the func
+# bound and lose their hold check, as crossings do in func. Scan inputs,
+# resets, latches and SRAM pins between roots keep every check.
+
+# Registers, latches and SRAMs clocked below a root mux
+proc shift_root_sinks {mux} {
+    set sinks {}
+    set front [get_nets -of_objects [get_pins $mux/X]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)|__s?dl?clkp} [get_property $cell ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend sinks $cell
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+# D inputs of the flip-flops among those sinks
+proc shift_flop_data_pins {sinks} {
+    set pins {}
+    foreach cell $sinks {
+        if {![regexp {__s?df} [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+set shift_sinks [dict create]
+set shift_data [dict create]
+foreach root {mem pclk rck_ram rck_flash} {
+    set sinks [shift_root_sinks u_clocks.u_mux_$root.u_cell]
+    dict set shift_sinks $root $sinks
+    dict set shift_data $root [shift_flop_data_pins $sinks]
+}
+
+# The bounds are those of func: two clk_mem periods for the register
+# handshake, half a period for the capture FIFO pointers and words.
+foreach {from to bound} {pclk mem 20.0 mem pclk 20.0 rck_ram mem 5.0 mem rck_ram 5.0 \
+                         rck_flash mem 5.0 mem rck_flash 5.0} {
+    # A functional crossing between two roots keeps its func bound in shift.
+    set_max_delay $bound -ignore_clock_latency -from [dict get $shift_sinks $from] -to [dict get $shift_data $to]
+    # Its D inputs capture nothing in shift (see above), so hold is not checked.
+    set_false_path -hold -from [dict get $shift_sinks $from] -to [dict get $shift_data $to]
+}
+
+# ----------------------------------------------------------------------------
 #  Derates
 # ----------------------------------------------------------------------------
 

@@ -76,16 +76,16 @@ proc pending_keys {} {
     return $keys
 }
 
-# Negative slack of the loaded corners, except where a pending row names its
-# check and corner as sign-off does (slack:setup/func/ss_100C_1v60) or the
-# whole slack check.
-proc slack_faults {top keys} {
+# Negative slack of the loaded corners in one mode, except where a pending
+# row names its check, mode and corner as sign-off does
+# (slack:setup/func/ss_100C_1v60) or the whole slack check.
+proc slack_faults {top mode keys} {
     set faults {}
     foreach {corner view} {ss ss_100C_1v60 ff ff_n40C_1v95} {
         foreach {check delay} {setup -max hold -min} {
             set slack [worst_slack $delay -corner $corner]
             if {$slack >= 0} continue
-            set item "$check/func/$view"
+            set item "$check/$mode/$view"
             set listed 0
             foreach key $keys {
                 if {$key eq "$top:slack" || [string match $key "$top:slack:$item"]} {

@@ -167,6 +167,27 @@ foreach entry $trunk_nodes {
     lappend trunk_cells [get_full_name $buffer]
 }
 
+# A tap serves one region. Where the plan hangs two gates on one trunk
+# buffer (ramseq and flashseq at the south edge), each of them gets a tap
+# buffer of its own at its gate.
+foreach region $regions {
+    set input [dict get $tap_inputs $region]
+    set gates 0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $input]] -filter "direction == input"] {
+        if {[regexp {__s?dl?clkp} [get_property [get_cells -of_objects $load] ref_name]]} {
+            incr gates
+        }
+    }
+    if {$gates < 2} continue
+    set place [lmap value [[$block findInst u_clocks.u_gate_$region.u_cell] getLocation] {
+        expr {double($value) / $dbu}
+    }]
+    set buffer [insert_buffer -buffer_cell $::env(FREE_TAP_BUFFER) -load_pins $input -location $place \
+        -buffer_name tap_$region -net_name clk_tap_$region]
+    lappend trunk_cells [get_full_name $buffer]
+    puts "tap $region gets its own buffer"
+}
+
 # ----------------------------------------------------------------------------
 #  Legal places and wide wires for the trunk
 # ----------------------------------------------------------------------------

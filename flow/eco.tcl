@@ -1,19 +1,26 @@
 # ============================================================================
-#  eco.tcl    Timing ECO round on the routed database
+#  eco.tcl    Timing ECO rounds on the routed database, in one mode
 # ============================================================================
+
+# ECO_MODE names the mode (func or shift), ECO_SOURCE_DB the database in and
+# ECO_FOLDER the stage folder. The func rounds repair slew, setup and hold;
+# the shift rounds repair hold only, since shift has a 40 ns period and its
+# hold misses lie on paths between clock roots, which func times as bounded
+# crossings.
 
 source flow/corners.tcl
 
 set top   $::env(TOP)
-set build $::env(BUILD)/eco
+set mode  $::env(ECO_MODE)
+set build $::env(ECO_FOLDER)
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_SOURCE_DB)
 read_corners
 # The tree is built, so the port budgets count from the mean clock arrival
 # at the registers, as at sign-off.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
@@ -24,10 +31,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 #  Parasitics
 # ----------------------------------------------------------------------------
 
-# Sign-off's own SPEF is preferred, since the round then repairs what sign-off
-# reported.
+# Sign-off's own SPEF of the routed layout is preferred in func, since the
+# round then repairs what sign-off reported.
 set parasitics $::env(ECO_PARASITICS)
-if {$parasitics ne ""} {
+if {$parasitics ne "" && $mode eq "func"} {
     read_spef -corner ss $parasitics/ss_100C_1v60.spef
     read_spef -corner ff $parasitics/ff_n40C_1v95.spef
 } else {
@@ -56,7 +63,9 @@ foreach inst [$block getInsts] {
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 
 # Each round repairs against the last extraction, routes the touched nets
-# and extracts again. Rounds stop once both corners meet setup and hold.
+# and extracts again. Rounds stop once both corners meet hold and setup
+# with ECO_SETUP_EXIT in hand, since filling and the last extraction moved
+# setup by up to 0.04 ns.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "ECO round $round"
     # Edits and repair
@@ -68,11 +77,25 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     global_route -start_incremental
 
-    if {$round == 1 && $::env(ECO_EDITS) ne ""} {
-        source $::env(ECO_EDITS)
-    } else {
+    if {$mode eq "shift" && $round == 1 && $::env(ECO_SHIFT_EDITS) ne ""} {
+        source $::env(ECO_SHIFT_EDITS)
+    }
+    if {$mode eq "func"} {
+        if {$round == 1 && $::env(ECO_EDITS) ne ""} {
+            source $::env(ECO_EDITS)
+        }
+        # Sign-off times the scan controls unheld for slew, so they are freed
+        # here as in placement.
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+        repair_design
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    } elseif {[worst_slack -min] < 0} {
+        # Shift hold buffers go on paths that func times too, so shift is
+        # repaired only where it misses, with no margin; the func check of
+        # the result follows this stage.
+        repair_timing -hold -hold_margin 0.0
     }
 
     # Cells that kept their master stay where they are, so that only new and
@@ -138,7 +161,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     extract_corners $build
     report_corner_slack $build
-    if {$changed == 0 || ([worst_slack -max] >= 0 && [worst_slack -min] >= 0)} {
+    if {$changed == 0 || ([worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0)} {
         break
     }
 }
@@ -179,7 +202,7 @@ write_db $build/$top.odb.new
 extract_corners $build
 report_corner_slack $build
 
-set slack_misses [slack_faults $top [pending_keys]]
+set slack_misses [slack_faults $top $mode [pending_keys]]
 if {[llength $slack_misses] > 0} {
     error "ECO left [join $slack_misses {, }]"
 }

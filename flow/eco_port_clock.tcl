@@ -7,9 +7,9 @@
 # alone take about 0.45 ns from every path that starts at an input, and the
 # port registers of the free branch, whose late arrival is already near the
 # mean, miss setup by up to 0.1 ns. Each such register gets a clock buffer
-# of its own off its leaf net, which moves its capture some 0.15 ns later
-# and keeps it within the port skew allowed around the mean. Repair follows
-# as in any round.
+# of its own off its leaf net, which moves its capture some 0.4 ns later
+# and keeps it within the port skew allowed around the mean. The round's
+# repair follows.
 
 set port_registers {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
@@ -29,6 +29,3 @@ foreach pin $port_registers {
     puts "port register clock delayed: $pin"
 }
 puts [format "port registers delayed %d" [llength $port_registers]]
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

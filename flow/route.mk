@@ -6,13 +6,16 @@ KLAYOUT ?= klayout
 
 export ROUTE_DB   := $(BUILD)/route/$(TOP).odb
 export ECO_DB     := $(BUILD)/eco/$(TOP).odb
+export SHIFT_DB   := $(BUILD)/eco_shift/$(TOP).odb
 export FINAL_DB   := $(BUILD)/final/$(TOP).odb
 export FINAL_DEF  := $(BUILD)/final/$(TOP).def
 export FINAL_GDS  := $(BUILD)/final/$(TOP).gds
 VIEWS             := $(BUILD)/views
 
-# The final layout always comes from the ECO stage, which passes the routed
-# database through when it has nothing to repair.
+# The final layout always comes from the ECO stages, shift first and then
+# func, each of which passes its database through when it has nothing to
+# repair. Shift only adds delay on scan_clk's own mux inputs and, where it
+# misses, hold buffers; func then repairs what those touched.
 export FINAL_SOURCE_DB := $(ECO_DB)
 
 # ----------------------------------------------------------------------------
@@ -20,7 +23,10 @@ export FINAL_SOURCE_DB := $(ECO_DB)
 # ----------------------------------------------------------------------------
 
 ROUTE_INPUTS := $(CTS_DB) $(KIT_VIEWS) flow/route.tcl flow/corners.tcl constraints/func.sdc flow/settings.mk
-ECO_INPUTS   := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl constraints/func.sdc flow/settings.mk \
+SHIFT_INPUTS := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl $(ECO_SHIFT_EDITS) \
+                constraints/shift.sdc flow/settings.mk
+ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/corners.tcl \
+                constraints/func.sdc constraints/shift.sdc flow/settings.mk \
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 FINAL_INPUTS := $(FINAL_SOURCE_DB) flow/final.tcl flow/settings.mk
 GDS_INPUTS   := $(FINAL_DB) $(KIT_VIEWS) flow/gds.py flow/settings.mk
@@ -29,6 +35,7 @@ VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl constraints/func.sdc con
 
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco:   $(ECO_INPUTS) FORCE
+$(STAMPS)/eco_shift: $(SHIFT_INPUTS) FORCE
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 $(STAMPS)/gds:   $(GDS_INPUTS) FORCE
 $(STAMPS)/views: $(VIEWS_INPUTS) FORCE
@@ -37,11 +44,13 @@ $(STAMPS)/views: $(VIEWS_INPUTS) FORCE
 #  Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route eco final views
+.PHONY: route eco eco-shift final views
 
 route: $(ROUTE_DB)
 
 eco: $(ECO_DB)
+
+eco-shift: $(SHIFT_DB)
 
 final: $(FINAL_GDS) $(BUILD)/final/layout.png
 
@@ -56,10 +65,22 @@ $(ROUTE_DB): $(STAMPS)/route
 	/usr/bin/time -v -o $(BUILD)/route/time.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/route/route.log flow/route.tcl
 
+# Shift balance and hold on the routed database
+$(SHIFT_DB): $(STAMPS)/eco_shift
+	mkdir -p $(BUILD)/eco_shift
+	/usr/bin/time -v -o $(BUILD)/eco_shift/time.log \
+	  env ECO_MODE=shift ECO_SOURCE_DB=$(ROUTE_DB) ECO_FOLDER=$(BUILD)/eco_shift \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_shift/eco.log flow/eco.tcl
+
+# Slew, setup and hold in func, then shift slack again on the result
 $(ECO_DB): $(STAMPS)/eco
 	mkdir -p $(BUILD)/eco
 	/usr/bin/time -v -o $(BUILD)/eco/time.log \
+	  env ECO_MODE=func ECO_SOURCE_DB=$(SHIFT_DB) ECO_FOLDER=$(BUILD)/eco \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	env CHECK_MODE=shift CHECK_DB=$(ECO_DB) CHECK_FOLDER=$(BUILD)/eco/shift \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco/shift_check.log flow/slack_check.tcl || \
+	  { rm -f $(ECO_DB); exit 1; }
 
 $(FINAL_DB): $(STAMPS)/final
 	mkdir -p $(BUILD)/final

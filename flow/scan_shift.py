@@ -87,6 +87,20 @@ if broken:
     netlist.write_text(text)
     print(f"chain {broken['chain']}: flop {position} ({flops[position]}) bypassed")
 
+# A capture case holds one flop's scan enable low, so that in shift it takes
+# its functional D input, which the chain must then show.
+captured = case.get("capture")
+if captured:
+    flop = order[captured["chain"]][captured["position"]]
+    start, end = instance_span(flop)
+    enable = re.compile(r"\.SCE\(([^)]*)\)").search(text, start, end)
+    if enable is None:
+        sys.exit(f"instance {flop} has no SCE pin")
+    text = text[:enable.start(1)] + "1'b0" + text[enable.end(1):]
+    netlist = out / "netlist_capture.v"
+    netlist.write_text(text)
+    print(f"chain {captured['chain']}: flop {captured['position']} ({flop}) takes its D input in shift")
+
 # ----------------------------------------------------------------------------
 #  Pattern
 # ----------------------------------------------------------------------------

@@ -171,10 +171,14 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # edits; with neither, the round extracts and repairs timing at both corners.
 export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_port_clock.tcl
-export ECO_PORT_CLOCK_BUFFER   := sky130_fd_sc_hd__clkbuf_2
-export ECO_SETUP_MARGIN        := 0.05
+export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
+export ECO_PORT_CLOCK_BUFFER   := sky130_fd_sc_hd__clkdlybuf4s15_1
+# Sign-off's extraction read setup 0.07 ns worse than the flow's own on the
+# same layout, so the repair keeps that in hand.
+export ECO_SETUP_MARGIN        := 0.12
 export ECO_HOLD_MARGIN         := 0.15
 # Rounds of repair, routing and extraction, and the area a repair may spend
 # for one percent of the period
 export ECO_ROUNDS              := 3
+export ECO_SETUP_EXIT          := 0.05
 export ECO_AREA_PER_PERIOD     := 20
