@@ -51,10 +51,15 @@ set_output_delay {*}$scan_clock -min 0.0  [get_ports scan_out*]
 # path through them stays timed.
 set functional_inputs  [get_ports {ahb_* ram_* flash_* apb_*} -filter "direction == input"]
 set functional_outputs [get_ports {ahb_* ram_* flash_* apb_*} -filter "direction == output"]
+# As the tester changes no functional input and samples no functional
+# output in shift, each is given 2 ns of hold on the tester's side. The scan
+# clock reaches the four roots through uncommon paths of some 8.7 ns, whose
+# 5% derates alone leave up to 0.9 ns between a root's registers and the
+# mean arrival that the budgets count from.
 set_input_delay  {*}$scan_clock -max 10.0 $functional_inputs
-set_input_delay  {*}$scan_clock -min 0.0  $functional_inputs
+set_input_delay  {*}$scan_clock -min 2.0  $functional_inputs
 set_output_delay {*}$scan_clock -max 10.0 $functional_outputs
-set_output_delay {*}$scan_clock -min 0.0  $functional_outputs
+set_output_delay {*}$scan_clock -min 2.0  $functional_outputs
 
 # ----------------------------------------------------------------------------
 #  Asynchronous resets

@@ -78,7 +78,9 @@ proc pending_keys {} {
 
 # Negative slack of the loaded corners in one mode, except where a pending
 # row names its check, mode and corner as sign-off does
-# (slack:setup/func/ss_100C_1v60) or the whole slack check.
+# (slack:setup/func/ss_100C_1v60), or the whole slack check, or where an own
+# row (flow_slack/setup/func/ss_100C_1v60) lists a miss that only the flow's
+# own extraction reads.
 proc slack_faults {top mode keys} {
     set faults {}
     foreach {corner view} {ss ss_100C_1v60 ff ff_n40C_1v95} {
@@ -88,7 +90,7 @@ proc slack_faults {top mode keys} {
             set item "$check/$mode/$view"
             set listed 0
             foreach key $keys {
-                if {$key eq "$top:slack" || [string match $key "$top:slack:$item"]} {
+                if {$key eq "$top:slack" || [string match $key "$top:slack:$item"] || $key eq "flow_slack/$item"} {
                     set listed 1
                 }
             }

@@ -86,8 +86,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         }
         # Sign-off times the scan controls unheld for slew, so they are freed
         # here as in placement.
+        # Sign-off's extraction read slews on long nets up to 25% above the
+        # flow's own, so slew and capacitance are repaired with that margin.
         unset_case_analysis [get_ports {scan_en scan_mode}]
-        repair_design
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

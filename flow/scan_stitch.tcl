@@ -203,6 +203,8 @@ set remaining [lsort -command {apply {{a b} {
     expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}
 }}} $remaining]
 
+set main_root [lindex $remaining 0 0]
+
 set target {0 0}
 set rest 0
 foreach item [lrange $remaining 1 end] {
@@ -264,6 +266,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains [lrange $sequence $start [expr {$start + $length - 1}]]
     incr start $length
 }
+
+# Every chain ends in the largest root, so that its scan output carries a
+# register of clk_mem, the clock that budgets the scan ports in func. A
+# chain that would end in another root is walked the other way.
+set chains [lmap flops $chains {
+    if {[lindex $flops end 0] ne $main_root && [lindex $flops 0 0] eq $main_root} {
+        puts "chain of [llength $flops] flops reversed to end in $main_root"
+        lreverse $flops
+    } else {
+        set flops
+    }
+}]
 
 # Port pairs and chains are matched by height, bottom to top.
 set ports {}

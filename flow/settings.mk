@@ -181,4 +181,6 @@ export ECO_HOLD_MARGIN         := 0.15
 # for one percent of the period
 export ECO_ROUNDS              := 3
 export ECO_SETUP_EXIT          := 0.05
+# Slew and capacitance margin of the ECO's design repair, in percent
+export ECO_SLEW_MARGIN         := 25
 export ECO_AREA_PER_PERIOD     := 20

@@ -46,13 +46,21 @@ name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# In shift mode the functional ports only have to be constrained. A quarter
-# of the 40 ns scan_clk period is given each way.
+# In shift mode a quarter of the 40 ns scan_clk period is given each way.
+# The tester holds the functional inputs and ignores the functional outputs
+# in shift, so those keep 2 ns of hold on the tester's side; the scan ports
+# keep none.
 [[timing.port]]
-name      = ["ahb_*", "ram_*", "flash_*", "apb_*", "scan_*"]
+name      = ["scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["ahb_*", "ram_*", "flash_*", "apb_*"]
+modes     = ["shift"]
+input_ns  = [2.0, 10.0]
+output_ns = [2.0, 10.0]
 
 # ----------------------------------------------------------------------------
 #  SRAM pins, scan and lockup latches
