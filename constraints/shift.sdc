@@ -98,7 +98,13 @@ proc shift_root_sinks {mux} {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
                 if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)|__s?dl?clkp} [get_property $cell ref_name]]} {
-                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                    # An output left unconnected ends the walk there.
+                    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                        set loaded [get_nets -quiet -of_objects $output]
+                        if {$loaded ne "" && $loaded ne "NULL"} {
+                            lappend next $loaded
+                        }
+                    }
                 } else {
                     lappend sinks $cell
                 }

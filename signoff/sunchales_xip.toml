@@ -46,6 +46,15 @@ name    = "*"
 driver  = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# In func the scan ports carry nothing, since scan_en holds every scan flop
+# on its functional input; they are given half the clk_mem period each way,
+# so that none is left unconstrained.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # In shift mode a quarter of the 40 ns scan_clk period is given each way.
 # The tester holds the functional inputs and ignores the functional outputs
 # in shift, so those keep 2 ns of hold on the tester's side; the scan ports
