@@ -8,6 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set latch_master  [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set gate_master   [$db findMaster sky130_fd_sc_hd__and2_2]
 
 # ----------------------------------------------------------------------------
 #  Helpers
@@ -376,7 +377,9 @@ foreach flops $chains {
         set source_clock [[$inst findITerm CLK] getNet]
     }
 
-    # The port's tie is taken off, and a buffer beside the last flop drives it.
+    # The port's tie is taken off, and an AND gate beside the last flop drives
+    # it with scan_mode, so that scan_out stays 0 in func mode as the
+    # interface specification requires.
     set scan_out [$block findBTerm "scan_out\[$port\]"]
     set port_net [$scan_out getNet]
     set driver [driver_of $port_net]
@@ -385,9 +388,10 @@ foreach flops $chains {
         $driver disconnect
         drop_unloaded $old
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
     place_at $buffer $source_point
     [$buffer findITerm A] connect $source_net
+    [$buffer findITerm B] connect [[$block findBTerm scan_mode] getNet]
     [$buffer findITerm X] connect $port_net
     incr wire [distance $source_point [pin_center $scan_out]]
 
