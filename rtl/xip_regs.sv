@@ -102,7 +102,7 @@ module xip_regs (
     logic [1:0]  ram_flag_clear_d;
     logic [1:0]  flash_flag_clear_d;
 
-    logic        enable_q [32];
+    logic        enable_q [31:0];
     logic [19:0] base_q   [32];
     logic [19:0] limit_q  [32];
     logic [13:0] offset_q [32];

@@ -53,7 +53,7 @@ module xip_wbuf #(
     // entries
     logic [WB_ENTRIES-1:0] entry_valid_q;
     logic [WB_ENTRIES-1:0] entry_draining_q;
-    logic [25:5]           entry_line_q [WB_ENTRIES];
+    logic [20:0]           entry_line_q [WB_ENTRIES];   // line address bits 25:5
     logic [31:0]           entry_mask_q [WB_ENTRIES];
     logic [5:0]            head_q;
     logic [5:0]            tail_q;
