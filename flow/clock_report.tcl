@@ -89,7 +89,10 @@ foreach {region net} $roots {
     foreach pin [sinks_below $net] {
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $pin]
-        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+        if {[regexp {__diode} [get_property $cell ref_name]]} {
+            # An antenna diode on a clock net is a load, not a sink.
+            continue
+        } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
             set kind macro
         } elseif {[regexp {__s?dl?clkp} [get_property $cell ref_name]]} {
             set kind gate
