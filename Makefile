@@ -96,13 +96,19 @@ reset-x:
 # scan targets on the final DEF.
 .PHONY: signoff
 
+# Every step runs, and the target fails at the end if any of them failed.
+# The level is flat, so the sign-off run's timing is the flat timing.
 signoff: final views
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB)
-	$(MAKE) reset-x
+	@failed=""; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || failed="$$failed signoff"; \
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
+	$(MAKE) reset-x || failed="$$failed reset-x"; \
 	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks \
-	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef
-	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF)
+	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # ----------------------------------------------------------------------------
 #  Continuous integration

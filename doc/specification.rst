@@ -706,8 +706,29 @@ length. The chains are stitched by location after global placement. A chain
 stays within one functional root where it can, and a lockup latch
 (``sky130_fd_sc_hd__dlxtn``) is inserted wherever it crosses between roots.
 The scan ports are declared in the RTL, and ``scan_out`` is tied to 0 there
-until stitching. The scan inputs and outputs, and the functional ports in shift mode, are
-budgeted at 10 ns each way against ``scan_clk``, a quarter of its period.
+until stitching. Every chain ends in the ``clk_mem`` root, so that each scan
+output carries a ``clk_mem`` register; a chain that would end in another root
+is walked the other way. The scan inputs and outputs, and the functional
+ports in shift mode, are budgeted at 10 ns each way against ``scan_clk``, a
+quarter of its period. The tester changes no functional input and samples no
+functional output in shift, so those ports keep 2 ns of hold on the tester's
+side; the scan ports keep none. In ``func`` the scan ports carry nothing and
+are budgeted at 5 ns each way against ``clk_mem``.
+
+In shift mode ``scan_clk`` reaches all four roots, and the ``clk_mem`` root is
+about 4 ns deeper than the others. Delay cells in front of the scan input of
+the ``pclk``, ``rck_ram`` and ``rck_flash`` root muxes bring the mean shift
+arrival of each root to that of ``clk_mem``: they are sized on placement
+estimates when the tree is built and corrected on the extracted wires before
+the functional ECO. Their functional inputs are not touched. The paths that
+``func`` times as crossings between roots meet under one clock in shift.
+They keep their ``func`` bounds there, and their flop D inputs lose the hold
+check: in shift every scan flop loads its scan input, and the synchronizer
+first stages, which are not scanned, feed only D inputs of scan flops. The
+scan shift test shows it, since every chain flushes its random pattern
+exactly with the functional logic live, and fails as soon as one flop takes
+its D input (``tests/cases/scan_capture.toml``). Scan inputs, resets, latches
+and SRAM pins between roots keep every check.
 
 10 Floorplan
 ============
@@ -782,7 +803,7 @@ Figure             Value
 Core               2926.06 x 1914.88 um (5.603 mm\ :sup:`2`)
 Die                2950.90 x 1942.08 um (5.731 mm\ :sup:`2`)
 Aspect ratio       1.53 (core)
-Row utilization    about 38% of the rows after placement
+Row utilization    27.9% of the rows, final layout (cells and taps)
 ================== =========================================
 
 The 55% starting utilization and the 1.4:1 aspect ratio are therefore not
@@ -799,7 +820,9 @@ every value. The first synthesis at 64 entries gave 45,758 cells (9,557
 registers), and placement with scan, repair and the clock gates gave 63,585
 cells without taps. This is below the plan's 80,000 placed cells at the top
 of the range, so ``WB_ENTRIES`` stays at 64 and the planned size of this
-specification is corrected to about 64,000 placed cells. No logic is added
+specification is corrected to about 64,000 placed cells. The frozen RTL
+(section 16) synthesizes to 65,247 instances (64,527 cells by sign-off's
+count, 9,717 registers) and places to 62,069 cells without taps. No logic is added
 to reach a count. The synthesized cell count stays far below the locked
 ceiling of 160,000.
 
@@ -810,7 +833,7 @@ ceiling of 160,000.
 --------------
 
 The self-checking testbench is written from this specification and the
-interface specification by an author other than the RTL's, with models of the
+interface specification, independently of the RTL, with models of the
 AHB masters, the APB master, the HyperRAM with its PHY and the flash with its
 PHY. It checks every read against a reference memory that follows the
 ordering rules of the interface specification, and the SRAM wrapper
@@ -980,6 +1003,16 @@ and measured in the first placed run. The skew target of 0.4 ns leaves
 pins and aimed at 0.2 ns against the 0.5 ns limit, because a target of
 0.3 ns would use the whole window of their port registers.
 
+As built, the trunk reaches the taps in 2.0 to 3.3 ns at ss_100C_1v60 and
+the trees below them take 2.5 to 3 ns in up to seven levels, so the final
+layout has 5.57 ns of insertion at the latest register (5.04 to 5.31 ns
+mean by region) against the 4.0 ns limit, and 2.00 ns at ff_n40C_1v95. The
+taps are balanced on placement estimates and lie within 0.26 ns of one
+another once routed, but the SRAM clock pins of the bank columns come
+0.3 ns early and the port registers that the ECO delays (section 15) 0.45 ns
+late, for 0.83 ns of skew across the regions against 0.6 ns (0.33 ns at
+ff_n40C_1v95). Both stay open. The rck trees have 0.06 and 0.08 ns of skew.
+
 13.6 Gate enable path
 ---------------------
 
@@ -1080,3 +1113,32 @@ and the case stays open.
 
 After ``CTRL.CACHE_INV``, lines of a fill in progress can be valid. Software
 invalidates only while the flash sequencer is idle.
+
+The address-phase decode of the AHB ports (window compare, ``HRESP`` and the
+read start) runs in the cycle the address arrives. With the 4.5 ns input
+budget counted from a mean ``clk_mem`` arrival of 5.3 ns, the 5% derates on
+that insertion take about 0.5 ns from every input path, and the system
+port's decode has no slack to spare: the final ECO gives the port
+registers that miss a clock delay cell of their own, and the flow's
+extraction still reads 0.06 ns short where sign-off's reads it met (run
+S1). Registering the decode one cycle later, or a shorter tree, would
+remove the weakness.
+
+The ``clk_mem`` insertion (5.57 ns) and skew across regions (0.83 ns) miss
+their limits of 4.0 and 0.6 ns (section 13.5).
+
+One to five nets into SRAM data-in pins break the via4 gate-area ratio,
+reckoned with the 0.06 um\ :sup:`2` gate area that the run-time SRAM
+abstract gives each input, where they come down from met5 beside the macro;
+the antenna repair finds no rows for a diode beside those pins.
+
+16 RTL Freeze
+=============
+
+RTL freeze is declared on the RTL of commit ``b6b9e0d``, the last commit that
+changed ``rtl/``. That commit changed only how two register arrays are
+declared, so that the sign-off run's RTL comparison pairs their registers by
+name (run S1); the logic is that of commit ``c39c579``. After the freeze, an
+RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit. The open items of section 15 that would call for one
+are the address-phase decode and design review case C3.
