@@ -31,8 +31,23 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 # Overflow stops the stage here, ahead of a detailed route that could not
-# close. The report lists the crowded gcells and their nets.
+# close, unless signoff/pending lists it (global_route_overflow). The report
+# lists the crowded gcells and their nets; the router itself goes on.
 global_route -congestion_report_file $build/congestion.rpt -verbose
+set overflow 0
+if {[file exists $build/congestion.rpt]} {
+    set report [open $build/congestion.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr overflow
+        }
+    }
+    close $report
+}
+puts [format "congested gcells   %d" $overflow]
+if {$overflow > 0 && "global_route_overflow" ni [pending_keys]} {
+    error "global routing left $overflow congested gcells, see $build/congestion.rpt"
+}
 
 # ----------------------------------------------------------------------------
 #  Antennas
