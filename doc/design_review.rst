@@ -10,16 +10,15 @@ Sunchales-XIP Design Review
 ========
 
 The architecture plan was reviewed against the hand-off sheet before any
-design work, by readers who had no part in writing it and who were given only
-the requirements and the plan. They worked concrete cases through it and
-recomputed its budgets, and each finding below comes with the case that
-fails. The plan was fixed for every finding. Four further cases raised
+design work: concrete cases were worked through it and its budgets were
+recomputed, and each finding below comes with the case that fails. The plan
+was fixed for every finding. Four further cases raised
 against the plan are listed as C1 to C4, with the rules of the design
 specification, section 14.
 
-The findings, their fixes and the runs that cover them are listed below. A
-status of open means that the covering run has not happened yet, and none
-has run so far.
+The findings, their fixes and the runs that cover them are listed below,
+with the result of the covering test or run. A status of open means that the
+covering run has not met the finding's target.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +143,8 @@ has run so far.
        synthesis. If the macros set it, the achieved utilization is reported
        with that reason.
      - first synthesis and floorplan report
-     - reported: the macros set the outline, 38% row utilization (run P3)
+     - reported: the macros set the outline, 27.9% row utilization on the
+       final layout against the 55% target (runs R5 and S2)
    * - R12
      - A strip above bank 0 would carry about 250 nets on about 218 tracks,
        and the south corners have no rows for PHY launch flops or the rck
@@ -154,7 +154,10 @@ has run so far.
        pins within its south edge. APB and scan pins enter at a channel of at
        least 120 um in bank 0's column.
      - global route at first placement
-     - failed at the first global route (41,512 tracks over). Corridor added, open
+     - failed at the first global route (41,512 tracks over); with the
+       480 um corridor the design routes on met1 to met5 with no router DRC
+       marker (runs R2 to R5). Global routing still ends 44 tracks over on
+       38 gcells (run R5), which detailed routing closes; listed open
    * - R13
      - The hit decision keeps 0.2 to 0.5 ns after the tag data, which a
        0.4 ns skew between the bank and cache taps removes.
@@ -162,7 +165,8 @@ has run so far.
      - The tag SRAMs and the decision flops share the cache tap, and the
        logic after the tag output is held to seven levels.
      - placed timing at the slow corner
-     - passed: placed clk_mem WNS +0.31 ns (run P3)
+     - passed: placed clk_mem WNS +0.31 ns (run P3); routed, sign-off
+       meets setup at ss_100C_1v60 on every path (run S2)
    * - R14
      - A 0.4 ns offset between taps puts the PHY launch flops 0.34 ns from
        the mean arrival, past the 0.3 ns window, and an rck target of 0.3 ns
@@ -171,7 +175,12 @@ has run so far.
      - The taps that hold port registers are balanced within 0.15 ns, and
        the rck trees are aimed at 0.2 ns.
      - region insertion and skew table
-     - open: the first tree missed skew (1.34 ns)
+     - passed for the port registers: sign-off's clocks check holds every
+       register on a port path within the allowed distance of the mean at
+       every corner (run S2), and the taps that hold port registers lie
+       within 0.22 ns of one another at ss_100C_1v60 (plan 0.15 ns; run
+       R5); rck skew 0.08 ns. The clk_mem skew across all regions (0.84 ns
+       against 0.6) stays open
    * - C1
      - A drain that starts before a fill's tag write invalidates nothing, and
        the fill then leaves a stale line valid.

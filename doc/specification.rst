@@ -1003,15 +1003,16 @@ and measured in the first placed run. The skew target of 0.4 ns leaves
 pins and aimed at 0.2 ns against the 0.5 ns limit, because a target of
 0.3 ns would use the whole window of their port registers.
 
-As built, the trunk reaches the taps in 2.0 to 3.3 ns at ss_100C_1v60 and
-the trees below them take 2.5 to 3 ns in up to seven levels, so the final
-layout has 5.57 ns of insertion at the latest register (5.04 to 5.31 ns
-mean by region) against the 4.0 ns limit, and 2.00 ns at ff_n40C_1v95. The
-taps are balanced on placement estimates and lie within 0.26 ns of one
-another once routed, but the SRAM clock pins of the bank columns come
-0.3 ns early and the port registers that the ECO delays (section 15) 0.45 ns
-late, for 0.83 ns of skew across the regions against 0.6 ns (0.33 ns at
-ff_n40C_1v95). Both stay open. The rck trees have 0.06 and 0.08 ns of skew.
+As built (run R5), the trunk reaches the taps in 1.9 to 3.4 ns at
+ss_100C_1v60 and the trees below them take 2.5 to 3 ns in up to seven
+levels, so the final layout has 5.61 ns of insertion at the latest register
+(5.08 to 5.30 ns mean by region) against the 4.0 ns limit, and 2.02 ns at
+ff_n40C_1v95. The taps are balanced on placement estimates and their means
+lie within 0.22 ns of one another once routed, but the SRAM clock pins of
+the bank columns come up to 0.4 ns early and the port registers that the
+ECO delays (section 15) up to 0.4 ns late, for 0.84 ns of skew across the
+regions against 0.6 ns (0.33 ns at ff_n40C_1v95). Both stay open. The rck
+trees have 0.08 and 0.07 ns of skew.
 
 13.6 Gate enable path
 ---------------------
@@ -1118,19 +1119,24 @@ The address-phase decode of the AHB ports (window compare, ``HRESP`` and the
 read start) runs in the cycle the address arrives. With the 4.5 ns input
 budget counted from a mean ``clk_mem`` arrival of 5.3 ns, the 5% derates on
 that insertion take about 0.5 ns from every input path, and the system
-port's decode has no slack to spare: the final ECO gives the port
-registers that miss a clock delay cell of their own, and the flow's
-extraction still reads 0.06 ns short where sign-off's reads it met (run
-S1). Registering the decode one cycle later, or a shorter tree, would
-remove the weakness.
+port's decode has little slack to spare: the ECO gives the port
+registers that miss a clock delay cell of their own, after which sign-off
+meets setup (runs S1 and S2), while on one layout the flow's own extraction
+read 0.06 ns short (run R4). Registering the decode one cycle later, or a
+shorter tree, would remove the weakness.
 
-The ``clk_mem`` insertion (5.57 ns) and skew across regions (0.83 ns) miss
+The ``clk_mem`` insertion (5.61 ns) and skew across regions (0.84 ns) miss
 their limits of 4.0 and 0.6 ns (section 13.5).
 
-One to five nets into SRAM data-in pins break the via4 gate-area ratio,
+One to six nets into SRAM input pins (one on the final layout) break the
+via4 gate-area ratio,
 reckoned with the 0.06 um\ :sup:`2` gate area that the run-time SRAM
 abstract gives each input, where they come down from met5 beside the macro;
 the antenna repair finds no rows for a diode beside those pins.
+
+Global routing ends 44 tracks over on 38 gcells (run R5), about 1.4% of the
+die above 100% of what detailed routing can fill; the detailed router
+closes them with no DRC marker.
 
 16 RTL Freeze
 =============
