@@ -19,7 +19,7 @@ read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -21,8 +21,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# conb_1 beside some cells breaks npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2.
+set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 #  Placement

@@ -83,6 +83,10 @@ export SCAN_EXCEPTIONS    := *stage1*
 # ----------------------------------------------------------------------------
 
 export PLACE_THREADS      := 8
+# Cells that keep one site free at each side in every legalization: conb_1,
+# and and2_0, whose implant beside o21ai_0, nand3_1 or xnor2_1 broke npc.2
+# at three places in run S2
+export PAD_MASTERS        := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 export PLACE_DENSITY      := 0.62
 export SETUP_SLACK_MARGIN := 0.1
 export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
