@@ -58,6 +58,28 @@ foreach inst [$block getInsts] {
 #  Rounds
 # ----------------------------------------------------------------------------
 
+# Pins whose slew is over the SDC's limit less the repair margin, with the
+# scan controls freed as sign-off times them. The antenna repair's buffers
+# come after a round's design repair, so a round that leaves any such pin
+# is followed by another.
+proc slew_violators {file} {
+    set limit [expr {$::env(ECO_MAX_TRANSITION) / (1.0 + $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $file
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set count 0
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[string match "*VIOLATED*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
 # Repair trades area for slack. Area is cheap on this die (the rows are a
 # third full), and at the default rate the repair stopped 0.1 ns short.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
@@ -163,7 +185,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     extract_corners $build
     report_corner_slack $build
-    if {$changed == 0 || ([worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0)} {
+    set slews 0
+    if {$mode eq "func"} {
+        set slews [slew_violators $build/slew_round_$round.rpt]
+        puts [format "pins over the slew target %d" $slews]
+    }
+    if {$changed == 0 || ([worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0
+                          && $slews == 0)} {
         break
     }
 }

@@ -187,4 +187,7 @@ export ECO_ROUNDS              := 3
 export ECO_SETUP_EXIT          := 0.05
 # Slew and capacitance margin of the ECO's design repair, in percent
 export ECO_SLEW_MARGIN         := 25
+# The SDC's slew limit (set_max_transition), against which the ECO counts
+# the pins over the limit less the margin
+export ECO_MAX_TRANSITION      := 1.0
 export ECO_AREA_PER_PERIOD     := 20
