@@ -18,6 +18,8 @@ parser.add_argument("--rck-skew", type=float, default=0.5)
 parser.add_argument("--gated", type=float, default=0.90)
 parser.add_argument("--tap-plan", default=os.path.join(os.environ.get("BUILD", "build"), "floorplan", "plan.tcl"))
 parser.add_argument("--tap-distance", type=float, default=30.0)
+parser.add_argument("--clock-slew", type=float, default=1.0,
+                    help="the SDC's slew limit (set_max_transition), which binds clock paths too")
 arguments = parser.parse_args()
 
 corners = ["slow", "fast"]
@@ -161,6 +163,25 @@ for region in clk_mem_regions + ["free_south"]:
             timed = value not in ("", "INF") and abs(float(value)) < 1e6
             check(timed and float(value) >= 0.0,
                   f"{corner}: {region} enable {side} slack {value or 'none'} ns >= 0")
+
+# ----------------------------------------------------------------------------
+#  Clock-path slew
+# ----------------------------------------------------------------------------
+
+say()
+say("Slew on the clock network, func mode (shift shares the tree below the root muxes)")
+for corner in corners:
+    try:
+        with open(os.path.join(arguments.folder, f"clock_slew_{corner}.txt")) as text:
+            count, worst, pin = (text.read().split() + ["", "", ""])[:3]
+        count = int(count)
+        worst = float(worst)
+    except (OSError, ValueError) as error:
+        check(False, f"{corner}: clock-path slew not measured ({error})")
+        continue
+    check(count > 0 and worst <= arguments.clock_slew,
+          f"{corner}: clock-path slew {worst:.3f} ns <= {arguments.clock_slew} ns "
+          f"over {count} clock-network pins (worst at {pin})")
 
 say()
 say(f"{len(misses)} checks missed" if misses else "all clock checks pass")

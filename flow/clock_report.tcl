@@ -156,3 +156,48 @@ close $facts
 set note [open $out/parasitics_$corner.txt w]
 puts $note $parasitics
 close $note
+
+# ----------------------------------------------------------------------------
+#  Clock-path slew
+# ----------------------------------------------------------------------------
+
+# The SDC limits the slew of every path, clock paths included. Every input
+# pin of the clock network is read, from the clock ports through buffers,
+# inverters, delay cells, root muxes and gates down to the sinks.
+set worst_slew 0.0
+set worst_pin ""
+set clock_pins 0
+set seen [dict create]
+set front {}
+foreach port {clk_mem rck_ram rck_flash pclk scan_clk} {
+    lappend front [get_nets -of_objects [get_ports $port]]
+}
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            incr clock_pins
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [get_full_name $pin]
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|mux2)|__s?dl?clkp} [get_property $cell ref_name]]} {
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    set loaded [get_nets -quiet -of_objects $output]
+                    if {$loaded ne "" && $loaded ne "NULL"} {
+                        lappend next $loaded
+                    }
+                }
+            }
+        }
+    }
+    set front $next
+}
+set slews [open $out/clock_slew_$corner.txt w]
+puts $slews "$clock_pins $worst_slew $worst_pin"
+close $slews
