@@ -144,7 +144,7 @@ covering run has not met the finding's target.
        with that reason.
      - first synthesis and floorplan report
      - reported: the macros set the outline, 27.9% row utilization on the
-       final layout against the 55% target (runs R5 and S2)
+       final layout against the 55% target (run R6)
    * - R12
      - A strip above bank 0 would carry about 250 nets on about 218 tracks,
        and the south corners have no rows for PHY launch flops or the rck
@@ -156,8 +156,8 @@ covering run has not met the finding's target.
      - global route at first placement
      - failed at the first global route (41,512 tracks over); with the
        480 um corridor the design routes on met1 to met5 with no router DRC
-       marker (runs R2 to R5). Global routing still ends 44 tracks over on
-       38 gcells (run R5), which detailed routing closes; listed open
+       marker (runs R2 to R6). Global routing still ends 66 tracks over on
+       57 gcells (run R6), which detailed routing closes; listed open
    * - R13
      - The hit decision keeps 0.2 to 0.5 ns after the tag data, which a
        0.4 ns skew between the bank and cache taps removes.
@@ -166,7 +166,7 @@ covering run has not met the finding's target.
        logic after the tag output is held to seven levels.
      - placed timing at the slow corner
      - passed: placed clk_mem WNS +0.31 ns (run P3); routed, sign-off
-       meets setup at ss_100C_1v60 on every path (run S2)
+       meets setup at ss_100C_1v60 on every path (runs S2 and S3)
    * - R14
      - A 0.4 ns offset between taps puts the PHY launch flops 0.34 ns from
        the mean arrival, past the 0.3 ns window, and an rck target of 0.3 ns
@@ -177,10 +177,10 @@ covering run has not met the finding's target.
      - region insertion and skew table
      - passed for the port registers: sign-off's clocks check holds every
        register on a port path within the allowed distance of the mean at
-       every corner (run S2), and the taps that hold port registers lie
-       within 0.22 ns of one another at ss_100C_1v60 (plan 0.15 ns; run
-       R5); rck skew 0.08 ns. The clk_mem skew across all regions (0.84 ns
-       against 0.6) stays open
+       every corner (runs S2 and S3), and the taps that hold port registers
+       lie within 0.12 ns of one another at ss_100C_1v60 (plan 0.15 ns;
+       run R6); rck skew 0.08 and 0.10 ns. The clk_mem skew across all
+       regions (0.90 ns against 0.6) stays open
    * - C1
      - A drain that starts before a fill's tag write invalidates nothing, and
        the fill then leaves a stale line valid.

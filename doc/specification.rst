@@ -821,8 +821,9 @@ registers), and placement with scan, repair and the clock gates gave 63,585
 cells without taps. This is below the plan's 80,000 placed cells at the top
 of the range, so ``WB_ENTRIES`` stays at 64 and the planned size of this
 specification is corrected to about 64,000 placed cells. The frozen RTL
-(section 16) synthesizes to 65,247 instances (64,527 cells by sign-off's
-count, 9,717 registers) and places to 62,069 cells without taps. No logic is added
+(section 16) synthesizes to 65,247 instances (64,527 logic cells by
+sign-off's count, 9,717 registers) and places to 61,792 cells without taps
+(run R6). No logic is added
 to reach a count. The synthesized cell count stays far below the locked
 ceiling of 160,000.
 
@@ -1003,16 +1004,17 @@ and measured in the first placed run. The skew target of 0.4 ns leaves
 pins and aimed at 0.2 ns against the 0.5 ns limit, because a target of
 0.3 ns would use the whole window of their port registers.
 
-As built (run R5), the trunk reaches the taps in 1.9 to 3.4 ns at
+As built (run R6), the trunk reaches the taps in 1.8 to 3.3 ns at
 ss_100C_1v60 and the trees below them take 2.5 to 3 ns in up to seven
-levels, so the final layout has 5.61 ns of insertion at the latest register
-(5.08 to 5.30 ns mean by region) against the 4.0 ns limit, and 2.02 ns at
-ff_n40C_1v95. The taps are balanced on placement estimates and their means
-lie within 0.22 ns of one another once routed, but the SRAM clock pins of
-the bank columns come up to 0.4 ns early and the port registers that the
-ECO delays (section 15) up to 0.4 ns late, for 0.84 ns of skew across the
-regions against 0.6 ns (0.33 ns at ff_n40C_1v95). Both stay open. The rck
-trees have 0.08 and 0.07 ns of skew.
+levels, so the final layout has 5.55 ns of insertion at the latest register
+(4.91 to 5.31 ns mean by region) against the 4.0 ns limit, and 2.03 ns at
+ff_n40C_1v95. The taps are balanced on placement estimates and drift apart
+by up to 0.4 ns once routed; the SRAM clock pins of the bank columns come
+up to 0.5 ns early and the port registers that the ECO delays (section 15)
+up to 0.4 ns late, for 0.90 ns of skew across the regions against 0.6 ns
+(0.35 ns at ff_n40C_1v95). Both stay open. The taps that hold port
+registers lie within 0.12 ns of one another, inside the 0.15 ns of section
+13.4, and the rck trees have 0.08 and 0.10 ns of skew.
 
 13.6 Gate enable path
 ---------------------
@@ -1125,16 +1127,17 @@ meets setup (runs S1 and S2), while on one layout the flow's own extraction
 read 0.06 ns short (run R4). Registering the decode one cycle later, or a
 shorter tree, would remove the weakness.
 
-The ``clk_mem`` insertion (5.61 ns) and skew across regions (0.84 ns) miss
+The ``clk_mem`` insertion (5.55 ns) and skew across regions (0.90 ns) miss
 their limits of 4.0 and 0.6 ns (section 13.5).
 
-One to six nets into SRAM input pins (one on the final layout) break the
-via4 gate-area ratio,
-reckoned with the 0.06 um\ :sup:`2` gate area that the run-time SRAM
-abstract gives each input, where they come down from met5 beside the macro;
-the antenna repair finds no rows for a diode beside those pins.
+On earlier layouts one to six nets into SRAM input pins broke the via4
+gate-area ratio, reckoned with the 0.06 um\ :sup:`2` gate area that the
+run-time SRAM abstract gives each input, where they come down from met5
+beside the macro, and the antenna repair found no rows for a diode beside
+those pins. The final layout has none (run R6), but nothing in the flow
+prevents them.
 
-Global routing ends 44 tracks over on 38 gcells (run R5), about 1.4% of the
+Global routing ends 66 tracks over on 57 gcells (run R6), about 1.5% of the
 die above 100% of what detailed routing can fill; the detailed router
 closes them with no DRC marker.
 

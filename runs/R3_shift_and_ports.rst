@@ -1,10 +1,10 @@
 .. ============================================================================
-.. R3_shift_and_ports.rst    Routed layouts R3 to R5: clock slew, shift mode
-..                           and the port registers
+.. R3_shift_and_ports.rst    Routed layouts R3 to R7: clock slew, shift mode,
+..                           the port registers, npc spacing and slew
 .. ============================================================================
 
 =====================================================
-Runs R3 to R5: Clock Slew, Shift Mode and Port Paths
+Runs R3 to R7: Clock Slew, Shift Mode and Port Paths
 =====================================================
 
 Each run below is the whole flow from synthesis to the final layout, timed
@@ -95,3 +95,58 @@ Scan shift, routed netlist          all 8 chains flush
 =================================== ======================================
 
 The full run S2 ran on this layout.
+
+4 Run R6 (flow of commit ``cffa109``, RTL ``b6b9e0d``)
+======================================================
+
+Run S2 failed the DRC deck on ``npc.2`` at three places where an
+``and2_0`` abutted another cell. Run R6 keeps a free site on each side of
+every ``and2_0`` and ``conb_1`` in every legalization. The flow's own
+figures on its final layout:
+
+=================================== ======================================
+Figure                              Value
+=================================== ======================================
+Placed cells, cell area             61,792, 0.596 mm2
+Global route                        66 tracks over on 57 gcells (listed)
+Router DRC markers, antennas        0, 0
+Wire length                         4.50 m
+Setup, func, ss_100C_1v60 (own)     +0.073 ns
+Hold, func, ff_n40C_1v95 (own)      +0.175 ns
+Hold, shift, ss_100C_1v60 (own)     +0.481 ns
+clk_mem insertion, ss / ff          5.55 / 2.03 ns (limit 4.0)
+clk_mem skew, ss / ff               0.90 / 0.35 ns (limit 0.6)
+Port-register taps' mean arrivals   within 0.12 ns at ss (plan 0.15 ns)
+rck_ram, rck_flash skew, ss         0.082, 0.100 ns (limit 0.5)
+Flops behind a regional gate        97.4%
+Row utilization                     27.9% (cells and taps)
+Equivalence, routed netlist         EQUIVALENT against the RTL
+Scan shift, routed netlist          all 8 chains flush
+=================================== ======================================
+
+A rebuild from scratch of commit ``bb0c695`` gave the final DEF of run R5
+bit for bit, and run R6's flow is that of commit ``cffa109``. The full run
+S3 ran on this layout.
+
+5 Run R7 (flow of commit ``fe63c94``, RTL ``b6b9e0d``)
+======================================================
+
+Run S3 failed electrical on 4 pins behind buffers that the antenna repair
+added after the ECO round's design repair. Run R7 repeats the func ECO
+round while any pin is over the slew limit less the 25% margin, counted
+with the scan controls freed. Placement, tree and global route are those
+of run R6. The func ECO took three rounds:
+
+====== ===================== ===========================
+Round  Setup, ss (own)       Pins over 0.8 ns after it
+====== ===================== ===========================
+1      -0.059 ns             31
+2      +0.077 ns             4
+3      +0.082 ns             0
+final  +0.070 ns             (after filling)
+====== ===================== ===========================
+
+Hold at ff_n40C_1v95 is +0.175 ns, shift hold at ss +0.579 ns, with no
+router DRC marker and no antenna violation. The clock report, floorplan
+check, scan shift test and routed equivalence give the figures of run R6
+again. The full run S4 ran on this layout.
