@@ -117,9 +117,11 @@ files (`FLOW_HOME`) come from the environment.
 
 `build/` is a link to a folder outside the checkout that the user makes
 (`.ci/run` makes its own). From a fresh clone with an empty `HOME`,
-`.ci/run` passed in 14.7 minutes at commit `916d5de` (bench and mutants
-4 minutes, the flow to the final layout 8.5 minutes, early sign-off 1.7
-minutes).
+`.ci/run` passed in 13.4 minutes at commit `9a82097` (bench, coverage and
+mutants 4.0 minutes, the flow to the final layout 7.5 minutes, early
+sign-off 1.5 minutes, routed equivalence 17 seconds). `make signoff` fails
+at its end for as long as the clock report misses the insertion and skew
+limits.
 
 ## Layout of the repository
 
