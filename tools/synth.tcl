@@ -38,11 +38,15 @@ set_keep_registers
 #  Design
 # ----------------------------------------------------------------------------
 
+# Every unit stays a module while it is built, with logic optimized across
+# the borders, so that each cell of the flat netlist carries its unit's name
+# for the placement regions.
+set_keep_hierarchy -all -across
 read_rtl -top $top {*}$argv
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The regional gates and root muxes are placed by hand at their taps.
-set_dont_touch [get_cells {u_clocks.u_gate_* u_clocks.u_mux_*}]
+set_dont_touch [get_cells {u_clocks/u_gate_* u_clocks/u_mux_*}]
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort medium -stages $build/stages
@@ -51,7 +55,7 @@ synthesize -effort medium -stages $build/stages
 #  Results
 # ----------------------------------------------------------------------------
 
-write_netlist $build/$top.v
+write_netlist -flat -paths $build/$top.v
 write_register_record $build/$top.registers.tsv
 report_design_area
 report_cell_usage
