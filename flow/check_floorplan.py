@@ -11,7 +11,8 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SETTINGS = os.path.join(HERE, "settings.mk")
-ASPECT_RANGE = (1.2, 1.6)
+ASPECT_RANGE = (1.3, 1.5)
+UTILIZATION_WINDOW = 0.03
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 misses = []
@@ -116,6 +117,13 @@ def bbox(name):
     return x, y, x + width, y + height
 
 
+bank0 = sorted(bbox(n) for n in macros if n.startswith("u_bank0."))
+bank1 = sorted(bbox(n) for n in macros if n.startswith("u_bank1."))
+smalls = sorted(bbox(n) for n in macros if not n.startswith(("u_bank0.", "u_bank1.")))
+logic_x0 = max(b[2] for b in bank0)
+logic_x1 = min(b[0] for b in smalls)
+logic_mid = (logic_x0 + logic_x1) / 2
+
 for name, (master, status, x, y, orient) in sorted(macros.items()):
     x0, y0, x1, y1 = bbox(name)
     check(status in ("FIXED", "FIRM", "PLACED"), f"{name} is not placed")
@@ -125,20 +133,22 @@ for name, (master, status, x, y, orient) in sorted(macros.items()):
     check(abs(lift - round(lift)) < 0.01 / pitch, f"{name} top edge {y1:.2f} is not {offset} um above the {pitch} um grid")
     orient = orient_name(orient)
     # The read port select pins sit on the right edge in R0 and must face the
-    # core centre.
-    west_half = (x0 + x1) / 2 < centre_x
-    check(orient in (("R0", "MX") if west_half else ("MY", "R180")),
-          f"{name} orientation {orient} turns its read port away from the centre")
+    # logic column.
+    west_of_logic = (x0 + x1) / 2 < logic_mid
+    check(orient in (("R0", "MX") if west_of_logic else ("MY", "R180")),
+          f"{name} orientation {orient} turns its read port away from the logic column")
     if name.startswith("u_bank0."):
         check(abs(x0 - core[0]) < 0.01, f"{name} is not flush with the west core edge")
     if name.startswith("u_bank1."):
         check(abs(x1 - core[2]) < 0.01, f"{name} is not flush with the east core edge")
 
-# Adjacent rows of a bank column are mirrored images of each other.
-for bank in ("u_bank0.", "u_bank1."):
-    column = sorted((bbox(n)[1], orient_name(macros[n][4])) for n in macros if n.startswith(bank))
+# Adjacent rows of each macro column are mirrored images of each other.
+for column_name, prefixes in (("bank 0", ("u_bank0.",)), ("bank 1", ("u_bank1.",)),
+                              ("small SRAM", ("u_cache.", "u_wbuf."))):
+    column = sorted((bbox(n)[1], orient_name(macros[n][4])) for n in macros if n.startswith(prefixes))
     for (y_low, low), (y_high, high) in zip(column, column[1:]):
-        check(low != high, f"{bank} rows at {y_low:.1f} and {y_high:.1f} are not mirrored")
+        check(low != high, f"{column_name} rows at {y_low:.1f} and {y_high:.1f} are not mirrored")
+check(len({round(b[0], 2) for b in smalls}) == 1, "the small SRAMs do not stand in one column")
 
 # No standard cell overlaps a macro or its halo.
 boxes = [bbox(n) for n in macros]
@@ -150,14 +160,24 @@ for name, (master, status, x, y, orient) in components.items():
             misses.append(f"{name} sits in a macro halo at {x:.2f} {y:.2f}")
             break
 
-# Every bank channel carries a soft blockage.
+# The read channels of the bank columns, the gaps of the small column and the
+# channel east of it carry soft blockages. The write channels hold the bank
+# registers.
 soft = [box for is_soft, box in blockages if is_soft]
-for bank in ("u_bank0.", "u_bank1."):
-    column = sorted(bbox(n) for n in macros if n.startswith(bank))
-    for low, high in zip(column, column[1:]):
-        covered = any(b[0] <= low[0] + 1 and b[2] >= low[2] - 1 and b[1] <= low[3] + 1 and b[3] >= high[1] - 1
-                      for b in soft)
-        check(covered, f"{bank} channel {low[3]:.1f} to {high[1]:.1f} has no soft blockage")
+
+
+def covered(x0, y0, x1, y1):
+    return any(b[0] <= x0 + 1 and b[2] >= x1 - 1 and b[1] <= y0 + 1 and b[3] >= y1 - 1 for b in soft)
+
+
+for column_name, column in (("bank 0", bank0), ("bank 1", bank1), ("small SRAM", smalls)):
+    for k, (low, high) in enumerate(zip(column, column[1:])):
+        if column is not smalls and k == 1:
+            continue
+        check(covered(low[0], low[3], low[2], high[1]),
+              f"{column_name} channel {low[3]:.1f} to {high[1]:.1f} has no soft blockage")
+east_channel = (max(b[2] for b in smalls), core[1], min(b[0] for b in bank1), core[3])
+check(covered(*east_channel), "the channel east of the small SRAMs has no soft blockage")
 
 # ----------------------------------------------------------------------------
 #  Outline and utilization
@@ -166,7 +186,7 @@ for bank in ("u_bank0.", "u_bank1."):
 check(core_width * core_height / 1e6 <= number("MAX_CORE_AREA_MM2"),
       f"core of {core_width * core_height / 1e6:.2f} mm2 is over the limit")
 aspect = core_width / core_height
-check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"aspect ratio {aspect:.2f} is outside {ASPECT_RANGE}")
+check(ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1], f"core aspect ratio {aspect:.2f} is outside {ASPECT_RANGE}")
 
 cell_sizes = {}
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/sky130hd/lef")
@@ -177,39 +197,50 @@ for line in open(os.path.join(platform, "sky130_fd_sc_hd_merged.lef")):
         master = words[1]
     elif words[:1] == ["SIZE"] and master:
         cell_sizes[master] = float(words[1]) * float(words[3])
-row_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rows)
 # Filler and decap cells of the final layout count as empty rows.
 spacers = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__fakediode_")
-cell_area = sum(cell_sizes.get(c[0], 0.0) for c in components.values()
-                if c[0] not in macro_sizes and not c[0].startswith(spacers))
-utilization = cell_area / row_area
-way_width = macro_sizes["sky130_sram_2kbyte_1rw1r_32x512_8"][0]
-small_width = macro_sizes["sky130_sram_1kbyte_1rw1r_32x256_8"][0]
-column_top = max(bbox(n)[3] for n in macros if n.startswith("u_bank0."))
-macro_bound_width = 2 * way_width + 2 * small_width + 2 * number("SRAM_CHANNEL") + number("CENTRE_CORRIDOR")
-macro_bound = core_width <= macro_bound_width + 0.5 and core_height <= column_top - core[1] + 2.72 + 0.01
+
+
+def utilization_of(rows, components):
+    row_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rows)
+    area = sum(cell_sizes.get(c[0], 0.0) for c in components.values()
+               if c[0] not in macro_sizes and not c[0].startswith(spacers))
+    return area / row_area, row_area
+
+
+utilization, row_area = utilization_of(rows, components)
 check(len(unplaced) == 0, f"{len(unplaced)} components are not placed")
+
+# Starting utilization: the scan netlist and its taps over the rows of the
+# database that placement starts from, or of the placed one when none is given
+
+
+def masters_of(path):
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    return {words[1]: (words[2],) for words in (line.split() for line in section.split(";"))
+            if len(words) >= 3 and words[0] == "-"}
+
+
+if len(sys.argv) > 2:
+    start_rows = read_def(sys.argv[2])[1]
+    start_utilization, _ = utilization_of(start_rows, masters_of(sys.argv[2]))
+else:
+    start_utilization = utilization
 target = number("TARGET_UTILIZATION")
-check(utilization >= target - 0.05 or macro_bound,
-      f"row utilization {utilization:.1%} is under {target:.0%} while the cell area sets the outline")
+check(abs(start_utilization - target) <= UTILIZATION_WINDOW,
+      f"starting row utilization {start_utilization:.1%} is not within {UTILIZATION_WINDOW:.0%} of {target:.0%}")
 check(utilization <= number("PLACE_DENSITY"), f"row utilization {utilization:.1%} is over the placement density")
 
 # ----------------------------------------------------------------------------
 #  Pins
 # ----------------------------------------------------------------------------
 
-bank0 = sorted(bbox(n) for n in macros if n.startswith("u_bank0."))
-centre_west = max(b[2] for b in bank0)
-centre_east = min(bbox(n)[0] for n in macros if n.startswith("u_bank1."))
-apb_low, apb_high = bank0[1][3], bank0[2][1]
-check(apb_high - apb_low >= 120.0, f"APB channel is {apb_high - apb_low:.1f} um, under 120 um")
-middle = (centre_west + centre_east) / 2
-
 sides = [
-    (["ahb_*", "clk_mem", "rst_mem_n"], "north", centre_west, centre_east),
-    (["flash_*", "rck_flash"], "south", centre_west, middle),
-    (["ram_*", "rck_ram"], "south", middle, centre_east),
-    (["apb_*", "scan_*", "pclk", "rst_apb_n"], "west", apb_low, apb_high),
+    (["ahb_*", "clk_mem", "rst_mem_n"], "north", logic_x0, logic_x1),
+    (["flash_*", "rck_flash"], "south", logic_x0, logic_mid),
+    (["ram_*", "rck_ram"], "south", logic_mid, logic_x1),
+    (["apb_*", "scan_*", "pclk", "rst_apb_n"], "west", core[1], core[3]),
 ]
 for name, (layer, x, y) in sorted(pins.items()):
     if name in ("VDD", "VSS"):
@@ -225,7 +256,8 @@ for name, (layer, x, y) in sorted(pins.items()):
     check(at and low <= along <= high, f"pin {name} at {x:.2f} {y:.2f} is not on the {side} edge span")
     check(LAYER_ORDER.index(layer) <= LAYER_ORDER.index(settings["MAX_ROUTING_LAYER"]),
           f"pin {name} is on {layer}, above the top routing layer")
-check(abs(pins["clk_mem"][1] - (die[0] + die[2]) / 2) < 0.1 * (die[2] - die[0]), "clk_mem is not at the north centre")
+check(abs(pins["clk_mem"][1] - logic_mid) < 0.1 * (logic_x1 - logic_x0),
+      "clk_mem is not at the middle of the AHB pins")
 
 # ----------------------------------------------------------------------------
 #  Scan
@@ -255,8 +287,9 @@ for layer in special_layers:
 # ----------------------------------------------------------------------------
 
 print(f"core           {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
-print(f"rows           {row_area / 1e6:.3f} mm2, utilization {utilization:.1%} (cells and taps)")
-print(f"outline        {'set by the macro arrangement' if macro_bound else 'set by the cell area'}")
+print(f"rows           {row_area / 1e6:.3f} mm2, utilization {start_utilization:.1%} at the start of "
+      f"placement, {utilization:.1%} placed (cells and taps)")
+print(f"die            {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um = {(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.3f} mm2")
 print(f"scan flops     {scan}, plain flops {plain} (listed exceptions)")
 print(f"pins           {len(pins) - 2} signal pins checked")
 for miss in misses[:40]:

@@ -167,18 +167,31 @@ foreach entry $trunk_nodes {
     lappend trunk_cells [get_full_name $buffer]
 }
 
-# A tap serves one region. Where the plan hangs two gates on one trunk
-# buffer (ramseq and flashseq at the south edge), each of them gets a tap
-# buffer of its own at its gate.
+# A tap serves one region. Where the plan hangs several gates on one trunk
+# buffer (cache, ramseq and flashseq at the south station), the gate nearest
+# to the buffer stays on it and each other gate gets a tap buffer of its own
+# beside it, since every buffer stage costs about 0.3 ns.
 foreach region $regions {
     set input [dict get $tap_inputs $region]
-    set gates 0
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $input]] -filter "direction == input"] {
-        if {[regexp {__s?dl?clkp} [get_property [get_cells -of_objects $load] ref_name]]} {
-            incr gates
+    set net [get_nets -of_objects [get_pins $input]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set source [lmap value [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] {
+        expr {double($value) / $dbu}
+    }]
+    set gates {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {__s?dl?clkp} [get_property $cell ref_name]]} {
+            lassign [lmap value [[$block findInst [get_full_name $cell]] getLocation] {
+                expr {double($value) / $dbu}
+            }] x y
+            lappend gates [list [expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])}] \
+                [get_full_name $load]]
         }
     }
-    if {$gates < 2} continue
+    if {[llength $gates] < 2} continue
+    set nearest [lindex [lsort -real -index 0 $gates] 0 1]
+    if {$nearest eq $input} continue
     set place [lmap value [[$block findInst u_clocks.u_gate_$region.u_cell] getLocation] {
         expr {double($value) / $dbu}
     }]
@@ -235,7 +248,8 @@ foreach region {bank0 bank1} {
 }
 proc build_banks {nets size diameter skew} {
     clock_tree_synthesis -clk_nets $nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
-        -max_skew $skew -sink_clustering_size $size -sink_clustering_max_diameter $diameter
+        -max_skew $skew -sink_clustering_size $size -sink_clustering_max_diameter $diameter \
+        -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_sink_slew $::env(CTS_SINK_SLEW) -max_sink_slew $::env(CTS_SINK_SLEW)
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set latest 0.0
@@ -281,7 +295,8 @@ set_cts_config -skip_nets $bank_nets
 clock_tree_synthesis -clk_nets $other_nets \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_sink_slew $::env(CTS_SINK_SLEW)
 
 set_propagated_clock [all_clocks]
 detailed_placement

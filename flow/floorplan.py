@@ -16,6 +16,7 @@ ROW_HEIGHT = 2.72
 MET2_OFFSET, MET2_PITCH = 0.23, 0.46
 MET3_OFFSET, MET3_PITCH = 0.34, 0.68
 MET1_PITCH = 0.34
+MET4_TRACK = 0.92
 
 FLOP = re.compile(r"^sky130_fd_sc_hd__(df[a-z]+_\d)$")
 
@@ -80,6 +81,7 @@ cell_count = 0
 cell_area = 0.0
 flops = 0
 flop_areas = []
+cell_areas = []
 for master, name in cells:
     if master in macro_names:
         continue
@@ -92,6 +94,7 @@ for master, name in cells:
         if not re.search(r"stage1", name) and twin in areas:
             area = areas[twin]
         flop_areas.append((name, area))
+    cell_areas.append((name, area))
     cell_area += area
 
 # ----------------------------------------------------------------------------
@@ -110,8 +113,8 @@ way_width, way_height = sizes["sky130_sram_2kbyte_1rw1r_32x512_8"]
 small_width, small_height = sizes["sky130_sram_1kbyte_1rw1r_32x256_8"]
 
 halo = setting("MACRO_HALO")
-channel = setting("SRAM_CHANNEL")
-apb_channel = setting("APB_CHANNEL")
+bank_channel = setting("BANK_CHANNEL")
+east_channel = setting("EAST_CHANNEL")
 margin = setting("CORE_MARGIN")
 grid_pitch = setting("SRAM_Y_PITCH")
 grid_offset = setting("SRAM_Y_OFFSET")
@@ -132,37 +135,25 @@ def sram_y(bottom, height, mode):
     return round(snap(bottom + height - grid_offset, grid_pitch, 0.0, mode) + grid_offset - height, 3)
 
 
-def stack_column():
-    """Four way SRAMs from the core bottom up; the middle channel carries APB."""
-    rows = [sram_y(core_y0, way_height, "up")]
-    for gap, mode in ((channel, "nearest"), (apb_channel, "up"), (channel, "nearest")):
-        rows.append(sram_y(rows[-1] + way_height + gap, way_height, mode))
-    return rows
+# Each bank column stacks four way SRAMs from the core bottom with one bank
+# channel between rows, and its height sets the core height.
+rows = [sram_y(core_y0, way_height, "up")]
+for k in range(3):
+    rows.append(sram_y(rows[-1] + way_height + bank_channel, way_height, "up"))
+column_height = rows[-1] + way_height - core_y0
+height = snap(column_height, ROW_HEIGHT, 0.0, "up")
 
-
-column = stack_column()
-column_height = column[-1] + way_height - core_y0
+# The width gives the rows the cell area at the target utilization.
 target_area = macro_area + cell_area / setting("TARGET_UTILIZATION")
-aspect = setting("ASPECT_RATIO")
-
-height = max(column_height, math.sqrt(target_area / aspect))
-corridor = setting("CENTRE_CORRIDOR")
-min_width = 2 * way_width + 2 * small_width + 2 * channel + corridor
-width = max(min_width, target_area / height)
-height = snap(height, ROW_HEIGHT, 0.0, "up")
-width = snap(width, SITE_WIDTH, 0.0, "up")
+width = snap(target_area / height, SITE_WIDTH, 0.0, "up")
+logic_least = setting("LOGIC_MIN_WIDTH")
+min_width = 2 * way_width + small_width + east_channel + logic_least + 2 * halo
+if width < min_width:
+    sys.exit(f"core width {width:.0f} um leaves the logic column under {logic_least:.0f} um")
 core_x1 = round(core_x0 + width, 3)
 core_y1 = round(core_y0 + height, 3)
 die_x1 = snap(core_x1 + margin, SITE_WIDTH, 0.0, "up")
 die_y1 = snap(core_y1 + margin, ROW_HEIGHT, 0.0, "up")
-
-# Spread the rows over the core when the area sets the height.
-spare = (core_y1 - core_y0) - column_height
-if spare > grid_pitch:
-    bottom = column[0]
-    top = sram_y(core_y1 - way_height, way_height, "down")
-    step = (top - bottom) / 3
-    column = [bottom] + [sram_y(bottom + step * k, way_height, "nearest") for k in (1, 2)] + [top]
 
 if width * height / 1e6 > setting("MAX_CORE_AREA_MM2"):
     sys.exit(f"core of {width * height / 1e6:.2f} mm2 exceeds the outline limit")
@@ -171,47 +162,49 @@ if width * height / 1e6 > setting("MAX_CORE_AREA_MM2"):
 #  Macros
 # ----------------------------------------------------------------------------
 
-# From the south: the lower read channel holds way 1, the upper one way 0, and
-# the APB channel between them holds two write ports. The read port (top edge
-# data, right edge select) faces the centre, so the west column is R0 or MX and
-# the east column its mirror image.
+# From the west: bank 0, the logic column, the small SRAMs, the east channel
+# and bank 1. The read port of every SRAM (address at the right edge in R0)
+# faces the logic column, and adjacent rows are mirrored so that each bank
+# channel holds two read ports or two write ports.
 bank_rows = [("u_way1_lo", "R0"), ("u_way1_hi", "MX"), ("u_way0_hi", "R0"), ("u_way0_lo", "MX")]
 east_orient = {"R0": "MY", "MX": "R180"}
 
 macros = []
-for (way, orient), y in zip(bank_rows, column):
-    macros.append((f"u_bank0.{way}.*", core_x0, y, orient, way_width, way_height))
-    macros.append((f"u_bank1.{way}.*", round(core_x1 - way_width, 3), y, east_orient[orient], way_width, way_height))
+for (way, orient), y in zip(bank_rows, rows):
+    macros.append((f"u_bank0.{way}.u_macro", core_x0, y, orient, way_width, way_height))
+    macros.append((f"u_bank1.{way}.u_macro", round(core_x1 - way_width, 3), y, east_orient[orient], way_width, way_height))
 
-centre_x0 = core_x0 + way_width
-centre_x1 = core_x1 - way_width
-centre_width = centre_x1 - centre_x0
-# The small SRAMs stand at the sides of the centre column, one channel from
-# the bank columns, so that the corridor between them carries the vertical
-# wires between the ports in the north and the cache, write buffer and
-# sequencers below. Three 60 um gaps overflowed global routing by 41,000
-# tracks.
-left_x = snap(centre_x0 + channel, SITE_WIDTH, core_x0, "nearest")
-right_x = snap(centre_x1 - channel - small_width, SITE_WIDTH, core_x0, "nearest")
+# The small SRAMs stand in one column, each centred on a bank row, so that
+# the gaps between them continue the bank channels of bank 1 to the logic.
+# The cache control settles in the south, where the line fills arrive from
+# the capture FIFOs, so the tags stand there, and the write-buffer data
+# beside the write buffer between the cache and the ports.
+small_x = snap(core_x1 - way_width - east_channel - small_width, SITE_WIDTH, core_x0, "down")
+small_rows = [("u_cache.u_tag1.u_macro", "MY"), ("u_cache.u_tag0.u_macro", "R180"),
+              ("u_wbuf.u_data_lo.u_macro", "MY"), ("u_wbuf.u_data_hi.u_macro", "R180")]
+small_y = [sram_y(y + (way_height - small_height) / 2, small_height, "nearest") for y in rows]
+for (pattern, orient), y in zip(small_rows, small_y):
+    macros.append((pattern, small_x, y, orient, small_width, small_height))
 
-free_height = (core_y1 - core_y0) - 2 * small_height
-wbuf_y = sram_y(core_y0 + 0.25 * free_height, small_height, "nearest")
-tag_y = sram_y(wbuf_y + small_height + 0.37 * free_height, small_height, "nearest")
-macros += [
-    ("u_cache.u_tag0.*", left_x, tag_y, "R0", small_width, small_height),
-    ("u_cache.u_tag1.*", right_x, tag_y, "MY", small_width, small_height),
-    ("u_wbuf.u_data_lo.*", left_x, wbuf_y, "R0", small_width, small_height),
-    ("u_wbuf.u_data_hi.*", right_x, wbuf_y, "MY", small_width, small_height),
-]
+logic_x0 = round(core_x0 + way_width + halo, 3)
+logic_x1 = round(small_x - halo, 3)
+logic_width = logic_x1 - logic_x0
+logic_mid = (logic_x0 + logic_x1) / 2
+east_x0 = small_x + small_width
+east_x1 = core_x1 - way_width
 
-# Channels between the rows of each bank column, which get soft blockages.
+# Channels between the rows of each column. Bank channels 1-2 hold the write
+# ports and the bank registers; every other channel keeps a soft blockage.
 channels = []
-for side, x0 in (("west", core_x0), ("east", core_x1 - way_width)):
+for side, x0 in (("west", core_x0), ("east", east_x1)):
     for k in range(3):
-        y0 = column[k] + way_height
-        y1 = column[k + 1]
-        kind = "apb" if k == 1 else "read"
-        channels.append((f"{side}_{k}_{k + 1}", kind, x0, y0, x0 + way_width, y1))
+        kind = "write" if k == 1 else "read"
+        channels.append((f"{side}_{k}_{k + 1}", kind, x0, rows[k] + way_height, x0 + way_width, rows[k + 1]))
+for k in range(3):
+    channels.append((f"small_{k}_{k + 1}", "gap", small_x, small_y[k] + small_height,
+                     small_x + small_width, small_y[k + 1]))
+channels.append(("east", "column", east_x0, core_y0, east_x1, core_y1))
+blocked_channels = [c for c in channels if c[1] != "write"]
 
 # ----------------------------------------------------------------------------
 #  Pins
@@ -245,33 +238,45 @@ ram = group("ram_")
 ram = [n for n in ram if "dq_in" in n or "rx_valid" in n] + ["rck_ram"] \
     + [n for n in ram if "dq_in" not in n and "rx_valid" not in n]
 
-west = group("apb_") + ["pclk", "rst_apb_n"] + [n for n in group("scan_") if n != "scan_clk"] + ["scan_clk"]
-west = [n for n in west if n in names]
+apb = group("apb_") + ["pclk", "rst_apb_n"]
+scan = [n for n in group("scan_") if n != "scan_clk"] + ["scan_clk"]
+apb = [n for n in apb if n in names]
+scan = [n for n in scan if n in names]
 
-placed = set(north + flash + ram + west)
+placed = set(north + flash + ram + apb + scan)
 missing = [n for n in names if n not in placed]
 if missing:
     sys.exit(f"ports without a side: {' '.join(missing)}")
 
 
-def spread(pins, start, end, offset, pitch):
+def spread(pins, start, end, offset, pitch, least=1):
     """Pins evenly on whole tracks between start and end, centred."""
-    tracks = max(1, int((end - start) / (len(pins) * pitch)))
+    tracks = max(least, int((end - start) / (len(pins) * pitch)))
     step = tracks * pitch
+    if step * (len(pins) - 1) > end - start:
+        sys.exit(f"{len(pins)} pins at {step:.2f} um do not fit between {start:.1f} and {end:.1f}")
     first = snap((start + end) / 2 - step * (len(pins) - 1) / 2, pitch, offset, "nearest")
     return [(pin, round(first + k * step, 3)) for k, pin in enumerate(pins)], step
 
 
-north_edge, north_pitch = spread(north, centre_x0 + halo, centre_x1 - halo, MET2_OFFSET, MET2_PITCH)
-centre_mid = (centre_x0 + centre_x1) / 2
-flash_edge, flash_pitch = spread(flash, centre_x0 + halo, centre_mid - 10, MET2_OFFSET, MET2_PITCH)
-ram_edge, ram_pitch = spread(ram, centre_mid + 10, centre_x1 - halo, MET2_OFFSET, MET2_PITCH)
-apb = [c for c in channels if c[0] == "west_1_2"][0]
-west_edge, west_pitch = spread(west, apb[3] + halo, apb[5] - halo, MET3_OFFSET, MET3_PITCH)
+north_edge, north_pitch = spread(north, logic_x0, logic_x1, MET2_OFFSET, MET2_PITCH)
+flash_edge, flash_pitch = spread(flash, logic_x0, logic_mid - 10, MET2_OFFSET, MET2_PITCH)
+ram_edge, ram_pitch = spread(ram, logic_mid + 10, logic_x1, MET2_OFFSET, MET2_PITCH)
+
+# West pins cross bank 0 on met5. Each way SRAM has its port-0 select,
+# write enable, clock and part of its address on the outer edge within
+# 190 um of its port-0 side, so the pins keep to the other part of the rows
+# and the read channel between them: APB in the upper pair of rows, scan in
+# the lower pair. Five met3 tracks between pins match the met5 pitch.
+WEST_KEEPOUT = 190.0
+lower_span = (rows[0] + WEST_KEEPOUT, rows[1] + way_height - WEST_KEEPOUT)
+upper_span = (rows[2] + WEST_KEEPOUT, rows[3] + way_height - WEST_KEEPOUT)
+apb_edge, apb_pitch = spread(apb, *upper_span, MET3_OFFSET, MET3_PITCH, least=5)
+scan_edge, scan_pitch = spread(scan, *lower_span, MET3_OFFSET, MET3_PITCH, least=5)
 
 pins = [(p, env["PIN_LAYER_NS"], x, die_y1, "north") for p, x in north_edge]
 pins += [(p, env["PIN_LAYER_NS"], x, 0.0, "south") for p, x in flash_edge + ram_edge]
-pins += [(p, env["PIN_LAYER_EW"], 0.0, y, "west") for p, y in west_edge]
+pins += [(p, env["PIN_LAYER_EW"], 0.0, y, "west") for p, y in apb_edge + scan_edge]
 pin_x = {p: x for p, _, x, _, _ in pins}
 pin_y = {p: y for p, _, _, y, _ in pins}
 
@@ -279,14 +284,13 @@ pin_y = {p: y for p, _, _, y, _ in pins}
 #  Placement regions
 # ----------------------------------------------------------------------------
 
-# Each clock region's flops are kept in boxes near its tap. Members are found
-# by instance name. The combinational cells of the flat netlist carry no
-# module name, so they stay free and follow their flops.
+# Each gated unit keeps its flops and its logic in one box at its tap.
+# Synthesis keeps the unit names on every cell. The FIFO write sides and the
+# APB shim run on other clocks and stay free.
 FIFO_WRITE_SIDE = ["storage*", "beat_*", "wr_*", "u_sync_rd_pointer.*", "overflow_toggle$*"]
 
 REGIONS = [
-    ("ports",    ["u_port_*", "u_remap_*", "u_regs.*", "u_write_arb.*", "u_clocks.u_rst_mem.*"],
-                 ["u_regs.u_shim.*"]),
+    ("ports",    ["u_port_*", "u_remap_*", "u_regs.*", "u_write_arb.*"], ["u_regs.u_shim.*"]),
     ("cache",    ["u_cache.*"], []),
     ("bank0",    ["u_bank0.*"], []),
     ("bank1",    ["u_bank1.*"], []),
@@ -302,66 +306,47 @@ def member(name, include, exclude):
 
 
 region_area = {}
-region_flops = {}
+region_cells = {}
 for region, include, exclude in REGIONS:
-    found = [area for name, area in flop_areas if member(name, include, exclude)]
+    found = [area for name, area in cell_areas if member(name, include, exclude)]
     region_area[region] = sum(found)
-    region_flops[region] = len(found)
+    region_cells[region] = len(found)
 
-# A box holds its flops at REGION_DENSITY, which leaves the rest of the box
-# to their logic, the tree and repair buffers.
-density = setting("REGION_DENSITY")
+# The logic column is shared out from the south in the order of the data
+# flow, each band in proportion to its unit's cell area: sequencers at the
+# PHY pins, cache beside the tags, write buffer beside its SRAMs, and the
+# ports under the AHB pins.
 gap = setting("REGION_GAP")
-tag_top = tag_y + small_height
-wbuf_top = wbuf_y + small_height
-inner_x0 = centre_x0 + halo
-inner_x1 = centre_x1 - halo
+bands = ["seq", "cache", "wbuf", "ports"]
+band_area = {"seq": region_area["ramseq"] + region_area["flashseq"], "wbuf": region_area["wbuf"],
+             "cache": region_area["cache"], "ports": region_area["ports"]}
+free_height = height - gap * (len(bands) - 1)
+band_y = {}
+bottom = core_y0
+least = {"seq": setting("SEQ_BAND")}
+for band in bands:
+    top = bottom + max(least.get(band, 0), free_height * band_area[band] / sum(band_area.values()))
+    band_y[band] = (snap(bottom, ROW_HEIGHT, 0.0, "nearest"), snap(top, ROW_HEIGHT, 0.0, "nearest"))
+    bottom = top + gap
+band_y["ports"] = (band_y["ports"][0], core_y1)
 
 
-def height_for(region, width, least):
-    return max(least, snap(region_area[region] / density / width, ROW_HEIGHT, 0.0, "up"))
+def bank_box(side):
+    name, kind, x0, y0, x1, y1 = [c for c in channels if c[0] == f"{side}_1_2"][0]
+    return (x0 + (halo if side == "east" else 0), y0 + halo, x1 - (halo if side == "west" else 0), y1 - halo)
 
 
-# Cache control fills the corridor between the tag SRAMs, at their address
-# pins, and a strip above them. The ports and remappers hold the north edge.
-slot_x0 = left_x + small_width + halo
-slot_x1 = right_x - halo
-slot_area = (slot_x1 - slot_x0) * (tag_top - tag_y + 2 * halo)
-ports_height = height_for("ports", inner_x1 - inner_x0, 80)
-cache_height = max(40, snap((region_area["cache"] / density - slot_area) / (inner_x1 - inner_x0),
-                            ROW_HEIGHT, 0.0, "up"))
-north_room = core_y1 - (tag_top + halo)
-if ports_height + cache_height + gap > north_room:
-    sys.exit(f"ports and cache boxes need {ports_height + cache_height + gap:.0f} um of {north_room:.0f}")
-cache_y0 = tag_top + halo
-cache_y1 = cache_y0 + cache_height
-ports_y0 = core_y1 - ports_height
-
-# Middle band: write-buffer entries and CAM above the write-buffer SRAMs
-wbuf_width = (right_x + small_width) - left_x
-wbuf_height = height_for("wbuf", wbuf_width, 100)
-wbuf_y0 = wbuf_top + halo
-if wbuf_y0 + wbuf_height > tag_y - halo - gap:
-    sys.exit(f"write-buffer box needs {wbuf_height:.0f} um above its SRAMs")
-
-# Way registers along the inner edge of each bank column, between the read channels
-bank_y0 = column[0] + way_height
-bank_y1 = min(column[3], tag_top)
-
-# Sequencers at the south edge, flash west and RAM east of the centre
-south_height = max(height_for("ramseq", centre_mid - gap - inner_x0, 60),
-                   height_for("flashseq", centre_mid - gap - inner_x0, 60))
-if core_y0 + south_height > wbuf_y - halo:
-    sys.exit("sequencer boxes reach the write-buffer SRAMs")
-
+# The sequencer band is split in proportion to the two units.
+seq_y0, seq_y1 = band_y["seq"]
+seq_split = logic_x0 + (logic_width - gap) * region_area["flashseq"] / band_area["seq"]
 region_boxes = {
-    "ports":    [(inner_x0, ports_y0, inner_x1, core_y1)],
-    "cache":    [(inner_x0, cache_y0, inner_x1, cache_y1), (slot_x0, tag_y - halo, slot_x1, cache_y0)],
-    "bank0":    [(inner_x0, bank_y0, left_x - halo, bank_y1)],
-    "bank1":    [(right_x + small_width + halo, bank_y0, inner_x1, bank_y1)],
-    "wbuf":     [(left_x, wbuf_y0, left_x + wbuf_width, wbuf_y0 + wbuf_height)],
-    "ramseq":   [(centre_mid + gap / 2, core_y0, inner_x1, core_y0 + south_height)],
-    "flashseq": [(inner_x0, core_y0, centre_mid - gap / 2, core_y0 + south_height)],
+    "ports":    [(logic_x0, *band_y["ports"][:1], logic_x1, band_y["ports"][1])],
+    "cache":    [(logic_x0, band_y["cache"][0], logic_x1, band_y["cache"][1])],
+    "wbuf":     [(logic_x0, band_y["wbuf"][0], logic_x1, band_y["wbuf"][1])],
+    "flashseq": [(logic_x0, seq_y0, seq_split, seq_y1)],
+    "ramseq":   [(seq_split + gap, seq_y0, logic_x1, seq_y1)],
+    "bank0":    [bank_box("west")],
+    "bank1":    [bank_box("east")],
 }
 
 
@@ -378,25 +363,18 @@ def box_centre(box):
 #  Clock taps
 # ----------------------------------------------------------------------------
 
-# Each gate stands at the middle of its region's main box, except the cache
-# gate, which sits at the mouth of the corridor between the tag SRAMs. The
-# bank gates sit in the middle of the APB channel of their column, because
-# each way SRAM has its clk0 pin on the outer core edge and its clk1 pin on
-# the inner one, and a gate at the inner edge made the bank trees the
-# slowest of all.
-channel_middle = {name: ((x0 + x1) / 2, (y0 + y1) / 2) for name, kind, x0, y0, x1, y1 in channels}
-taps = [
-    ("u_clocks.u_gate_ports.*", *box_centre(region_boxes["ports"][0])),
-    ("u_clocks.u_gate_cache.*", centre_mid, cache_y0 + 10),
-    ("u_clocks.u_gate_bank0.*", *channel_middle["west_1_2"]),
-    ("u_clocks.u_gate_bank1.*", *channel_middle["east_1_2"]),
-    ("u_clocks.u_gate_wbuf.*", *box_centre(region_boxes["wbuf"][0])),
-    ("u_clocks.u_gate_ramseq.*", *box_centre(region_boxes["ramseq"][0])),
-    ("u_clocks.u_gate_flashseq.*", *box_centre(region_boxes["flashseq"][0])),
+# Each gate stands at the middle of its region. The bank gates sit in the
+# middle of the write channel of their column, because each way SRAM has its
+# port-0 clock pin on the outer core edge and its port-1 clock pin near the
+# inner one.
+taps = [(f"u_clocks.u_gate_{region}.*", *box_centre(region_boxes[region][0]))
+        for region in ("ports", "cache", "bank0", "bank1", "wbuf", "ramseq", "flashseq")]
+pclk_channel = [c for c in channels if c[0] == "west_2_3"][0]
+taps += [
     ("u_clocks.u_mux_mem.*", pin_x["clk_mem"], core_y1 - 20),
     ("u_clocks.u_mux_rck_ram.*", pin_x["rck_ram"], core_y0 + 15),
     ("u_clocks.u_mux_rck_flash.*", pin_x["rck_flash"], core_y0 + 15),
-    ("u_clocks.u_mux_pclk.*", core_x0 + 15, pin_y["pclk"]),
+    ("u_clocks.u_mux_pclk.*", logic_x0 + 15, band_y["ports"][0] + 15),
 ]
 
 # ----------------------------------------------------------------------------
@@ -416,31 +394,36 @@ def macro_pins(lef):
     return found
 
 
-way_pins = macro_pins([l for l in env["FLOW_SRAM_LEFS"].split() if "32x512" in l][0])
+lefs = env["FLOW_SRAM_LEFS"].split()
+master_pins = {(way_width, way_height): macro_pins([l for l in lefs if "32x512" in l][0]),
+               (small_width, small_height): macro_pins([l for l in lefs if "32x256" in l][0])}
 
 
-def placed_pins(x, y, orient):
+def placed_pins(x, y, orient, w, h):
     result = []
-    for px, py in way_pins:
+    for px, py in master_pins[(w, h)]:
         if orient in ("MX", "R180"):
-            py = way_height - py
+            py = h - py
         if orient in ("MY", "R180"):
-            px = way_width - px
+            px = w - px
         result.append((x + px, y + py))
     return result
 
 
-all_way_pins = []
-for pattern, x, y, orient, w, h in macros[:8]:
-    all_way_pins += placed_pins(x, y, orient)
+all_pins = []
+for pattern, x, y, orient, w, h in macros:
+    all_pins += placed_pins(x, y, orient, w, h)
 
 channel_report = []
 for name, kind, x0, y0, x1, y1 in channels:
-    nets = sum(1 for px, py in all_way_pins if x0 - 1 <= px <= x1 + 1 and y0 - 1 <= py <= y1 + 1)
-    if kind == "apb":
-        nets += len(west)
-    tracks = int((y1 - y0) / MET1_PITCH) + int((y1 - y0) / MET3_PITCH)
-    channel_report.append((name, kind, y1 - y0, nets, tracks))
+    pins_in = sum(1 for px, py in all_pins if x0 - 1 <= px <= x1 + 1 and y0 - 1 <= py <= y1 + 1)
+    if kind == "column":
+        tracks = int((x1 - x0) / MET2_PITCH) + int((x1 - x0) / MET4_TRACK)
+        size = x1 - x0
+    else:
+        tracks = int((y1 - y0) / MET1_PITCH) + int((y1 - y0) / MET3_PITCH)
+        size = y1 - y0
+    channel_report.append((name, kind, size, pins_in, tracks))
 
 # ----------------------------------------------------------------------------
 #  Plan for the layout tool
@@ -455,7 +438,7 @@ with open(os.path.join(build, "plan.tcl"), "w") as plan:
     for pattern, x, y, orient, w, h in macros:
         plan.write(f"    {{{pattern} {x} {y} {orient}}}\n")
     plan.write("}\n\nset channel_plan {\n")
-    for name, kind, x0, y0, x1, y1 in channels:
+    for name, kind, x0, y0, x1, y1 in blocked_channels:
         plan.write(f"    {{{name} {kind} {round(x0, 3)} {round(y0, 3)} {round(x1, 3)} {round(y1, 3)}}}\n")
     plan.write("}\n\nset pin_plan {\n")
     for pin, layer, x, y, side in pins:
@@ -521,6 +504,8 @@ foreach {name spec} $region_plan {
 
 region_text = ""
 for region, include, exclude in REGIONS:
+    if region not in env["PLACE_REGIONS"].split():
+        continue
     boxes = " ".join("{" + " ".join(f"{value:.2f}" for value in box) + "}" for box in region_boxes[region])
     region_text += (f"    {region} {{\n        boxes   {{{boxes}}}\n"
                     f"        include {{{' '.join(include)}}}\n        exclude {{{' '.join(exclude)}}}\n    }}\n")
@@ -542,12 +527,14 @@ print(f"die                {die_x1:.2f} x {die_y1:.2f} um = {die_x1 * die_y1 / 1
 print(f"aspect ratio       {width / height:.3f}")
 print(f"row utilization    {cell_area / rows_area:.1%} (estimate before cutting rows)")
 print(f"bank column        {column_height:.2f} um from the core bottom")
-print(f"pin pitch          north {north_pitch:.2f}, south {flash_pitch:.2f}/{ram_pitch:.2f}, west {west_pitch:.2f} um")
-print("channel            kind   height  nets  tracks (met1+met3)")
-for name, kind, size, nets, tracks in channel_report:
-    print(f"{name:18} {kind:6} {size:6.1f}  {nets:4}  {tracks:5}  {nets / tracks:.0%}")
-print("region     flops  flop area (um2)  box area (um2)  flop density")
+print(f"logic column       {logic_width:.2f} um wide between halos")
+print(f"pin pitch          north {north_pitch:.2f}, south {flash_pitch:.2f}/{ram_pitch:.2f}, "
+      f"west {apb_pitch:.2f}/{scan_pitch:.2f} um")
+print("channel            kind    size  pins  tracks")
+for name, kind, size, count, tracks in channel_report:
+    print(f"{name:18} {kind:6} {size:6.1f}  {count:4}  {tracks:5}")
+print("region     cells  cell area (um2)  box area (um2)  density")
 for region, include, exclude in REGIONS:
     area = box_area(region_boxes[region])
-    print(f"{region:9s} {region_flops[region]:6d}  {region_area[region]:15.0f}  {area:14.0f}  "
+    print(f"{region:9s} {region_cells[region]:6d}  {region_area[region]:15.0f}  {area:14.0f}  "
           f"{region_area[region] / area:.0%}")

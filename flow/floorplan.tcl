@@ -67,7 +67,7 @@ foreach entry $channel_plan {
 # ----------------------------------------------------------------------------
 
 # Placement reads the same script again after the scan swap.
-if {$::env(PLACE_REGIONS)} {
+if {[llength $::env(PLACE_REGIONS)]} {
     source $build/regions.tcl
 }
 

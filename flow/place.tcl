@@ -8,7 +8,7 @@ read_db $::env(SCAN_DB)
 
 # The scan swap recreates every flop, which drops it from its placement
 # region, so the membership is applied again.
-if {$::env(PLACE_REGIONS)} {
+if {[llength $::env(PLACE_REGIONS)]} {
     source $::env(BUILD)/floorplan/regions.tcl
 }
 

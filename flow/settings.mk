@@ -43,15 +43,16 @@ export TARGET_UTILIZATION := 0.55
 export ASPECT_RATIO       := 1.4
 export MAX_CORE_AREA_MM2  := 7.0
 export CORE_MARGIN        := 12.0
-export SRAM_CHANNEL       := 60.0
-export APB_CHANNEL        := 120.0
-export CENTRE_CORRIDOR    := 480.0
+export BANK_CHANNEL       := 30.0
+export EAST_CHANNEL       := 40.0
+export LOGIC_MIN_WIDTH    := 400.0
 
-# Flop regions kept each clock region's tree short (run C1, insertion
-# 3.87 ns), but only flops carry module names in the flat netlist, so their
-# logic spread over the die and global routing overflowed by 296,000 tracks
-# across the SRAM rows (run R1). Without them it routes (run R2).
-export PLACE_REGIONS      := 0
+# Regions whose cells are held in their box. In the logic column the units
+# settle in bands on their own, since each sits between its SRAMs and pins;
+# boxes there left no rows for the cells of no unit, the port buffers and
+# the tree (GPL-0301). The bank registers are held in the write channel of
+# their column, where the bank clock pins are.
+export PLACE_REGIONS      := bank0 bank1
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
@@ -61,9 +62,10 @@ export TAP_CELL           := sky130_fd_sc_hd__tapvpwrvgnd_1
 export PIN_LAYER_NS       := met2
 export PIN_LAYER_EW       := met3
 
-# Clock regions: flop density in each box and the gap between boxes
-export REGION_DENSITY     := 0.30
-export REGION_GAP         := 20.0
+# Gap between the clock-region boxes, and the least height of the sequencer
+# band at the PHY pins
+export REGION_GAP         := 10.0
+export SEQ_BAND           := 60.0
 
 # Power grid
 export RAIL_WIDTH         := 0.48
@@ -109,10 +111,12 @@ export FREE_TAP_OFFSET       := 60
 # Trees below the taps
 export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW          := 0.3
-# Leaves of 40 registers in 150 um left 2,736 clock pins at 173 ps at the
-# typical corner, against sign-off's 150 ps. Half the load per leaf driver.
-export CTS_CLUSTER_SIZE      := 20
-export CTS_CLUSTER_DIAMETER  := 100
+# Leaves of 40 registers within 200 um, and up to 600 um between tree
+# buffers, keep the trees below the taps to five levels or fewer; the sink
+# slew limit below holds the typical-corner clock-pin slew under 150 ps.
+export CTS_CLUSTER_SIZE      := 40
+export CTS_CLUSTER_DIAMETER  := 200
+export CTS_BUFFER_DISTANCE   := 600
 # Slowest clock-pin slew at the slow corner that keeps the typical corner
 # within 150 ps
 export CTS_SINK_SLEW         := 0.22

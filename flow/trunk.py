@@ -97,11 +97,12 @@ station_of = {}
 for region, tap in taps.items():
     station_of[region] = min(range(len(stations)), key=lambda k: (abs(stations[k] - tap[1]), k))
 
-# At each station the child with the most sinks below it, a tap or the rest
-# of the spine, is driven by the station buffer itself. Every other child
-# with a long way to go gets a head buffer of its own beside the station,
-# and the near taps share one fan buffer, which keeps the station's load
-# light and each long wire on its own driver.
+# Each buffer stage costs about 0.3 ns at the slow corner, more than a
+# segment of wire, so the station itself drives the next segment of the
+# spine and its near taps. A branch longer than a third of a segment gets a
+# head buffer beside the station, and where the near taps and the next
+# segment together exceed a segment of wire, the near taps share a fan
+# buffer.
 def way_to(index, region):
     start = (spine_x, stations[index])
     return leg(start, taps[region]) or [start, (taps[region][0], start[1]), taps[region]]
@@ -109,29 +110,20 @@ def way_to(index, region):
 
 nodes = []
 parents = {}
-feed = ""
 for index, y in enumerate(stations):
     name = "trunk_root" if index == 0 else f"trunk_{index}"
-    nodes.append((name, feed, (spine_x, y)))
-    children = [(sinks[region], region) for region in taps if station_of[region] == index]
-    rest = sum(sinks[region] for region in taps if station_of[region] > index)
-    if index + 1 < len(stations):
-        children.append((rest, "spine"))
-    children.sort(reverse=True)
-    near = [region for _, region in children[1:]
-            if region != "spine" and length(way_to(index, region)) <= longest_segment / 3]
-    for position, (count, region) in enumerate(children):
-        holder = name
-        if position > 0 and region in near and len(near) > 1:
-            holder = f"{name}_fan"
-        elif position > 0 and region not in near:
-            holder = f"{name}_{region}"
-            nodes.append((holder, name, (spine_x, y - 5)))
-        if region == "spine":
-            feed = holder
+    nodes.append((name, f"trunk_{index - 1}" if index > 1 else ("trunk_root" if index else ""), (spine_x, y)))
+    here = [region for region in taps if station_of[region] == index]
+    near = [region for region in here if length(way_to(index, region)) <= longest_segment / 3]
+    spine_wire = stations[index] - stations[index + 1] if index + 1 < len(stations) else 0.0
+    fan = len(near) > 1 and sum(length(way_to(index, r)) for r in near) + spine_wire > longest_segment
+    for region in here:
+        if region in near:
+            parents[region] = f"{name}_fan" if fan else name
         else:
-            parents[region] = holder
-    if len(near) > 1:
+            parents[region] = f"{name}_{region}"
+            nodes.append((parents[region], name, (spine_x, y - 5)))
+    if fan:
         nodes.append((f"{name}_fan", name, (spine_x, y - 5)))
 print(f"spine     {stations[0] - stations[-1]:7.1f} um in {len(stations) - 1} segments")
 
