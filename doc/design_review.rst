@@ -203,12 +203,18 @@ covering run has not met the finding's target.
      - Later writes to a line can stall a read or a fetch forever.
      - serious
      - A fetch never waits for entries, since a miss starts a fill only when
-       its own CAM search found none. A read stalled on a partly covering
-       entry can still be held off by newer writes to its line, and has no
-       fix (known weakness).
-     - ``ordering``: write to a line after its fetch's lookup, and a read
-       stalled under a stream of writes to its line.
-     - open for the stalled read
+       its own CAM search found none. A stalled read records the newest
+       entry of its line and waits only for that entry to be freed. It then
+       looks up without the CAM search, and no drain starts until it is
+       served. A drain no longer waits for writes to its line, which could
+       hold it off for good (specification, sections 4.4 and 4.7).
+     - Both models with the bound on the drains that a stalled read sees,
+       the message model also with a writer at every drain start, and
+       variants without the rule, which must fail.
+       ``tests/cases/murphi_starved_read.json`` and a bounded-wait directed
+       test in the testbench.
+     - fixed: both models pass, and the variants without the rule fail on
+       the bound. The bounded-wait test has not been run yet
    * - C4
      - The read strobe can stop before the last beat reaches the FIFO.
      - serious

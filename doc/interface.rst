@@ -63,7 +63,9 @@ rst_apb_n   pclk         4 pclk cycles              any time
 =========== ============ ========================== =======================
 
 ``rst_mem_n`` is the AHB reset of the three masters, so its release is
-synchronous to ``clk_mem`` as the AHB protocol requires. ``clk_mem`` must run
+synchronous to ``clk_mem`` as the AHB protocol requires. The release has the
+timing of an AHB input, from the ``clk_mem`` edge to 4.5 ns after it, counted
+at the mean clock arrival at the block's registers. ``clk_mem`` must run
 during the whole reset. ``pclk`` must run during ``rst_apb_n`` and for at least
 4 cycles of any ``rst_mem_n``. The 16-cycle minimum covers the internal
 reset synchronizer, the strobe tail of section 5.4 and the APB handshake.
@@ -263,8 +265,10 @@ write's data phase has ended, on any port:
   fetched from the device;
 * a read whose line has an entry is forwarded from the newest entry when that
   entry alone holds every byte of the read's bus word, in 5 cycles;
-* otherwise the read waits until every entry for its line has been written to
-  the HyperRAM, and is then served from the device.
+* otherwise the read waits until the entries that its line held when the
+  read stalled have been written to the HyperRAM, and is then served from the
+  cache or the device. Entries that the line gets after the stall are not
+  waited for.
 
 The cache holds only data that equals the device or an older value that no
 entry overrides, so the flash never needs a write-back. Software that changes
@@ -286,6 +290,9 @@ starts on another port
 read address phase in the cycle in which a   free: old or new bytes, never a mix within
 write's data phase ends, or earlier          one written transfer
 read of a line whose only entries drain      read waits until the drain is complete
+write to the bytes of a read that waits for  free: old or new bytes, never a mix within one
+the entries of its line                      written transfer. The read does not wait for
+                                             the write's entry
 write to a line while its entry drains       accepted. A new entry is allocated for it
 read of a line whose fill is in progress     read waits for the fill, then hits
 write to a line whose fill is in progress    accepted. The fill completes, and reads of

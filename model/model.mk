@@ -7,22 +7,22 @@
 # ----------------------------------------------------------------------------
 
 MODEL_DIR     := model
-MODEL_OUT     := build/model
+MODEL_OUT     := $(BUILD)/model
 RUMUR         ?= rumur
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 2
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_LIMIT   ?= 300
 
-MODELS        := xip_messages xip_pipeline
+MODELS        := xip_messages xip_messages_starve xip_pipeline
 
 # Each variant turns one rule off and must fail. CLEAR_FIRST is not cut in
 # the pipeline, because two lines in two ways never evict a valid line there.
-MESSAGE_CUTS  := FILL_GUARD CLEAR_FIRST KEEP_WAKE FREE_AFTER_INVAL NEWEST_ONLY
-PIPELINE_CUTS := ARB_GUARD FWD_RETRY FILL_GUARD KEEP_WAKE
+MESSAGE_CUTS  := FILL_GUARD CLEAR_FIRST KEEP_WAKE FREE_AFTER_INVAL NEWEST_ONLY OLDER_ONLY
+PIPELINE_CUTS := ARB_GUARD FWD_RETRY FILL_GUARD KEEP_WAKE OLDER_ONLY
 
 .PHONY: model model-variants
-.PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.bin
+.PRECIOUS: $(MODEL_OUT)/%.m $(MODEL_OUT)/%.c $(MODEL_OUT)/%.bin
 
 # ----------------------------------------------------------------------------
 #  Checked models
@@ -33,6 +33,15 @@ model: $(MODELS:%=$(MODEL_OUT)/%.log) model-variants
 $(MODEL_OUT)/%.c: $(MODEL_DIR)/%.m
 	mkdir -p $(MODEL_OUT)
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+# The message model once more, with port 1 writing the waiting fetch's line
+# at every drain start
+$(MODEL_OUT)/xip_messages_starve.m: $(MODEL_DIR)/xip_messages.m
+	mkdir -p $(MODEL_OUT)
+	sed "s/^\(  STARVE: *\)false;/\1true;/" $< > $@
 
 $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -46,7 +55,8 @@ $(MODEL_OUT)/%.log: $(MODEL_OUT)/%.bin
 #  Rule variants
 # ----------------------------------------------------------------------------
 
-# The starvation variant turns a writer on rather than a rule off.
+# The starvation variant turns the writer on with OLDER_ONLY cut, which
+# gives back the counterexample of design review case C3.
 model-variants:
 	mkdir -p $(MODEL_OUT)/variants
 	set -e; cd $(MODEL_OUT)/variants; \
@@ -62,7 +72,8 @@ model-variants:
 	  sed "s/^\(  $$cut: *\)true;/\1false;/" $(CURDIR)/$(MODEL_DIR)/xip_messages.m > messages_$$cut.m; \
 	  run messages_$$cut; \
 	done; \
-	sed "s/^\(  STARVE: *\)false;/\1true;/" $(CURDIR)/$(MODEL_DIR)/xip_messages.m > messages_STARVE.m; \
+	sed -e "s/^\(  STARVE: *\)false;/\1true;/" -e "s/^\(  OLDER_ONLY: *\)true;/\1false;/" \
+	  $(CURDIR)/$(MODEL_DIR)/xip_messages.m > messages_STARVE.m; \
 	run messages_STARVE; \
 	for cut in $(PIPELINE_CUTS); do \
 	  sed "s/^\(  $$cut: *\)true;/\1false;/" $(CURDIR)/$(MODEL_DIR)/xip_pipeline.m > pipeline_$$cut.m; \

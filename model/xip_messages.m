@@ -9,7 +9,8 @@
 -- Both lines are RAM lines in different write-buffer lines and one cache
 -- set. Port 0 fetches only, port 1 reads and writes. Each rule switch is
 -- true in the checked model; make turns one off at a time to show why the
--- rule is needed.
+-- rule is needed. STARVE makes port 1 a writer that posts to the line of the
+-- waiting fetch at every drain start, and is checked with the rules on.
 
 const
   LINES:        2;
@@ -23,6 +24,7 @@ const
   KEEP_WAKE:    true;
   FREE_AFTER_INVAL: true;
   NEWEST_ONLY:  true;
+  OLDER_ONLY:   true;
   STARVE:       false;
 
 type
@@ -32,6 +34,7 @@ type
   Entry:  0..ENTRIES-1;
   Port:   0..PORTS-1;
   Age:    1..ENTRIES;
+  Frees:  0..ENTRIES+1;
 
   -- cur: the newest completed write of its word (or the reset value)
   -- ok[p]: port p may return this copy for its pending read
@@ -47,6 +50,9 @@ type
   Reply:     enum { R_NONE, R_DATA, R_RETRY };
   FillState: enum { F_IDLE, F_REQ, F_DATA };
 
+  -- waiting: the read waits for entry older to be freed
+  -- drained: every entry older than the read has drained
+  -- stalled, frees: frees seen since the first retry on an entry
   PortRec: record
     state:   PortState;
     line:    Line;
@@ -55,6 +61,11 @@ type
     request: boolean;
     reply:   Reply;
     good:    boolean;
+    waiting: boolean;
+    older:   Entry;
+    drained: boolean;
+    stalled: boolean;
+    frees:   Frees;
   end;
 
   WayRec: record
@@ -235,6 +246,25 @@ begin
   end;
 end;
 
+function AnyDrained(): boolean;
+begin
+  return exists p: Port do port[p].drained end;
+end;
+
+-- Counted up to one past the bound, which the invariant then reports.
+procedure Freed(e: Entry);
+begin
+  for p: Port do
+    if port[p].waiting & port[p].older = e then
+      port[p].waiting := false;
+      port[p].drained := true;
+    endif;
+    if port[p].stalled & port[p].frees < ENTRIES + 1 then
+      port[p].frees := port[p].frees + 1;
+    endif;
+  end;
+end;
+
 procedure ClearWay(w: Way);
 begin
   undefine way[w].tag;
@@ -325,6 +355,11 @@ begin
     port[p].request := false;
     port[p].reply := R_NONE;
     undefine port[p].good;
+    port[p].waiting := false;
+    undefine port[p].older;
+    port[p].drained := false;
+    port[p].stalled := false;
+    port[p].frees := 0;
   end;
 
   for w: Way do
@@ -413,6 +448,11 @@ ruleset p: Port do
       undefine port[p].line;
       undefine port[p].part;
       port[p].woken := false;
+      port[p].waiting := false;
+      undefine port[p].older;
+      port[p].drained := false;
+      port[p].stalled := false;
+      port[p].frees := 0;
     elsif KEEP_WAKE & port[p].woken then
       port[p].woken := false;
       port[p].request := true;
@@ -458,10 +498,31 @@ begin
   return exists w: Way do way[w].valid & way[w].tag = l end;
 end;
 
+-- A read whose older entries have drained no longer searches the entries.
+function Searched(p: Port): boolean;
+begin
+  return LineMatch(port[p].line) & !(OLDER_ONLY & port[p].drained);
+end;
+
+-- The newest entry of the line, which drains after every older one
+function Newest(l: Line): Entry;
+var n: Entry;
+var top: 0..ENTRIES;
+begin
+  top := 0;
+  for e: Entry do
+    if entry[e].valid & entry[e].line = l & entry[e].age > top then
+      top := entry[e].age;
+      n := e;
+    endif;
+  end;
+  return n;
+end;
+
 ruleset p: Port do
   rule "lookup without miss start"
     port[p].request
-    & (LineMatch(port[p].line) | Hit(port[p].line) | fill.state != F_IDLE)
+    & (Searched(p) | Hit(port[p].line) | fill.state != F_IDLE)
   ==>
   var l: Line;
   var q: Part;
@@ -471,7 +532,7 @@ ruleset p: Port do
     q := port[p].part;
     port[p].request := false;
 
-    if LineMatch(l) then
+    if Searched(p) then
       if OpenCovers(l, q) | (!NEWEST_ONLY & AnyCovers(l, q)) then
         good := false;
         for e: Entry do
@@ -483,6 +544,11 @@ ruleset p: Port do
         end;
         Respond(p, R_DATA, good);
       else
+        if OLDER_ONLY & !port[p].waiting then
+          port[p].waiting := true;
+          port[p].older := Newest(l);
+        endif;
+        port[p].stalled := true;
         Respond(p, R_RETRY, false);
       endif;
     elsif Hit(l) then
@@ -503,7 +569,7 @@ end;
 ruleset p: Port; w: Way do
   rule "lookup miss starts fill"
     port[p].request
-    & !LineMatch(port[p].line) & !Hit(port[p].line) & fill.state = F_IDLE
+    & !Searched(p) & !Hit(port[p].line) & fill.state = F_IDLE
   ==>
   begin
     port[p].request := false;
@@ -595,6 +661,7 @@ ruleset e: Entry do
     entry[e].valid & !entry[e].draining & entry[e].age = 1 & !Draining()
     & !drain_req.full & !inval_req.full
     & !(FILL_GUARD & fill.state != F_IDLE & fill.line = entry[e].line)
+    & !(OLDER_ONLY & AnyDrained())
   ==>
   var l: Line;
   begin
@@ -631,6 +698,7 @@ ruleset e: Entry do
         entry[f].age := entry[f].age - 1;
       endif;
     end;
+    Freed(e);
     Wake();
   end;
 end;
@@ -724,6 +792,11 @@ invariant "ownership: at most one draining entry"
       (entry[e].valid & entry[e].draining & entry[f].valid & entry[f].draining) -> e = f
     end
   end;
+
+-- A stalled read waits for the entries that its line had at the stall, at
+-- most ENTRIES, and no drain starts after them until it is served.
+invariant "bound: a stalled read sees at most ENTRIES frees"
+  forall p: Port do port[p].frees <= ENTRIES end;
 
 liveness "every read completes"
   forall p: Port do port[p].state = P_IDLE end;

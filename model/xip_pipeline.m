@@ -25,6 +25,7 @@ const
   FILL_GUARD:   true;
   KEEP_WAKE:    true;
   CLEAR_FIRST:  true;
+  OLDER_ONLY:   true;
 
 type
   Line:   0..LINES-1;
@@ -33,6 +34,7 @@ type
   Entry:  0..ENTRIES-1;
   Port:   0..PORTS-1;
   Age:    1..ENTRIES;
+  Frees:  0..ENTRIES+1;
 
   Value: record
     cur:    boolean;
@@ -49,6 +51,9 @@ type
   -- FWD4    cycle 4, forward data or fwd_retry
   -- RETRY   cycle 3, retry response
   -- WAIT    waiting for retry_wake
+  -- waiting: the read waits for entry older to be freed
+  -- drained: every entry older than the read has drained
+  -- stalled, frees: frees seen since the first retry on an entry
   Stage: enum { S_IDLE, S_REQ, S_DECIDE, S_HIT, S_FWD3, S_FWD4, S_RETRY, S_WAIT };
 
   FillState:  enum { F_IDLE, F_REQ, F_WORD0, F_BEATS, F_WORD1, F_TAG };
@@ -65,6 +70,11 @@ type
     fwd_entry: Entry;
     good:      boolean;
     retry:     boolean;
+    waiting:   boolean;
+    older:     Entry;
+    drained:   boolean;
+    stalled:   boolean;
+    frees:     Frees;
   end;
 
   WayRec: record
@@ -221,6 +231,51 @@ begin
   undefine port[p].fwd_entry;
   undefine port[p].good;
   port[p].retry := false;
+  port[p].waiting := false;
+  undefine port[p].older;
+  port[p].drained := false;
+  port[p].stalled := false;
+  port[p].frees := 0;
+end;
+
+-- The newest entry of the line, which drains after every older one
+function Newest(l: Line): Entry;
+var n: Entry;
+var top: 0..ENTRIES;
+begin
+  top := 0;
+  for e: Entry do
+    if entry[e].valid & entry[e].line = l & entry[e].age > top then
+      top := entry[e].age;
+      n := e;
+    endif;
+  end;
+  return n;
+end;
+
+-- A lookup that matched and did not forward waits for the newest entry of
+-- its line. The record is kept until the read is served.
+procedure Stall(p: Port; e: Entry);
+begin
+  if OLDER_ONLY & !port[p].waiting & !port[p].drained then
+    port[p].waiting := true;
+    port[p].older := e;
+  endif;
+  port[p].stalled := true;
+end;
+
+-- Counted up to one past the bound, which the invariant then reports.
+procedure Freed(e: Entry);
+begin
+  for p: Port do
+    if port[p].waiting & port[p].older = e then
+      port[p].waiting := false;
+      port[p].drained := true;
+    endif;
+    if port[p].stalled & port[p].frees < ENTRIES + 1 then
+      port[p].frees := port[p].frees + 1;
+    endif;
+  end;
 end;
 
 procedure ClearStage(var s: WriteStage);
@@ -405,6 +460,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
         if wb_write & wb_entry = port[p].fwd_entry & wb_part = port[p].part then
           if FWD_RETRY then
             port[p].retry := true;
+            Stall(p, port[p].fwd_entry);
           else
             error "forward read collides with a merge in the SRAM";
           endif;
@@ -452,13 +508,13 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
     end;
 
     -- Decision in cycle 2, against the entries and valid bits before this
-    -- edge
+    -- edge. A read whose older entries have drained skips the entries.
     start_fill := false;
     for p: Port do
       if port[p].stage = S_DECIDE then
         l := port[p].line;
         q := port[p].part;
-        if LineMatch(l) then
+        if LineMatch(l) & !(OLDER_ONLY & port[p].drained) then
           found := false;
           for f: Entry do
             if entry[f].valid & !entry[f].draining & entry[f].line = l & entry[f].mask[q] then
@@ -470,6 +526,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
             port[p].stage := S_FWD3;
           else
             port[p].stage := S_RETRY;
+            Stall(p, Newest(l));
           endif;
         else
           found := false;
@@ -602,6 +659,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
           entry[f].age := entry[f].age - 1;
         endif;
       end;
+      Freed(e);
       drain_state := D_IDLE;
       undefine drain_entry;
       next_free := true;
@@ -611,7 +669,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
       endif;
       drain_data := entry[drain_entry].data;
       drain_state := D_DEVICE;
-    elsif drain_state = D_IDLE then
+    elsif drain_state = D_IDLE & !(OLDER_ONLY & exists p: Port do port[p].drained end) then
       found := false;
       for f: Entry do
         if entry[f].valid & entry[f].age = 1 & !entry[f].draining then
@@ -722,6 +780,11 @@ invariant "data: a valid line with no entry is current"
     (way[w].valid & !LineMatch(way[w].tag) & !(stage2.valid & stage2.line = way[w].tag))
     -> forall q: Part do way[w].data_line[q] = way[w].tag & way[w].data[q].cur end
   end;
+
+-- A stalled read waits for the entries that its line had at the stall, at
+-- most ENTRIES, and no drain starts after them until it is served.
+invariant "bound: a stalled read sees at most ENTRIES frees"
+  forall p: Port do port[p].frees <= ENTRIES end;
 
 liveness "every read completes"
   forall p: Port do port[p].stage = S_IDLE end;

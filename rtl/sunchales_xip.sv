@@ -693,6 +693,7 @@ module sunchales_xip #(
         .lk_addr         (lk_addr),
         .lk_mask         (lk_mask),
         .lk_port         (lk_port),
+        .hit_valid       (hit_valid),
         .cam_match       (cam_match),
         .cam_fwd         (cam_fwd),
         .fwd_valid       (fwd_valid),

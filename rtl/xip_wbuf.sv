@@ -17,6 +17,7 @@ module xip_wbuf #(
     input  logic [25:3]       lk_addr,
     input  logic [7:0]        lk_mask,
     input  logic [1:0]        lk_port,
+    input  logic [2:0]        hit_valid,
     output logic              cam_match,
     output logic              cam_fwd,
     output logic [2:0]        fwd_valid,
@@ -95,8 +96,12 @@ module xip_wbuf #(
     logic [WB_ENTRIES-1:0] lookup_open;
     logic [WB_ENTRIES-1:0] lookup_cover;
     logic                  lookup_ram;
+    logic                  lookup_drained;
     logic [5:0]            forward_entry;
     logic                  cam_match_q;
+    logic                  l3_open_q;
+    logic [5:0]            l3_head_q;
+    logic                  l3_freed_q;
 
     // forward read (cycles 3 and 4)
     logic                  f3_valid_q;
@@ -133,11 +138,21 @@ module xip_wbuf #(
     logic                  drain_start;
     logic                  drain_free;
     logic                  fill_conflict;
-    logic                  write_conflict;
+    logic                  drain_hold;
+    logic                  head_write;
+    logic                  write_close;
     logic                  inval_req_q;
     logic                  inval_seen_q;
     logic                  free_wake_q;
     logic                  unused_fill_bit;
+
+    // stalled reads, one record per port
+    logic [2:0]            older_wait_q;
+    logic [5:0]            older_entry_q [3];
+    logic [2:0]            older_drained_q;
+    logic                  stall_record;
+    logic                  stall_freed;
+    logic [5:0]            stall_newest;
 
     logic                  busy_q;
 
@@ -179,8 +194,8 @@ module xip_wbuf #(
 
     // The entry of the write one stage ahead is not yet in the CAM. A write
     // to the same line follows it into that entry.
-    assign write_chain = w3_valid_q & &(w3_addr_q[25:5] ~^ w2_addr_q[25:5]);
-    assign write_merge = write_chain | |write_match;
+    assign write_chain = w3_valid_q & &(w3_addr_q[25:5] ~^ w2_addr_q[25:5]) & ~write_close;
+    assign write_merge = write_chain | (|write_match & ~write_close);
 
     assign tail_after = (tail_q == LAST_ENTRY) ? 6'd0 : tail_q + 6'd1;
     assign free_entry = write_allocate ? tail_after : tail_q;
@@ -195,7 +210,7 @@ module xip_wbuf #(
             w3_allocate_q <= w2_valid_q & ~write_merge;
             if (write_chain) begin
                 w3_entry_q <= w3_entry_q;
-            end else if (|write_match) begin
+            end else if (write_merge) begin
                 w3_entry_q <= merge_entry;
             end else begin
                 w3_entry_q <= free_entry;
@@ -360,7 +375,15 @@ module xip_wbuf #(
     end
 
     // Only the open entry can forward, because it is the newest for its line.
-    assign lookup_ram = l2_valid_q & ~l2_device_q;
+    // A read whose older entries have all drained no longer searches the CAM.
+    always_comb begin
+        lookup_drained = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+            lookup_drained = lookup_drained | (older_drained_q[p] & (l2_port_q == 2'(p)));
+        end
+    end
+
+    assign lookup_ram = l2_valid_q & ~l2_device_q & ~lookup_drained;
 
     // ------------------------------------------------------------------------
     //  Forward read (cycles 3 and 4)
@@ -370,6 +393,9 @@ module xip_wbuf #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cam_match_q <= 1'b0;
+            l3_open_q   <= 1'b0;
+            l3_head_q   <= 6'd0;
+            l3_freed_q  <= 1'b0;
             f3_valid_q  <= 1'b0;
             f3_entry_q  <= 6'd0;
             f3_word_q   <= 2'd0;
@@ -379,6 +405,9 @@ module xip_wbuf #(
             f4_port_q   <= 2'd0;
         end else begin
             cam_match_q <= lookup_ram & |lookup_match;
+            l3_open_q   <= |lookup_open;
+            l3_head_q   <= head_q;
+            l3_freed_q  <= drain_free;
             f3_valid_q  <= lookup_ram & |lookup_cover;
             f3_entry_q  <= forward_entry;
             f3_word_q   <= l2_addr_q[4:3];
@@ -422,14 +451,18 @@ module xip_wbuf #(
         end
     end
 
-    // A write still on its way into the head entry would land after the start,
-    // where staging may already read that word, so the start waits for it.
+    // Writes to the head line do not hold the start back. One in the update
+    // stage lands at the start edge, ahead of staging. One in the write stage
+    // would land after staging began, so it takes a new entry (write_close).
+    // No drain starts while a read that has seen its older entries drain is
+    // still to be served, because its fill may then run beside a newer entry.
     assign unused_fill_bit = ram_fill_addr[4];
     assign fill_conflict  = ram_fill_active & &(ram_fill_addr[25:5] ~^ head_line_q);
-    assign write_conflict = (w2_valid_q & &(w2_addr_q[25:5] ~^ head_line_q))
-                            | (w3_valid_q & &(w3_addr_q[25:5] ~^ head_line_q));
-    assign drain_start    = (drain_state_q == DRAIN_IDLE) & head_ready_q & ~fill_conflict & ~write_conflict;
+    assign drain_hold     = |older_drained_q;
+    assign drain_start    = (drain_state_q == DRAIN_IDLE) & head_ready_q & ~fill_conflict & ~drain_hold;
     assign drain_free     = (drain_state_q == DRAIN_FINISH) & inval_seen_q;
+    assign head_write     = w2_valid_q & &(w2_addr_q[25:5] ~^ head_line_q);
+    assign write_close    = drain_start & head_write;
 
     // Staging reads take port 1 only in cycles without a forward. A draining
     // entry never takes merges, so port 0 cannot write the staged words.
@@ -508,6 +541,46 @@ module xip_wbuf #(
     assign free_wake  = free_wake_q;
 
     // ------------------------------------------------------------------------
+    //  Stalled reads
+    // ------------------------------------------------------------------------
+
+    // A lookup that matched and did not forward records the newest entry of
+    // its line, and the read waits only until that entry is freed. Entries
+    // are freed in allocation order, so every older one has drained by then.
+    // Without an open match the newest is the draining head, which may have
+    // been freed at e2 or at this edge.
+    assign stall_record = cam_match_q & ~forward_read;
+    assign stall_newest = l3_open_q ? f3_entry_q : l3_head_q;
+    assign stall_freed  = ~l3_open_q & (l3_freed_q | drain_free);
+
+    for (genvar p = 0; p < 3; p++) begin : g_stall
+
+        logic read_done;
+        logic record;
+        logic freed;
+
+        assign read_done = hit_valid[p] | fwd_valid[p];
+        assign record    = stall_record & (f3_port_q == 2'(p)) & ~older_wait_q[p] & ~older_drained_q[p];
+        assign freed     = drain_free & (head_q == older_entry_q[p]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                older_wait_q[p]    <= 1'b0;
+                older_drained_q[p] <= 1'b0;
+                older_entry_q[p]   <= 6'd0;
+            end else begin
+                older_wait_q[p]    <= ~read_done & ((older_wait_q[p] & ~freed) | (record & ~stall_freed));
+                older_drained_q[p] <= ~read_done & (older_drained_q[p] | (older_wait_q[p] & freed)
+                                                    | (record & stall_freed));
+                if (record) begin
+                    older_entry_q[p] <= stall_newest;
+                end
+            end
+        end
+
+    end
+
+    // ------------------------------------------------------------------------
     //  Busy
     // ------------------------------------------------------------------------
 
@@ -518,7 +591,8 @@ module xip_wbuf #(
             busy_q <= wr_valid | lk_valid | drain_done | inval_done
                       | w2_valid_q | w3_valid_q | l2_valid_q | cam_match_q | f3_valid_q | f4_valid_q | f4_retry_q
                       | (count_q != 7'd0) | (drain_state_q != DRAIN_IDLE)
-                      | stage_pending_q | inval_req_q | free_wake_q;
+                      | stage_pending_q | inval_req_q | free_wake_q
+                      | (|older_wait_q) | (|older_drained_q);
         end
     end
 
