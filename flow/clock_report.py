@@ -5,10 +5,13 @@
 
 import argparse
 import csv
+import hashlib
 import math
 import os
 import re
+import subprocess
 import sys
+import textwrap
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
@@ -16,16 +19,24 @@ parser.add_argument("--insertion", type=float, default=4.0)
 parser.add_argument("--skew", type=float, default=0.6)
 parser.add_argument("--rck-skew", type=float, default=0.5)
 parser.add_argument("--gated", type=float, default=0.90)
-parser.add_argument("--tap-plan", default=os.path.join(os.environ.get("BUILD", "build"), "floorplan", "plan.tcl"))
+parser.add_argument("--tap-plan", default=os.path.join(os.environ.get("BUILD", "build"), "cts", "taps.tcl"))
 parser.add_argument("--tap-distance", type=float, default=30.0)
 parser.add_argument("--clock-slew", type=float, default=1.0,
                     help="the SDC's slew limit (set_max_transition), which binds clock paths too")
+parser.add_argument("--neighbor-clock", type=float, default=3.8,
+                    help="where the top delivers the neighbor's clock, in ns after its root")
+parser.add_argument("--database", default="", help="the database measured, named in the table")
+parser.add_argument("--run", default="", help="the run that built the database, named in the table")
+parser.add_argument("--table", help="reStructuredText table to write (default FOLDER/clock_table.rst)")
 arguments = parser.parse_args()
 
 corners = ["slow", "fast"]
+corner_names = {corner: re.sub(r"^.*__|\.lib$", "", os.environ.get(variable, corner))
+                for corner, variable in (("slow", "LIB_SLOW"), ("fast", "LIB_FAST"))}
 clk_mem_regions = ["ports", "cache", "bank0", "bank1", "wbuf", "ramseq", "flashseq", "free"]
 port_regions = ["ports", "free", "ramseq", "flashseq"]
 other_regions = ["rck_ram", "rck_flash", "pclk"]
+scan_roots = ["mem", "pclk", "rck_ram", "rck_flash"]
 misses = []
 lines = []
 
@@ -41,50 +52,104 @@ def check(passed, text):
         misses.append(text)
 
 
+def read_rows(name):
+    with open(os.path.join(arguments.folder, name)) as text:
+        return list(csv.DictReader(text))
+
+
 # ----------------------------------------------------------------------------
 #  Arrivals
 # ----------------------------------------------------------------------------
 
 arrivals = {}
+shift_arrivals = {}
 taps = {}
+roots = {}
+shift_roots = {}
+means = {}
+parasitics = {}
 for corner in corners:
     try:
-        with open(os.path.join(arguments.folder, f"arrivals_{corner}.csv")) as text:
-            arrivals[corner] = list(csv.DictReader(text))
-        with open(os.path.join(arguments.folder, f"taps_{corner}.csv")) as text:
-            taps[corner] = {row["region"]: row for row in csv.DictReader(text)}
+        arrivals[corner] = read_rows(f"arrivals_{corner}.csv")
+        taps[corner] = {row["region"]: row for row in read_rows(f"taps_{corner}.csv")}
+        roots[corner] = {row["root"]: row for row in read_rows(f"roots_{corner}.csv")}
+        shift_arrivals[corner] = read_rows(f"arrivals_shift_{corner}.csv")
+        shift_roots[corner] = {row["root"]: row for row in read_rows(f"roots_shift_{corner}.csv")}
+        means[corner] = {row["clock"]: float(row["mean_ns"])
+                         for name in (f"means_{corner}.csv", f"means_shift_{corner}.csv")
+                         for row in read_rows(name)}
         with open(os.path.join(arguments.folder, f"parasitics_{corner}.txt")) as text:
-            say(f"{corner:5s} parasitics {text.read().strip()}")
-    except OSError as error:
+            parasitics[corner] = text.read().strip()
+        say(f"{corner:5s} parasitics {parasitics[corner]}")
+    except (OSError, KeyError, ValueError) as error:
         check(False, f"{corner} corner has no measurement ({error})")
+        continue
+    # A pin below an unknown gate or root mux counts as outside every region.
+    for row in arrivals[corner]:
+        if row["region"] not in clk_mem_regions + other_regions:
+            row["region"] = "none"
+    for row in shift_arrivals[corner]:
+        if row["root"] not in scan_roots:
+            row["root"] = "none"
 
 if misses:
     sys.exit(1)
 
-say()
-say("Insertion (late, ns) and skew by region")
-say(f"{'corner':6s} {'region':9s} {'flops':>6s} {'macros':>6s} {'tap':>6s} {'min':>6s} {'mean':>6s} "
-    f"{'max':>6s} {'skew':>6s}")
+
+def late_value(value):
+    return float(value) if value not in ("", None) else math.nan
+
+
+def spread(rows, tap):
+    """Flops, macros, tap, earliest, mean and latest late arrival, and untimed pins."""
+    rows = [row for row in rows if row["kind"] != "gate"]
+    late = [float(row["late_ns"]) for row in rows if row["late_ns"]]
+    flops = sum(1 for row in rows if row["kind"] == "flop")
+    macros = sum(1 for row in rows if row["kind"] == "macro")
+    if late:
+        low, high, mean = min(late), max(late), sum(late) / len(late)
+    else:
+        low = high = mean = math.nan
+    return {"flops": flops, "macros": macros, "tap": tap, "low": low, "mean": mean, "high": high,
+            "untimed": len(rows) - len(late), "count": len(rows)}
+
 
 summary = {}
 for corner in corners:
     for region in clk_mem_regions + other_regions + ["none"]:
-        rows = [row for row in arrivals[corner] if row["region"] == region and row["kind"] != "gate"]
-        if not rows:
+        rows = [row for row in arrivals[corner] if row["region"] == region]
+        if not [row for row in rows if row["kind"] != "gate"]:
             continue
-        late = [float(row["late_ns"]) for row in rows if row["late_ns"]]
-        untimed = len(rows) - len(late)
-        flops = sum(1 for row in rows if row["kind"] == "flop")
-        macros = sum(1 for row in rows if row["kind"] == "macro")
-        tap = taps[corner].get(region, {}).get("tap_late_ns", "")
-        if late:
-            low, high, mean = min(late), max(late), sum(late) / len(late)
+        if region in other_regions:
+            tap = late_value(roots[corner].get(region, {}).get("late_ns"))
         else:
-            low = high = mean = math.nan
-        summary[(corner, region)] = (low, mean, high, untimed, flops)
-        tap_text = f"{float(tap):6.3f}" if tap else f"{'':6s}"
-        say(f"{corner:6s} {region:9s} {flops:6d} {macros:6d} {tap_text} {low:6.3f} {mean:6.3f} {high:6.3f} "
-            f"{high - low:6.3f}" + (f"  {untimed} untimed" if untimed else ""))
+            tap = late_value(taps[corner].get(region, {}).get("tap_late_ns"))
+        summary[(corner, region)] = spread(rows, tap)
+    for root in scan_roots + ["none"]:
+        rows = [row for row in shift_arrivals[corner] if row["root"] == root]
+        if [row for row in rows if row["kind"] != "gate"]:
+            tap = late_value(shift_roots[corner].get(root, {}).get("late_ns"))
+            summary[(corner, f"scan_clk {root}")] = spread(rows, tap)
+    scan_rows = [row for row in shift_arrivals[corner] if row["root"] != "none"]
+    summary[(corner, "scan_clk")] = spread(scan_rows, math.nan)
+    clk_mem_rows = [row for row in arrivals[corner] if row["region"] in clk_mem_regions]
+    summary[(corner, "clk_mem")] = spread(clk_mem_rows, math.nan)
+
+say()
+say("Insertion (late, ns) and skew by region")
+say(f"{'corner':6s} {'region':14s} {'flops':>6s} {'macros':>6s} {'tap':>6s} {'min':>6s} {'mean':>6s} "
+    f"{'max':>6s} {'skew':>6s}")
+for (corner, region), entry in summary.items():
+    tap_text = f"{entry['tap']:6.3f}" if not math.isnan(entry["tap"]) else f"{'':6s}"
+    say(f"{corner:6s} {region:14s} {entry['flops']:6d} {entry['macros']:6d} {tap_text} {entry['low']:6.3f} "
+        f"{entry['mean']:6.3f} {entry['high']:6.3f} {entry['high'] - entry['low']:6.3f}"
+        + (f"  {entry['untimed']} untimed" if entry["untimed"] else ""))
+
+say()
+for corner in corners:
+    mean = means[corner].get("clk_mem", math.nan)
+    say(f"info  {corner}: mean clk_mem arrival at the registers {mean:.3f} ns, "
+        f"{mean - arguments.neighbor_clock:+.3f} ns from the neighbor's clock at {arguments.neighbor_clock} ns")
 
 # ----------------------------------------------------------------------------
 #  Checks
@@ -93,26 +158,30 @@ for corner in corners:
 say()
 for corner in corners:
     clk_mem = [summary[(corner, region)] for region in clk_mem_regions if (corner, region) in summary]
-    untimed = sum(entry[3] for entry in clk_mem)
+    untimed = sum(entry["untimed"] for entry in clk_mem)
     check(len(clk_mem) == len(clk_mem_regions) and untimed == 0,
           f"{corner}: every clk_mem region has timed sinks ({untimed} untimed)")
     stray = summary.get((corner, "none"))
     check(stray is None, f"{corner}: every clk_mem clock pin lies below a tap "
-          f"({stray[4] if stray else 0} outside)")
-    highest = max(entry[2] for entry in clk_mem)
-    lowest = min(entry[0] for entry in clk_mem)
+          f"({stray['flops'] if stray else 0} outside)")
+    highest = max(entry["high"] for entry in clk_mem)
+    lowest = min(entry["low"] for entry in clk_mem)
     check(highest <= arguments.insertion,
           f"{corner}: clk_mem insertion {highest:.3f} ns <= {arguments.insertion} ns")
     check(highest - lowest <= arguments.skew,
           f"{corner}: clk_mem skew across regions {highest - lowest:.3f} ns <= {arguments.skew} ns")
     ports = [summary[(corner, region)] for region in port_regions]
-    means = [entry[1] for entry in ports]
-    say(f"info  {corner}: port-register taps' mean arrivals span {max(means) - min(means):.3f} ns "
+    port_means = [entry["mean"] for entry in ports]
+    say(f"info  {corner}: port-register taps' mean arrivals span {max(port_means) - min(port_means):.3f} ns "
         f"(plan 0.15 ns)")
     for region in ("rck_ram", "rck_flash"):
-        low, mean, high, untimed, flops = summary.get((corner, region), (math.nan,) * 3 + (1, 0))
-        check(untimed == 0 and high - low <= arguments.rck_skew,
-              f"{corner}: {region} skew {high - low:.3f} ns <= {arguments.rck_skew} ns")
+        entry = summary.get((corner, region), {"low": math.nan, "high": math.nan, "untimed": 1})
+        check(entry["untimed"] == 0 and entry["high"] - entry["low"] <= arguments.rck_skew,
+              f"{corner}: {region} skew {entry['high'] - entry['low']:.3f} ns <= {arguments.rck_skew} ns")
+    stray = summary.get((corner, "scan_clk none"))
+    check(stray is None and summary[(corner, "scan_clk")]["untimed"] == 0,
+          f"{corner}: every scan_clk clock pin lies below a root mux and is timed "
+          f"({stray['count'] if stray else 0} outside)")
 
 rows = arrivals["slow"]
 flops = [row for row in rows if row["kind"] == "flop" and row["region"] in clk_mem_regions + ["none"]]
@@ -169,22 +238,120 @@ for region in clk_mem_regions + ["free_south"]:
 # ----------------------------------------------------------------------------
 
 say()
-say("Slew on the clock network, func mode (shift shares the tree below the root muxes)")
-for corner in corners:
-    try:
-        with open(os.path.join(arguments.folder, f"clock_slew_{corner}.txt")) as text:
-            count, worst, pin = (text.read().split() + ["", "", ""])[:3]
-        count = int(count)
-        worst = float(worst)
-    except (OSError, ValueError) as error:
-        check(False, f"{corner}: clock-path slew not measured ({error})")
-        continue
-    check(count > 0 and worst <= arguments.clock_slew,
-          f"{corner}: clock-path slew {worst:.3f} ns <= {arguments.clock_slew} ns "
-          f"over {count} clock-network pins (worst at {pin})")
+say("Slew on the clock network from every clock port, in each mode")
+for mode, prefix in (("func", ""), ("shift", "shift_")):
+    for corner in corners:
+        try:
+            with open(os.path.join(arguments.folder, f"clock_slew_{prefix}{corner}.txt")) as text:
+                count, worst, pin = (text.read().split() + ["", "", ""])[:3]
+            count = int(count)
+            worst = float(worst)
+        except (OSError, ValueError) as error:
+            check(False, f"{mode} {corner}: clock-path slew not measured ({error})")
+            continue
+        check(count > 0 and worst <= arguments.clock_slew,
+              f"{mode} {corner}: clock-path slew {worst:.3f} ns <= {arguments.clock_slew} ns "
+              f"over {count} clock-network pins (worst at {pin})")
 
 say()
 say(f"{len(misses)} checks missed" if misses else "all clock checks pass")
 with open(os.path.join(arguments.folder, "clock_report.txt"), "w") as text:
     text.write("\n".join(lines) + "\n")
+
+# ----------------------------------------------------------------------------
+#  Hand-off table
+# ----------------------------------------------------------------------------
+
+
+def rst_table(header, body):
+    widths = [max(len(str(row[index])) for row in [header] + body) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    text = [rule, " ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    text += [" ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in body]
+    return text + [rule]
+
+
+def ns(value):
+    return "" if math.isnan(value) else f"{value:.2f}"
+
+
+def database_stamp(name):
+    if not name:
+        return "an unnamed database"
+    try:
+        digest = hashlib.md5()
+        with open(name, "rb") as data:
+            for block in iter(lambda: data.read(1 << 20), b""):
+                digest.update(block)
+        return f"{name} (md5 {digest.hexdigest()[:12]})"
+    except OSError:
+        return name
+
+
+try:
+    checkout = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+except (OSError, subprocess.CalledProcessError):
+    checkout = "unknown"
+
+slow, fast = corner_names["slow"], corner_names["fast"]
+table = [f".. Generated by flow/clock_report.py (make clock_table) from {database_stamp(arguments.database)}"
+         f" of {'run ' + arguments.run if arguments.run else 'an unnamed run'}, checkout {checkout}.",
+         ""]
+table += [textwrap.fill(
+    f"The clock arrivals below are measured on the extracted layout at {slow} and {fast}, each mode and "
+    "corner in a session of its own. Each figure is the late arrival in ns at the clock pin of a flop or "
+    "SRAM, counted from the clock port. A register belongs to the region of the gate that clocks it, and "
+    "to the free branch where no gate does. The tap is the arrival at the gate's clock input, at the north "
+    "tap for the free branch and at the root mux output for the other trees. scan_clk is timed in shift "
+    "mode, below each root mux in turn.", 78), ""]
+
+for corner in corners:
+    body = []
+    for region in clk_mem_regions + ["clk_mem"] + other_regions + [f"scan_clk {root}" for root in scan_roots] + ["scan_clk"]:
+        entry = summary.get((corner, region))
+        if entry is None:
+            continue
+        label = re.sub(r"^scan_clk (\w+)$", r"scan_clk, \1 root", region)
+        label = {"clk_mem": "all regions", "scan_clk": "scan_clk, all roots"}.get(region, label)
+        body.append([label, str(entry["flops"]), str(entry["macros"]), ns(entry["tap"]), ns(entry["low"]),
+                     ns(entry["mean"]), ns(entry["high"]), ns(entry["high"] - entry["low"])])
+    table += [f"The arrivals at {corner_names[corner]} are listed below.", ""]
+    table += rst_table(["Region", "Flops", "Macros", "Tap", "Earliest", "Mean", "Latest", "Skew"], body)
+    table += [""]
+
+rows = []
+for quantity, limit, key in (("clk_mem insertion, latest clock pin", arguments.insertion, "insertion"),
+                             ("clk_mem skew across all regions", arguments.skew, "skew"),
+                             ("rck_ram skew", arguments.rck_skew, "rck_ram"),
+                             ("rck_flash skew", arguments.rck_skew, "rck_flash")):
+    values = []
+    for corner in corners:
+        if key == "insertion":
+            values.append(summary[(corner, "clk_mem")]["high"])
+        elif key == "skew":
+            values.append(summary[(corner, "clk_mem")]["high"] - summary[(corner, "clk_mem")]["low"])
+        else:
+            values.append(summary[(corner, key)]["high"] - summary[(corner, key)]["low"])
+    state = "met" if all(value <= limit for value in values) else "missed"
+    rows.append([quantity, f"{limit:.1f}", ns(values[0]), ns(values[1]), state])
+table += ["The limits of the specification, section 7.3, stand beside the measured values below.", ""]
+table += rst_table(["Quantity", "Limit", slow, fast, "State"], rows)
+table += [""]
+
+rows = []
+for corner in corners:
+    mean = means[corner]["clk_mem"]
+    rows.append([corner_names[corner], f"{mean:.2f}", f"{mean - arguments.neighbor_clock:+.2f}"])
+table += [textwrap.fill(
+    "The port budgets count from the mean clk_mem arrival at the registers, midway between early and late "
+    f"and without SRAMs and gates. The top delivers the neighbor's clock {arguments.neighbor_clock} ns "
+    "after its root, and the offset below is how much later the block's mean arrival comes.", 78), ""]
+table += rst_table(["Corner", "Mean arrival", f"Offset from {arguments.neighbor_clock} ns"], rows)
+
+table_file = arguments.table or os.path.join(arguments.folder, "clock_table.rst")
+with open(table_file, "w") as text:
+    text.write("\n".join(table) + "\n")
+print(f"wrote {table_file}")
+
 sys.exit(1 if misses else 0)

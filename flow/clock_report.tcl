@@ -3,6 +3,7 @@
 # ============================================================================
 
 set corner $::env(CLOCK_CORNER)
+set mode   $::env(CLOCK_MODE)
 set out    $::env(CLOCK_OUT)
 set_thread_count $::env(CTS_THREADS)
 
@@ -12,7 +13,7 @@ foreach macro $::env(FLOW_SRAM_LIBS) {
     read_liberty $macro
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -25,27 +26,47 @@ if {$spef ne ""} {
     set parasitics "estimated from the placement"
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 # ----------------------------------------------------------------------------
-#  Sinks below each region root
+#  Clock pins below each clock port
 # ----------------------------------------------------------------------------
 
-# Clock pins behind buffers and inverters of a net, with the cells on the way
-proc sinks_below {net} {
+# Each clock pin is found from its port through buffers, inverters, delay
+# cells, root muxes and gates, with the last root mux and the last gate on
+# the way. A pin that no gate clocks belongs to the free branch.
+proc clock_pins_below {port} {
     set found {}
-    set front [list $net]
+    set front [list [list [get_nets -of_objects [get_ports $port]] none free]]
+    set seen [dict create]
     while {[llength $front]} {
         set next {}
-        foreach each $front {
-            foreach pin [get_pins -quiet -of_objects $each -filter "direction == input"] {
-                set cell [get_cells -of_objects $pin]
+        foreach item $front {
+            lassign $item net root region
+            if {[dict exists $seen [get_full_name $net]]} continue
+            dict set seen [get_full_name $net] 1
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell   [get_cells -of_objects $pin]
+                set name   [get_full_name $cell]
                 set master [get_property $cell ref_name]
-                if {[regexp {__(clk)?(buf|inv|dlybuf)} $master]} {
-                    lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-                } else {
-                    lappend found $pin
+                set below_root $root
+                set below_region $region
+                if {[regexp {__s?dl?clkp} $master]} {
+                    lappend found [list $pin $root $region]
+                    set below_region [expr {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> gated] ? $gated : "gate $name"}]
+                } elseif {[regexp {__mux2} $master]} {
+                    regexp {^u_clocks\.u_mux_(\w+)\.u_cell$} $name -> below_root
+                } elseif {![regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]} {
+                    lappend found [list $pin $root $region]
+                    continue
+                }
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    set loaded [get_nets -quiet -of_objects $output]
+                    if {$loaded ne "" && $loaded ne "NULL"} {
+                        lappend next [list $loaded $below_root $below_region]
+                    }
                 }
             }
         }
@@ -62,31 +83,13 @@ proc arrival {pin} {
     return {}
 }
 
-set roots {}
-foreach region {ports cache bank0 bank1 wbuf ramseq flashseq} {
-    lappend roots $region [get_nets -of_objects [get_pins u_clocks.u_gate_$region.u_cell/GCLK]]
-}
-# The free branch has a north and a south tap.
-set free_taps [dict create]
-foreach cell [get_cells -quiet tap_free*] {
-    set name [get_full_name $cell]
-    dict set free_taps [expr {[string match *south* $name] ? "free_south" : "free"}] $cell
-}
-if {[dict size $free_taps] != 2} {
-    error "expected a north and a south free tap, found [dict keys $free_taps]"
-}
-dict for {tap cell} $free_taps {
-    lappend roots free [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-}
-foreach {region mux} {rck_ram u_mux_rck_ram rck_flash u_mux_rck_flash pclk u_mux_pclk} {
-    lappend roots $region [get_nets -of_objects [get_pins u_clocks.$mux.u_cell/X]]
-}
-
-set table [open $out/arrivals_$corner.csv w]
-puts $table "region,pin,kind,clock,early_ns,late_ns"
+set ports [expr {$mode eq "func" ? {clk_mem rck_ram rck_flash pclk} : {scan_clk}}]
+set table [open $out/arrivals_$suffix.csv w]
+puts $table "region,root,pin,kind,clock,early_ns,late_ns"
 set seen [dict create]
-foreach {region net} $roots {
-    foreach pin [sinks_below $net] {
+foreach port $ports {
+    foreach item [clock_pins_below $port] {
+        lassign $item pin root region
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $pin]
         if {[regexp {__diode} [get_property $cell ref_name]]} {
@@ -101,61 +104,105 @@ foreach {region net} $roots {
         } else {
             continue
         }
+        # rck_ram, rck_flash and pclk each count as one region.
+        if {$mode eq "func" && $port ne "clk_mem"} {
+            set region $port
+        }
         set time [arrival $pin]
         if {$time eq ""} {
-            puts $table "$region,$name,$kind,none,,"
+            puts $table "$region,$root,$name,$kind,none,,"
         } else {
-            puts $table "$region,$name,$kind,[join $time ,]"
+            puts $table "$region,$root,$name,$kind,[join $time ,]"
         }
         dict set seen $name 1
     }
 }
 
-# clk_mem clock pins that no region root reaches
-foreach pin [all_registers -clock [get_clocks clk_mem] -clock_pins] {
+# Clock pins of the main clock that no walk from its port reached
+set main_clock [lindex $ports 0]
+foreach pin [all_registers -clock [get_clocks $main_clock] -clock_pins] {
     if {![dict exists $seen [get_full_name $pin]]} {
-        puts $table "none,[get_full_name $pin],flop,[join [arrival $pin] ,]"
+        puts $table "none,none,[get_full_name $pin],flop,[join [arrival $pin] ,]"
     }
 }
 close $table
 
 # ----------------------------------------------------------------------------
+#  Mean arrival at the registers
+# ----------------------------------------------------------------------------
+
+# As the port budgets count it: midway between early and late, over the
+# registers, without macros and gates.
+set means [open $out/means_$suffix.csv w]
+puts $means "clock,mean_ns"
+foreach port $ports {
+    puts $means [format "%s,%.4f" $port [mean_clock_arrival $port]]
+}
+close $means
+
+# ----------------------------------------------------------------------------
+#  Root muxes
+# ----------------------------------------------------------------------------
+
+set roots [open $out/roots_$suffix.csv w]
+puts $roots "root,mux,clock,early_ns,late_ns"
+foreach mux [get_cells u_clocks.u_mux_*] {
+    set name [get_full_name $mux]
+    regexp {^u_clocks\.u_mux_(\w+)\.u_cell$} $name -> root
+    set time [arrival [get_pins -of_objects $mux -filter "direction == output"]]
+    puts $roots "$root,$name,[join [expr {$time eq "" ? {none {} {}} : $time}] ,]"
+}
+close $roots
+
+set note [open $out/parasitics_$suffix.txt w]
+puts $note $parasitics
+close $note
+
+# ----------------------------------------------------------------------------
 #  Taps and gate enables
 # ----------------------------------------------------------------------------
 
-set facts [open $out/taps_$corner.csv w]
-puts $facts "region,gate,gates_on_branch,x_um,y_um,tap_early_ns,tap_late_ns,enable_setup_ns,enable_hold_ns"
-foreach region {ports cache bank0 bank1 wbuf ramseq flashseq free free_south} {
-    if {[dict exists $free_taps $region]} {
-        set free_tap [dict get $free_taps $region]
-        set clock_pin [get_pins -of_objects $free_tap -filter "direction == input"]
-        set gate [get_full_name $free_tap]
-    } else {
-        set gate u_clocks.u_gate_$region.u_cell
-        set clock_pin [get_pins $gate/CLK]
+if {$mode eq "func"} {
+    # The free branch has a north and a south tap.
+    set free_taps [dict create]
+    foreach cell [get_cells -quiet tap_free*] {
+        set name [get_full_name $cell]
+        dict set free_taps [expr {[string match *south* $name] ? "free_south" : "free"}] $cell
     }
-    set gates 0
-    foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
-        if {[regexp {__s?dl?clkp} [get_property [get_cells -of_objects $load] ref_name]]} {
-            incr gates
-        }
+    if {[dict size $free_taps] != 2} {
+        error "expected a north and a south free tap, found [dict keys $free_taps]"
     }
-    set box [[$block findInst $gate] getBBox]
-    lassign [arrival $clock_pin] clock early late
-    set setup ""
-    set hold ""
-    if {![dict exists $free_taps $region]} {
-        set setup [get_property [get_pins $gate/GATE] slack_max]
-        set hold  [get_property [get_pins $gate/GATE] slack_min]
-    }
-    puts $facts [format "%s,%s,%d,%.2f,%.2f,%s,%s,%s,%s" $region $gate $gates \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $early $late $setup $hold]
-}
-close $facts
 
-set note [open $out/parasitics_$corner.txt w]
-puts $note $parasitics
-close $note
+    set facts [open $out/taps_$corner.csv w]
+    puts $facts "region,gate,gates_on_branch,x_um,y_um,tap_early_ns,tap_late_ns,enable_setup_ns,enable_hold_ns"
+    foreach region {ports cache bank0 bank1 wbuf ramseq flashseq free free_south} {
+        if {[dict exists $free_taps $region]} {
+            set free_tap [dict get $free_taps $region]
+            set clock_pin [get_pins -of_objects $free_tap -filter "direction == input"]
+            set gate [get_full_name $free_tap]
+        } else {
+            set gate u_clocks.u_gate_$region.u_cell
+            set clock_pin [get_pins $gate/CLK]
+        }
+        set gates 0
+        foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+            if {[regexp {__s?dl?clkp} [get_property [get_cells -of_objects $load] ref_name]]} {
+                incr gates
+            }
+        }
+        set box [[$block findInst $gate] getBBox]
+        lassign [arrival $clock_pin] clock early late
+        set setup ""
+        set hold ""
+        if {![dict exists $free_taps $region]} {
+            set setup [get_property [get_pins $gate/GATE] slack_max]
+            set hold  [get_property [get_pins $gate/GATE] slack_min]
+        }
+        puts $facts [format "%s,%s,%d,%.2f,%.2f,%s,%s,%s,%s" $region $gate $gates \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $early $late $setup $hold]
+    }
+    close $facts
+}
 
 # ----------------------------------------------------------------------------
 #  Clock-path slew
@@ -198,6 +245,6 @@ while {[llength $front]} {
     }
     set front $next
 }
-set slews [open $out/clock_slew_$corner.txt w]
+set slews [open $out/clock_slew_$suffix.txt w]
 puts $slews "$clock_pins $worst_slew $worst_pin"
 close $slews

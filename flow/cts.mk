@@ -30,10 +30,18 @@ export CLOCK_SPEF_SLOW  ?=
 export CLOCK_SPEF_FAST  ?=
 export CLOCK_OUT        ?= $(BUILD)/cts/clocks
 CLOCK_LIMITS            ?=
+CLOCK_RUN               ?=
 
-clock_report: $(CLOCK_DB)
+# Each mode and corner is timed in a session of its own.
+define clock_sessions
 	rm -rf $(CLOCK_OUT)
 	mkdir -p $(CLOCK_OUT)
-	CLOCK_CORNER=slow $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/slow.log flow/clock_report.tcl
-	CLOCK_CORNER=fast $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/fast.log flow/clock_report.tcl
-	$(PYTHON) flow/clock_report.py $(CLOCK_OUT) $(CLOCK_LIMITS)
+	CLOCK_MODE=func  CLOCK_CORNER=slow $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/func_slow.log flow/clock_report.tcl
+	CLOCK_MODE=func  CLOCK_CORNER=fast $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/func_fast.log flow/clock_report.tcl
+	CLOCK_MODE=shift CLOCK_CORNER=slow $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/shift_slow.log flow/clock_report.tcl
+	CLOCK_MODE=shift CLOCK_CORNER=fast $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/shift_fast.log flow/clock_report.tcl
+endef
+
+clock_report: $(CLOCK_DB)
+	$(clock_sessions)
+	$(PYTHON) flow/clock_report.py $(CLOCK_OUT) --database $(CLOCK_DB) --run "$(CLOCK_RUN)" $(CLOCK_LIMITS)

@@ -10,7 +10,7 @@ export SHIFT_DB   := $(BUILD)/eco_shift/$(TOP).odb
 export FINAL_DB   := $(BUILD)/final/$(TOP).odb
 export FINAL_DEF  := $(BUILD)/final/$(TOP).def
 export FINAL_GDS  := $(BUILD)/final/$(TOP).gds
-VIEWS             := $(BUILD)/views
+export VIEWS      := $(BUILD)/views
 
 # The final layout always comes from the ECO stages, shift first and then
 # func, each of which passes its database through when it has nothing to
@@ -30,8 +30,8 @@ ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 FINAL_INPUTS := $(FINAL_SOURCE_DB) flow/final.tcl flow/settings.mk
 GDS_INPUTS   := $(FINAL_DB) $(KIT_VIEWS) flow/gds.py flow/settings.mk
-VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl constraints/func.sdc constraints/shift.sdc \
-                flow/settings.mk
+VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl flow/view_sdc.tcl constraints/func.sdc \
+                constraints/shift.sdc flow/settings.mk
 
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco:   $(ECO_INPUTS) FORCE
@@ -54,7 +54,12 @@ eco-shift: $(SHIFT_DB)
 
 final: $(FINAL_GDS) $(BUILD)/final/layout.png
 
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+
+views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 #  Layout stages
@@ -101,15 +106,74 @@ $(FINAL_GDS) $(BUILD)/final/layout.png &: $(STAMPS)/gds
 # ----------------------------------------------------------------------------
 
 # Abstract, netlist and every corner's SPEF come from one session, then each
-# corner's Liberty from a session of its own.
+# corner's Liberty and each mode's SDC at each corner from a session of its
+# own. The Liberty is timed without the SDC's driving cells, which would
+# otherwise count into every arc of the model.
 $(VIEWS)/$(TOP).lef: $(STAMPS)/views
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	sed -e '/set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_model.sdc
 	env VIEW_CORNER=layout /usr/bin/time -v -o $(VIEWS)/time_layout.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(VIEWS)/layout.log flow/views.tcl
 
+$(VIEWS)/$(TOP).gds: $(VIEWS)/$(TOP).lef $(FINAL_GDS)
+	cp $(FINAL_GDS) $@
+
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).lef
 	env VIEW_CORNER=$* /usr/bin/time -v -o $(VIEWS)/time_$*.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(VIEWS)/liberty_$*.log flow/views.tcl
+
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).lef
+	env VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(VIEWS)/sdc_$*.log flow/view_sdc.tcl
+
+# ----------------------------------------------------------------------------
+#  View check
+# ----------------------------------------------------------------------------
+
+# The views are read back in the timer: the block's own SDC once for each
+# mode, the netlist with each view SDC and SPEF, and each corner's model in
+# a top of its own.
+STA        ?= sta
+VIEW_CHECK := $(BUILD)/views_check
+view_check  = env CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_OUT=$(VIEW_CHECK) \
+              $(STA) -no_splash -exit flow/views_check.tcl > $(VIEW_CHECK)/$(1)_$(2)_$(3).log 2>&1
+
+define newline
+
+
+endef
+
+.PHONY: views-check
+
+views-check: $(VIEW_FILES)
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)
+	$(foreach mode,$(VIEW_MODES),$(call view_check,block,$(mode),$(firstword $(VIEW_CORNERS)))$(newline))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_check,flat,$(mode),$(corner))$(newline)))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_check,model,func,$(corner))$(newline))
+	$(PYTHON) flow/views_check.py $(VIEW_CHECK) --views $(VIEWS) --top $(TOP) \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+
+# ----------------------------------------------------------------------------
+#  Clock table
+# ----------------------------------------------------------------------------
+
+# The hand-off's clock table is measured on the final layout with the views'
+# SPEF. A missed limit stands in the table and fails only make signoff.
+CLOCK_TABLE := doc/clock_table.rst
+
+.PHONY: clock_table
+
+clock_table: CLOCK_DB        := $(FINAL_DB)
+clock_table: CLOCK_OUT       := $(BUILD)/clock_table
+clock_table: CLOCK_SPEF_SLOW := $(VIEWS)/$(TOP)_ss_100C_1v60.spef
+clock_table: CLOCK_SPEF_FAST := $(VIEWS)/$(TOP)_ff_n40C_1v95.spef
+
+clock_table: $(FINAL_DB) $(VIEWS)/$(TOP).lef
+	$(clock_sessions)
+	-$(PYTHON) flow/clock_report.py $(CLOCK_OUT) --database $(CLOCK_DB) --run "$(CLOCK_RUN)" $(CLOCK_LIMITS)
+	cp $(CLOCK_OUT)/clock_table.rst $(CLOCK_TABLE)

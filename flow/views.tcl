@@ -3,7 +3,7 @@
 # ============================================================================
 
 set top    $::env(TOP)
-set build  $::env(BUILD)/views
+set build  $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 
 read_db $::env(FINAL_DB)
@@ -13,10 +13,12 @@ read_db $::env(FINAL_DB)
 # ----------------------------------------------------------------------------
 
 if {$corner eq "layout"} {
-    write_abstract_lef -bloat_occupied_layers $build/$top.lef
+    # Shapes are written as drawn, neither grown nor merged, so that the top
+    # can route over the block wherever a layer is free.
+    write_abstract_lef -bloat_factor 0 $build/$top.lef
 
-    # Filler and decap cells hold no logic and stay out of the netlist.
-    write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/$top.v
+    # Tap, filler and decap cells hold no logic and stay out of the netlist.
+    write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(DECAP_CELLS) $::env(FILL_CELLS)] $build/$top.v
 
     foreach {name rules} $::env(VIEW_RC_RULES) {
         extract_parasitics -ext_model_file $rules
