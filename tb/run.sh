@@ -5,7 +5,7 @@
 
 # tb/run.sh [verilator|simulator|all] [RUN ...]
 # The simulator is run as "$SIM_CMD FILELIST PLUSARGS", with SIM_CMD set by
-# the tool settings.
+# the tool settings. BUILD and BENCH_JOBS come from make when it calls this.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -13,7 +13,8 @@ cd "$(dirname "$0")/.."
 which=${1:-all}
 [ $# -gt 0 ] && shift
 
-build=build/bench
+build=${BUILD:-build}/bench
+jobs=${BENCH_JOBS:-4}
 mkdir -p "$build"
 
 # ============================================================================
@@ -34,14 +35,28 @@ kit="$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram/sky130_sram_1kbyte_1rw1r_32
   for file in $kit $design $bench; do echo "$file"; done
 } > "$build/files.f"
 
+# The gate enable check wraps the bench in its own top, which looks inside
+# the design and so stays out of the sign-off runs.
+gate_top=tb/tb_gate_enables.sv
+{ cat "$build/files.f"; echo "$gate_top"; } > "$build/files_gates.f"
+
 # ============================================================================
 # Runs
 # ============================================================================
 
+# A run named gates_RUN is RUN under the gate enable check.
 if [ $# -gt 0 ]; then
-  runs=$*
+  runs=""
+  gate_runs=""
+  for run in "$@"; do
+    case $run in
+      gates_*) gate_runs="$gate_runs ${run#gates_}" ;;
+      *)       runs="$runs $run" ;;
+    esac
+  done
 else
   runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast regions cache"
+  gate_runs="ordering resets_mem"
 fi
 
 plusargs_of() {
@@ -58,24 +73,46 @@ plusargs_of() {
 status=0
 summary=""
 
+# Records a run from its simulator, name, log and seconds. A gate run must
+# also show that its checks ran.
+record() {
+  result=$(grep -v '^- ' "$3" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
+  case $2 in
+    gates_*) grep -q '^gate checks: ' "$3" || result="" ;;
+  esac
+  [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; status=1; }
+  summary="$summary$(printf '%-10s %-16s %-11s %6.1f s' "$1" "$2" "$result" "$4")\n"
+}
+
 if [ "$which" = verilator ] || [ "$which" = all ]; then
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-      --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
-      --top-module tb_sunchales_xip -Mdir "$build/verilator" \
-      $kit $design $bench > "$build/verilator_build.log" 2>&1; then
-    tail -20 "$build/verilator_build.log"
-    echo "verilator build failed"
-    exit 1
-  fi
+  tops=""
+  [ -n "$runs" ] && tops=tb_sunchales_xip
+  [ -n "$gate_runs" ] && tops="$tops tb_gate_enables"
+  for top in $tops; do
+    extra=""
+    [ $top = tb_gate_enables ] && extra=$gate_top
+    if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+        --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+        --top-module $top -Mdir "$build/verilator_$top" \
+        $kit $design $bench $extra > "$build/verilator_build_$top.log" 2>&1; then
+      tail -20 "$build/verilator_build_$top.log"
+      echo "verilator build of $top failed"
+      exit 1
+    fi
+  done
   for run in $runs; do
     start=$(date +%s.%N)
-    ./"$build"/verilator/Vtb_sunchales_xip $(plusargs_of "$run") +period_ns=10 \
+    "$build"/verilator_tb_sunchales_xip/Vtb_sunchales_xip $(plusargs_of "$run") +period_ns=10 \
       > "$build/verilator_$run.log" 2>&1
     end=$(date +%s.%N)
-    result=$(grep -v '^- ' "$build/verilator_$run.log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
-    [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; status=1; }
-    summary="$summary$(printf '%-10s %-14s %-11s %6.1f s' verilator "$run" "$result" \
-      "$(echo "$end - $start" | bc)")\n"
+    record verilator "$run" "$build/verilator_$run.log" "$(echo "$end - $start" | bc)"
+  done
+  for run in $gate_runs; do
+    start=$(date +%s.%N)
+    "$build"/verilator_tb_gate_enables/Vtb_gate_enables $(plusargs_of "$run") +period_ns=10 \
+      > "$build/verilator_gates_$run.log" 2>&1
+    end=$(date +%s.%N)
+    record verilator "gates_$run" "$build/verilator_gates_$run.log" "$(echo "$end - $start" | bc)"
   done
 fi
 
@@ -92,10 +129,16 @@ if [ "$which" = simulator ] || [ "$which" = all ]; then
     start=$(date +%s.%N)
     $SIM_CMD "$build/files.f" $(plusargs_of "$run") +period_ns=10 > "$build/simulator_$run.log" 2>&1
     end=$(date +%s.%N)
-    result=$(grep -E 'BENCH (PASS|FAIL)' "$build/simulator_$run.log" | tail -1)
-    [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; status=1; }
-    summary="$summary$(printf '%-10s %-14s %-11s %6.1f s' simulator "$run" "$result" \
-      "$(echo "$end - $start" | bc)")\n"
+    record simulator "$run" "$build/simulator_$run.log" "$(echo "$end - $start" | bc)"
+  done
+
+  # SIM_CMD names the bench's top, which the gate runs replace by theirs.
+  gate_cmd=$(echo "$SIM_CMD" | sed 's/\btb_sunchales_xip\b/tb_gate_enables/')
+  for run in $gate_runs; do
+    start=$(date +%s.%N)
+    $gate_cmd "$build/files_gates.f" $(plusargs_of "$run") +period_ns=10 > "$build/simulator_gates_$run.log" 2>&1
+    end=$(date +%s.%N)
+    record simulator "gates_$run" "$build/simulator_gates_$run.log" "$(echo "$end - $start" | bc)"
   done
 fi
 

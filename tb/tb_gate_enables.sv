@@ -1,0 +1,99 @@
+// ============================================================================
+// tb_gate_enables.sv    Busy flags and regional gate enables
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+// This top wraps the testbench and looks inside the design, which the
+// sign-off bench may not do. It is built and run on its own by run.sh.
+module tb_gate_enables;
+
+  import xip_tb_pkg::*;
+
+  tb_sunchales_xip bench ();
+
+  // ==========================================================================
+  // Design nets
+  // ==========================================================================
+
+  wire clk = bench.clk_mem;
+
+  wire [5:0] enables = {bench.dut.u_clocks.enable_ports, bench.dut.u_clocks.enable_cache,
+                        bench.dut.u_clocks.enable_bank, bench.dut.u_clocks.enable_wbuf,
+                        bench.dut.u_clocks.enable_ramseq, bench.dut.u_clocks.enable_flashseq};
+
+  wire [13:0] busy = {bench.dut.busy_front, bench.dut.busy_ports, bench.dut.regs_busy,
+                      bench.dut.regs_busy_sync, bench.dut.cache_busy, bench.dut.bank_busy,
+                      bench.dut.wbuf_busy, bench.dut.ram_seq_busy_flop, bench.dut.flash_seq_busy_flop};
+
+  function automatic string region_names(bit [5:0] mask);
+    string names [6] = '{"flashseq", "ramseq", "wbuf", "bank", "cache", "ports"};
+    string text;
+    text = "";
+    for (int k = 5; k >= 0; k--)
+      if (mask[k])
+        text = {text, " ", names[k]};
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Idle block
+  // ==========================================================================
+
+  // After 32 cycles with no AHB transfer, no APB transfer and both devices
+  // deselected, no unit holds work, so every busy flop and every enable is 0.
+  localparam int QUIET = 32;
+
+  int quiet = 0;
+  int quiet_checks = 0;
+
+  always @(posedge clk) begin
+    if (bench.rst_mem_n && !mem_in_reset && !bench.scan_mode && outstanding == 0 && !bench.apb_psel &&
+        bench.ram_cs_n && bench.flash_cs_n)
+      quiet++;
+    else
+      quiet = 0;
+    if (quiet == QUIET) begin
+      quiet_checks++;
+      check(busy == 0, $sformatf("busy flags %b after %0d idle cycles", busy, QUIET));
+      check(enables == 0, $sformatf("gates of%s enabled after %0d idle cycles", region_names(enables), QUIET));
+    end
+  end
+
+  // ==========================================================================
+  // Work reaching a region
+  // ==========================================================================
+
+  // Work that is visible at a region's inputs in a cycle must find that
+  // region's gate enabled, so that the region takes it at the next edge.
+  int work_checks = 0;
+
+  always @(posedge clk) begin
+    if (bench.rst_mem_n && !bench.scan_mode) begin
+      bit [5:0] needed;
+      needed = 0;
+      needed[4] = |bench.dut.rd_req || bench.dut.inval_req;
+      needed[3] = bench.dut.lk_valid;
+      needed[2] = bench.dut.lk_valid || |bench.dut.wb_wr_valid;
+      needed[1] = bench.dut.ram_rd_req || bench.dut.drain_req;
+      needed[0] = bench.dut.flash_rd_req;
+      needed[5] = |{bench.dut.hit_valid, bench.dut.fwd_valid, bench.dut.fwd_retry, bench.dut.retry_valid};
+      if (needed != 0) begin
+        work_checks++;
+        check((needed & ~enables) == 0,
+              $sformatf("work for%s with its gate disabled", region_names(needed & ~enables)));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+
+  final begin
+    $display("gate checks: %0d idle windows, %0d cycles with work", quiet_checks, work_checks);
+    if (quiet_checks == 0 || work_checks == 0)
+      $display("BENCH FAIL");
+  end
+
+endmodule
