@@ -41,9 +41,9 @@ set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl
 
-# AHB-Lite ports
+# AHB-Lite ports, with rst_mem_n, which the masters release on a clk_mem edge
 set ahb_clock   [at_mean_arrival clk_mem]
-set ahb_inputs  [get_ports ahb_* -filter "direction == input"]
+set ahb_inputs  [get_ports {ahb_* rst_mem_n} -filter "direction == input"]
 set ahb_outputs [get_ports ahb_* -filter "direction == output"]
 set_input_delay  {*}$ahb_clock -max 4.5 $ahb_inputs
 set_input_delay  {*}$ahb_clock -min 0.0 $ahb_inputs
@@ -132,11 +132,19 @@ set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks pclk]
 #  Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_mem_n clears the reset synchronizer and the strobe-side FIFO flops
-# directly. Its release is bounded, since the strobe is stopped then.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_mem_n]
-# Removal from an asynchronous reset input has no clock to hold against.
-set_false_path -hold -from [get_ports rst_mem_n]
+# rst_mem_n has the AHB input budget, so recovery and removal are checked at
+# the port response flops and the clk_mem reset synchronizer. Its other clears,
+# the capture FIFO write sides and the pclk-side reset synchronizer, are named
+# by their clocks because synthesis applies this file to its own cell names.
+# They are only bounded, as the synchronizer resolves a late release and the
+# strobe is stopped whenever rst_mem_n changes. The timer counts the bound
+# from the clk_mem edge at the clock port, through the reference register's
+# insertion and the 4.5 ns budget, even with -ignore_clock_latency, so 13.5 ns
+# is 5 ns from the pin at the 4.0 ns insertion limit.
+set_max_delay 13.5 -ignore_clock_latency -from [get_ports rst_mem_n] -to [get_clocks {rck_ram rck_flash pclk}]
+# Removal against a clock that is unrelated to the release has no meaning.
+set_false_path -hold -from [get_ports rst_mem_n] -to [get_clocks {rck_ram rck_flash pclk}]
+
 # rst_apb_n clears the pclk reset synchronizer only.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_apb_n]
 # Removal from an asynchronous reset input has no clock to hold against.

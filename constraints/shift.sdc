@@ -65,11 +65,12 @@ set_output_delay {*}$scan_clock -min 2.0  $functional_outputs
 #  Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# The tester holds both resets released during shift, and scan_mode holds the
-# synchronized resets high. The paths into the synchronizer clears stay
-# bounded by one tenth of the shift period.
+# The tester holds both resets released during shift, and scan_mode holds
+# every clear that they drive released, the direct ones of the AHB port and
+# capture FIFO flops included, so neither reset reaches a register here. Their
+# paths into the clear gates stay bounded by one tenth of the shift period.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_mem_n rst_apb_n}]
-# Removal from an asynchronous reset input has no clock to hold against.
+# No register sees a reset change in shift, so there is no removal to check.
 set_false_path -hold -from [get_ports {rst_mem_n rst_apb_n}]
 
 # ----------------------------------------------------------------------------

@@ -55,6 +55,13 @@ modes     = ["func"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In func rst_mem_n is released on a clk_mem edge by the AHB masters and
+# has the AHB input budget, with recovery and removal at the port flops.
+[[timing.port]]
+name     = ["rst_mem_n"]
+modes    = ["func"]
+input_ns = [0.0, 4.5]
+
 # In shift mode a quarter of the 40 ns scan_clk period is given each way.
 # The tester holds the functional inputs and ignores the functional outputs
 # in shift, so those keep 2 ns of hold on the tester's side; the scan ports
@@ -124,7 +131,7 @@ scheme = "other"
 from   = ["rst_mem_n"]
 to     = ["u_port_i.*", "u_port_d.*", "u_port_s.*"]
 modes  = ["func"]
-reason = "rst_mem_n is the AHB reset of the masters and is released synchronously to clk_mem, as AHB-Lite requires (interface specification, section 2.2). The address-phase capture and response flops take it directly so that an address phase in the first cycle after release is held in wait states and served (review finding R3)."
+reason = "rst_mem_n is the AHB reset of the masters and is released synchronously to clk_mem, as AHB-Lite requires (interface specification, section 2.2). The address-phase capture and response flops take it directly so that an address phase in the first cycle after release is held in wait states and served (review finding R3). The constraints time that release against clk_mem at the AHB input budget, with recovery and removal."
 
 [[crossing]]
 scheme = "synchroniser"
