@@ -160,9 +160,8 @@ for name, (master, status, x, y, orient) in components.items():
             misses.append(f"{name} sits in a macro halo at {x:.2f} {y:.2f}")
             break
 
-# The read channels of the bank columns, the gaps of the small column and the
-# channel east of it carry soft blockages. The write channels hold the bank
-# registers.
+# The channels of the bank columns, the gaps of the small column and the
+# channel east of it carry soft blockages.
 soft = [box for is_soft, box in blockages if is_soft]
 
 
@@ -172,8 +171,6 @@ def covered(x0, y0, x1, y1):
 
 for column_name, column in (("bank 0", bank0), ("bank 1", bank1), ("small SRAM", smalls)):
     for k, (low, high) in enumerate(zip(column, column[1:])):
-        if column is not smalls and k == 1:
-            continue
         check(covered(low[0], low[3], low[2], high[1]),
               f"{column_name} channel {low[3]:.1f} to {high[1]:.1f} has no soft blockage")
 east_channel = (max(b[2] for b in smalls), core[1], min(b[0] for b in bank1), core[3])
@@ -240,7 +237,8 @@ sides = [
     (["ahb_*", "clk_mem", "rst_mem_n"], "north", logic_x0, logic_x1),
     (["flash_*", "rck_flash"], "south", logic_x0, logic_mid),
     (["ram_*", "rck_ram"], "south", logic_mid, logic_x1),
-    (["apb_*", "scan_*", "pclk", "rst_apb_n"], "west", core[1], core[3]),
+    (["scan_*"], "south", logic_x0, logic_x1),
+    (["apb_*", "pclk", "rst_apb_n"], "west", core[1], core[3]),
 ]
 for name, (layer, x, y) in sorted(pins.items()):
     if name in ("VDD", "VSS"):

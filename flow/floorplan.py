@@ -113,7 +113,8 @@ way_width, way_height = sizes["sky130_sram_2kbyte_1rw1r_32x512_8"]
 small_width, small_height = sizes["sky130_sram_1kbyte_1rw1r_32x256_8"]
 
 halo = setting("MACRO_HALO")
-bank_channel = setting("BANK_CHANNEL")
+read_channel = setting("BANK_READ_CHANNEL")
+write_channel = setting("BANK_WRITE_CHANNEL")
 east_channel = setting("EAST_CHANNEL")
 margin = setting("CORE_MARGIN")
 grid_pitch = setting("SRAM_Y_PITCH")
@@ -138,8 +139,8 @@ def sram_y(bottom, height, mode):
 # Each bank column stacks four way SRAMs from the core bottom with one bank
 # channel between rows, and its height sets the core height.
 rows = [sram_y(core_y0, way_height, "up")]
-for k in range(3):
-    rows.append(sram_y(rows[-1] + way_height + bank_channel, way_height, "up"))
+for channel in (read_channel, write_channel, read_channel):
+    rows.append(sram_y(rows[-1] + way_height + channel, way_height, "up"))
 column_height = rows[-1] + way_height - core_y0
 height = snap(column_height, ROW_HEIGHT, 0.0, "up")
 
@@ -183,6 +184,9 @@ small_x = snap(core_x1 - way_width - east_channel - small_width, SITE_WIDTH, cor
 small_rows = [("u_cache.u_tag1.u_macro", "MY"), ("u_cache.u_tag0.u_macro", "R180"),
               ("u_wbuf.u_data_lo.u_macro", "MY"), ("u_wbuf.u_data_hi.u_macro", "R180")]
 small_y = [sram_y(y + (way_height - small_height) / 2, small_height, "nearest") for y in rows]
+# The top row stands one grid step lower, which leaves rows above it for the
+# antenna diodes of its write-port inputs (run F3 left three violations there).
+small_y[3] = round(small_y[3] - grid_pitch, 3)
 for (pattern, orient), y in zip(small_rows, small_y):
     macros.append((pattern, small_x, y, orient, small_width, small_height))
 
@@ -193,8 +197,9 @@ logic_mid = (logic_x0 + logic_x1) / 2
 east_x0 = small_x + small_width
 east_x1 = core_x1 - way_width
 
-# Channels between the rows of each column. Bank channels 1-2 hold the write
-# ports and the bank registers; every other channel keeps a soft blockage.
+# Channels between the rows of each column keep soft blockages. Global
+# routing overflowed in the bank write channels while cells stood there
+# (run F2).
 channels = []
 for side, x0 in (("west", core_x0), ("east", east_x1)):
     for k in range(3):
@@ -204,7 +209,7 @@ for k in range(3):
     channels.append((f"small_{k}_{k + 1}", "gap", small_x, small_y[k] + small_height,
                      small_x + small_width, small_y[k + 1]))
 channels.append(("east", "column", east_x0, core_y0, east_x1, core_y1))
-blocked_channels = [c for c in channels if c[1] != "write"]
+blocked_channels = channels
 
 # ----------------------------------------------------------------------------
 #  Pins
@@ -260,23 +265,57 @@ def spread(pins, start, end, offset, pitch, least=1):
 
 
 north_edge, north_pitch = spread(north, logic_x0, logic_x1, MET2_OFFSET, MET2_PITCH)
-flash_edge, flash_pitch = spread(flash, logic_x0, logic_mid - 10, MET2_OFFSET, MET2_PITCH)
-ram_edge, ram_pitch = spread(ram, logic_mid + 10, logic_x1, MET2_OFFSET, MET2_PITCH)
+# The scan pins stand in the middle of the south edge, between the flash and
+# HyperRAM pins. On the west edge their wires crowded the bank 0 read channels.
+flash_edge, flash_pitch = spread(flash, logic_x0, logic_mid - 40, MET2_OFFSET, MET2_PITCH)
+scan_edge, scan_pitch = spread(scan, logic_mid - 30, logic_mid + 30, MET2_OFFSET, MET2_PITCH)
+ram_edge, ram_pitch = spread(ram, logic_mid + 40, logic_x1, MET2_OFFSET, MET2_PITCH)
 
-# West pins cross bank 0 on met5. Each way SRAM has its port-0 select,
-# write enable, clock and part of its address on the outer edge within
-# 190 um of its port-0 side, so the pins keep to the other part of the rows
-# and the read channel between them: APB in the upper pair of rows, scan in
-# the lower pair. Five met3 tracks between pins match the met5 pitch.
+# The APB pins cross bank 0, which blocks met1 to met4, so their wires share
+# its read channels with the SRAM read data. Each way SRAM has its port-0
+# select, write enable, clock and part of its address on the outer edge
+# within 190 um of its port-0 side, so the pins keep to the other part of the
+# rows and the read channel between them, spread at one pitch over both
+# spans. Pins on met5 kept the wires out of the channels but left met5 runs
+# of some 700 um on gate inputs that broke the antenna side-area ratio by 2.5
+# times (run F7).
 WEST_KEEPOUT = 190.0
 lower_span = (rows[0] + WEST_KEEPOUT, rows[1] + way_height - WEST_KEEPOUT)
 upper_span = (rows[2] + WEST_KEEPOUT, rows[3] + way_height - WEST_KEEPOUT)
-apb_edge, apb_pitch = spread(apb, *upper_span, MET3_OFFSET, MET3_PITCH, least=5)
-scan_edge, scan_pitch = spread(scan, *lower_span, MET3_OFFSET, MET3_PITCH, least=5)
+span_length = (lower_span[1] - lower_span[0]) + (upper_span[1] - upper_span[0])
+west_pitch = snap(span_length / len(apb), MET3_PITCH, 0.0, "down")
+west_edge = []
+along = lower_span[0] + west_pitch / 2
+for pin in apb:
+    if lower_span[1] < along < upper_span[0]:
+        along = upper_span[0] + west_pitch / 2
+    west_edge.append((pin, snap(along, MET3_PITCH, MET3_OFFSET, "nearest")))
+    along += west_pitch
+if west_edge[-1][1] > upper_span[1]:
+    sys.exit("APB pins do not fit beside bank 0")
+apb_pitch = west_pitch
+
+# The write ports of the top and bottom rows face the core edge, where no row
+# is left for an antenna diode. A wire that comes down from met5 to such an
+# input breaks the via4 gate-area ratio (run F8, seven pins), so met5 is
+# obstructed along the top and bottom edges over the macro columns.
+edge_keepout = setting("EDGE_MET5_KEEPOUT")
+bottom_edge = max(rows[0], small_y[0]) + edge_keepout
+top_edge = min(rows[3] + way_height, small_y[3] + small_height) - edge_keepout
+obstructions = []
+for x0, x1 in ((0.0, logic_x0 - halo), (logic_x1 + halo, die_x1)):
+    obstructions.append(("met5", round(x0, 3), 0.0, round(x1, 3), round(bottom_edge, 3)))
+    obstructions.append(("met5", round(x0, 3), round(top_edge, 3), round(x1, 3), die_y1))
+# The same along the outer edges of the bank columns, beside each way SRAM's
+# port-0 select, write enable, clock and address pins (run F9, four pins).
+for k, y in enumerate(rows):
+    low, high = (y, y + WEST_KEEPOUT) if k % 2 == 0 else (y + way_height - WEST_KEEPOUT, y + way_height)
+    obstructions.append(("met5", 0.0, round(low, 3), round(core_x0 + edge_keepout, 3), round(high, 3)))
+    obstructions.append(("met5", round(core_x1 - edge_keepout, 3), round(low, 3), die_x1, round(high, 3)))
 
 pins = [(p, env["PIN_LAYER_NS"], x, die_y1, "north") for p, x in north_edge]
-pins += [(p, env["PIN_LAYER_NS"], x, 0.0, "south") for p, x in flash_edge + ram_edge]
-pins += [(p, env["PIN_LAYER_EW"], 0.0, y, "west") for p, y in apb_edge + scan_edge]
+pins += [(p, env["PIN_LAYER_NS"], x, 0.0, "south") for p, x in flash_edge + scan_edge + ram_edge]
+pins += [(p, env["PIN_LAYER_EW"], 0.0, y, "west") for p, y in west_edge]
 pin_x = {p: x for p, _, x, _, _ in pins}
 pin_y = {p: y for p, _, _, y, _ in pins}
 
@@ -339,10 +378,23 @@ def bank_box(side):
 # The sequencer band is split in proportion to the two units.
 seq_y0, seq_y1 = band_y["seq"]
 seq_split = logic_x0 + (logic_width - gap) * region_area["flashseq"] / band_area["seq"]
+# A box holds its unit at the region density in the middle of its band, and
+# the rest of the band stays open for the cells of no unit and the buffers.
+density = setting("REGION_DENSITY")
+
+
+def held_box(band, region):
+    low, high = band_y[band]
+    box_height = min(high - low, snap(region_area[region] / density / logic_width, ROW_HEIGHT, 0.0, "up"))
+    middle = (low + high) / 2
+    return (logic_x0, snap(middle - box_height / 2, ROW_HEIGHT, 0.0, "nearest"), logic_x1,
+            snap(middle + box_height / 2, ROW_HEIGHT, 0.0, "nearest"))
+
+
 region_boxes = {
-    "ports":    [(logic_x0, *band_y["ports"][:1], logic_x1, band_y["ports"][1])],
-    "cache":    [(logic_x0, band_y["cache"][0], logic_x1, band_y["cache"][1])],
-    "wbuf":     [(logic_x0, band_y["wbuf"][0], logic_x1, band_y["wbuf"][1])],
+    "ports":    [held_box("ports", "ports")],
+    "cache":    [held_box("cache", "cache")],
+    "wbuf":     [held_box("wbuf", "wbuf")],
     "flashseq": [(logic_x0, seq_y0, seq_split, seq_y1)],
     "ramseq":   [(seq_split + gap, seq_y0, logic_x1, seq_y1)],
     "bank0":    [bank_box("west")],
@@ -369,7 +421,6 @@ def box_centre(box):
 # inner one.
 taps = [(f"u_clocks.u_gate_{region}.*", *box_centre(region_boxes[region][0]))
         for region in ("ports", "cache", "bank0", "bank1", "wbuf", "ramseq", "flashseq")]
-pclk_channel = [c for c in channels if c[0] == "west_2_3"][0]
 taps += [
     ("u_clocks.u_mux_mem.*", pin_x["clk_mem"], core_y1 - 20),
     ("u_clocks.u_mux_rck_ram.*", pin_x["rck_ram"], core_y0 + 15),
@@ -440,6 +491,9 @@ with open(os.path.join(build, "plan.tcl"), "w") as plan:
     plan.write("}\n\nset channel_plan {\n")
     for name, kind, x0, y0, x1, y1 in blocked_channels:
         plan.write(f"    {{{name} {kind} {round(x0, 3)} {round(y0, 3)} {round(x1, 3)} {round(y1, 3)}}}\n")
+    plan.write("}\n\nset obstruction_plan {\n")
+    for layer, x0, y0, x1, y1 in obstructions:
+        plan.write(f"    {{{layer} {x0} {y0} {x1} {y1}}}\n")
     plan.write("}\n\nset pin_plan {\n")
     for pin, layer, x, y, side in pins:
         plan.write(f"    {{{pin} {layer} {x} {y} {side}}}\n")
@@ -529,7 +583,7 @@ print(f"row utilization    {cell_area / rows_area:.1%} (estimate before cutting 
 print(f"bank column        {column_height:.2f} um from the core bottom")
 print(f"logic column       {logic_width:.2f} um wide between halos")
 print(f"pin pitch          north {north_pitch:.2f}, south {flash_pitch:.2f}/{ram_pitch:.2f}, "
-      f"west {apb_pitch:.2f}/{scan_pitch:.2f} um")
+      f"west {apb_pitch:.2f}, scan {scan_pitch:.2f} um")
 print("channel            kind    size  pins  tracks")
 for name, kind, size, count, tracks in channel_report:
     print(f"{name:18} {kind:6} {size:6.1f}  {count:4}  {tracks:5}")

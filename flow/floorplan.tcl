@@ -62,6 +62,15 @@ foreach entry $channel_plan {
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
 
+# Routing obstructions on met5 along the top and bottom edges of the macro
+# columns
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $obstruction_plan {
+    lassign $entry layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 #  Clock regions
 # ----------------------------------------------------------------------------

@@ -31,6 +31,16 @@ set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 buffer_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# The regions gather each unit's cells during global placement only. Repair
+# and tree buffers join no region and could not stand inside one, so the
+# regions go before the first legalization.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 #  Scan chains
 # ----------------------------------------------------------------------------

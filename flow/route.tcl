@@ -69,6 +69,15 @@ report_worst_slack -min
 
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
+# Nets into SRAM inputs at the core edge can have no row for a diode beside
+# the pin. On the detailed routes the repair can use metal bridges instead,
+# and each round is routed again (run F3 left three such nets).
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $build/route_drc.rpt -verbose 1
+}
+
 # ----------------------------------------------------------------------------
 #  Checks
 # ----------------------------------------------------------------------------

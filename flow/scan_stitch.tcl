@@ -260,6 +260,25 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
     incr chain_count
 }
 
+# The other roots follow the main walk, so the last chain would start in one
+# of them, and its scan input, which func budgets against clk_mem, would
+# meet a register of another clock. The last stretch of the main walk, which
+# ends beside the other roots, moves behind them, so that the last chain
+# starts and ends in the main root.
+set main_count 0
+while {$main_count < $total && [lindex $sequence $main_count 0] eq $main_root} {
+    incr main_count
+}
+set others [expr {$total - $main_count}]
+set chain_length [expr {$total / $chain_count}]
+if {$others > 0 && $others < $chain_length} {
+    set moved [expr {($chain_length - $others) / 2}]
+    set sequence [concat [lrange $sequence 0 [expr {$main_count - $moved - 1}]] \
+        [lrange $sequence $main_count end] \
+        [lrange $sequence [expr {$main_count - $moved}] [expr {$main_count - 1}]]]
+    puts "last chain: $moved main-root flops moved behind the $others flops of the other roots"
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {

@@ -43,16 +43,22 @@ export TARGET_UTILIZATION := 0.55
 export ASPECT_RATIO       := 1.4
 export MAX_CORE_AREA_MM2  := 7.0
 export CORE_MARGIN        := 12.0
-export BANK_CHANNEL       := 30.0
+# Each bank read channel carries 64 data and about 20 address and clock nets
+# of two rows on met1 and met3 alone, since met5 over a row cannot be reached
+# from pins on its top and bottom edges; 32 um overflowed (run F4).
+export BANK_READ_CHANNEL  := 38.0
+export BANK_WRITE_CHANNEL := 30.0
 export EAST_CHANNEL       := 40.0
 export LOGIC_MIN_WIDTH    := 400.0
+export EDGE_MET5_KEEPOUT  := 12.0
 
-# Regions whose cells are held in their box. In the logic column the units
-# settle in bands on their own, since each sits between its SRAMs and pins;
-# boxes there left no rows for the cells of no unit, the port buffers and
-# the tree (GPL-0301). The bank registers are held in the write channel of
-# their column, where the bank clock pins are.
-export PLACE_REGIONS      := bank0 bank1
+# Units whose cells are gathered in a box of their band during global
+# placement. Without boxes the cache and write-buffer registers spread over
+# 1 mm of the logic column and their trees took 2.1 to 2.4 ns (run F8). The
+# boxes are taken away before the first legalization, because repair and
+# tree buffers join no region and could not stand inside one. Bank registers
+# held in the write channels left no room for leaf buffers (run F1).
+export PLACE_REGIONS      := ports cache wbuf
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
@@ -62,8 +68,9 @@ export TAP_CELL           := sky130_fd_sc_hd__tapvpwrvgnd_1
 export PIN_LAYER_NS       := met2
 export PIN_LAYER_EW       := met3
 
-# Gap between the clock-region boxes, and the least height of the sequencer
-# band at the PHY pins
+# Cell density of the region boxes, the gap between the bands, and the least
+# height of the sequencer band at the PHY pins
+export REGION_DENSITY     := 0.72
 export REGION_GAP         := 10.0
 export SEQ_BAND           := 60.0
 
@@ -102,6 +109,7 @@ export CTS_THREADS           := 8
 export LIB_FAST              := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # Spine and branches of the clk_mem trunk, with the longest segment in um
+export ROOT_MUX_CELL         := sky130_fd_sc_hd__mux2_8
 export TRUNK_BUFFER          := sky130_fd_sc_hd__clkbuf_16
 export FREE_TAP_BUFFER       := sky130_fd_sc_hd__clkbuf_8
 export TRUNK_SEGMENT         := 1200
@@ -121,6 +129,7 @@ export CTS_BUFFER_DISTANCE   := 600
 # within 150 ps
 export CTS_SINK_SLEW         := 0.22
 export CTS_HOLD_MARGIN       := 0.12
+export SRAM_CLOCK_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 
 # Bank tree settings tried in turn: cluster size, diameter (um) and skew (ns)
 export CTS_BANK_TREES        := 40:1500:0.3 30:900:0.3 10:400:0.3 40:1500:0.15 30:900:0.15 \
@@ -146,6 +155,7 @@ export ROUTE_LAYER_ADJUSTMENTS := met1 0.3 met2 0.1 met3 0.05 met4 0.05 met5 0.0
 # Antenna repair after global routing, with its ratio margin in percent
 export ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN          := 30
+export ANTENNA_ROUNDS          := 5
 
 # ----------------------------------------------------------------------------
 #  Corners and extraction
