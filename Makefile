@@ -18,6 +18,7 @@ CLOCK_PORTS := $(call design,c["port"] for c in d["clocks"])
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOORPLAN_DB  := $(BUILD)/floorplan/$(TOP).odb
 export SCAN_DB       := $(BUILD)/scan/$(TOP).odb
+export SCAN_DEF      := $(BUILD)/scan/$(TOP).def
 export PLACE_DB      := $(BUILD)/place/$(TOP).odb
 export PLACE_DEF     := $(BUILD)/place/$(TOP).def
 KIT_VIEWS            := $(FLOW_SRAM_LIBS) $(FLOW_SRAM_LEFS)
@@ -60,7 +61,7 @@ early: $(PLACE_DB)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/early --early $(PLACE_DEF)
 
 check: $(PLACE_DB)
-	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF)
+	$(PYTHON) flow/check_floorplan.py $(PLACE_DEF) $(SCAN_DEF)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/kit $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place \
@@ -106,7 +107,7 @@ signoff: final views
 	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks \
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
-	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) || failed="$$failed floorplan"; \
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF) || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -127,7 +128,7 @@ ci:
 	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
 	$(timed) $(PYTHON) -m pytest -q tests
 	$(timed) $(MAKE) final
-	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF)
+	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)
 	$(timed) $(MAKE) early
 	$(timed) $(MAKE) equiv-routed
 	cat $(CI_TIMES)

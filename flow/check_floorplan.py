@@ -30,7 +30,7 @@ def check(condition, message):
 def read_settings(path):
     values = {}
     text = open(path).read().replace("\\\n", " ")
-    for name, value in re.findall(r"^export\s+(\w+)\s*:?=\s*(.*)$", text, re.M):
+    for name, value in re.findall(r"^export[ \t]+(\w+)[ \t]*:?=[ \t]*(.*)$", text, re.M):
         values[name] = " ".join(value.split())
     return values
 

@@ -283,52 +283,6 @@ foreach root {u_mux_rck_ram u_mux_rck_flash u_mux_pclk} {
 # scan_clk reaches the four root muxes behind its port buffer
 lappend tap_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_mux_mem.u_cell/A1]]]
 
-# SRAM clock branches. The SRAM clock pins of a region lie at both ends of
-# their macros, up to 700 um from the region's flops, and a tree that takes
-# them in spans both and is balanced to the farthest pin (2.1 to 2.4 ns
-# below the cache and write-buffer gates, run F8). Each region's SRAM clock
-# pins hang on a buffer of their own beside the gate, whose tree is built
-# first, so that the tree of the flops is built compact and balanced against
-# it.
-# A bank's eight SRAMs span its whole column, so its pins are split at the
-# gate's height into a lower and an upper group, each on a buffer in the
-# middle of its pins (run F10: one buffer put the last bank pin 0.3 ns after
-# the region's mean).
-set sram_nets [dict create]
-foreach region {cache wbuf bank0 bank1} {
-    set gate [$block findInst u_clocks.u_gate_$region.u_cell]
-    set gate_y [lindex [$gate getLocation] 1]
-    set groups [dict create]
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock]} continue
-        set half 0
-        if {[string match bank* $region]} {
-            set box [$inst getBBox]
-            set half [expr {([$box yMin] + [$box yMax]) / 2 > $gate_y}]
-        }
-        lassign [$iterm getAvgXY] found x y
-        dict lappend groups $half [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
-    }
-    dict for {half members} $groups {
-        set xs [lmap member $members {lindex $member 1}]
-        set ys [lmap member $members {lindex $member 2}]
-        set place [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
-            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
-        set name sram_clk_${region}_$half
-        set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
-            -load_pins [lmap member $members {lindex $member 0}] -location $place \
-            -buffer_name $name -net_name $name]
-        dict set sram_nets $name [get_full_name [driven_net [get_full_name $buffer]]]
-        puts [format "region %-8s %2d SRAM clock pins on a buffer at %7.1f %7.1f" $region [llength $members] {*}$place]
-    }
-}
-detailed_placement
-clock_tree_synthesis -clk_nets [dict values $sram_nets] \
-    -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) -max_skew $::env(CTS_MAX_SKEW) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_sink_slew $::env(CTS_SINK_SLEW)
-set_cts_config -skip_nets [dict values $sram_nets]
-
 # The bank trees are sparse: a few flops at the inner edge of each column and
 # SRAM clock pins at both of its edges. They set the insertion and much of
 # the skew of the whole clock, so each setting of cluster size, diameter and
@@ -383,7 +337,7 @@ foreach net $tap_nets {
         lappend other_nets $net
     }
 }
-set_cts_config -skip_nets [concat $bank_nets [dict values $sram_nets]]
+set_cts_config -skip_nets $bank_nets
 clock_tree_synthesis -clk_nets $other_nets \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

@@ -6,14 +6,28 @@
 # delay cells in front of the scan inputs (A1) of the pclk, rck_ram and
 # rck_flash muxes, on wires estimated from the placement. Routed, the clk_mem
 # root came out 0.7 to 1.0 ns later than the others. Here each small root
-# gets more delay cells in front of its A1 pin until its mean register
-# arrival meets that of clk_mem, read from the extracted wires. A1 carries
-# scan_clk only, so func timing does not change.
+# gets more delay cells in front of its A1 pin until the mean arrival of its
+# port registers meets that of the clk_mem root's port registers, read from
+# the extracted wires, since sign-off's port skew is counted around the mean
+# of the registers on port paths (run S3 failed it by 0.085 ns with all
+# registers counted). A1 carries scan_clk only, so func timing does not
+# change.
+
+set ::port_cells [dict create]
+set data_inputs [get_ports -filter "direction == input" {ahb_* apb_* ram_* flash_* scan_in*}]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+        dict set ::port_cells [get_full_name $cell] 1
+    }
+}
+puts [format "shift balance: %d registers on port paths" [dict size $::port_cells]]
 
 proc shift_mean {root} {
     set total 0.0
     set count 0
     foreach cell [shift_root_sinks u_clocks.u_mux_$root.u_cell] {
+        if {![dict exists $::port_cells [get_full_name $cell]]} continue
         foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival ne ""} {
@@ -28,7 +42,7 @@ proc shift_mean {root} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set target [shift_mean mem]
-puts [format "shift balance: clk_mem root mean %.3f ns" $target]
+puts [format "shift balance: clk_mem root port registers at %.3f ns mean" $target]
 foreach root {pclk rck_ram rck_flash} {
     set input u_clocks.u_mux_$root.u_cell/A1
     set start [shift_mean $root]

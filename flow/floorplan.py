@@ -312,6 +312,12 @@ for k, y in enumerate(rows):
     low, high = (y, y + WEST_KEEPOUT) if k % 2 == 0 else (y + way_height - WEST_KEEPOUT, y + way_height)
     obstructions.append(("met5", 0.0, round(low, 3), round(core_x0 + edge_keepout, 3), round(high, 3)))
     obstructions.append(("met5", round(core_x1 - edge_keepout, 3), round(low, 3), die_x1, round(high, 3)))
+# And over the east channel beside each small SRAM's port-0 pins, which face
+# it in MY and R180 (run F13, four pins of the outer rows).
+for k, y in enumerate(small_y):
+    low, high = (y, y + WEST_KEEPOUT) if k % 2 == 0 else (y + small_height - WEST_KEEPOUT, y + small_height)
+    obstructions.append(("met5", round(east_x0 - edge_keepout, 3), round(low, 3), round(east_x1, 3),
+                         round(high, 3)))
 
 pins = [(p, env["PIN_LAYER_NS"], x, die_y1, "north") for p, x in north_edge]
 pins += [(p, env["PIN_LAYER_NS"], x, 0.0, "south") for p, x in flash_edge + scan_edge + ram_edge]

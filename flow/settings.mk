@@ -53,12 +53,12 @@ export LOGIC_MIN_WIDTH    := 400.0
 export EDGE_MET5_KEEPOUT  := 12.0
 
 # Units whose cells are gathered in a box of their band during global
-# placement. Without boxes the cache and write-buffer registers spread over
-# 1 mm of the logic column and their trees took 2.1 to 2.4 ns (run F8). The
-# boxes are taken away before the first legalization, because repair and
-# tree buffers join no region and could not stand inside one. Bank registers
+# placement (none). Boxes for the ports, cache and write buffer, taken away
+# before legalization, kept the cache and write-buffer registers within 350
+# to 650 um, but the cells stayed at the boxes' density and global routing
+# overflowed by 2,913 tracks in the logic column (run F11). Bank registers
 # held in the write channels left no room for leaf buffers (run F1).
-export PLACE_REGIONS      := ports cache wbuf
+export PLACE_REGIONS      :=
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
@@ -129,7 +129,6 @@ export CTS_BUFFER_DISTANCE   := 600
 # within 150 ps
 export CTS_SINK_SLEW         := 0.22
 export CTS_HOLD_MARGIN       := 0.12
-export SRAM_CLOCK_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 
 # Bank tree settings tried in turn: cluster size, diameter (um) and skew (ns)
 export CTS_BANK_TREES        := 40:1500:0.3 30:900:0.3 10:400:0.3 40:1500:0.15 30:900:0.15 \
