@@ -99,9 +99,12 @@ reset-x:
 
 # Every step runs, and the target fails at the end if any of them failed.
 # The level is flat, so the sign-off run's timing is the flat timing.
+# SIGNOFF_FLAGS passes options to the sign-off command (--record, --release).
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	@failed=""; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || failed="$$failed signoff"; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
 	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks \
