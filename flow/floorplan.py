@@ -187,6 +187,11 @@ small_y = [sram_y(y + (way_height - small_height) / 2, small_height, "nearest") 
 # The top row stands one grid step lower, which leaves rows above it for the
 # antenna diodes of its write-port inputs (run F3 left three violations there).
 small_y[3] = round(small_y[3] - grid_pitch, 3)
+# The bottom row stands one grid step higher, because a band under it of
+# less than 14 um past the halo gets no rows, and the tag port-0 outputs
+# there had no room for a buffer (run S5, 30 pins over their capacitance
+# limit).
+small_y[0] = round(small_y[0] + grid_pitch, 3)
 for (pattern, orient), y in zip(small_rows, small_y):
     macros.append((pattern, small_x, y, orient, small_width, small_height))
 

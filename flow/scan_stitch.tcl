@@ -9,6 +9,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set latch_master  [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set gate_master   [$db findMaster sky130_fd_sc_hd__and2_2]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
 
 # ----------------------------------------------------------------------------
 #  Helpers
@@ -407,11 +408,18 @@ foreach flops $chains {
         $driver disconnect
         drop_unloaded $old
     }
-    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
-    place_at $buffer $source_point
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm B] connect [[$block findBTerm scan_mode] getNet]
-    [$buffer findITerm X] connect $port_net
+    # A buffer at the pin drives the port, as at every other output; the AND
+    # gate alone left four ports with logic at the pin (run S5).
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+    place_at $gate $source_point
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm A] connect $source_net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    [$gate findITerm X] connect $gated_net
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$port"]
+    place_at $port_buffer [pin_center $scan_out]
+    [$port_buffer findITerm A] connect $gated_net
+    [$port_buffer findITerm X] connect $port_net
     incr wire [distance $source_point [pin_center $scan_out]]
 
     set wire_um [expr {double($wire) / $dbu}]

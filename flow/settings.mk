@@ -186,10 +186,13 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 
 # Parasitics from a sign-off run (its parasitics folder) and a Tcl file of
 # edits; with neither, the round extracts and repairs timing at both corners.
+# The port registers' clock is no longer delayed in the first func round:
+# with the shorter tree the port paths meet setup by repair alone (+0.085 ns
+# at ss by sign-off on run F14's layout), and the delayed registers set the
+# skew across regions (0.935 ns in run S5).
 export ECO_PARASITICS          ?=
-export ECO_EDITS               ?= flow/eco_port_clock.tcl
+export ECO_EDITS               ?=
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
-export ECO_PORT_CLOCK_BUFFER   := sky130_fd_sc_hd__clkdlybuf4s15_1
 # Sign-off's extraction read setup 0.07 ns worse than the flow's own on the
 # same layout, so the repair keeps that in hand.
 export ECO_SETUP_MARGIN        := 0.12
