@@ -16,7 +16,8 @@ export VIEWS      := $(BUILD)/views
 # func, each of which passes its database through when it has nothing to
 # repair. Shift only adds delay on scan_clk's own mux inputs and, where it
 # misses, hold buffers; func then repairs what those touched.
-export FINAL_SOURCE_DB := $(ECO_DB)
+export ANTENNA_DB      := $(BUILD)/eco_antenna/$(TOP).odb
+export FINAL_SOURCE_DB := $(ANTENNA_DB)
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -28,6 +29,7 @@ SHIFT_INPUTS := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl $(ECO_SHI
 ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/corners.tcl \
                 constraints/func.sdc constraints/shift.sdc flow/settings.mk \
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
+ANTENNA_INPUTS := $(ECO_DB) $(KIT_VIEWS) flow/antenna_check.tcl flow/eco_antenna.tcl flow/settings.mk
 FINAL_INPUTS := $(FINAL_SOURCE_DB) flow/final.tcl flow/settings.mk
 GDS_INPUTS   := $(FINAL_DB) $(KIT_VIEWS) flow/gds.py flow/settings.mk
 VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl flow/view_sdc.tcl constraints/func.sdc \
@@ -36,6 +38,7 @@ VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl flow/view_sdc.tcl constr
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco:   $(ECO_INPUTS) FORCE
 $(STAMPS)/eco_shift: $(SHIFT_INPUTS) FORCE
+$(STAMPS)/eco_antenna: $(ANTENNA_INPUTS) FORCE
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 $(STAMPS)/gds:   $(GDS_INPUTS) FORCE
 $(STAMPS)/views: $(VIEWS_INPUTS) FORCE
@@ -86,6 +89,14 @@ $(ECO_DB): $(STAMPS)/eco
 	env CHECK_MODE=shift CHECK_DB=$(ECO_DB) CHECK_FOLDER=$(BUILD)/eco/shift \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco/shift_check.log flow/slack_check.tcl || \
 	  { rm -f $(ECO_DB); exit 1; }
+
+# Diodes at the pins that sign-off's antenna check finds on the ECO result
+$(ANTENNA_DB): $(STAMPS)/eco_antenna
+	mkdir -p $(BUILD)/eco_antenna
+	env ANTENNA_DEF=$(BUILD)/eco/$(TOP).def ANTENNA_FOLDER=$(BUILD)/eco_antenna \
+	  openroad -no_splash -exit flow/antenna_check.tcl > $(BUILD)/eco_antenna/check.log 2>&1
+	/usr/bin/time -v -o $(BUILD)/eco_antenna/time.log \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_antenna/eco.log flow/eco_antenna.tcl
 
 $(FINAL_DB): $(STAMPS)/final
 	mkdir -p $(BUILD)/final

@@ -31,8 +31,10 @@ export EQUIV_THREADS  := 8
 
 # Scan and enable flops stay out of synthesis, so that every register maps to
 # a plain flop with one scan twin.
+# and2_0 beside the fill of its padding site broke npc.2 at three places
+# (run S6), so it is not used.
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-                         sky130_fd_sc_hd__lpflow_* \
+                         sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0 \
                          sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 
 # ----------------------------------------------------------------------------
@@ -99,7 +101,7 @@ export PAD_MASTERS        := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 export PLACE_DENSITY      := 0.62
 export SETUP_SLACK_MARGIN := 0.1
 export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-                             sky130_fd_sc_hd__lpflow_*
+                             sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 # ----------------------------------------------------------------------------
 #  Clock tree
@@ -155,6 +157,8 @@ export ROUTE_LAYER_ADJUSTMENTS := met1 0.3 met2 0.1 met3 0.05 met4 0.05 met5 0.0
 export ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN          := 30
 export ANTENNA_ROUNDS          := 5
+# Diodes at each pin that the sign-off antenna check finds after the ECO
+export ANTENNA_ECO_DIODES      := 2
 
 # ----------------------------------------------------------------------------
 #  Corners and extraction
