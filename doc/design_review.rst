@@ -214,7 +214,9 @@ covering run has not met the finding's target.
        ``tests/cases/murphi_starved_read.json`` and a bounded-wait directed
        test in the testbench.
      - fixed: both models pass, and the variants without the rule fail on
-       the bound. The bounded-wait test has not been run yet
+       the bound. The starved-read and bounded-wait tests pass in the
+       ``ordering`` run of run S7's bench; the longest wait seen was 171
+       cycles against the bound of 178 at L = 12
    * - C4
      - The read strobe can stop before the last beat reaches the FIFO.
      - serious
@@ -222,3 +224,99 @@ covering run has not met the finding's target.
        after the last beat, which write the beat and update the pointer.
      - ``fifo``: exactly two trailing edges after the last beat.
      - passed: every run gives exactly two trailing edges
+
+2 Floorplan Review
+==================
+
+The floorplan of specification section 10, which replaced the corridor
+floorplan to reach the 55% outline, was reviewed against the hand-off sheet
+by a reviewer who had no part in it and read only the requirements and the
+specification. The review came after the first placements and tree builds of
+the new arrangement (runs F1 to F4), but before any full run to sign-off.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The top and bottom rows of each macro column face the core edge with
+       their write ports, and only the core and die margins (14 to 19 um)
+       lie outside them, with no rows for repeaters or antenna diodes.
+     - high
+     - None in the outline, since outer channels would take the die over
+       the 4.4 mm\ :sup:`2` limit. The write ports there are reached on
+       met1 to met4 in the margins; met5 is obstructed along the top and
+       bottom edges of the macro columns, so that no wire comes down onto
+       such an input through via4.
+     - Global routing and sign-off's antenna check of run S7.
+     - passed: no overflow at those edges and no antenna violation in run S7
+   * - F2
+     - Way read registers held in the write channel are a row away from the
+       read data and block the write channel.
+     - high
+     - The bank registers are not held anywhere; they settle in the logic
+       column between the read channels and the cache. The write channels
+       carry soft blockages (run F1 showed 0.36 to 0.42 ns of sink slew in
+       the bank trees with the registers held there).
+     - Runs F2 onward.
+     - fixed
+   * - F3
+     - The tag decision path leaves out the wire across the small-SRAM
+       column.
+     - medium
+     - The tag read ports face the logic column, so the tag data leaves
+       beside the cache control. The path is timed on the placed and routed
+       layouts.
+     - Setup at ss after the ECO, sign-off slack.
+     - passed: setup +0.119 ns at ss by sign-off (run S7)
+   * - F4
+     - The 55% is counted over rows that include soft-blocked channels;
+       cells can only start on 0.94 mm\ :sup:`2`.
+     - medium
+     - The starting utilization is defined as the cell area over all rows
+       at the start of placement, as the floorplan check measures it. The
+       utilization of the rows outside the soft blockages is reported
+       beside it (specification section 13.8).
+     - Floorplan check in CI.
+     - passed: 56.5% at the start of placement; 69% over the rows outside the blockages
+   * - F5
+     - The clock plan was not derived again for the new floorplan;
+       ``clk_mem`` is 1,465 um from bank 1's outer pins.
+     - high
+     - The trunk was rebuilt (stations drive their near taps, the root mux
+       drives the first segments), gates stand in the middle of their clock
+       pins after placement, SRAM clock pins get their own branches, and
+       units are gathered in regions during global placement
+       (specification sections 7.1 and 13.5).
+     - Clock report on the extracted final layout.
+     - open: insertion 5.19 ns and skew 0.615 ns at ss (run S7)
+   * - F6
+     - Gate places in section 7.1 contradict section 10.
+     - medium
+     - Section 7.1 rewritten for the new floorplan.
+     - Clock report (gate within 30 um of its recorded tap).
+     - fixed
+   * - F7
+     - The supply enters only at the met5 strap ends on the west and east
+       core edges, and the drop along 1.2 mm of strap to the logic column
+       was not counted.
+     - medium
+     - Sign-off's static IR check on the final layout measures it against
+       the 2% limit.
+     - Sign-off ``ir``.
+     - passed: 0.18% static drop (run S7, an estimate on the SRAM power figures)
+   * - F8
+     - Smaller inconsistencies: corridor width, logic column width, small
+       SRAMs both centred and on the grid, enable wire length.
+     - low
+     - Texts corrected; the small SRAMs stand on the grid nearest to the
+       centre of their bank row.
+     - None needed.
+     - fixed

@@ -323,9 +323,42 @@ has at most one non-draining entry, and that entry is the newest of the line.
 A read of a RAM line that has entries forwards only from the newest entry,
 and only when that entry's mask alone covers every byte of the read's bus
 word. The newest entry must also not be draining. In every other case the
-read stalls (RETRY) and looks up again after the entries of its line have
-drained. A read is never assembled from two entries, or from an entry and
-the cache.
+read stalls (RETRY). A read is never assembled from two entries, or from an
+entry and the cache.
+
+A stalled read waits only for the entries that its line held when it
+stalled. At the stall the write buffer records, for the read's port, the
+newest of those entries, which is the open entry or else the draining one.
+A forward that is retried after a collision (section 4.8) records its entry
+in the same way. Entries are freed in allocation order, so when the recorded
+entry is freed every older entry of the line has drained. The read is then
+released. Its further lookups do not use the CAM search, so a tag hit
+returns the cached line and a miss starts a fill, even while newer entries
+of the line exist. The record is cleared when the read returns its data.
+Each port holds one record of 8 flops (waiting, released and the entry
+number).
+
+Every write that completed before the read's address phase has its entry
+by the read's first lookup (section 4.6), so a released read never returns
+older data. A write to the same bytes that is accepted after the stall may
+or may not be seen, as the interface specification, section 4.6, allows.
+
+No drain starts while a released read is outstanding. A fill of its line
+therefore never runs beside a drain of that line, as case 1 of section 14
+requires, and the line that the fill writes stays valid until the read has
+hit it. A read is released only when its recorded entry is freed, with no
+other drain in progress, so the hold lasts for one lookup or one fill.
+
+A drain is not held back by writes to its line. A write in the allocate
+stage (section 2.3) lands at the start edge, before the first staging read.
+A write in the search stage whose merge target starts to drain at that edge
+takes a new entry instead, as it would one cycle later.
+
+A stalled read therefore waits for at most as many drains as the write
+buffer held entries at its stall, which is at most ``WB_ENTRIES``. While other
+ports write its line in every cycle and the buffer holds no entry of another
+line, it waits for at most two drains, one already started and the open
+entry. Section 4.7 gives the wait in cycles.
 
 4.5 Drain and invalidation
 --------------------------
@@ -381,6 +414,73 @@ pulse that has already passed.
 
 A forward that collides in cycle 3 (section 4.8) returns ``fwd_retry`` in
 cycle 4, and the port looks up again at once.
+
+A stalled read looks up again at every wake pulse and stalls again until its
+recorded entry has been freed (section 4.4). That freeing pulses
+``free_wake``, so a released read that waits for the pulse reaches its
+decision in the fourth cycle after the free. A read that keeps retrying a
+collided forward may have a lookup in flight whose search came before the
+free, and then decides in the fifth cycle.
+
+The longest wait of a read while other ports write its line in every cycle
+is counted from the read's address phase (cycle 0) to the cycle in which
+``HREADYOUT`` = 1 ends its data phase. It holds with no other read in
+progress, no entry of another line in the write buffer, ``RAM_TIMING.LATENCY``
+= L, the reset levels of ``RAM_FIFO_LEVEL`` and any PHY timing that the
+interface specification, section 5.4, allows. The data phase ends in cycle 130 + 4L at the latest, which is cycle
+178 at the reset latency of 12. In that time the HyperRAM sees at most two
+line reads and two line writes. The longest case is a first lookup that
+misses, a second lookup after that fill that finds a draining entry and the
+newer open entry of the line, and a second fill once both have drained. Its
+steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Step
+     - Cycles
+     - Ends in cycle
+   * - first lookup misses and starts a fill
+     - 3
+     - 3
+   * - fill to its tag write: request 1, chip select low 11 + L, strobe
+       to the fourth beat 3, pointer synchronization 3, first four beats 4,
+       gap 1, last four beats 4, two words and the tag 3
+     - 30 + L
+     - 33 + L
+   * - drain of the first entry starts after the tag write, and the
+       read's next lookup stalls on it and on the open entry
+     - 1
+     - 34 + L
+   * - drain to its free: staging 6, chip select low 19 + L, write done
+       and free 2
+     - 27 + L
+     - 61 + 2L
+   * - drain of the open entry starts, as the head is not ready in the
+       cycle after a free
+     - 2
+     - 63 + 2L
+   * - drain to its free
+     - 27 + L
+     - 90 + 3L
+   * - first lookup that searches after the free misses and starts the
+       second fill
+     - 5
+     - 95 + 3L
+   * - fill to its tag write
+     - 30 + L
+     - 125 + 4L
+   * - ``fill_wake``, request, lookup, hit, ``HREADYOUT`` = 1
+     - 5
+     - 130 + 4L
+
+The strobe timing is the latest that section 5.4 of the interface
+specification allows. The last strobe edge comes at most 8 cycles after the
+chip select rises, and at least five strobe periods after the edge that
+writes the fourth beat into the capture FIFO, so that edge comes at most 3
+cycles after the rise. The last four beats are then held back only by the
+gap cycle after the first four.
 
 4.8 SRAM ports and collisions
 -----------------------------
@@ -481,40 +581,59 @@ advances the pointer, and the second is held in reserve.
 7.1 Trunk and regions
 ---------------------
 
-``clk_mem`` enters at the north centre, passes its scan root mux
-(``u_clocks.u_mux_mem``) and a root buffer, and runs on a spine of placed
-buffers down the corridor of the centre column, with a station level with
-each group of taps. The child with the most sinks at each station is driven
-by the station buffer itself, every long branch has a head buffer of its
-own, and near taps share a fan buffer. Seven taps hold one regional gate
-each, and the free-running branch has two taps, one at north centre and one
-at the south edge for the FIFO flag synchronizers. The tree builder builds
-only below the taps, and the trunk wires use a non-default rule of double
-width and double spacing. After the trees are built, delay cells in front of
-the faster taps raise every region's mean arrival to that of the slowest.
+``clk_mem`` enters at the north edge in the middle of the AHB pins and passes
+its scan root mux (``u_clocks.u_mux_mem``), which the tree stage sizes up to
+``sky130_fd_sc_hd__mux2_8`` so that it drives the first segments itself. The
+trunk is a spine of placed ``sky130_fd_sc_hd__clkbuf_16`` buffers down the
+logic column, with a station level with each group of taps and at most
+1,200 um from the last. Each buffer stage costs about 0.3 ns at the slow
+corner, more than a segment of wire, so each station drives the next segment
+and its near taps itself. A branch longer than a third of a segment has a
+head buffer beside its station, and near taps share a fan buffer where they
+and the next segment together exceed a segment of wire. Where several gates
+hang on one buffer, every gate but the nearest gets a tap buffer beside it,
+so that each tap holds exactly one gate. The free-running branch has two
+taps, one beside the ports gate and one at the south edge for the FIFO flag
+synchronizers. The trunk wires use a non-default rule of double width and
+double spacing.
 
-The bank gates stand in the APB channel of their column rather than at its
-inner edge, because each way SRAM has its port-0 clock pin on the outer core
-edge and its port-1 clock pin on the inner one. Placement regions that hold
-each clock region's flops near its tap shorten the trees below the taps, but
-they hold only flops, so they are off (section 10 and run R1).
+Each unit settles in the logic column between its SRAMs and its pins, so
+after placement each gate moves to the middle of the box around the clock
+pins that it drives, which shortens the longest way below it. The bank gates
+thus stand where the bank registers in the logic column and the SRAM clock
+pins at both edges of the bank column balance. The tree builder builds only
+below the taps, with leaves of at most 40 registers within 200 um, at most
+600 um between tree cells, and a sink slew aim of 0.22 ns at the slow
+corner. After the trees are built, delay cells in front of the faster taps
+raise every region's mean arrival to that of the slowest.
+
+Placement regions are not used. Boxes that gathered the ports, cache and
+write-buffer cells during global placement kept those registers within 350
+to 650 um, but the cells stayed at the boxes' density and global routing
+overflowed by 2,913 tracks (run F11). Bank registers held in the write
+channels left the bank trees no room for leaf buffers (run F1).
+
+The SRAM clock pins of a region lie at both ends of their macros, up to
+700 um from the region's flops. Buffers of their own beside the gate, whose
+trees were built first, let the trees of the flops be built compact, but the
+tree builder then balanced the flops against the slowest SRAM branch, and
+the banks came out later (runs F10 to F12), so each region keeps one tree.
 
 Each gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``xip_clock_gate``, with
-its test enable on ``scan_en``. The taps, their places and their flop counts
-are listed below.
+its test enable on ``scan_en``. The taps and their sinks are listed below.
 
-========== ========================= ============================== ========================
-Region     Gate instance             Place                          Est. flops
-========== ========================= ============================== ========================
-ports      u_clocks.u_gate_ports     north centre                   3,600
-cache      u_clocks.u_gate_cache     centre, between the tag SRAMs  3,200 and 2 SRAM clocks
-bank0      u_clocks.u_gate_bank0     APB channel of west column     260 and 4 SRAM clocks
-bank1      u_clocks.u_gate_bank1     APB channel of east column     260 and 4 SRAM clocks
-wbuf       u_clocks.u_gate_wbuf      centre, above wbuf SRAMs       3,800 and 2 SRAM clocks
-ramseq     u_clocks.u_gate_ramseq    south, east end                400
-flashseq   u_clocks.u_gate_flashseq  south, west end                350
-free       none                      north centre                   300
-========== ========================= ============================== ========================
+========== ========================= ====================================== ==========================
+Region     Gate instance             Place                                  Sinks
+========== ========================= ====================================== ==========================
+ports      u_clocks.u_gate_ports     north band of the logic column         2,025 flops
+cache      u_clocks.u_gate_cache     south part of the logic column         2,224 flops, 4 SRAM clocks
+bank0      u_clocks.u_gate_bank0     between bank 0 and its registers       130 flops, 8 SRAM clocks
+bank1      u_clocks.u_gate_bank1     between bank 1 and its registers       130 flops, 8 SRAM clocks
+wbuf       u_clocks.u_gate_wbuf      middle of the logic column             4,133 flops, 4 SRAM clocks
+ramseq     u_clocks.u_gate_ramseq    east part of the logic column          71 flops
+flashseq   u_clocks.u_gate_flashseq  west part of the logic column          61 flops
+free       none                      north centre and south edge            235 flops
+========== ========================= ====================================== ==========================
 
 The free branch clocks the AHB address-phase capture, the ``HREADYOUT`` and
 ``HRESP`` flops, the write arbiter, every synchronizer, the reset
@@ -589,9 +708,11 @@ so they sit next to their pins and the ramseq branch must not arrive late.
 Both resets are asserted asynchronously. ``rst_mem_n`` is the AHB reset shared
 with the bus masters. Inside the block it clears the whole ``clk_mem``
 domain through ``u_clocks.u_rst_mem``, which asserts at once and releases
-through two flops on the free branch. The block is ready three cycles after
-``rst_mem_n`` rises. The capture FIFO write sides take ``rst_mem_n`` directly
-for assertion and release alike (section 8.4). A ``clk_mem`` reset clears
+through two flops on the free branch. The release of ``rst_mem_n`` is timed
+into the synchronizer and the AHB port flops like an AHB input (section 13.4),
+so all of them see it at the same edge, and the block is ready three cycles
+after ``rst_mem_n`` rises. The capture FIFO write sides take ``rst_mem_n``
+directly for assertion and release alike (section 8.4). A ``clk_mem`` reset clears
 every register, every valid flop and every write-buffer entry, so posted
 writes that have not reached the device are lost.
 
@@ -685,9 +806,11 @@ the four-phase handshake idle at the release.
 The read strobes toggle only while a device returns read data, so a reset
 synchronizer clocked by a strobe would never release and the first miss
 after reset would hang. The write sides are therefore cleared and released
-by ``rst_mem_n`` directly. This is safe because the strobe is quiet while the
-sequencer is in reset and the device deselected, which is an integration
-requirement of the interface specification, section 5.4. The minimum length
+by ``rst_mem_n`` directly, and that release, like the one into the ``pclk``
+reset synchronizer of the APB shim, is only bounded (section 13.4). This is
+safe because the strobe is quiet while the sequencer is in reset and the
+device deselected, which is an integration requirement of the interface
+specification, section 5.4. The minimum length
 covers the strobe tail. The crossing is listed in the clock-domain report
 with this reason.
 
@@ -733,44 +856,65 @@ and SRAM pins between roots keep every check.
 10 Floorplan
 ============
 
-The floorplan follows the data flow from the AHB ports on the north edge,
-through the cache and write buffer in the centre, to the PHY ports on the
-south edge. Its parts are placed as listed below.
+The floorplan follows the data flow from the AHB ports on the north edge to
+the PHY ports on the south edge. The core holds five columns, listed below
+from west to east.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
+================ ========= ====================================================
+Column           Width     Content
+================ ========= ====================================================
+bank 0           683 um    four 512x32 of ways 0 and 1, flush with the west
+                           core edge
+logic            505 um    every standard cell (493 um between the halos)
+small SRAMs      480 um    from the south: tag 1, tag 0, write-buffer data low
+                           and high, each centred on a bank row
+east channel     40 um     vertical wiring between the small SRAMs and bank 1
+bank 1           683 um    four 512x32 of ways 2 and 3, flush with the east
+                           core edge
+================ ========= ====================================================
 
-   * - Part
-     - Placement
-   * - bank 0 (ways 0, 1)
-     - column of four 512x32 at the west core edge, 683 um wide
-   * - bank 1 (ways 2, 3)
-     - mirrored column of four 512x32 at the east core edge
-   * - centre column, north
-     - AHB ports, remappers and register file
-   * - centre column, middle
-     - the two tag SRAMs at the sides of the column, one channel from the
-       bank columns, with the cache control in the 480 um corridor between
-       them, then the write-buffer entries and CAM, then the two
-       write-buffer SRAMs at the sides in the same way
-   * - centre column, south
-     - sequencers, capture FIFOs, PHY launch and capture flops next to their
-       pins, HyperRAM in the east half and flash in the west half
+The logic column holds, from the north, the AHB ports, remappers and register
+file under the AHB pins, the write buffer beside its data SRAMs, the cache
+control beside the tags, and the sequencers and capture FIFOs at the PHY pins,
+flash in the west part and HyperRAM in the east part. Each unit keeps its
+cells in one band because synthesis keeps the unit name on every cell
+(section 7.1). The bank registers settle in the logic column between the read
+channels and the cache.
 
-The macros are oriented so that their read ports (data on the top edge,
-address on the right edge) face the centre column. Adjacent rows are
-mirrored, so each 60 um channel between rows carries two read ports or two
-write ports.
+Every macro turns its read port (address on the right edge in R0, data on the
+top edge) to the logic column, so bank 0 is placed in R0 and MX and bank 1 and
+the small SRAMs in MY and R180. Adjacent rows are mirrored, so each bank
+channel and each gap of the small column holds two read ports or two write
+ports. The read channels are 38.9 um and the write channel 32 um high,
+because a read channel carries the read data and address of two rows and
+about half the APB wires on met1 and met3 alone: met5 over a row cannot be
+reached from the pins on its top and bottom edges. The gaps of the small
+column (51 to 58 um) lie level with the channels of bank 1, which carry
+bank 1's wiring through to the logic column. Every channel, gap and the
+east channel carries a soft placement blockage. Each SRAM's top edge lies
+0.8 um above a multiple of 6.9 um, the small SRAMs on the grid step nearest
+the middle of their bank row and the top one a step lower, which leaves
+rows above it.
 
-All AHB pins lie within the north edge of the centre column in port order
-(instruction west, data centre, system east), with ``clk_mem`` at the centre.
-All PHY pins lie within its south edge, HyperRAM pins and ``rck_ram`` in the
-east half and flash pins and ``rck_flash`` in the west half. The macro
-columns leave no rows or routing room beside the die corners. The APB and
-scan pins enter on the west edge at a channel of at least 120 um between the
-second and third rows of bank 0, which carries them to the APB shim in the
-centre column. The floorplan script reports the track use of every channel.
+The write ports of the rows at the core edge, and the port-0 select, write
+enable, clock and address pins on the outer edges of the bank columns and
+on the east edge of the small column, have no row beside them for an
+antenna diode. met5 is obstructed over those edges, so no wire comes down
+onto such an input through via4 (runs F9 and F13).
+
+The AHB pins, ``clk_mem`` and ``rst_mem_n`` (376 pins) lie on met2 within the
+north edge of the logic column at 0.92 um, in port order (instruction west,
+data centre, system east), with ``clk_mem`` in the middle. The 96 pins of
+the south edge lie on met2 within the logic column: flash and ``rck_flash``
+in the west part (5.52 um), the 19 scan pins in the middle (2.76 um) and
+HyperRAM and ``rck_ram`` in the east part (5.06 um). The 83 APB pins,
+``pclk`` and ``rst_apb_n`` enter on met3 on the west edge at 11.56 um. Their
+wires cross bank 0 in its read channels, so the pins keep 190 um clear of
+each way SRAM's port-0 side, where its select, write enable, clock and part
+of its address lie on the outer edge, and are spread over both spans beside
+the read channels. Pins on met5 kept the wires out of the channels but broke
+the antenna side-area ratio (run F7). The floorplan script reports the pins
+and tracks of every channel.
 
 The power grid uses vertical met4 straps and horizontal met5 straps over the
 core. A macro grid crosses every SRAM's met4 supply pins with met5. The met5
@@ -778,38 +922,21 @@ straps are about 1.6 um wide at a pitch of at most 80 um. Signals route on
 met1 to met5, and the block supply pins are the met5 straps at the core
 edge.
 
-The small SRAMs leave a corridor of 480 um between them because no
-vertical routing layer crosses an SRAM. With three gaps of 60 um instead,
-about 800 vertical wires between the ports and the rows below met about 500
-tracks, and global routing overflowed by 41,512 tracks (run G1).
+The outline is derived in section 13.8. The results are listed below.
 
-The outline is derived at the first synthesis, from the measured
-standard-cell area *A*\ :sub:`cells`. The core area is
-
-    *A*\ :sub:`core` = 3.2 mm\ :sup:`2` + *A*\ :sub:`cells` / 0.55
-
-at an aspect ratio of about 1.4:1, and it may not be smaller than the macro
-arrangement of section 13.8. The outline must stay under 7 mm\ :sup:`2`. When
-the macro arrangement sets the outline, the achieved utilization is reported
-against the 55% target with that reason.
-
-The first synthesis gave 0.45 mm\ :sup:`2` of cells, so the formula asks for
-4.1 mm\ :sup:`2` of core, and the macro arrangement sets the outline instead.
-The results are listed below.
-
-================== =========================================
+================== ==============================================
 Figure             Value
-================== =========================================
-Core               2926.06 x 1914.88 um (5.603 mm\ :sup:`2`)
-Die                2950.90 x 1942.08 um (5.731 mm\ :sup:`2`)
-Aspect ratio       1.53 (core)
-Row utilization    27.9% of the rows, final layout (cells and taps)
-================== =========================================
+================== ==============================================
+Core               2391.54 x 1781.60 um (4.261 mm\ :sup:`2`)
+Die                2416.38 x 1808.80 um (4.371 mm\ :sup:`2`)
+Aspect ratio       1.34 (core)
+Row utilization    56.3% at the start of placement, 59.5% on the final layout (cells and taps, run S7)
+================== ==============================================
 
-The 55% starting utilization and the 1.4:1 aspect ratio are therefore not
-reached. The width follows from the two bank columns, the two small SRAMs of
-a row and the corridor, and the height from four 512x32 rows with the APB
-channel.
+The first floorplan (runs P1 to S4) stood the small SRAMs in pairs at the
+sides of a 480 um corridor between the bank columns. It needed a core of
+5.60 mm\ :sup:`2` at 27.9% utilization and is replaced by the arrangement
+above.
 
 11 Sizing
 =========
@@ -820,12 +947,12 @@ every value. The first synthesis at 64 entries gave 45,758 cells (9,557
 registers), and placement with scan, repair and the clock gates gave 63,585
 cells without taps. This is below the plan's 80,000 placed cells at the top
 of the range, so ``WB_ENTRIES`` stays at 64 and the planned size of this
-specification is corrected to about 64,000 placed cells. The frozen RTL
-(section 16) synthesizes to 65,247 instances (64,527 logic cells by
-sign-off's count, 9,717 registers) and places to 61,792 cells without taps
-(run R6). No logic is added
-to reach a count. The synthesized cell count stays far below the locked
-ceiling of 160,000.
+specification is corrected to about 64,000 placed cells. The RTL of
+section 16, with its change after the freeze, synthesizes with the unit
+hierarchy kept to 64,831 instances (64,105 logic cells by sign-off's count,
+9,749 registers) and places to about 60,200 cells without taps (run F14). No
+logic is added to reach a count. The synthesized cell count stays far below
+the locked ceiling of 130,000.
 
 12 Verification Plan
 ====================
@@ -875,7 +1002,30 @@ assertions are active in every run. Its runs are listed below.
      - forward from the newest entry, stall on partial cover, writes during
        a drain, victim fetch during a fill, misses to both devices in one
        set, collisions, and the cases of section 14, also at a second seed
-       and a device latency of 6
+       and a device latency of 6. Reads stalled on a partly covering entry
+       while other ports write their line in every cycle must end within
+       the wait of section 4.7, with at most two line reads and two line
+       writes at the HyperRAM meanwhile. These are the starved read of the
+       message model (word 1 written by two ports, word 0 read), a port
+       that writes part of the read's own bus word, the line cached or not,
+       and a read that stalls on a draining entry in the cycles around its
+       free, with the writes starting after the read's decision.
+   * - regions
+     - every region alone at pages on and beside its bounds, and the first
+       match among sixteen overlapping regions
+   * - cache
+     - RAM and flash lines in every way of every set, invalidation by
+       drains and by ``CTRL.CACHE_INV``, four lines of an invalidated set
+       kept together, and in every set a miss that spares the line read
+       just before it (pseudo-LRU never chooses the most recently used way)
+
+The gate enable check runs the ordering and resets_mem runs in a second top
+that also reads the busy flops and regional gate enables of section 7.2, so
+it is kept out of the sign-off runs. After 32 cycles with no AHB or APB
+transfer and both chip selects high, every busy flop and every enable must
+be 0. In every cycle in which work reaches a region (a read request,
+lookup, write, fill request, drain, invalidation or port response), that
+region's gate must be enabled.
 
 The workload run prints the three figures below, which the locked limits
 hold as goals.
@@ -993,28 +1143,36 @@ and the sequencer taps would put the PHY launch flops about 0.34 ns from the
 mean arrival and cut the HyperRAM output margin to about 1.8 ns. The taps
 that hold port registers are therefore balanced within 0.15 ns.
 
+``rst_mem_n`` has the AHB input budget, and its release must meet recovery
+and removal at the port flops and the ``clk_mem`` reset synchronizer within
+the AHB window. The ``pclk`` reset synchronizer of the APB shim and the
+capture FIFO write sides take it asynchronously, so their release is only
+bounded, at 5 ns from the pin. The timer counts that bound from the
+``clk_mem`` edge at the clock port, through the insertion and the 4.5 ns
+budget, so the constraint is 13.5 ns at the 4.0 ns insertion limit.
+
 13.5 Insertion and skew
 -----------------------
 
 The plan allows about 1.5 ns from the port to each tap and about 2.0 ns below
-it, for 3.5 ns of insertion against the 4.0 ns limit. With OCV the insertion
-is estimated at 3.6 to 3.9 ns, so the margin is small and the trunk is built
-and measured in the first placed run. The skew target of 0.4 ns leaves
-0.2 ns of the 0.6 ns limit. The rck trees are kept within 150 um of their
-pins and aimed at 0.2 ns against the 0.5 ns limit, because a target of
-0.3 ns would use the whole window of their port registers.
+it, for 3.5 ns of insertion against the 4.0 ns limit. The skew target of
+0.4 ns leaves 0.2 ns of the 0.6 ns limit. The rck trees are kept within
+150 um of their pins and aimed at 0.2 ns against the 0.5 ns limit, because a
+target of 0.3 ns would use the whole window of their port registers.
 
-As built (run R6), the trunk reaches the taps in 1.8 to 3.3 ns at
-ss_100C_1v60 and the trees below them take 2.5 to 3 ns in up to seven
-levels, so the final layout has 5.55 ns of insertion at the latest register
-(4.91 to 5.31 ns mean by region) against the 4.0 ns limit, and 2.03 ns at
-ff_n40C_1v95. The taps are balanced on placement estimates and drift apart
-by up to 0.4 ns once routed; the SRAM clock pins of the bank columns come
-up to 0.5 ns early and the port registers that the ECO delays (section 15)
-up to 0.4 ns late, for 0.90 ns of skew across the regions against 0.6 ns
-(0.35 ns at ff_n40C_1v95). Both stay open. The taps that hold port
-registers lie within 0.12 ns of one another, inside the 0.15 ns of section
-13.4, and the rck trees have 0.08 and 0.10 ns of skew.
+As built on the 55% floorplan (run S7, extracted final layout), the trunk
+reaches the gates in 2.2 to 3.7 ns at ss_100C_1v60, delay cells included, and
+the trees below them add 1.1 to 2.9 ns. The latest register is at 5.19 ns
+against the 4.0 ns limit (1.81 ns at ff_n40C_1v95), and the mean arrival at
+the registers is 4.81 ns at ss and 1.67 ns at ff. The skew across the
+regions is 0.615 ns at ss against 0.6 ns (0.216 ns at ff): the bank regions
+come 0.3 to 0.4 ns before the cache and write buffer. Both stay open. The
+tree stage balances the taps on placement estimates, which read the
+insertion about 0.8 ns lower than the extracted wires, so the margin that
+the stage sees is not there at sign-off. The corridor floorplan had 5.55 ns
+and 0.90 ns (run R7). The rck trees have 0.08 and 0.03 ns of skew at ss, 97.4%
+of the ``clk_mem`` flops are behind a regional gate, and the taps that hold
+port registers lie within 0.28 ns of one another at ss.
 
 13.6 Gate enable path
 ---------------------
@@ -1039,20 +1197,52 @@ about 190 cells, so the range of ``WB_ENTRIES`` moves the count by only about
 13.8 Floorplan and pins
 -----------------------
 
-The twelve macros take about 3.04 mm\ :sup:`2`, or 3.2 mm\ :sup:`2` as placed
-with halos. At 0.9 mm\ :sup:`2` of cells, 55% utilization needs a core of
-4.84 mm\ :sup:`2`, about 2.60 x 1.86 mm at 1.4:1. The two bank columns take
-2 x 683 um, which leaves about 1,230 um for the centre column. A bank column
-of four macros with three 60 um channels is 1,848 um high, so a macro is
-about 417 um high. Widening the APB channel to 120 um makes bank 0's column
-about 1,908 um high. The macro arrangement therefore sets the core height to at
-least about 1.91 mm, above the 1.86 mm of the area formula, and at 1.4:1 the
-core becomes about 2.67 x 1.91 mm (5.1 mm\ :sup:`2`), still under the
-7 mm\ :sup:`2` limit.
+The twelve macros take 3.04 mm\ :sup:`2`, or 3.19 mm\ :sup:`2` with their
+6 um halos. The synthesized netlist has 0.588 mm\ :sup:`2` of cells with the
+scan flops counted, so 55% utilization needs 1.07 mm\ :sup:`2` of rows and a
+core of 4.26 mm\ :sup:`2`. The die must stay within 4.4 mm\ :sup:`2`.
 
-The north edge of the centre column carries the 374 AHB pins, ``clk_mem`` and
-``rst_mem_n``. At a 3.2 um pitch these 376 pins need about 1,203 um, so the
-centre column must be at least that wide at its north edge.
+A bank column of four 416.5 um macros with two 38.9 um read channels and a
+32 um write channel, each macro's top edge on the 6.9 um grid, is 1,781 um
+high and sets the core height. The area then gives a width of 2,391 um, an
+aspect ratio of 1.34. Two bank columns, one column of small SRAMs and the
+east channel take 2 x 683 + 480 + 40 = 1,886 um, which leaves 505 um for the
+logic column. Two
+small SRAMs side by side with a corridor between them, as in the first
+floorplan, would need 1,560 um between the bank columns, so the small SRAMs
+stand in one column.
+
+The channel track counts are listed below. A horizontal channel has met1
+(0.34 um) and met3 (0.68 um) tracks, and the east channel met2 (0.46 um) and
+met4 (0.92 um) tracks. The pins are those of the macro edges that face the
+channel. met5 crosses each row with about 120 tracks less the power straps,
+but it cannot be reached from pins on a row's top or bottom edge, since the
+row blocks met4.
+
+================ ======== ======= ====== =======================================
+Channel          Height   Pins    Tracks Traffic
+================ ======== ======= ====== =======================================
+bank read        38.9 um  70      171    read data and address of two rows,
+                                         about 42 APB wires
+bank write       32 um    144     139    write data, mask and address of two
+                                         rows (shared data nets), bank
+                                         registers
+small-SRAM gap   51-58 um 68/148  225    two read or two write ports, and
+                                         bank 1's wiring of the channel level
+                                         with it
+east channel     40 um    60      130    small-SRAM and bank 1 address and
+                                         clock pins, vertical wiring
+================ ======== ======= ====== =======================================
+
+The north edge of the logic column takes 376 pins in 493 um, one on every
+second met2 track (0.92 um). The logic column has 1,071 met2 and 535 met4
+tracks across it for the wiring between the ports and the units below them.
+The west edge has 964 um beside bank 0 clear of the SRAM pins for 83 pins.
+
+The starting utilization is the cell area of the scan netlist with its taps
+over all rows at the start of placement: 56.3% (run S7). Over the rows
+outside the soft blockages of the channels (0.878 of 1.075 mm\ :sup:`2` on
+run F14's layout) it is about 69%.
 
 13.9 IR drop
 ------------
@@ -1093,8 +1283,9 @@ design follows in each case is given below.
      - A fetch never waits for entries. A miss starts a fill only when the
        lookup's own CAM search found no entry, and a write that arrives
        later is newer than the fetch. A read stalled on a partly covering
-       entry can still be held off by a stream of newer writes to its line
-       (section 15).
+       entry waits only for the entries its line held at the stall, so it
+       ends within the bound of section 4.7 however often newer writes
+       reach its line.
    * - 4
      - The read strobe could stop before the last beat reaches the FIFO.
      - The PHY gives at least two rising strobe edges with ``rx_valid`` low
@@ -1108,46 +1299,145 @@ fetch is issued for a line that has an entry.
 15 Known Weaknesses
 ===================
 
-A read that stalls on an entry that covers only part of its bus word waits
-until every entry of its line has drained. A master that keeps writing the
-line allocates a new entry each time the previous one starts to drain, so the
-read can be held off for as long as the writes continue. No bound is given,
-and the case stays open.
-
 After ``CTRL.CACHE_INV``, lines of a fill in progress can be valid. Software
 invalidates only while the flash sequencer is idle.
 
 The address-phase decode of the AHB ports (window compare, ``HRESP`` and the
-read start) runs in the cycle the address arrives. With the 4.5 ns input
-budget counted from a mean ``clk_mem`` arrival of 5.3 ns, the 5% derates on
-that insertion take about 0.5 ns from every input path, and the system
-port's decode has little slack to spare: the ECO gives the port
-registers that miss a clock delay cell of their own, after which sign-off
-meets setup (runs S1 and S2), while on one layout the flow's own extraction
-read 0.06 ns short (run R4). Registering the decode one cycle later, or a
-shorter tree, would remove the weakness.
+read start) runs in the cycle the address arrives. The 4.5 ns input budget
+counts from the mean ``clk_mem`` arrival, and the 5% derates on that
+insertion take some 0.25 ns from every input path, so the system port's
+decode meets setup with little to spare (+0.085 ns at ss by sign-off on run
+F14's layout, without the clock delay that earlier layouts gave those
+registers). Registering the decode one cycle later, or a shorter tree, would
+remove the weakness.
 
-The ``clk_mem`` insertion (5.55 ns) and skew across regions (0.90 ns) miss
-their limits of 4.0 and 0.6 ns (section 13.5).
+The ``clk_mem`` insertion misses its limit of 4.0 ns at ss_100C_1v60
+(section 13.5). The extracted layout puts the tree about 0.8 ns later than
+the placement estimates that the tree stage balances on.
 
-On earlier layouts one to six nets into SRAM input pins broke the via4
-gate-area ratio, reckoned with the 0.06 um\ :sup:`2` gate area that the
-run-time SRAM abstract gives each input, where they come down from met5
-beside the macro, and the antenna repair found no rows for a diode beside
-those pins. The final layout has none (run R6), but nothing in the flow
-prevents them.
+Nets into SRAM inputs at the core edge and beside the channels have no row
+for an antenna diode. met5 is obstructed over those edges, so that no wire
+comes down onto such an input through via4, and the repair goes on for up to
+five rounds after detailed routing. The layout tool's antenna check and
+sign-off's can disagree on a net into an SRAM input (runs S5 and S6), so a
+stage after the ECO runs sign-off's check and adds diodes at each pin it
+finds. It relies on decap or fill cells near the pin.
 
-Global routing ends 66 tracks over on 57 gcells (run R6), about 1.5% of the
-die above 100% of what detailed routing can fill; the detailed router
-closes them with no DRC marker.
+Global routing left one track over on one gcell in the margin under the AHB
+pins in runs F13 to S6, and none in run S7. The routed layout of run S7 has
+one met3 hole under the minimum area, which the detailed router does not
+check.
 
 16 RTL Freeze
 =============
 
-RTL freeze is declared on the RTL of commit ``b6b9e0d``, the last commit that
-changed ``rtl/``. That commit changed only how two register arrays are
-declared, so that the sign-off run's RTL comparison pairs their registers by
-name (run S1); the logic is that of commit ``c39c579``. After the freeze, an
-RTL change needs a reason from a report, a review finding or a failing test,
-named in its commit. The open items of section 15 that would call for one
-are the address-phase decode and design review case C3.
+RTL freeze is declared on the RTL of commit ``b6b9e0d``. That commit changed
+only how two register arrays are declared, so that the sign-off run's RTL
+comparison pairs their registers by name (run S1); the logic is that of
+commit ``c39c579``. After the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
+The RTL changes after the freeze are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - ``xip_wbuf``: a stalled read waits only for the entries that its
+       line held at the stall, and no drain starts while a released read is
+       outstanding (section 4.4). A drain no longer waits for writes to its
+       line. ``sunchales_xip`` passes the hit responses to the write buffer.
+     - Design review case C3. A stalled read could be held off without
+       bound by newer writes to its line (message model counterexample
+       ``tests/cases/murphi_starved_read.json``), and a write to the head
+       entry's line in every cycle kept that entry from ever draining.
+
+Release 1.0 is declared on commit ``4a779bf``. Its clean-checkout
+``make signoff`` (run S7) ended ``SIGNOFF FAIL`` with 28 checks passed and
+one DRC marker (a met3 hole under the minimum area), and the project's clock
+report missed the ``clk_mem`` insertion and skew limits (section 13.5), so
+the block is not signed off. The open items stand in ``signoff/pending``.
+
+17 Hand-off Views
+=================
+
+The block is handed to the top level as the views below. ``make views``
+writes them from the final layout database into ``build/views/``, and none
+of them is committed. Each corner's timing model and each mode's
+constraints at each corner come from a session of their own, because with
+several corners loaded the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top.
+
+============ ================================== =======================================
+View         File                               Content
+============ ================================== =======================================
+Layout       ``sunchales_xip.gds``              final layout, pin shapes also on the
+                                                drawing datatype
+Abstract     ``sunchales_xip.lef``              pins, and obstructions as drawn on
+                                                every layer
+Netlist      ``sunchales_xip.v``                without tap, decap and fill cells
+Parasitics   ``sunchales_xip_CORNER.spef``      ss_100C_1v60, tt_025C_1v80 and
+                                                ff_n40C_1v95 with the max, nominal and
+                                                min RC rules
+Timing model ``sunchales_xip_CORNER.lib``       ``func`` mode at each corner
+Constraints  ``sunchales_xip_MODE_CORNER.sdc``  ``func`` and ``shift`` at each corner
+============ ================================== =======================================
+
+17.1 Constraints
+----------------
+
+The block's port budgets count from the mean clock arrival at its
+registers (section 13.4). The view constraints give every port delay as a
+plain number against the clock at the block pin instead, so that the top
+reads them without the project's helper. An input delay is the budget plus
+the mean arrival of its clock at that corner, and an output delay is the
+budget less it. The mean differs by corner, so there is one file for each
+mode and corner, and each file lists the means it used. Every other
+constraint, with the reason above each exception, is that of the mode's
+own SDC. The shift files keep the procedures that find the registers below
+each root mux, which need the block's netlist. Each file ends by
+propagating its clocks, since its delays hold only for the routed tree.
+
+Note that the means include the delay of the SDC's driving cell at the
+clock port (0.06 ns at ss_100C_1v60), which the timing model leaves out.
+Sign-off counts each budget from one register near the mean, at that
+register's late arrival for a maximum delay and its early arrival for a
+minimum. Its own port checks are therefore up to 0.29 ns tighter at the
+inputs and up to 0.29 ns looser at the outputs than the view constraints
+at ss_100C_1v60, and an output that just meets sign-off can miss at the top.
+
+17.2 Timing model
+-----------------
+
+The model is timed from the ``func`` constraints without their driving
+cells, which would otherwise count into every arc. Its arcs count from its
+clock pins, so it cannot carry a ``set_max_delay -ignore_clock_latency``
+bound, and it loses every exception to inner pins. On the layout of run R7
+``rst_apb_n`` and ``scan_in[1]`` (whose chain starts in the ``pclk`` root)
+show up to 1.9 ns more setup slack in the model than on the netlist. The
+clears of ``rst_mem_n`` into the ``pclk`` reset synchronizer and the
+capture FIFO write sides fall under the 5 ns crossing bound to ``rck_ram``
+in the model and show up to 6.5 ns less. The top must time these three
+ports on the netlist with the view constraints.
+
+17.3 Checks
+-----------
+
+``make views-check`` reads every view back in OpenSTA, each in a fresh
+session. Every view SDC must read without a warning with the netlist, keep
+every constraint of the mode's own SDC but the port delays, move each port
+delay by exactly the mean arrival it lists, and list means within 0.01 ns
+of those the timer measures on the netlist and SPEF. At every corner the
+model must time the same ports as the netlist, within 0.1 ns of slack at
+every port whose worst path ends under no path delay bound.
+
+17.4 Clock table
+----------------
+
+The clock arrivals by region below are generated by ``make clock_table``
+from the final layout and the views' SPEF, and the limits of section 7.3
+stand beside them.
+
+.. include:: clock_table.rst

@@ -35,13 +35,41 @@ R6  b6b9e0d ECO, final   +0.073   0        +0.175 (ff) 66       0       0.596
 S3  b6b9e0d sign-off     +0.128   0        +0.174 (ff) 66       0       0.632
 R7  b6b9e0d ECO, final   +0.070   0        +0.175 (ff) 66       0       0.596
 S4  b6b9e0d sign-off     +0.132   0        +0.174 (ff) 66       0       0.632
+F1  b6b9e0d clock tree   n/a      n/a      n/a         not run  not run 0.592
+F2  b6b9e0d route        -5.760   -5.760   +0.074 (ff) 122      0       0.587
+F3  0a41def route        -0.145   -0.742   +0.074 (ff) 131      0       0.596
+F4  0a41def route        -0.262   -0.529   +0.067 (ff) 148      0       0.596
+F5  0a41def route        -0.249   -0.952   +0.045 (ff) 202      0       0.596
+F6  0a41def global route n/a      n/a      n/a         305      not run 0.596
+F7  0a41def route        n/a      n/a      n/a         9        43      0.596
+F8  0a41def route        -0.361   -1.160   +0.067 (ff) 89       0       0.596
+F9  0a41def route        -0.127   -0.137   +0.046 (ff) 130      0       0.596
+F11 0a41def global route n/a      n/a      n/a         2,913    stopped 0.596
+F12 0a41def clock tree   n/a      n/a      n/a         not run  not run 0.585
+F13 0a41def route        -0.131   -0.508   +0.051 (ff) 1        0       0.585
+F14 0a41def ECO, final   +0.095   0        +0.176 (ff) 1        0       0.585
+F15 0a41def route        n/a      n/a      n/a         3        not read 0.585
+S5  0a41def sign-off     +0.042   0        +0.169 (ff) 1        2 (deck) 0.607
+F16 0a41def ECO          +0.112   0        +0.181 (ff) 1        0       0.585
+S6  0a41def sign-off     +0.143   0        +0.179 (ff) 1        3 (deck) 0.610
+F17 0a41def route        n/a      n/a      n/a         not read 0       0.585
+F18 0a41def ECO, final   +0.119   0        +0.182 (ff) not read 0       0.585
+S7  0a41def sign-off     +0.119   0        +0.176 (ff) 0        1 (deck) 0.624
 === ======= ============ ======== ======== =========== ======== ======= ==========
+
+Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
+stage's own figures before the ECO (F14, F16 and F18 after it), and their
+area is the flow's count after placement. Run F10 was judged at the tree
+stage alone (record F1_outline_55.rst). S5 to S7 are whole clean-checkout
+``make signoff`` runs (record S5_release_signoff.rst); their area is
+sign-off's cell area of the final layout and their DRC count is the deck's.
 
 The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs P2 and P3), G1_first_global_route.rst (run G1), C1_clock_regions.rst
 (run C1), R1_regions_route.rst (runs R1 and R2), R3_shift_and_ports.rst
 (runs R3 to R7), S1_full_signoff.rst (runs S1 to S4) and
-X1_reset_check.rst (the four-state reset check). ``signoff.csv`` holds the
-figures that run S4 recorded (``signoff run --record``). The RTL column names the last commit that changed
+X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
+to F18) and S5_release_signoff.rst (runs S5 to S7). ``signoff.csv`` holds the
+figures that run S7 recorded (``signoff run --record``). The RTL column names the last commit that changed
 the RTL before the run.
 

@@ -11,80 +11,89 @@ regionally gated `clk_mem` trunk, with the modes `func` and `shift`.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final layout of run R7 (`make final`, drawn by
-`flow/gds.py`, met1 to met4): the two cache-bank columns of four 512x32 SRAMs
-at the west and east edges, the tag SRAMs (upper pair) and write-buffer
-SRAMs (lower pair) at the sides of the 480 um centre corridor, the AHB ports
-at the north edge and the sequencers at the south edge.
+The picture is the final layout of run S7 (`make final`, drawn by
+`flow/gds.py`, met1 to met4): bank 0's four 512x32 SRAMs at the west edge,
+the logic column with the AHB ports in the north and the sequencers in the
+south, the column of tag (south) and write-buffer (north) SRAMs, the east
+channel and bank 1 at the east edge.
 
 ## Status
 
-The sign-off command passes: the whole run S4 (commit `fe63c94`, RTL
-`b6b9e0d`, layout of run R7) ended `SIGNOFF PASS sunchales_xip: 29 passed;
-not applicable: frozen, rebuilt, levels, faults, record` (record in
-`runs/S1_full_signoff.rst`, figures in `runs/signoff.csv`). Later commits
-change documents and the project's clock report only, not the design, the
-constraints or the flow. The block still misses two limits of the
-specification that the project's own clock report measures, listed below
-and in `signoff/pending`, so it is not yet fit for release as specified.
-RTL freeze is declared on the RTL of commit `b6b9e0d` (specification,
-section 16): after it, an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit.
+Release 1.0 is commit `4a779bf`. **The block is not signed off.** From a
+clean checkout of that commit with an empty build folder, `make signoff`
+(run S7, 28.6 minutes) ended with these lines:
 
-Closed (run S4): bench, coverage and mutants, gate-level simulation of both
-netlists, equivalence with the synthesized netlist and the RTL, structure,
-crossings, placement, macros, grid, routing, antenna, DRC deck, LVS,
-parasitics, corners, timing of both modes at every corner (slack,
-electrical, clocks, constraints, exceptions, SDC), power and IR drop. The
-project's own checks on the layout of run R7 pass for the scan shift of the
-routed netlist (all 8 chains flush), the four-state reset check, routed
-equivalence against the RTL, the floorplan and scan targets, rck skew, the
-gated fraction, one gate at each tap and every gate enable at both corners.
+    SIGNOFF FAIL sunchales_xip (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: failed: signoff clock_report
 
-Open:
+The one failing sign-off item is a DRC marker, and the project's clock
+report misses two limits (`MISS slow: clk_mem insertion 5.194 ns <= 4.0 ns`,
+`MISS slow: clk_mem skew across regions 0.615 ns <= 0.6 ns`). Each of the
+three stands in `signoff/pending` with its figure and cause, so the same
+layout reads `SIGNOFF OPEN` with the list as it stands now. The record of
+runs S5 to S7 is `runs/S5_release_signoff.rst`, and `runs/signoff.csv` holds
+what S7 recorded.
 
-- `clk_mem` insertion 5.55 ns and skew across regions 0.90 ns at
-  ss_100C_1v60, against 4.0 and 0.6 ns (the project's clock report, run R7;
-  2.03 and 0.35 ns at ff_n40C_1v95);
-- global routing ends 66 tracks over on 57 gcells, which detailed routing
-  closes with no DRC marker (run R7);
-- design review case C3: a read stalled on a partly covering write-buffer
-  entry can be held off without bound by newer writes to its line;
-- four mutants survive and are owed a better test (`runs/S1_full_signoff.rst`,
-  section 4);
-- the port skew in shift mode has little room: run S3 failed it by 0.085 ns
-  on another layout, because the shift balance aims the small roots at the
-  mean of all `clk_mem` registers rather than of the port registers;
-- row utilization is 27.9% against the 55% target, and the core's aspect is
-  1.53 against about 1.4, because the macro arrangement sets the outline.
+Closed (run S7): lock, design, size, structure, bench, coverage and
+mutants, gate-level simulation, equivalence with the RTL, the RTL register
+check, crossings, placement, macros, grid, global routing with no overflow,
+routing, antennas, LVS, parasitics, corners, timing of both modes at every
+corner (slack, electrical, clocks, constraints, exceptions, SDC), power, IR
+drop and the outline goal. The project's own checks pass for the scan shift
+of the routed netlist (all 8 chains flush), the four-state reset check, the
+floorplan and scan targets, rck skew, the gated fraction, one gate at each
+tap and every gate enable at both corners. CI (`.ci/run`) passed from a
+fresh clone of `4a779bf` with an empty `HOME`.
 
-The figures below name the run they come from (see `runs/`). Layout figures
-are from run R7 and the sign-off run S4 on its layout; the bench figures are
-from the `workload` run of S4.
+Open, as listed in `signoff/pending`:
+
+- `clk_mem` insertion 5.194 ns at ss_100C_1v60 against 4.0 ns (1.813 ns at
+  ff_n40C_1v95). The trunk reaches the gates in 2.2 to 3.7 ns and the trees
+  below add 1.1 to 2.9 ns; the registers of each region spread over up to
+  1 mm, and the tree stage balances on placement estimates that read about
+  0.8 ns less than the extracted wires (specification, section 13.5).
+- `clk_mem` skew across regions 0.615 ns against 0.6 ns (0.216 ns at ff):
+  the bank regions arrive 0.3 to 0.4 ns before the cache and write buffer.
+- One DRC marker, a met3 hole under 0.2 um2 in the logic column, which the
+  detailed router does not check.
+
+The table lists every target of the specification against its figure from
+run S7 unless another run is named. Timing at ss and ff, power and the IR
+drop rest on the SRAMs' typical-only Liberty with a 10% derate, so they are
+estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Read hit latency | 5 cycles | 4 cycles | S4 `workload` | met |
-| Posted write acceptance | 1 cycle | 1 cycle | S4 `workload` | met |
-| Line fill stream | 8 cycles | 8 cycles | S4 `workload` | met |
-| Outline | under 7 mm2 | die 2950.90 x 1942.08 um = 5.73 mm2, core aspect 1.53 | R7 | met; 1.4:1 not reached, the macros set it |
-| Row utilization | 55% | 27.9% (cells and taps) | R7 | not met: the macros set the outline |
-| Cells | about 80,000 planned, 160,000 ceiling | 65,247 synthesized, 61,792 placed, 65,225 final instances | R7, S4 | planned size corrected (specification, section 11) |
-| Setup, func, slow corner | 0 ns | +0.132 ns (ss); shift +1.420 ns | S4 | met |
-| Hold, both modes, every corner | 0 ns | +0.174 ns (ff, both modes) | S4 | met |
-| Clock-pin slew, typical | 150 ps | 105.9 ps | S4 | met |
-| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.596 ns (ss), 0.213 ns (ff), func mode | R7 clock report | met |
-| clk_mem insertion | 4.0 ns | 5.55 ns (ss), 2.03 ns (ff) | R7 clock report | open |
-| clk_mem skew across regions | 0.6 ns | 0.90 ns (ss), 0.35 ns (ff) | R7 clock report | open |
-| rck skew | 0.5 ns | 0.08 ns (ram), 0.10 ns (flash) | R7 clock report | met |
-| Flops behind a regional gate | 90% | 97.4% | R7 clock report | met |
-| One gate at each tap; gate enables at both corners | no exception | all met | R7 clock report | met |
-| Routing on met1 to met5 | no overflow, no DRC | 66 tracks over in global routing; 0 router violations, DRC deck clean | R7, S4 | open (global route) |
-| Antenna | none | none | S4 | met |
-| Static IR per rail | 2% | 0.09% (1.6 mV) | S4 | met |
-| Power at the workload | recorded | 198.8 mW (SRAMs 122.0 mW) | S4 | recorded |
-| Mutants caught | sign-off's bar | 90% (control mutants 95%); 4 survive | S4 | bar met; survivors open |
-| Scan chains | 8, about equal | 8 chains of 1,207 or 1,208 flops, all flush | R7 scan shift | met |
+| Read hit latency | 5 cycles | 4 cycles | S7 `workload` | met |
+| Posted write acceptance | 1 cycle | 1 cycle | S7 `workload` | met |
+| Line fill stream | 8 cycles | 8 cycles | S7 `workload` | met |
+| Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | S7 `workload` | recorded |
+| Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | S7 | met |
+| Outline | under 7 mm2, about 1.4:1 | core 2391.54 x 1781.60 um, aspect 1.34 | S7 | met |
+| Starting utilization | 55% | 56.3% (cells and taps over the rows); 59.5% final | S7 | met |
+| Cells | 130,000 ceiling | 64,915 synthesized, 65,164 final instances | S7 | met |
+| Setup, func, ss / tt / ff | 0 ns | +0.119 / +1.982 / +2.444 ns (estimate) | S7 | met |
+| Hold, func, ss / tt / ff | 0 ns | +0.648 / +0.312 / +0.176 ns (estimate) | S7 | met |
+| Setup and hold, shift | 0 ns | setup +0.913 ns (ss), hold +0.176 ns (ff) (estimate) | S7 | met |
+| Clock-pin slew, typical | 150 ps | 126.5 ps | S7 | met |
+| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.646 ns (ss), 0.264 ns (ff) | S7 clock report | met |
+| clk_mem insertion | 4.0 ns | 5.194 ns (ss), 1.813 ns (ff) | S7 clock report | open |
+| clk_mem skew across regions | 0.6 ns | 0.615 ns (ss), 0.216 ns (ff) | S7 clock report | open |
+| rck skew | 0.5 ns | 0.079 ns (ram), 0.028 ns (flash) | S7 clock report | met |
+| Flops behind a regional gate | 90% | 97.4% | S7 clock report | met |
+| One gate at each tap; gate enables at both corners | no exception | all met | S7 clock report | met |
+| Routing on met1 to met5 | no overflow, no DRC | no global-route overflow, 0 router violations; 1 deck marker | S7 | open (DRC) |
+| Antenna | none | none | S7 | met |
+| Static IR per rail | 2% | 0.18% (3.25 mV), estimate | S7 | met |
+| Power at the workload | recorded | 193.5 mW (SRAMs 122.1 mW), estimate | S7 | recorded |
+| Mutants caught | sign-off's bar | 93.3% (control 100%); 2 survive: the cache busy flag, caught only by the project's gate-enable check outside the sign-off bench, and a data-port retry response, equivalent by reasoning (no proof) | S7 | met |
+| Coverage | sign-off's bar | 99.46% lines, 98.91% branches | S7 | met |
+| Scan chains | 8, about equal | 8 chains of 1,211 or 1,212 flops, all flush | S7 scan shift | met |
+
+The block's mean `clk_mem` arrival at the registers is 4.81 ns at ss and
+1.67 ns at ff, 1.01 ns after and 2.13 ns before the neighbor's clock at
+3.8 ns (`doc/clock_table.rst`, generated from run S7). The integration notes
+are `doc/integration.rst`.
 
 The level is flat, so the sign-off run's timing is the flat timing of the
 block.
@@ -116,12 +125,33 @@ files (`FLOW_HOME`) come from the environment.
                      # clock tree table and checks, and the floorplan check
 
 `build/` is a link to a folder outside the checkout that the user makes
-(`.ci/run` makes its own). From a fresh clone with an empty `HOME`,
-`.ci/run` passed in 13.4 minutes at commit `9a82097` (bench, coverage and
-mutants 4.0 minutes, the flow to the final layout 7.5 minutes, early
-sign-off 1.5 minutes, routed equivalence 17 seconds). `make signoff` fails
-at its end for as long as the clock report misses the insertion and skew
-limits.
+(`.ci/run` makes a new one for each run). From a fresh clone with an empty
+`HOME`, `.ci/run` passed in 16.5 minutes at commit `4a779bf`, beside a
+sign-off run (bench, coverage and mutants 5.0 minutes, the flow to the
+final layout 10.0 minutes, early sign-off 1.2 minutes, routed equivalence
+17 seconds). `make signoff` fails at its end for as long as the clock
+report misses the insertion and skew limits. `make signoff
+SIGNOFF_FLAGS=--record` also records the run's figures in
+`runs/signoff.csv`.
+
+## Hand-off views
+
+The views of the final layout are written to `build/views/` and are not
+committed. Each SDC stands alone, with every port delay a plain number
+against the clock at the block pin (specification, section 17).
+
+| View | File | Target |
+|---|---|---|
+| Layout | `sunchales_xip.gds` | `make views` |
+| Abstract with pins and obstructions as drawn | `sunchales_xip.lef` | `make views` |
+| Netlist without tap, decap and fill cells | `sunchales_xip.v` | `make views` |
+| Parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | `sunchales_xip_CORNER.spef` | `make views` |
+| Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` |
+| Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` |
+| Clock insertion and skew by region (committed) | `doc/clock_table.rst` | `make clock_table` |
+
+`make views-check` reads every view back in OpenSTA and compares it with
+the block's own constraints and netlist.
 
 ## Layout of the repository
 
