@@ -165,5 +165,5 @@ the block's own constraints and netlist.
 | `flow/` | floorplan, placement, scan, clock tree, routing, ECO and report scripts |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface specification, review table, layout picture |
+| `doc/` | specification, interface specification, review table, integration notes, generated clock table, layout picture |
 | `runs/` | table of runs, the record of each run and `signoff.csv` |
