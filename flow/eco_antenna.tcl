@@ -5,6 +5,8 @@
 set top   $::env(TOP)
 set build $::env(BUILD)/eco_antenna
 read_db $::env(ECO_DB)
+# The router's report of an earlier run is not counted again.
+file delete -force $build/route_drc.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block  [ord::get_db_block]

@@ -9,6 +9,8 @@ set build $::env(BUILD)/route
 set_thread_count $::env(ROUTE_THREADS)
 
 read_db $::env(CTS_DB)
+# Reports of an earlier run in this folder are not counted again.
+file delete -force $build/congestion.rpt $build/route_drc.rpt
 read_corners
 # The tree is built, so the port budgets count from the mean clock arrival
 # at the registers, as at sign-off.
@@ -32,7 +34,8 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 # Overflow stops the stage here, ahead of a detailed route that could not
 # close, unless signoff/pending lists it (global_route_overflow). The report
-# lists the crowded gcells and their nets; the router itself goes on.
+# lists the crowded gcells and their nets; the router itself goes on. It
+# writes no report when nothing is crowded.
 global_route -congestion_report_file $build/congestion.rpt -verbose
 set overflow 0
 if {[file exists $build/congestion.rpt]} {
