@@ -17,7 +17,8 @@ export VIEWS      := $(BUILD)/views
 # repair. Shift only adds delay on scan_clk's own mux inputs and, where it
 # misses, hold buffers; func then repairs what those touched.
 export ANTENNA_DB      := $(BUILD)/eco_antenna/$(TOP).odb
-export FINAL_SOURCE_DB := $(ANTENNA_DB)
+export HOLES_DB        := $(BUILD)/eco_holes/$(TOP).odb
+export FINAL_SOURCE_DB := $(HOLES_DB)
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -30,6 +31,7 @@ ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/
                 constraints/func.sdc constraints/shift.sdc flow/settings.mk \
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 ANTENNA_INPUTS := $(ECO_DB) $(KIT_VIEWS) flow/antenna_check.tcl flow/eco_antenna.tcl flow/settings.mk
+HOLES_INPUTS := $(ANTENNA_DB) $(KIT_VIEWS) flow/holes.py flow/eco_holes.tcl flow/settings.mk
 FINAL_INPUTS := $(FINAL_SOURCE_DB) flow/final.tcl flow/settings.mk
 GDS_INPUTS   := $(FINAL_DB) $(KIT_VIEWS) flow/gds.py flow/settings.mk
 VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl flow/view_sdc.tcl constraints/func.sdc \
@@ -39,6 +41,7 @@ $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco:   $(ECO_INPUTS) FORCE
 $(STAMPS)/eco_shift: $(SHIFT_INPUTS) FORCE
 $(STAMPS)/eco_antenna: $(ANTENNA_INPUTS) FORCE
+$(STAMPS)/eco_holes: $(HOLES_INPUTS) FORCE
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 $(STAMPS)/gds:   $(GDS_INPUTS) FORCE
 $(STAMPS)/views: $(VIEWS_INPUTS) FORCE
@@ -97,6 +100,21 @@ $(ANTENNA_DB): $(STAMPS)/eco_antenna
 	  openroad -no_splash -exit flow/antenna_check.tcl > $(BUILD)/eco_antenna/check.log 2>&1
 	/usr/bin/time -v -o $(BUILD)/eco_antenna/time.log \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_antenna/eco.log flow/eco_antenna.tcl
+
+# Holes below the minimum hole area, which the router does not check, are
+# listed from the antenna stage's DEF and closed with a patch of their net;
+# the result is read again and must have none.
+$(HOLES_DB): $(STAMPS)/eco_holes
+	mkdir -p $(BUILD)/eco_holes
+	env HOLES_DEF_IN=$(BUILD)/eco_antenna/$(TOP).def HOLES_OUT=$(BUILD)/eco_holes/holes.txt \
+	  $(KLAYOUT) -zz -r flow/holes.py > $(BUILD)/eco_holes/holes.log 2>&1 || \
+	  { cat $(BUILD)/eco_holes/holes.log; exit 1; }
+	/usr/bin/time -v -o $(BUILD)/eco_holes/time.log \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_holes/eco.log flow/eco_holes.tcl
+	env HOLES_DEF_IN=$(BUILD)/eco_holes/$(TOP).def HOLES_OUT=$(BUILD)/eco_holes/after.txt HOLES_EXPECT_NONE=1 \
+	  $(KLAYOUT) -zz -r flow/holes.py > $(BUILD)/eco_holes/after.log 2>&1 || \
+	  { cat $(BUILD)/eco_holes/after.log; rm -f $@; exit 1; }
+	cat $(BUILD)/eco_holes/holes.log $(BUILD)/eco_holes/after.log
 
 $(FINAL_DB): $(STAMPS)/final
 	mkdir -p $(BUILD)/final
