@@ -193,17 +193,27 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # The port registers' clock is no longer delayed in the first func round:
 # with the shorter tree the port paths meet setup by repair alone (+0.085 ns
 # at ss by sign-off on run F14's layout), and the delayed registers set the
-# skew across regions (0.935 ns in run S5).
+# skew across regions (0.935 ns in run S5). The first func round instead
+# brings the clk_mem sinks that arrive more than ECO_CLOCK_WINDOW before the
+# latest one to within ECO_CLOCK_AIM of it, on the extracted wires (run S7
+# missed the 0.6 ns skew limit by 0.015 ns on four bank SRAM clock pins).
+# The window keeps 0.1 ns of the limit for the later rounds, filling and
+# sign-off's own extraction.
 export ECO_PARASITICS          ?=
-export ECO_EDITS               ?=
+export ECO_EDITS               ?= flow/eco_clock_balance.tcl
+export ECO_CLOCK_WINDOW        := 0.50
+export ECO_CLOCK_AIM           := 0.35
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
 # Sign-off's extraction read setup 0.07 ns worse than the flow's own on the
 # same layout, so the repair keeps that in hand.
 export ECO_SETUP_MARGIN        := 0.12
 export ECO_HOLD_MARGIN         := 0.15
 # Rounds of repair, routing and extraction, and the area a repair may spend
-# for one percent of the period
-export ECO_ROUNDS              := 3
+# for one percent of the period. Rerouting a round's touched nets can move
+# setup at ss by up to 0.09 ns on paths that the round did not touch (run
+# S8's first build: +0.005 ns after round 2, -0.081 ns after round 3), so
+# the rounds go on until the exit slack is met or five have run.
+export ECO_ROUNDS              := 5
 export ECO_SETUP_EXIT          := 0.05
 # Slew and capacitance margin of the ECO's design repair, in percent
 export ECO_SLEW_MARGIN         := 25
