@@ -55,21 +55,30 @@ S6  0a41def sign-off     +0.143   0        +0.179 (ff) 1        3 (deck) 0.610
 F17 0a41def route        n/a      n/a      n/a         not read 0       0.585
 F18 0a41def ECO, final   +0.119   0        +0.182 (ff) not read 0       0.585
 S7  0a41def sign-off     +0.119   0        +0.176 (ff) 0        1 (deck) 0.624
+F19 0a41def global route n/a      n/a      n/a         0        not run 0.585
+F20 0a41def ECO          -0.119   -0.222   +0.178 (ff) 0        0       0.585
+F21 0a41def ECO, final   +0.093   0        +0.178 (ff) 0        0       0.585
+S8  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
+S9  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
 === ======= ============ ======== ======== =========== ======== ======= ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
 stage's own figures before the ECO (F14, F16 and F18 after it), and their
 area is the flow's count after placement. Run F10 was judged at the tree
-stage alone (record F1_outline_55.rst). S5 to S7 are whole clean-checkout
-``make signoff`` runs (record S5_release_signoff.rst); their area is
-sign-off's cell area of the final layout and their DRC count is the deck's.
+stage alone (record F1_outline_55.rst). F19 to F21 rebuilt the layout with
+the small-hole stage and the clock balance in the ECO; their figures are the
+ECO's own (F19 stopped on an old congestion report). S5 to S9 are whole
+clean-checkout ``make signoff`` runs (records S5_release_signoff.rst and
+S8_holes_and_skew.rst); their area is sign-off's cell area of the final
+layout and their DRC count is the deck's.
 
 The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs P2 and P3), G1_first_global_route.rst (run G1), C1_clock_regions.rst
 (run C1), R1_regions_route.rst (runs R1 and R2), R3_shift_and_ports.rst
 (runs R3 to R7), S1_full_signoff.rst (runs S1 to S4) and
 X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
-to F18) and S5_release_signoff.rst (runs S5 to S7). ``signoff.csv`` holds the
-figures that run S7 recorded (``signoff run --record``). The RTL column names the last commit that changed
+to F18), S5_release_signoff.rst (runs S5 to S7) and S8_holes_and_skew.rst
+(runs F19 to F21, S8 and S9). ``signoff.csv`` holds the figures that run S9
+recorded (``signoff run --record``). The RTL column names the last commit that changed
 the RTL before the run.
 
