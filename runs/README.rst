@@ -16,51 +16,51 @@ ECO figures of R2, R5, R6 and R7 are the flow's own. The area of R5 to R7 is
 the flow's count after placement; that of S2 to S4 is sign-off's cell area
 of the final layout.
 
-=== ======= ============ ======== ======== =========== ======== ======= ==========
-Run RTL     Stage        WNS (ns) TNS (ns) Hold (ns)   Overflow DRC     Area (mm2)
-=== ======= ============ ======== ======== =========== ======== ======= ==========
-P1  a3c6b83 placement    -2.458   -163.380 +0.18       not run  not run 0.588
-P2  f4b18ab placement    -1.603   -17.443  not read    not run  not run 0.609
-P3  d65b2ac placement    +0.308   0        +0.27       not run  not run 0.604
-G1  236490c global route n/a      n/a      n/a         41,512   not run 0.606
-C1  c39c579 clock tree   -0.037   -0.055   +0.121 (ff) not run  not run 0.663
-R1  c39c579 global route n/a      n/a      n/a         295,798  not run 0.663
-R2  c39c579 ECO, final   -0.100   -0.572   +0.179 (ff) 0        0       0.597
-R3  c39c579 ECO, final   -0.058   -0.165   -0.753 (sh) not kept 0       not read
-R4  c39c579 ECO, final   +0.062   0        +0.174      247      0       not read
-S1  c39c579 sign-off     pass     0        pass        247      0       not read
-R5  b6b9e0d ECO, final   +0.101   0        +0.173 (ff) 44       0       0.596
-S2  b6b9e0d sign-off     +0.018   0        +0.170 (ff) 44       0       0.632
-R6  b6b9e0d ECO, final   +0.073   0        +0.175 (ff) 66       0       0.596
-S3  b6b9e0d sign-off     +0.128   0        +0.174 (ff) 66       0       0.632
-R7  b6b9e0d ECO, final   +0.070   0        +0.175 (ff) 66       0       0.596
-S4  b6b9e0d sign-off     +0.132   0        +0.174 (ff) 66       0       0.632
-F1  b6b9e0d clock tree   n/a      n/a      n/a         not run  not run 0.592
-F2  b6b9e0d route        -5.760   -5.760   +0.074 (ff) 122      0       0.587
-F3  0a41def route        -0.145   -0.742   +0.074 (ff) 131      0       0.596
-F4  0a41def route        -0.262   -0.529   +0.067 (ff) 148      0       0.596
-F5  0a41def route        -0.249   -0.952   +0.045 (ff) 202      0       0.596
-F6  0a41def global route n/a      n/a      n/a         305      not run 0.596
-F7  0a41def route        n/a      n/a      n/a         9        43      0.596
-F8  0a41def route        -0.361   -1.160   +0.067 (ff) 89       0       0.596
-F9  0a41def route        -0.127   -0.137   +0.046 (ff) 130      0       0.596
-F11 0a41def global route n/a      n/a      n/a         2,913    stopped 0.596
-F12 0a41def clock tree   n/a      n/a      n/a         not run  not run 0.585
-F13 0a41def route        -0.131   -0.508   +0.051 (ff) 1        0       0.585
-F14 0a41def ECO, final   +0.095   0        +0.176 (ff) 1        0       0.585
+=== ======= ============ ======== ======== =========== ======== ======== ==========
+Run RTL     Stage        WNS (ns) TNS (ns) Hold (ns)   Overflow DRC      Area (mm2)
+=== ======= ============ ======== ======== =========== ======== ======== ==========
+P1  a3c6b83 placement    -2.458   -163.380 +0.18       not run  not run  0.588
+P2  f4b18ab placement    -1.603   -17.443  not read    not run  not run  0.609
+P3  d65b2ac placement    +0.308   0        +0.27       not run  not run  0.604
+G1  236490c global route n/a      n/a      n/a         41,512   not run  0.606
+C1  c39c579 clock tree   -0.037   -0.055   +0.121 (ff) not run  not run  0.663
+R1  c39c579 global route n/a      n/a      n/a         295,798  not run  0.663
+R2  c39c579 ECO, final   -0.100   -0.572   +0.179 (ff) 0        0        0.597
+R3  c39c579 ECO, final   -0.058   -0.165   -0.753 (sh) not kept 0        not read
+R4  c39c579 ECO, final   +0.062   0        +0.174      247      0        not read
+S1  c39c579 sign-off     pass     0        pass        247      0        not read
+R5  b6b9e0d ECO, final   +0.101   0        +0.173 (ff) 44       0        0.596
+S2  b6b9e0d sign-off     +0.018   0        +0.170 (ff) 44       0        0.632
+R6  b6b9e0d ECO, final   +0.073   0        +0.175 (ff) 66       0        0.596
+S3  b6b9e0d sign-off     +0.128   0        +0.174 (ff) 66       0        0.632
+R7  b6b9e0d ECO, final   +0.070   0        +0.175 (ff) 66       0        0.596
+S4  b6b9e0d sign-off     +0.132   0        +0.174 (ff) 66       0        0.632
+F1  b6b9e0d clock tree   n/a      n/a      n/a         not run  not run  0.592
+F2  b6b9e0d route        -5.760   -5.760   +0.074 (ff) 122      0        0.587
+F3  0a41def route        -0.145   -0.742   +0.074 (ff) 131      0        0.596
+F4  0a41def route        -0.262   -0.529   +0.067 (ff) 148      0        0.596
+F5  0a41def route        -0.249   -0.952   +0.045 (ff) 202      0        0.596
+F6  0a41def global route n/a      n/a      n/a         305      not run  0.596
+F7  0a41def route        n/a      n/a      n/a         9        43       0.596
+F8  0a41def route        -0.361   -1.160   +0.067 (ff) 89       0        0.596
+F9  0a41def route        -0.127   -0.137   +0.046 (ff) 130      0        0.596
+F11 0a41def global route n/a      n/a      n/a         2,913    stopped  0.596
+F12 0a41def clock tree   n/a      n/a      n/a         not run  not run  0.585
+F13 0a41def route        -0.131   -0.508   +0.051 (ff) 1        0        0.585
+F14 0a41def ECO, final   +0.095   0        +0.176 (ff) 1        0        0.585
 F15 0a41def route        n/a      n/a      n/a         3        not read 0.585
 S5  0a41def sign-off     +0.042   0        +0.169 (ff) 1        2 (deck) 0.607
-F16 0a41def ECO          +0.112   0        +0.181 (ff) 1        0       0.585
+F16 0a41def ECO          +0.112   0        +0.181 (ff) 1        0        0.585
 S6  0a41def sign-off     +0.143   0        +0.179 (ff) 1        3 (deck) 0.610
-F17 0a41def route        n/a      n/a      n/a         not read 0       0.585
-F18 0a41def ECO, final   +0.119   0        +0.182 (ff) not read 0       0.585
+F17 0a41def route        n/a      n/a      n/a         not read 0        0.585
+F18 0a41def ECO, final   +0.119   0        +0.182 (ff) not read 0        0.585
 S7  0a41def sign-off     +0.119   0        +0.176 (ff) 0        1 (deck) 0.624
-F19 0a41def global route n/a      n/a      n/a         0        not run 0.585
-F20 0a41def ECO          -0.119   -0.222   +0.178 (ff) 0        0       0.585
-F21 0a41def ECO, final   +0.093   0        +0.178 (ff) 0        0       0.585
+F19 0a41def global route n/a      n/a      n/a         0        not run  0.585
+F20 0a41def ECO          -0.119   -0.222   +0.178 (ff) 0        0        0.585
+F21 0a41def ECO, final   +0.093   0        +0.178 (ff) 0        0        0.585
 S8  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
 S9  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
-=== ======= ============ ======== ======== =========== ======== ======= ==========
+=== ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
 stage's own figures before the ECO (F14, F16 and F18 after it), and their

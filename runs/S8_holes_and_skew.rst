@@ -2,9 +2,9 @@
 .. S8_holes_and_skew.rst    Runs F19 to F21, S8 and S9: hole patches and skew
 .. ============================================================================
 
-===============================================================
+================================================================
 Runs F19 to F21, S8 and S9: small-hole patches and clock balance
-===============================================================
+================================================================
 
 Run S7 (record S5_release_signoff.rst, commit ``4a779bf``) left one DRC
 marker and one clock-report miss that this work takes up, and the clock
