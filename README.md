@@ -46,8 +46,9 @@ gated fraction, one gate at each tap and every gate enable at both corners.
 CI (`.ci/run`) passed from a fresh clone of `3a9f107` with an empty `HOME`.
 
 Closed since release 1.0 (run S7): the DRC marker, a met3 hole under the
-minimum hole area that the detailed router does not check, now closed by a
-stage that patches such holes with their own net; and the `clk_mem` skew,
+minimum hole area that the detailed router does not check (a new stage
+closes any such hole with a patch of its own net; it closed S7's, and S9's
+routing had none); and the `clk_mem` skew,
 0.615 ns in S7 and 0.485 ns now, after a clock balance on the extracted
 wires in the first ECO round.
 
