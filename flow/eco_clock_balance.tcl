@@ -12,7 +12,10 @@
 # until it comes within ECO_CLOCK_AIM of the latest. The latest pin is not
 # touched, so insertion does not grow. The SRAM read paths that such a pin
 # launches had 1.0 ns or more of setup slack in S7, and the round's repair
-# follows the edit.
+# follows the edit. The cells are clock buffers of drive 4 and up
+# (ECO_CLOCK_CELLS), each held to the tree stage's sink slew in its trial:
+# in run F22 a clkbuf_1 that legalizing had placed away from its SRAM clock
+# pin gave that pin 1.79 ns of slew at ss.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -81,11 +84,16 @@ foreach pin $early {
         set best_gain 0.0
         set least ""
         set least_gain 1e9
-        foreach cell $::env(CTS_DELAY_CELLS) {
+        foreach cell $::env(ECO_CLOCK_CELLS) {
             begin_trial
             insert_buffer -buffer_cell $cell -load_pins $pin -location $place
             set gain [expr {[balance_arrival $pin] - $now}]
+            set slew [get_property $pin slew_max]
             end_trial -undo
+            # The trial has no wire yet, and legalizing may move the cell
+            # away from the pin, so only cells that hold the tree stage's
+            # sink slew with room to spare are taken.
+            if {$slew > $::env(CTS_SINK_SLEW)} continue
             if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                 set best $cell
                 set best_gain $gain

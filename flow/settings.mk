@@ -203,6 +203,8 @@ export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.50
 export ECO_CLOCK_AIM           := 0.35
+export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+                                  sky130_fd_sc_hd__clkbuf_16
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
 # Sign-off's extraction read setup 0.07 ns worse than the flow's own on the
 # same layout, so the repair keeps that in hand.
