@@ -296,10 +296,10 @@ The findings are listed below.
        units are gathered in regions during global placement
        (specification sections 7.1 and 13.5). After routing, the first
        ECO round gives the clock pins that arrive more than 0.5 ns early
-       delay cells on the extracted wires.
+       clock buffers on the extracted wires.
      - Clock report on the extracted final layout.
-     - open: insertion 5.17 ns at ss; skew 0.485 ns at ss, within 0.6 ns
-       (run S9; S7 had 5.19 and 0.615 ns)
+     - open: insertion 5.16 ns at ss; skew 0.485 ns at ss, within 0.6 ns
+       (run S10; S7 had 5.19 and 0.615 ns)
    * - F6
      - Gate places in section 7.1 contradict section 10.
      - medium

@@ -930,7 +930,7 @@ Figure             Value
 Core               2391.54 x 1781.60 um (4.261 mm\ :sup:`2`)
 Die                2416.38 x 1808.80 um (4.371 mm\ :sup:`2`)
 Aspect ratio       1.34 (core)
-Row utilization    56.3% at the start of placement, 57.9% on the final layout (cells and taps, run S8)
+Row utilization    56.3% at the start of placement, 57.9% on the final layout (cells and taps, run S10)
 ================== ==============================================
 
 The first floorplan (runs P1 to S4) stood the small SRAMs in pairs at the
@@ -1160,27 +1160,30 @@ it, for 3.5 ns of insertion against the 4.0 ns limit. The skew target of
 150 um of their pins and aimed at 0.2 ns against the 0.5 ns limit, because a
 target of 0.3 ns would use the whole window of their port registers.
 
-As built on the 55% floorplan (run S8, extracted final layout), the trunk
+As built on the 55% floorplan (run S10, extracted final layout), the trunk
 reaches the gates in 2.2 to 3.7 ns at ss_100C_1v60, delay cells included, and
-the trees below them add 1.1 to 3.0 ns. The latest register is at 5.17 ns
+the trees below them add 1.1 to 3.0 ns. The latest register is at 5.16 ns
 against the 4.0 ns limit (1.81 ns at ff_n40C_1v95), and the mean arrival at
-the registers is 4.79 ns at ss and 1.67 ns at ff. Insertion stays open. On
+the registers is 4.78 ns at ss and 1.67 ns at ff. Insertion stays open. On
 the path to the cache's latest register the input and root mux take 0.70 ns,
 three trunk stages 1.50 ns, the gate 0.45 ns and five levels of
 ``clkbuf_16`` below it 2.55 ns, each stage 0.36 to 0.62 ns at ss (run S7,
 the same tree). The tree stage balances the taps on placement estimates,
 which read the insertion about 0.8 ns lower than the extracted wires, so
 the margin that the stage sees is not there at sign-off. The corridor
-floorplan had 5.55 ns (run R7).
+floorplan had 5.55 ns (run R7). Larger tree leaves (a 300 um cluster
+diameter, run F22) gave 485 leaf buffers instead of 497 and took 0.03 ns
+off the cache region, so the diameter does not set the depth.
 
 The skew across the regions is 0.485 ns at ss against 0.6 ns (0.169 ns at
 ff). Without a correction after routing it was 0.615 ns (run S7), with bank
 SRAM clock pins up to 0.6 ns before the cache's latest registers. The first
 func ECO round therefore reads every ``clk_mem`` register and SRAM clock pin
 on the extracted wires, and a pin that arrives more than 0.5 ns before the
-latest one gets delay cells that bring it within 0.35 ns of it; the latest
-pin is not touched, so insertion does not grow. In run S8 seven bank SRAM
-clock pins got one cell each. The read paths that those pins launch had
+latest one gets clock buffers of drive 4 or more, held to the tree stage's
+0.22 ns sink slew, that bring it within 0.35 ns of it; the latest pin is not
+touched, so insertion does not grow. In run S10 seven bank SRAM clock pins
+got one cell each. The read paths that those pins launch had
 1.0 ns or more of setup slack. The rck trees have 0.08 and 0.03 ns of skew
 at ss, 97.4% of the ``clk_mem`` flops are behind a regional gate, and the
 taps that hold port registers lie within 0.29 ns of one another at ss.
@@ -1251,7 +1254,7 @@ tracks across it for the wiring between the ports and the units below them.
 The west edge has 964 um beside bank 0 clear of the SRAM pins for 83 pins.
 
 The starting utilization is the cell area of the scan netlist with its taps
-over all rows at the start of placement: 56.3% (runs S7 and S8). Over the rows
+over all rows at the start of placement: 56.3% (runs S7 to S10). Over the rows
 outside the soft blockages of the channels (0.878 of 1.075 mm\ :sup:`2` on
 run F14's layout) it is about 69%.
 
@@ -1340,7 +1343,7 @@ check the minimum area of a hole enclosed by metal: run S5 had one such hole
 in met4 and run S7 one in met3. A stage after the antenna stage therefore
 lists every hole under the kit's minimum hole area on met1 to met5 with the
 net whose wires enclose it, closes it with a patch of that net, and reads
-the result again; run S8's layout had none.
+the result again; the layouts of runs S8 to S10 had none.
 
 16 RTL Freeze
 =============
@@ -1377,9 +1380,9 @@ the block is not signed off. The open items stand in ``signoff/pending``.
 After the release, a stage that closes metal holes under the minimum hole
 area and a clock balance in the first ECO round (section 13.5) removed the
 DRC marker and the skew miss; no RTL changed. The clean-checkout
-``make signoff`` of commit ``a355e59`` (run S9) ended ``SIGNOFF PASS`` with
+``make signoff`` of commit ``fd4fb9c`` (run S10) ended ``SIGNOFF PASS`` with
 29 checks passed, and the project's clock report misses only the
-``clk_mem`` insertion limit (5.17 ns against 4.0 ns at ss_100C_1v60), which
+``clk_mem`` insertion limit (5.16 ns against 4.0 ns at ss_100C_1v60), which
 stands in ``signoff/pending``. No new release is declared while it is open.
 
 17 Hand-off Views

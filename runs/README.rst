@@ -60,14 +60,17 @@ F20 0a41def ECO          -0.119   -0.222   +0.178 (ff) 0        0        0.585
 F21 0a41def ECO, final   +0.093   0        +0.178 (ff) 0        0        0.585
 S8  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
 S9  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
+F22 0a41def ECO, final   +0.117   0        +0.179 (ff) 0        0        0.585
+S10 0a41def sign-off     +0.094   0        +0.176 (ff) 0        0 (deck) 0.607
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
 stage's own figures before the ECO (F14, F16 and F18 after it), and their
 area is the flow's count after placement. Run F10 was judged at the tree
-stage alone (record F1_outline_55.rst). F19 to F21 rebuilt the layout with
+stage alone (record F1_outline_55.rst). F19 to F22 rebuilt the layout with
 the small-hole stage and the clock balance in the ECO; their figures are the
-ECO's own (F19 stopped on an old congestion report). S5 to S9 are whole
+ECO's own (F19 stopped on an old congestion report, F22 had larger tree
+leaves). S5 to S10 are whole
 clean-checkout ``make signoff`` runs (records S5_release_signoff.rst and
 S8_holes_and_skew.rst); their area is sign-off's cell area of the final
 layout and their DRC count is the deck's.
@@ -78,7 +81,7 @@ The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs R3 to R7), S1_full_signoff.rst (runs S1 to S4) and
 X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
 to F18), S5_release_signoff.rst (runs S5 to S7) and S8_holes_and_skew.rst
-(runs F19 to F21, S8 and S9). ``signoff.csv`` holds the figures that run S9
-recorded (``signoff run --record``). The RTL column names the last commit that changed
+(runs F19 to F22 and S8 to S10). ``signoff.csv`` holds the figures that run
+S10 recorded (``signoff run --record``). The RTL column names the last commit that changed
 the RTL before the run.
 

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. S8_holes_and_skew.rst    Runs F19 to F21, S8 and S9: hole patches and skew
+.. S8_holes_and_skew.rst    Runs F19 to F22, S8 to S10: hole patches and skew
 .. ============================================================================
 
 ================================================================
-Runs F19 to F21, S8 and S9: small-hole patches and clock balance
+Runs F19 to F22, S8 to S10: small-hole patches and clock balance
 ================================================================
 
 Run S7 (record S5_release_signoff.rst, commit ``4a779bf``) left one DRC
@@ -135,8 +135,8 @@ aside).
 The sign-off command passes. The project's clock report still misses the
 insertion limit, so ``make signoff`` fails at its end; the scan shift test
 (all 8 chains flush), the four-state reset check and the floorplan check
-passed. ``runs/signoff.csv`` holds what S9 recorded, and
-``doc/clock_table.rst`` is generated from S9's final database.
+passed. Until run S10, ``runs/signoff.csv`` held what S9 recorded and
+``doc/clock_table.rst`` was generated from S9's final database.
 
 The CI script (``.ci/run``) ran from a fresh clone of ``3a9f107`` with an
 empty ``HOME`` and only the system folders on the ``PATH`` beside S9. The
@@ -149,45 +149,104 @@ the flow to the final layout 593 s, early sign-off 60 s, routed equivalence
 Figures
 =======
 
-============================== ================ ================
-Figure                         S7               S8 and S9
-============================== ================ ================
-Cells (synthesis)              64,915           64,915
-Placed cells, final            65,164           62,408
-Cell area, final (mm2)         0.624            0.607
-Row utilization, final         59.5%            57.9%
-Setup func ss, tt, ff (ns)     +0.119, +1.982,  +0.132, +1.961,
-                               +2.444           +2.431
-Hold func ss, tt, ff (ns)      +0.648, +0.312,  +0.655, +0.316,
-                               +0.176           +0.176
-Setup shift ss, tt, ff (ns)    +0.913, +2.958,  +0.564, +2.745,
-                               +3.638           +3.638
-Hold shift ss, tt, ff (ns)     +0.687, +0.320,  +0.685, +0.321,
-                               +0.176           +0.176
-Global route overflow          0                0
-DRC markers (deck)             1 (m3.7)         0
-clk_mem insertion ss, ff (ns)  5.194, 1.813     5.165, 1.806
-clk_mem skew ss, ff (ns)       0.615, 0.216     0.485, 0.169
-Earliest clk_mem sink ss (ns)  4.579            4.680
-Mean clk_mem arrival ss (ns)   4.811            4.786
-Port skew, clk_mem ss (ns)     0.214            0.199
-Clock-pin slew, tt (ps)        126.5            120.8
-Power, workload (mW)           193.5            193.1
-Static IR drop                 0.18% (3.25 mV)  0.18% (3.25 mV)
-============================== ================ ================
+============================== ================ ================ ================
+Figure                         S7               S8 and S9        S10
+============================== ================ ================ ================
+Cells (synthesis)              64,915           64,915           64,915
+Placed cells, final            65,164           62,408           62,403
+Cell area, final (mm2)         0.624            0.607            0.607
+Row utilization, final         59.5%            57.9%            57.9%
+Setup func ss, tt, ff (ns)     +0.119, +1.982,  +0.132, +1.961,  +0.094, +1.961,
+                               +2.444           +2.431           +2.431
+Hold func ss, tt, ff (ns)      +0.648, +0.312,  +0.655, +0.316,  +0.656, +0.317,
+                               +0.176           +0.176           +0.176
+Setup shift ss, tt, ff (ns)    +0.913, +2.958,  +0.564, +2.745,  +0.564, +2.745,
+                               +3.638           +3.638           +3.638
+Hold shift ss, tt, ff (ns)     +0.687, +0.320,  +0.685, +0.321,  +0.684, +0.321,
+                               +0.176           +0.176           +0.176
+Global route overflow          0                0                0
+DRC markers (deck)             1 (m3.7)         0                0
+clk_mem insertion ss, ff (ns)  5.194, 1.813     5.165, 1.806     5.163, 1.806
+clk_mem skew ss, ff (ns)       0.615, 0.216     0.485, 0.169     0.485, 0.169
+Earliest clk_mem sink ss (ns)  4.579            4.680            4.678
+Mean clk_mem arrival ss (ns)   4.811            4.786            4.783
+Port skew, clk_mem ss (ns)     0.214            0.199            0.199
+Clock-pin slew, tt (ps)        126.5            120.8            120.8
+Power, workload (mW)           193.5            193.1            193.2
+Static IR drop                 0.18% (3.25 mV)  0.18% (3.25 mV)  0.18% (3.25 mV)
+============================== ================ ================ ================
 
 The timing, power and IR figures are estimates, since they rest on the
 SRAMs' typical-only Liberty with a 10% derate. The ECO's repair added fewer
 cells in S8 than in S7 (round 1 changed 1,454 cells against 5,776), which
 gives the lower final count and area.
 
+Run F22: larger tree leaves
+===========================
+
+The trees below the gates have up to five levels, and their leaves drive
+about 20 to 26 registers, against a cluster size of 40 (``CTS_CLUSTER_SIZE``)
+and a cluster diameter of 200 um (``CTS_CLUSTER_DIAMETER``). If the diameter
+held the leaves small, a larger one would give fewer, larger leaves and could
+save a level. F22 is commit ``9da10bf`` with the diameter at 300 um, built in
+a checkout of its own to the final layout and the clock report.
+
+- The tree stage made 485 leaf buffers instead of 497, so the leaves hardly
+  grew: the diameter was not what held them at about 20 registers. The sink
+  slew limit (0.22 ns at ss) is the likely bound; no run tested that.
+- The cache region's latest register came at 5.132 ns instead of 5.165 ns
+  (mean 5.055 against 5.109 ns), with 0.279 ns of skew inside the region
+  against 0.159 ns.
+- The clock balance gave eleven bank SRAM clock pins a cell. One of them was
+  a ``clkbuf_1``, which legalizing placed away from bank 0's way 0 low
+  ``clk0``; that pin saw 1.79 ns of slew and 5.624 ns of arrival at ss, and
+  the clock report failed insertion (5.624 ns), skew (0.964 ns) and the
+  clock-path slew (1.791 ns against 1.0 ns).
+
+The diameter stays at 200 um. The balance now takes only ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16`` and drops a cell whose trial slew exceeds
+0.22 ns (commit ``fd4fb9c``); in S9 one SRAM clock pin behind a ``clkbuf_1``
+had 0.38 ns of slew, within the 1.0 ns limit. Rebuilt with that change in
+the used build folder, the layout's clock report read 0.485 ns of skew,
+5.163 ns of insertion and 0.646 ns of worst clock-path slew, at the
+``pclk`` root mux.
+
+Run S10
+=======
+
+S10 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit
+``fd4fb9c`` (the clock balance with the drive-4 cells) with an empty build
+folder. It took 30.3 minutes, beside a CI run, and its final DEF is the same
+file as that of the rebuild in the used folder.
+
+::
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    MISS  slow: clk_mem insertion 5.163 ns <= 4.0 ns
+    pass  slow: clk_mem skew across regions 0.485 ns <= 0.6 ns
+    make signoff: failed: clock_report
+
+The sign-off command passes and the clock report misses only the insertion
+limit, as in S9. The scan shift test (all 8 chains flush), the four-state
+reset check and the floorplan check passed. ``runs/signoff.csv`` now holds
+what S10 recorded, and ``doc/clock_table.rst`` is generated from S10's
+final database. Setup at ss came out 0.038 ns lower than in S9 (+0.094
+against +0.132 ns): the ECO's rounds took another course after the first
+round's cells changed.
+
+The CI script ran from a fresh clone of ``fd4fb9c`` with an empty ``HOME``
+and only the system folders on the ``PATH`` beside S10 and passed in 989 s
+(bench, coverage and mutants 238 s, the flow to the final layout 645 s,
+early sign-off 81 s, routed equivalence 15 s).
+
 What stays open
 ===============
 
-clk_mem insertion at ss, 5.165 ns against 4.0 ns. On the clock path to the
-cache's latest register (S7's extracted layout, the same tree) the input
-and root mux take 0.70 ns, three trunk
-stages 1.50 ns, the gate 0.45 ns and five levels of ``clkbuf_16`` below it
-2.55 ns, each stage 0.36 to 0.62 ns at ss. The clock balance raises early
-pins only and cannot lower it. The attempts and the cause stand in
-``signoff/pending`` and in the specification, section 13.5.
+clk_mem insertion at ss, 5.163 ns against 4.0 ns (S10). On the clock path
+to the cache's latest register (S7's extracted layout, the same tree) the
+input and root mux take 0.70 ns, three trunk stages 1.50 ns, the gate
+0.45 ns and five levels of ``clkbuf_16`` below it 2.55 ns, each stage 0.36
+to 0.62 ns at ss. The clock balance raises early pins only and cannot lower
+it, and larger leaves (F22) took 0.03 ns off the cache region. The attempts
+and the cause stand in ``signoff/pending`` and in the specification,
+section 13.5.
