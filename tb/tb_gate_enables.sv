@@ -53,10 +53,11 @@ module tb_gate_enables;
       quiet++;
     else
       quiet = 0;
-    if (quiet == QUIET) begin
+    if (quiet == QUIET)
       quiet_checks++;
-      check(busy == 0, $sformatf("busy flags %b after %0d idle cycles", busy, QUIET));
-      check(enables == 0, $sformatf("gates of%s enabled after %0d idle cycles", region_names(enables), QUIET));
+    if (quiet >= QUIET) begin
+      check(busy == 0, $sformatf("busy flags %b after %0d idle cycles", busy, quiet));
+      check(enables == 0, $sformatf("gates of%s enabled after %0d idle cycles", region_names(enables), quiet));
     end
   end
 
@@ -72,8 +73,8 @@ module tb_gate_enables;
     if (bench.rst_mem_n && !bench.scan_mode) begin
       bit [5:0] needed;
       needed = 0;
-      needed[4] = |bench.dut.rd_req || bench.dut.inval_req;
-      needed[3] = bench.dut.lk_valid;
+      needed[4] = |bench.dut.rd_req || bench.dut.inval_req || bench.dut.cache_inv;
+      needed[3] = bench.dut.lk_valid || |bench.dut.bank_wr_en;
       needed[2] = bench.dut.lk_valid || |bench.dut.wb_wr_valid;
       needed[1] = bench.dut.ram_rd_req || bench.dut.drain_req;
       needed[0] = bench.dut.flash_rd_req;
