@@ -122,13 +122,16 @@ CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
 # The bench, its coverage and the mutants run first, because they find a
-# fault of the RTL ahead of the layout. The layout is then built through
+# fault of the RTL ahead of the layout. The gate enable check reads inside
+# the design, which sign-off's mutant run cannot build, so it runs here on
+# its own. The layout is then built through
 # routing and finishing, and its checks run on the final DEF, the placed DEF
 # and the routed netlist.
 ci:
 	rm -rf $(BUILD)/ci
 	mkdir -p $(BUILD)/ci
 	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
+	$(timed) tb/run.sh verilator gates_ordering gates_resets_mem
 	$(timed) $(PYTHON) -m pytest -q tests
 	$(timed) $(MAKE) final
 	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)
