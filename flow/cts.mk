@@ -5,9 +5,10 @@
 export CTS_DB  := $(BUILD)/cts/$(TOP).odb
 export CTS_DEF := $(BUILD)/cts/$(TOP).def
 
-CTS_INPUTS := $(PLACE_DB) $(KIT_VIEWS) flow/cts.tcl flow/trunk.py constraints/func.sdc flow/settings.mk
+CTS_INPUTS := $(PLACE_DB) $(KIT_VIEWS) flow/cts.tcl flow/trunk.py flow/tree.py flow/wire_model.tcl \
+              constraints/func.sdc flow/settings.mk
 
-.PHONY: cts clock_report
+.PHONY: cts clock_report clock_path
 
 cts: $(CTS_DB)
 
@@ -45,3 +46,10 @@ endef
 clock_report: $(CLOCK_DB)
 	$(clock_sessions)
 	$(PYTHON) flow/clock_report.py $(CLOCK_OUT) --database $(CLOCK_DB) --run "$(CLOCK_RUN)" $(CLOCK_LIMITS)
+
+# Stages of the path to each region's latest clk_mem sink at the slow
+# corner, on the wires that CLOCK_SPEF_SLOW gives or else estimated
+clock_path: $(CLOCK_DB)
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_STAGES=$(CLOCK_OUT)/stages_slow.csv \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/stages_slow.log flow/clock_path.tcl
