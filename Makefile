@@ -65,7 +65,8 @@ check: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/kit $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place \
-	       $(BUILD)/early $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/ci $(STAMPS)
+	       $(BUILD)/early $(BUILD)/equiv $(BUILD)/equiv_routed $(BUILD)/ci $(STAMPS) \
+	       $(BUILD)/mutant24 $(BUILD)/port_retry
 
 # ----------------------------------------------------------------------------
 #  Four-state reset check
@@ -86,6 +87,25 @@ reset-x:
 	  || { grep RESET-X $(BUILD)/reset_x/sim.log; exit 1; }
 	grep -q "RESET-X PASS" $(BUILD)/reset_x/sim.log
 	grep RESET-X $(BUILD)/reset_x/sim.log
+
+# ----------------------------------------------------------------------------
+#  Mutant 24 proof
+# ----------------------------------------------------------------------------
+
+# The formal run proves that the data port's next states do not rest on the
+# inflight flop that mutant 24 changes, and covers a run in which the two
+# inflight flops part. The free task, which leaves out the bus rule on HREADY,
+# is expected to fail and is not run here.
+PORT_RETRY_DIR := $(abspath $(BUILD))/port_retry
+
+.PHONY: proof-mutant24
+
+proof-mutant24:
+	rm -rf $(PORT_RETRY_DIR)
+	mkdir -p $(PORT_RETRY_DIR)
+	cd tests/port_retry && sby -f -d $(PORT_RETRY_DIR)/proof port_retry.sby proof > $(PORT_RETRY_DIR)/proof.log
+	cd tests/port_retry && sby -f -d $(PORT_RETRY_DIR)/cover port_retry.sby cover > $(PORT_RETRY_DIR)/cover.log
+	grep -h 'DONE' $(PORT_RETRY_DIR)/proof.log $(PORT_RETRY_DIR)/cover.log
 
 # ----------------------------------------------------------------------------
 #  Sign-off
