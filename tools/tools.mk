@@ -135,3 +135,47 @@ equiv-routed: $(FINAL_DB)
 .PHONY: bench
 bench:
 	SIM_CMD="$(BENCH_SIM)" tb/run.sh all
+
+# ----------------------------------------------------------------------------
+#  Equivalence of mutant 24 and the RTL
+# ----------------------------------------------------------------------------
+
+# The patch gives the data port alone a copy of the port module without
+# retry_valid in response_any. Synthesis builds the patched copy of the RTL
+# with the project's script, and the checker compares it with the RTL, both
+# inside the bus wrapper and from the clk_mem and APB resets in func mode.
+MUTANT_DIR     := $(BUILD)/mutant24
+MUTANT_INPUTS  := $(MUTANT_DIR)/equiv/inputs
+MUTANT_PATCH   := tests/cases/mutant24_port_retry.patch
+MUTANT_FILES   := $(addprefix $(MUTANT_DIR)/,$(RTL_FILES)) $(MUTANT_DIR)/rtl/xip_ahb_port_mutant24.sv
+MUTANT_JOB     := tools/equiv_mutant24.yaml
+BUS_WRAPPER    := tests/port_retry/sunchales_xip_bus.v
+BUS_TOP        := sunchales_xip_bus
+RESET_PORTS    := rst_mem_n rst_apb_n $(SCAN_HELD_PORTS)
+
+.PHONY: equiv-mutant24
+
+equiv-mutant24:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/synth $(MUTANT_INPUTS)
+	cp -r rtl $(MUTANT_DIR)/
+	cd $$(realpath $(MUTANT_DIR)) && git apply $(abspath $(MUTANT_PATCH))
+	BUILD=$(MUTANT_DIR) /usr/bin/time -v -o $(MUTANT_DIR)/synth/time.log \
+	  $(SYNTH_CMD) --run-record $(MUTANT_DIR)/synth/run_record.json $(SYNTH_SCRIPT) $(MUTANT_FILES) \
+	  > $(MUTANT_DIR)/synth/synth.log 2>&1
+	cp $(MUTANT_DIR)/synth/$(TOP).v $(MUTANT_INPUTS)/netlist.v
+	cp $(BUS_WRAPPER) $(MUTANT_INPUTS)/bus.v
+	cp -r $(MUTANT_DIR)/synth/stages $(MUTANT_INPUTS)/stages
+	$(SYNTH_CMD) ref --top $(BUS_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(SRAM_MACROS),--blackbox $(macro)) \
+	  -o $(MUTANT_INPUTS)/reference.v --findings $(MUTANT_INPUTS)/reference.findings \
+	  $(RTL_FILES) $(BUS_WRAPPER) > $(MUTANT_DIR)/equiv/reference.log 2>&1
+	sed -e "s|@TOP@|$(BUS_TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
+	    -e "s|@RESET@|$(call yaml_held,$(RESET_PORTS))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    $(MUTANT_JOB) > $(MUTANT_DIR)/equiv/job.yaml
+	cd $$(realpath $(MUTANT_DIR)/equiv) && \
+	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
