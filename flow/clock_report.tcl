@@ -14,6 +14,7 @@ foreach macro $::env(FLOW_SRAM_LIBS) {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -22,6 +23,10 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted from $spef"
 } else {
+    if {$corner eq "slow"} {
+        set wire_model_corner ""
+        source flow/wire_model.tcl
+    }
     estimate_parasitics -placement
     set parasitics "estimated from the placement"
 }
