@@ -17,6 +17,8 @@ foreach corner {slow fast} view [list $::env(LIB_SLOW) $::env(LIB_FAST)] {
 }
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set wire_model_corner slow
+source flow/wire_model.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
@@ -173,7 +175,7 @@ puts $geometry "root [micron [$mux_box xMin]] [expr {[micron [$mux_box yMin]] - 
 close $geometry
 
 exec python3 flow/trunk.py $build/trunk_geometry.txt $build/trunk_plan.tcl \
-    $::env(TRUNK_SEGMENT) $::env(TRUNK_KEEPOUT) >@ stdout
+    $::env(TRUNK_SEGMENT) $::env(TRUNK_KEEPOUT) $::env(TRUNK_HEAD_OFFSET) >@ stdout
 source $build/trunk_plan.tcl
 
 # ----------------------------------------------------------------------------
@@ -196,8 +198,8 @@ dict for {region parent} $tap_parents {
     }
 }
 
-# The root mux is sized up to drive the first segments itself, which saves
-# the root buffer's stage on every path.
+# The root mux is sized up to drive the head buffers itself, which saves a
+# root buffer's stage on every path.
 set root_mux [$block findInst u_clocks.u_mux_mem.u_cell]
 $root_mux swapMaster [[ord::get_db] findMaster $::env(ROOT_MUX_CELL)]
 $root_mux setPlacementStatus PLACED
@@ -213,10 +215,9 @@ foreach entry $trunk_nodes {
     lappend trunk_cells [get_full_name $buffer]
 }
 
-# A tap serves one region. Where the plan hangs several gates on one trunk
-# buffer (cache, ramseq and flashseq at the south station), the gate nearest
-# to the buffer stays on it and each other gate gets a tap buffer of its own
-# beside it, since every buffer stage costs about 0.3 ns.
+# A tap serves one region. Should a trunk buffer drive several gates, the
+# gate nearest to it stays on it and each other gate gets a tap buffer of
+# its own beside it.
 foreach region $regions {
     set input [dict get $tap_inputs $region]
     set net [get_nets -of_objects [get_pins $input]]
@@ -248,7 +249,7 @@ foreach region $regions {
 }
 
 # ----------------------------------------------------------------------------
-#  Legal places and wide wires for the trunk
+#  Legal places and spaced wires for the trunk
 # ----------------------------------------------------------------------------
 
 detailed_placement
@@ -256,7 +257,14 @@ foreach name $trunk_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-create_ndr -name trunk_double -width *2 -spacing *2
+# Trunk and tree nets above the leaves are spaced but not widened, since the
+# wire's resistance costs little here and a wider wire adds capacitance.
+create_ndr -name clock_spaced -spacing *2
+proc upper_clock_net {net} {
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    $db_net setSigType CLOCK
+    assign_ndr -ndr clock_spaced -net [get_full_name $net]
+}
 set trunk_nets {}
 foreach name $trunk_cells {
     foreach pin [get_pins -of_objects [get_cells $name]] {
@@ -267,7 +275,7 @@ foreach name $trunk_cells {
     }
 }
 foreach net $trunk_nets {
-    assign_ndr -ndr trunk_double -net $net
+    upper_clock_net [get_nets $net]
 }
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
@@ -277,67 +285,87 @@ puts [format "trunk cells %d, trunk nets %d" [llength $trunk_cells] [llength $tr
 #  Trees below the taps
 # ----------------------------------------------------------------------------
 
-foreach root {u_mux_rck_ram u_mux_rck_flash u_mux_pclk} {
-    lappend tap_nets [get_full_name [driven_net u_clocks.$root.u_cell]]
+# Each tap's tree is planned by tree.py from its sink places: equal leaves,
+# groups of at most TREE_FANOUT buffers above them, and the last level beside
+# the gate. The tree builder's own trees were five levels deep below the
+# largest gates, which no setting of it bounded.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo $::env(TRUNK_KEEPOUT)
+        lappend macro_boxes [format "macro %.2f %.2f %.2f %.2f" [expr {[micron [$box xMin]] - $halo}] \
+            [expr {[micron [$box yMin]] - $halo}] [expr {[micron [$box xMax]] + $halo}] \
+            [expr {[micron [$box yMax]] + $halo}]]
+    }
 }
-# scan_clk reaches the four root muxes behind its port buffer
-lappend tap_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_mux_mem.u_cell/A1]]]
 
-# The bank trees are sparse: a few flops at the inner edge of each column and
-# SRAM clock pins at both of its edges. They set the insertion and much of
-# the skew of the whole clock, so each setting of cluster size, diameter and
-# skew is tried, and the one with the least sum of last arrival and spread
-# is kept.
-set bank_nets {}
-foreach region {bank0 bank1} {
-    lappend bank_nets [get_full_name [driven_net u_clocks.u_gate_$region.u_cell]]
-}
-proc build_banks {nets size diameter skew} {
-    clock_tree_synthesis -clk_nets $nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
-        -max_skew $skew -sink_clustering_size $size -sink_clustering_max_diameter $diameter \
-        -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -max_sink_slew $::env(CTS_SINK_SLEW)
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set latest 0.0
-    set spread 0.0
-    set slew 0.0
-    foreach net $nets {
-        set sinks [sinks_below [get_nets $net]]
-        set arrivals [lmap pin $sinks {late_arrival $pin}]
-        set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-        set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
-        foreach pin $sinks {
-            set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+set tree_cells {}
+dict for {tap input} $tap_inputs {
+    set driver [get_cells -of_objects [get_pins $input]]
+    set output [get_pins -of_objects $driver -filter "direction == output"]
+    set tap_net [get_nets -of_objects $output]
+    lassign [[$block findInst [get_full_name $driver]] getLocation] gate_x gate_y
+
+    set sink_pins {}
+    set sink_file [open $build/tree_$tap.txt w]
+    puts $sink_file "tree $tap"
+    puts $sink_file [format "gate %.2f %.2f" [micron $gate_x] [micron $gate_y]]
+    puts $sink_file [join $macro_boxes \n]
+    foreach pin [get_pins -of_objects $tap_net -filter "direction == input"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "flop"}]
+        puts $sink_file [format "sink %d %.2f %.2f %s" [llength $sink_pins] [micron $x] [micron $y] $kind]
+        lappend sink_pins [get_full_name $pin]
+    }
+    close $sink_file
+    exec python3 flow/tree.py $build/tree_$tap.txt $build/tree_$tap.tcl $::env(TREE_LEAF_SINKS) \
+        $::env(TREE_LEAF_SPAN) $::env(TREE_FANOUT) $::env(TREE_GATE_FANOUT) $::env(TREE_MACRO_WEIGHT) \
+        $::env(TREE_MACRO_CLEARANCE) >@ stdout
+    source $build/tree_$tap.tcl
+
+    # Buffers go in from the leaves up. The names that the plan gives are
+    # suffixed on insertion, so each plan name is mapped to its cell.
+    set placed [dict create]
+    foreach level $tree_levels {
+        lassign $level kind buffers
+        foreach entry $buffers {
+            lassign $entry name place loads
+            if {$kind eq "leaf"} {
+                set pins [lmap index $loads {lindex $sink_pins $index}]
+            } else {
+                set pins [lmap load $loads {
+                    get_full_name [get_pins -of_objects [get_cells [dict get $placed $load]] -filter "direction == input"]
+                }]
+            }
+            set buffer [insert_buffer -buffer_cell $::env(TREE_BUFFER) -load_pins $pins -location $place \
+                -buffer_name $name -net_name ${name}_clock]
+            dict set placed $name [get_full_name $buffer]
+            lappend tree_cells [get_full_name $buffer]
+            set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            if {$kind in $::env(TREE_SPACED_LEVELS)} {
+                upper_clock_net $net
+            } else {
+                [$block findNet [get_full_name $net]] setSigType CLOCK
+            }
         }
     }
-    return [list $latest $spread $slew]
+    upper_clock_net $tap_net
 }
+detailed_placement
+puts [format "tree cells %d" [llength $tree_cells]]
 
-estimate_parasitics -placement
-set best ""
-foreach setting $::env(CTS_BANK_TREES) {
-    lassign [split $setting :] size diameter skew
-    begin_trial
-    lassign [build_banks $bank_nets $size $diameter $skew] latest spread slew
-    end_trial -undo
-    puts [format "bank trees %3d sinks in %4d um, skew %.2f: last arrival %.3f ns, spread %.3f ns, slew %.3f ns" \
-        $size $diameter $skew $latest $spread $slew]
-    # A setting whose clock-pin slew breaks the limit is taken only when no
-    # setting keeps it.
-    set score [expr {$latest + $spread + ($slew > $::env(CTS_SINK_SLEW) ? 100.0 : 0.0)}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $size $diameter $skew]
-    }
-}
-build_banks $bank_nets {*}[lrange $best 1 end]
-
+# The strobe, APB and scan roots keep the tree builder's small trees.
 set other_nets {}
-foreach net $tap_nets {
-    if {$net ni $bank_nets} {
-        lappend other_nets $net
-    }
+foreach root {u_mux_rck_ram u_mux_rck_flash u_mux_pclk} {
+    lappend other_nets [get_full_name [driven_net u_clocks.$root.u_cell]]
 }
-set_cts_config -skip_nets $bank_nets
+# scan_clk reaches the four root muxes behind its port buffer
+lappend other_nets [get_full_name [get_nets -of_objects [get_pins u_clocks.u_mux_mem.u_cell/A1]]]
 clock_tree_synthesis -clk_nets $other_nets \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -410,6 +438,7 @@ dict for {tap input} $tap_inputs {
 }
 foreach cell $delay_cells {
     lappend trunk_nets [get_full_name [driven_net $cell]]
+    upper_clock_net [driven_net $cell]
 }
 set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells [concat $trunk_cells $delay_cells]]
@@ -492,7 +521,7 @@ dict for {tap output} $tap_outputs {
         foreach net $front {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
-                if {[regexp {__clkbuf} [get_property $cell ref_name]]} {
+                if {[regexp {__clk(buf|dlybuf)} [get_property $cell ref_name]]} {
                     lappend tree_cells $cell
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 }
@@ -513,6 +542,25 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+#  Predicted clk_mem arrivals
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set latest_sink 0.0
+puts "tap          mean (ns)  latest (ns)  at slow, on the slow-corner wire model"
+dict for {tap output} $tap_outputs {
+    set arrivals [lmap pin [sinks_below [get_nets -of_objects [get_pins $output]]] {late_arrival $pin}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set latest_sink [expr {max($latest_sink, $latest)}]
+    puts [format "%-12s %9.3f %12.3f" $tap [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $latest]
+}
+puts [format "predicted clk_mem latest sink %.3f ns at slow" $latest_sink]
+
+# Repair sees the platform's wire values, as the stages before it did, so
+# that the slow-corner model moves the clock and nothing else.
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ----------------------------------------------------------------------------
 #  Repair at both corners

@@ -7,7 +7,7 @@ set build $::env(BUILD)/eco_antenna
 read_db $::env(ECO_DB)
 # The router's report of an earlier run is not counted again.
 file delete -force $build/route_drc.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]

@@ -3,13 +3,12 @@
 # ============================================================================
 
 # The tree stage balances the taps on wires estimated from the placement,
-# and the extracted wires read up to 0.8 ns longer. In run S7 the earliest
-# clk_mem sinks were bank SRAM clock pins (4.58 to 4.70 ns at the slow
-# corner) while the cache's latest registers came at 5.19 ns: 0.615 ns of
-# skew against the specification's 0.6 ns. Here, on the extracted routed
-# wires, every clk_mem register or SRAM clock pin that arrives more than
-# ECO_CLOCK_WINDOW before the latest one gets delay cells in front of it
-# until it comes within ECO_CLOCK_AIM of the latest. The latest pin is not
+# and the extracted wires move each tree by up to 0.3 ns either way (run
+# F28: the banks came 0.15 to 0.3 ns earlier, the largest regions 0.15 ns
+# later). Here, on the extracted routed wires, every clk_mem register or
+# SRAM clock pin that arrives more than ECO_CLOCK_WINDOW before the latest
+# one gets delay cells in front of it, or in front of the gate or tree
+# buffer above it, until it comes within ECO_CLOCK_AIM of the latest. The latest pin is not
 # touched, so insertion does not grow. The SRAM read paths that such a pin
 # launches had 1.0 ns or more of setup slack in S7, and the round's repair
 # follows the edit. The cells are clock buffers of drive 4 and up
@@ -56,6 +55,127 @@ set floor  [expr {$latest - $::env(ECO_CLOCK_WINDOW)}]
 set wanted [expr {$latest - $::env(ECO_CLOCK_AIM)}]
 puts [format "clock balance: %d clk_mem sinks, %.3f to %.3f ns, skew %.3f ns" \
     [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+
+# ----------------------------------------------------------------------------
+#  Whole subtrees
+# ----------------------------------------------------------------------------
+
+# A gate or tree buffer whose every sink is before the window is delayed as
+# a whole, in front of its clock input, which takes one cell where the pins
+# below it would take one each. The tree is walked from the gates down, so
+# that a subtree delayed higher up is not delayed again below.
+proc subtree_sinks {cell} {
+    set found {}
+    set front [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set below [get_cells -of_objects $pin]
+                if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]} {
+                    lappend next [get_nets -of_objects [get_pins -of_objects $below -filter "direction == output"]]
+                } else {
+                    lappend found $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc subtree_latest {cell} {
+    set latest 0.0
+    foreach pin [subtree_sinks $cell] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+set front [concat [get_cells -quiet u_clocks.u_gate_*.u_cell] [get_cells -quiet tap_free*]]
+set subtree_cells 0
+set subtrees 0
+while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+        set input [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
+        if {$input eq ""} {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+        }
+        set start [subtree_latest $cell]
+        # Antenna buffers on a clock net clock nothing below them.
+        if {$start > 0.0 && $start < $floor} {
+            incr subtrees
+            set place [lmap value [[$block findInst [get_full_name $cell]] getLocation] {expr {double($value) / $dbu}}]
+            # The tree stage holds its cells and nets; the hold is lifted for
+            # the insertion and put back after.
+            set held_cell [[$block findInst [get_full_name $cell]] isDoNotTouch]
+            unset_dont_touch $cell
+            while {1} {
+                set held [get_nets -of_objects $input]
+                unset_dont_touch $held
+                set now [subtree_latest $cell]
+                set best ""
+                set best_gain 0.0
+                set least ""
+                set least_gain 1e9
+                foreach delay $::env(CTS_DELAY_CELLS) {
+                    begin_trial
+                    insert_buffer -buffer_cell $delay -load_pins $input -location $place
+                    set gain [expr {[subtree_latest $cell] - $now}]
+                    set slew [get_property $input slew_max]
+                    end_trial -undo
+                    if {$slew > $::env(CTS_SINK_SLEW)} continue
+                    if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
+                        set best $delay
+                        set best_gain $gain
+                    }
+                    if {$gain > 0.0 && $gain < $least_gain} {
+                        set least $delay
+                        set least_gain $gain
+                    }
+                }
+                # As for single pins below, a subtree still before the window
+                # takes the smallest cell if it stays clear of the latest sink
+                # by half the aim.
+                if {$best eq "" && $now < $floor && $least ne ""
+                    && $now + $least_gain <= $latest - $::env(ECO_CLOCK_AIM) / 2.0} {
+                    set best $least
+                }
+                if {$best eq ""} {
+                    set_dont_touch $held
+                    break
+                }
+                insert_buffer -buffer_cell $best -load_pins $input -location $place \
+                    -buffer_name clock_eco_tree_$subtree_cells -net_name clock_eco_tree_${subtree_cells}_clock
+                set_dont_touch $held
+                set_dont_touch [get_nets -of_objects $input]
+                incr subtree_cells
+            }
+            if {$held_cell} {
+                set_dont_touch $cell
+            }
+            puts [format "clock balance: subtree of %-30s %.3f -> %.3f ns" [get_full_name $cell] $start \
+                [subtree_latest $cell]]
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
+                -filter "direction == output"]] -filter "direction == input"] {
+            set below [get_cells -of_objects $pin]
+            if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]} {
+                lappend next $below
+            }
+        }
+    }
+    set front $next
+}
+puts [format "clock balance: %d subtrees delayed with %d cells" $subtrees $subtree_cells]
+
+# ----------------------------------------------------------------------------
+#  Single pins
+# ----------------------------------------------------------------------------
 
 set early {}
 foreach pin $sinks {

@@ -20,7 +20,7 @@ puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # conb_1 and and2_0 beside some cells break npc.2.
 set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
@@ -33,10 +33,13 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 # Overflow stops the stage here, ahead of a detailed route that could not
-# close, unless signoff/pending lists it (global_route_overflow). The report
+# close, unless signoff/pending lists it (global_route_overflow). The rounds
+# are given, which keeps the router from ending early while a few gcells are
+# still full (run F27 ended so with two). The report
 # lists the crowded gcells and their nets; the router itself goes on. It
 # writes no report when nothing is crowded.
-global_route -congestion_report_file $build/congestion.rpt -verbose
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ROUNDS) \
+    -verbose
 set overflow 0
 if {[file exists $build/congestion.rpt]} {
     set report [open $build/congestion.rpt]

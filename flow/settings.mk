@@ -110,20 +110,39 @@ export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_
 export CTS_THREADS           := 8
 export LIB_FAST              := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-# Spine and branches of the clk_mem trunk, with the longest segment in um
+# Head buffers and branches of the clk_mem trunk, with the longest branch
+# segment in um
 export ROOT_MUX_CELL         := sky130_fd_sc_hd__mux2_8
 export TRUNK_BUFFER          := sky130_fd_sc_hd__clkbuf_16
 export FREE_TAP_BUFFER       := sky130_fd_sc_hd__clkbuf_8
-export TRUNK_SEGMENT         := 1200
+export TRUNK_SEGMENT         := 1700
 export TRUNK_KEEPOUT         := 10
+export TRUNK_HEAD_OFFSET     := 40
 export FREE_TAP_OFFSET       := 60
 
-# Trees below the taps
+# Trees below the taps: leaf weight (an SRAM clock pin weighs
+# TREE_MACRO_WEIGHT), leaf box side in um, and fanout above the leaves and
+# of the gate
+export TREE_BUFFER           := sky130_fd_sc_hd__clkbuf_16
+export TREE_LEAF_SINKS       := 24
+export TREE_LEAF_SPAN        := 160
+export TREE_MACRO_WEIGHT     := 4
+# Tree buffers stand this far (um) clear of the macro halos, out of the
+# channel mouths
+export TREE_MACRO_CLEARANCE  := 25
+# Tree levels whose nets get the spaced rule, besides the trunk and the gate
+# outputs
+export TREE_SPACED_LEVELS    :=
+export TREE_FANOUT           := 8
+export TREE_GATE_FANOUT      := 4
+
+# Slow-corner wire capacitance over the platform's layer values, the ratio
+# of the slow extraction to the placement estimate on run S10's clock nets
+export SLOW_WIRE_CAP_SCALE   := 1.30
+
+# Strobe, APB and scan trees, built by the tree builder
 export CTS_BUFFERS           := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_MAX_SKEW          := 0.3
-# Leaves of 40 registers within 200 um, and up to 600 um between tree
-# buffers, keep the trees below the taps to five levels or fewer; the sink
-# slew limit below holds the typical-corner clock-pin slew under 150 ps.
 export CTS_CLUSTER_SIZE      := 40
 export CTS_CLUSTER_DIAMETER  := 200
 export CTS_BUFFER_DISTANCE   := 600
@@ -131,10 +150,6 @@ export CTS_BUFFER_DISTANCE   := 600
 # within 150 ps
 export CTS_SINK_SLEW         := 0.22
 export CTS_HOLD_MARGIN       := 0.12
-
-# Bank tree settings tried in turn: cluster size, diameter (um) and skew (ns)
-export CTS_BANK_TREES        := 40:1500:0.3 30:900:0.3 10:400:0.3 40:1500:0.15 30:900:0.15 \
-                                20:600:0.15
 
 # Delay cells that even out the tap arrivals, and how far a tap may overshoot
 export CTS_DELAY_CELLS       := sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
@@ -148,10 +163,15 @@ export CTS_BALANCE_TOLERANCE := 0.03
 
 export MIN_ROUTING_LAYER  := met1
 export MAX_ROUTING_LAYER  := met5
+# clk_mem nets above the leaves
+export CLOCK_ROUTING_LAYERS := met3-met5
 
-# Global route capacity kept back on each layer for detailed routing
+# Global route capacity kept back on each layer for detailed routing. With
+# 0.3 on met1 the mouths of the channels beside the small SRAMs came one
+# track short (runs F25 and F29), where few cells need pin access.
 export ROUTE_THREADS           := 8
-export ROUTE_LAYER_ADJUSTMENTS := met1 0.3 met2 0.1 met3 0.05 met4 0.05 met5 0.05
+export ROUTE_LAYER_ADJUSTMENTS := met1 0.25 met2 0.1 met3 0.05 met4 0.05 met5 0.05
+export ROUTE_CONGESTION_ROUNDS := 100
 
 # Antenna repair after global routing, with its ratio margin in percent
 export ANTENNA_DIODE           := sky130_fd_sc_hd__diode_2

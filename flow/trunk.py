@@ -9,6 +9,7 @@ import sys
 geometry, plan = sys.argv[1], sys.argv[2]
 longest_segment = float(sys.argv[3])
 keepout = float(sys.argv[4])
+head_offset = float(sys.argv[5])
 
 # ----------------------------------------------------------------------------
 #  Geometry from the placed database
@@ -74,58 +75,24 @@ def point_at(points, distance):
 
 
 # ----------------------------------------------------------------------------
-#  Spine
+#  Head buffers
 # ----------------------------------------------------------------------------
 
-# The spine runs straight south from the root buffer down the centre column,
-# with a station level with each group of taps, and every tap hangs off the
-# nearest station. Branches are not matched in length: the tap arrivals are
-# evened out after the trees below them are built.
-spine_x = root[0]
-if not clear((spine_x, root[1]), (spine_x, min(y for _, y in taps.values()))):
-    sys.exit("trunk.py: the spine crosses a macro")
-
-levels = sorted({round(y, -1) for _, y in taps.values()}, reverse=True)
-stations = [root[1]]
-for level in levels:
-    while stations[-1] - level > longest_segment:
-        stations.append(stations[-1] - longest_segment)
-    if stations[-1] - level > longest_segment / 2:
-        stations.append(level)
-
-station_of = {}
-for region, tap in taps.items():
-    station_of[region] = min(range(len(stations)), key=lambda k: (abs(stations[k] - tap[1]), k))
-
-# Each buffer stage costs about 0.3 ns at the slow corner, more than a
-# segment of wire, so the station itself drives the next segment of the
-# spine and its near taps. A branch longer than a third of a segment gets a
-# head buffer beside the station, and where the near taps and the next
-# segment together exceed a segment of wire, the near taps share a fan
-# buffer.
-def way_to(index, region):
-    start = (spine_x, stations[index])
-    return leg(start, taps[region]) or [start, (taps[region][0], start[1]), taps[region]]
-
-
+# Every tap gets a head buffer near the root mux, so that the mux drives
+# only a short net of nine buffer inputs, and each head buffer drives one
+# branch to its tap. The head buffers stand a little south of the mux, where
+# their branches do not crowd the north edge.
 nodes = []
 parents = {}
-for index, y in enumerate(stations):
-    name = "trunk_root" if index == 0 else f"trunk_{index}"
-    nodes.append((name, f"trunk_{index - 1}" if index > 1 else ("trunk_root" if index else ""), (spine_x, y)))
-    here = [region for region in taps if station_of[region] == index]
-    near = [region for region in here if length(way_to(index, region)) <= longest_segment / 3]
-    spine_wire = stations[index] - stations[index + 1] if index + 1 < len(stations) else 0.0
-    fan = len(near) > 1 and sum(length(way_to(index, r)) for r in near) + spine_wire > longest_segment
-    for region in here:
-        if region in near:
-            parents[region] = f"{name}_fan" if fan else name
-        else:
-            parents[region] = f"{name}_{region}"
-            nodes.append((parents[region], name, (spine_x, y - 5)))
-    if fan:
-        nodes.append((f"{name}_fan", name, (spine_x, y - 5)))
-print(f"spine     {stations[0] - stations[-1]:7.1f} um in {len(stations) - 1} segments")
+nodes.append(("trunk_root", "", root))
+for region in sorted(taps):
+    parents[region] = f"head_{region}"
+    nodes.append((parents[region], "trunk_root", (root[0], root[1] - head_offset)))
+
+
+def way_to(region):
+    return leg(root, taps[region]) or [root, (taps[region][0], root[1]), taps[region]]
+
 
 # ----------------------------------------------------------------------------
 #  Branches
@@ -133,7 +100,7 @@ print(f"spine     {stations[0] - stations[-1]:7.1f} um in {len(stations) - 1} se
 
 # A branch longer than one segment gets buffers at even steps along its leg.
 for region, tap in sorted(taps.items(), key=lambda item: -item[1][1]):
-    way = way_to(station_of[region], region)
+    way = way_to(region)
     stages = max(1, math.ceil(length(way) / longest_segment))
     parent = parents[region]
     for k in range(1, stages):

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  tree.py    Buffer plan of one clock tree below a gate
+# ============================================================================
+
+import math
+import sys
+
+sinks_file, plan_file = sys.argv[1], sys.argv[2]
+leaf_weight = float(sys.argv[3])
+leaf_span = float(sys.argv[4])
+fanout = int(sys.argv[5])
+gate_fanout = int(sys.argv[6])
+macro_weight = float(sys.argv[7])
+clearance = float(sys.argv[8])
+
+# ----------------------------------------------------------------------------
+#  Sinks, gate and macros
+# ----------------------------------------------------------------------------
+
+sinks = []
+macros = []
+with open(sinks_file) as text:
+    for line in text:
+        word = line.split()
+        if not word:
+            continue
+        if word[0] == "tree":
+            name = word[1]
+        elif word[0] == "gate":
+            gate = (float(word[1]), float(word[2]))
+        elif word[0] == "macro":
+            macros.append(tuple(float(value) for value in word[1:5]))
+        elif word[0] == "sink":
+            weight = macro_weight if word[4] == "macro" else 1.0
+            sinks.append((float(word[2]), float(word[3]), weight, int(word[1])))
+if not sinks:
+    sys.exit(f"tree.py: no sinks below {name}")
+
+
+def box(items):
+    xs = [item[0] for item in items]
+    ys = [item[1] for item in items]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def split(items, count):
+    """Split items into count groups of equal weight."""
+    if count <= 1 or len(items) <= 1:
+        return [items]
+    first, second = split_in_two(items, count // 2, count)
+    return split(first, count // 2) + split(second, count - count // 2)
+
+
+def middle(items):
+    """Weighted middle of a group, moved clear of any macro near it."""
+    total = sum(item[2] for item in items)
+    x = sum(item[0] * item[2] for item in items) / total
+    y = sum(item[1] * item[2] for item in items) / total
+    for x0, y0, x1, y1 in macros:
+        x0, y0, x1, y1 = x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance
+        if x0 < x < x1 and y0 < y < y1:
+            exits = [(x - x0, (x0, y)), (x1 - x, (x1, y)), (y - y0, (x, y0)), (y1 - y, (x, y1))]
+            x, y = min(exits)[1]
+    return x, y
+
+
+# ----------------------------------------------------------------------------
+#  Leaves
+# ----------------------------------------------------------------------------
+
+# A group is halved, in proportion to the leaves it needs, until it weighs
+# no more than one leaf and fits the leaf box. Dense areas thus give leaves
+# of equal weight, and a lone sink far out gets a small leaf of its own.
+def leaves_of(items):
+    weight = sum(item[2] for item in items)
+    low_x, low_y, high_x, high_y = box(items)
+    if len(items) == 1 or (weight <= leaf_weight and max(high_x - low_x, high_y - low_y) <= leaf_span):
+        return [items]
+    count = max(2, math.ceil(weight / leaf_weight))
+    first, second = split_in_two(items, count // 2, count)
+    return leaves_of(first) + leaves_of(second)
+
+
+def split_in_two(items, first, count):
+    low_x, low_y, high_x, high_y = box(items)
+    axis = 0 if high_x - low_x >= high_y - low_y else 1
+    items = sorted(items, key=lambda item: (item[axis], item[1 - axis], item[3]))
+    wanted = sum(item[2] for item in items) * first / count
+    running = 0.0
+    cut = 0
+    while cut < len(items) - 1 and running + items[cut][2] / 2 < wanted:
+        running += items[cut][2]
+        cut += 1
+    cut = max(1, min(len(items) - 1, cut))
+    return items[:cut], items[cut:]
+
+
+leaves = leaves_of(sinks)
+
+# ----------------------------------------------------------------------------
+#  Levels above the leaves
+# ----------------------------------------------------------------------------
+
+# Each level groups at most fanout buffers of the level below. The last
+# level, of gate_fanout buffers or fewer, stands beside the gate.
+levels = []
+buffers = []
+for index, group in enumerate(leaves):
+    x, y = middle(group)
+    buffers.append((x, y, 1.0, index))
+levels.append(("leaf", [(f"{name}_leaf_{index}", buffers[index][:2], [sink[3] for sink in group])
+                        for index, group in enumerate(leaves)]))
+
+depth = 1
+while len(buffers) > gate_fanout:
+    groups = split(buffers, math.ceil(len(buffers) / fanout))
+    last = len(groups) <= gate_fanout
+    kind = "root" if last else f"mid{depth}"
+    lower = levels[-1][1]
+    level = []
+    above = []
+    for index, group in enumerate(groups):
+        place = gate if last else middle(group)
+        level.append((f"{name}_{kind}_{index}", place, [lower[item[3]][0] for item in group]))
+        above.append((place[0], place[1], 1.0, index))
+    levels.append((kind, level))
+    buffers = above
+    depth += 1
+
+# ----------------------------------------------------------------------------
+#  Plan for the layout script
+# ----------------------------------------------------------------------------
+
+with open(plan_file, "w") as text:
+    text.write("set tree_levels {\n")
+    for kind, level in levels:
+        text.write(f"    {{{kind} {{\n")
+        for buffer, (x, y), loads in level:
+            text.write(f"        {{{buffer} {{{x:.2f} {y:.2f}}} {{{' '.join(str(load) for load in loads)}}}}}\n")
+        text.write("    }}\n")
+    text.write("}\n")
+
+sizes = [len(group) for group in leaves]
+print(f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {min(sizes)} to {max(sizes)}, "
+      f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
