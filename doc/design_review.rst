@@ -298,8 +298,8 @@ The findings are listed below.
        ECO round gives the clock pins that arrive more than 0.5 ns early
        clock buffers on the extracted wires.
      - Clock report on the extracted final layout.
-     - open: insertion 5.16 ns at ss; skew 0.485 ns at ss, within 0.6 ns
-       (run S10; S7 had 5.19 and 0.615 ns)
+     - passed: insertion 3.876 ns at ss with 5% variation, skew 0.494 ns
+       (run S11, trees of section 3 below; S10 had 5.16 ns)
    * - F6
      - Gate places in section 7.1 contradict section 10.
      - medium
@@ -322,4 +322,111 @@ The findings are listed below.
      - Texts corrected; the small SRAMs stand on the grid nearest to the
        centre of their bank row.
      - None needed.
+     - fixed
+
+3 Clock Structure Review
+========================
+
+The ``clk_mem`` structure of specification section 7.1 (head buffers beside
+the root mux, trees built by script below the gates, spaced clock wires on
+the upper layers and the slow-corner wire model) was reviewed against the
+hand-off sheet before its first flow run (run F23), by a reviewer who had
+no part in it and read only the requirements and the specification. The
+reviewer recomputed the stage budget of section 13.5 from the slow Liberty
+and worked the floorplan's gate places through it. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - K1
+     - Gates taken at 1,440 to 1,800 um from the mux need the repeater that
+       the budget leaves out (0.45 ns more), and 5% of on-chip variation on
+       about 3.1 ns adds 0.15 ns, which takes the latest sink to 4.0 to
+       4.1 ns.
+     - high
+     - The gates stand at the middle of their clock pins after placement,
+       so the branches are 480 to 1,674 um, and none has a repeater (with
+       one, bank 1 became the slowest region, run F30). The banks' trees
+       are a level shallower, and section 13.5 now says so. The clock
+       report counts the insertion with 5% of variation added to the latest
+       late arrival.
+     - Clock report on the tree stage and on the extracted final layout.
+     - passed: 3.876 ns with variation at ss, 3.692 ns without (run S11)
+   * - K2
+     - Counted as latest late arrival with 5% variation less earliest early
+       arrival with 5% less, the skew of a 0.4 ns plan is about 0.68 ns.
+     - high
+     - Not adopted as the limit. The skew limit is read as the spread of
+       the late arrivals at one corner, which is what the trees balance;
+       on-chip variation acts on the paths between regions in sign-off's
+       timing checks, which derate every path by 5% each way. The clock
+       report gives the skew with variation beside it for information
+       (specification section 7.3).
+     - Clock report; sign-off setup and hold.
+     - not adopted; 0.494 ns late spread, 1.025 ns with variation (run S11)
+   * - K3
+     - A leaf of 24 sinks in a 300 um box needs 600 to 1,000 um of wire,
+       which takes the clock-pin slew past 150 ps at tt.
+     - medium
+     - The leaf box is 160 um. The tree stage reports every clock pin over
+       0.22 ns at ss.
+     - Sign-off clock-pin slew at tt.
+     - passed: 139.8 ps at tt (run S11)
+   * - K4
+     - A bank's leaves lie in the logic column and at both edges of the bank
+       column, about 900 um apart, so one root driving them all sees 0.5 pF
+       and 0.8 to 0.95 ns.
+     - medium
+     - The bank trees have two roots beside the gate, each over half of the
+       leaves. Their arrivals are evened out on the extracted wires in the
+       first ECO round.
+     - Clock report, bank regions.
+     - passed: bank spreads 0.095 and 0.133 ns at ss (run S11)
+   * - K5
+     - Halving at the median gives powers of two, not the level counts of
+       section 7.1, and the regions of 96 sinks or fewer fit neither rule.
+     - low
+     - The split is in proportion to the leaves needed. Section 7.1 lists
+       the counts and depth of each region as built, and the rule for a
+       tree of four leaves or fewer.
+     - Tree stage log of run F23.
+     - fixed
+   * - K6
+     - Port registers may sit 0.3 ns from the mean arrival with the 0.5 ns
+       ECO window, which is the limit.
+     - medium
+     - None in the clock plan: sign-off measures the port-register skew in
+       both modes against its limit, and the tree balance keeps each
+       region's spread near 0.2 ns.
+     - Sign-off port skew.
+     - passed: sign-off port skew 0.174 ns in func at ss (limit 0.5), 0.511 ns in shift (limit 1.2), run S11
+   * - K7
+     - The free branch's taps hold no gate, against "every tap holds exactly
+       one gate".
+     - low
+     - Section 7.1 now says that each of the seven gated taps holds one gate
+       and the free branch, which the requirement does not gate, has two
+       ungated taps.
+     - Clock report (one gate on each gated tap's branch).
+     - fixed
+   * - K8
+     - Section 13.7 counts 12,170 flops against 9,042 in section 7.1, and
+       section 9 keeps the 4 ns depth of the old trees.
+     - low
+     - Both corrected.
+     - None needed.
+     - fixed
+   * - K9
+     - The clock-pin slew limit is not stated in the clock budgets.
+     - low
+     - Added to section 7.3 (150 ps at tt at every flop and SRAM clock pin).
+     - Sign-off clock-pin slew.
      - fixed
