@@ -62,6 +62,16 @@ S8  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
 S9  0a41def sign-off     +0.132   0        +0.176 (ff) 0        0 (deck) 0.607
 F22 0a41def ECO, final   +0.117   0        +0.179 (ff) 0        0        0.585
 S10 0a41def sign-off     +0.094   0        +0.176 (ff) 0        0 (deck) 0.607
+F23 0a41def global route n/a      n/a      n/a         12       not run  not read
+F24 0a41def global route n/a      n/a      n/a         10       not run  not read
+F25 0a41def global route n/a      n/a      n/a         4        not run  not read
+F26 0a41def global route n/a      n/a      n/a         187      not run  not read
+F27 0a41def global route n/a      n/a      n/a         2        not run  not read
+F28 0a41def ECO, stopped +0.042   0        +0.052 (ff) 0        0        not read
+F29 0a41def global route n/a      n/a      n/a         2        not run  not read
+F30 0a41def global route n/a      n/a      n/a         1        not run  not read
+F31 0a41def ECO, final   +0.119   0        +0.182 (ff) 0        0        not read
+S11 0a41def sign-off     +0.276   0        +0.176 (ff) 0        0 (deck) 0.610
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -70,18 +80,23 @@ area is the flow's count after placement. Run F10 was judged at the tree
 stage alone (record F1_outline_55.rst). F19 to F22 rebuilt the layout with
 the small-hole stage and the clock balance in the ECO; their figures are the
 ECO's own (F19 stopped on an old congestion report, F22 had larger tree
-leaves). S5 to S10 are whole
-clean-checkout ``make signoff`` runs (records S5_release_signoff.rst and
-S8_holes_and_skew.rst); their area is sign-off's cell area of the final
-layout and their DRC count is the deck's.
+leaves). F23 to F31 built the clock structure of head buffers and scripted trees;
+their overflow column counts the gcells that global routing left full or
+over, F28's figures are the route stage's (its ECO was stopped by hand) and
+F31's the ECO's last round. S5 to S11 are whole
+clean-checkout ``make signoff`` runs (records S5_release_signoff.rst,
+S8_holes_and_skew.rst and F23_scripted_trees.rst); their area is sign-off's
+cell area of the final layout and their DRC count is the deck's.
 
 The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs P2 and P3), G1_first_global_route.rst (run G1), C1_clock_regions.rst
 (run C1), R1_regions_route.rst (runs R1 and R2), R3_shift_and_ports.rst
 (runs R3 to R7), S1_full_signoff.rst (runs S1 to S4) and
 X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
-to F18), S5_release_signoff.rst (runs S5 to S7) and S8_holes_and_skew.rst
-(runs F19 to F22 and S8 to S10). ``signoff.csv`` holds the figures that run
-S10 recorded (``signoff run --record``). The RTL column names the last commit that changed
+to F18), S5_release_signoff.rst (runs S5 to S7), S8_holes_and_skew.rst
+(runs F19 to F22 and S8 to S10), F23_scripted_trees.rst (runs F23 to F31
+and S11) and M2_port_retry_mutant.rst (the data-port retry mutant's
+equivalence runs). ``signoff.csv`` holds the figures that run S11 recorded
+(``signoff run --record``). The RTL column names the last commit that changed
 the RTL before the run.
 
