@@ -11,7 +11,7 @@ Sunchales-XIP Integration Notes
 
 Sunchales-XIP is handed over as one flat hard block, ``sunchales_xip``, in
 sky130hd with 12 SRAMs. Its layout figures are those of the final layout of
-run S10. Release 1.0 (run S7) has the same outline, pins and keep-outs. The outline is listed below, with the origin at the lower left
+run S11. Release 1.0 (run S7) has the same outline, pins and keep-outs. The outline is listed below, with the origin at the lower left
 corner of the die.
 
 =============== ============================================================
@@ -99,27 +99,28 @@ arrival comes at the same time.
 The block's mean ``clk_mem`` arrival, counted from its pin midway between
 the early and late arrival of its registers (without SRAMs and gates), is
 taken from the clock table of the specification, section 17.4
-(``doc/clock_table.rst``), which was measured on run S10. Its figures are
+(``doc/clock_table.rst``), which was measured on run S11. Its figures are
 listed below.
 
 ============ ===================== ==================
 Corner       Mean arrival (ns)     Offset from 3.8 ns
 ============ ===================== ==================
-ss_100C_1v60 4.78                  +0.98
-ff_n40C_1v95 1.67                  -2.14
+ss_100C_1v60 3.24                  -0.56
+ff_n40C_1v95 1.16                  -2.64
 ============ ===================== ==================
 
-At ss_100C_1v60 the block's registers are clocked 0.98 ns after the
-neighbour's even when the top drives the ``clk_mem`` pin straight from its
-root, so the alignment cannot be given at that corner. At ff_n40C_1v95 the
-top would need 2.14 ns between its root and the pin. An offset that remains
-moves the block's side of every ``clk_mem`` port by that amount. A late
-block clock takes it from the neighbour's time for the block's outputs, and
-an early one from the hold margin at the neighbour. The view constraints of
-section 8 count every port delay from the mean arrival at their corner, so
-they hold only with this alignment. The insertion at ss_100C_1v60 (5.16 ns on
-run S10) misses its limit of 4.0 ns and stays open; the skew across regions
-(0.485 ns) meets its limit of 0.6 ns.
+The block's registers are clocked ahead of the neighbour's at both corners,
+so the top delays the ``clk_mem`` pin by 0.56 ns at ss_100C_1v60 and by
+2.64 ns at ff_n40C_1v95 to align them. The two figures differ, so one delay
+aligns only one corner. An offset that remains moves the block's side of
+every ``clk_mem`` port by that amount. A late block clock takes it from the
+neighbour's time for the block's outputs, and an early one from the hold
+margin at the neighbour. The view constraints of section 8 count every port
+delay from the mean arrival at their corner, so they hold only with this
+alignment. The latest ``clk_mem`` sink comes 3.69 ns after the pin at
+ss_100C_1v60 (3.88 ns with 5% of on-chip variation, against the 4.0 ns
+limit) and 1.30 ns at ff_n40C_1v95, and the late arrivals spread by
+0.494 ns at ss against the 0.6 ns skew limit.
 
 3 Clocks and Resets
 ===================
@@ -222,9 +223,9 @@ pins, which the met5 straps cross. The static drop must stay within 2% on
 each rail, and the grid is sized to take about half of it, which leaves the
 rest to the rails and vias below (specification, section 13.9).
 
-Power and IR-drop figures are given in section 5.1 from sign-off run S10.
+Power and IR-drop figures are given in section 5.1 from sign-off run S11.
 
-5.1 Figures of run S10
+5.1 Figures of run S11
 ----------------------
 
 The figures of the sign-off run are listed below.
@@ -232,8 +233,8 @@ The figures of the sign-off run are listed below.
 ============================== =================
 Figure                         Value
 ============================== =================
-Workload power                 193.2 mW (SRAMs 122.1 mW), an estimate
-VDD current at 1.8 V           107.3 mA, an estimate
+Workload power                 194.6 mW (SRAMs 122.1 mW), an estimate
+VDD current at 1.8 V           108.1 mA, an estimate
 Static IR drop, worst rail     3.25 mV (0.18%), an estimate
 Share of the 2% limit          9%
 ============================== =================
@@ -292,7 +293,7 @@ block has one test mode, shift, and the tester drives it as follows:
 
 Every flop except the first stage of each synchronizer is a mux-D scan flop
 in one of the eight chains. On run F14 seven chains hold 1,211 flops and one
-holds 1,212, and runs S7 to S10 stitch them the same way. Chain 0 also passes the ``pclk``, ``rck_flash`` and
+holds 1,212, and runs S7 to S11 stitch them the same way. Chain 0 also passes the ``pclk``, ``rck_flash`` and
 ``rck_ram`` roots behind four lockup latches (``sky130_fd_sc_hd__dlxtn``),
 and every chain starts and ends in the ``clk_mem`` root, so each scan output
 carries a ``clk_mem`` register. The shift budgets count from the mean
@@ -371,7 +372,7 @@ The following has not been checked:
 * No router and no DRC deck has read the LEF or the GDS at a top level. The
   met5 obstructions of section 6 were seen in an abstract written from the
   final database of run F14, and no other part of it was examined. The
-  views of run S10 were built by ``make signoff`` and not read back.
+  views of run S11 were built by ``make signoff`` and not read back.
 * The timing model counts its arcs from its clock pins, so it cannot carry
   a ``set_max_delay -ignore_clock_latency`` bound and loses every exception
   to inner pins. On the views of run R7 the model showed up to 1.9 ns more
