@@ -583,29 +583,81 @@ advances the pointer, and the second is held in reserve.
 
 ``clk_mem`` enters at the north edge in the middle of the AHB pins and passes
 its scan root mux (``u_clocks.u_mux_mem``), which the tree stage sizes up to
-``sky130_fd_sc_hd__mux2_8`` so that it drives the first segments itself. The
-trunk is a spine of placed ``sky130_fd_sc_hd__clkbuf_16`` buffers down the
-logic column, with a station level with each group of taps and at most
-1,200 um from the last. Each buffer stage costs about 0.3 ns at the slow
-corner, more than a segment of wire, so each station drives the next segment
-and its near taps itself. A branch longer than a third of a segment has a
-head buffer beside its station, and near taps share a fan buffer where they
-and the next segment together exceed a segment of wire. Where several gates
-hang on one buffer, every gate but the nearest gets a tap buffer beside it,
-so that each tap holds exactly one gate. The free-running branch has two
-taps, one beside the ports gate and one at the south edge for the FIFO flag
-synchronizers. The trunk wires use a non-default rule of double width and
-double spacing.
+``sky130_fd_sc_hd__mux2_8``. The mux drives one head buffer for each tap,
+nine ``sky130_fd_sc_hd__clkbuf_16`` placed beside it, so that its own net is
+short and light. Each head buffer drives one branch straight to its tap. A
+branch longer than 1,700 um would get a repeater at its middle. In the
+floorplan of section 10 the branches are 480 to 1,674 um (bank 1's), and
+none has one: with a repeater, bank 1 was the slowest region on the
+estimate and set the target of the tap balance for all (run F30). Each of
+the seven gated
+taps holds exactly one gate. The free branch, which the requirement does not
+gate, has two taps without a gate, each a ``clkbuf_8`` tap buffer (one
+beside the ports gate, one at the south edge for the FIFO flag
+synchronizers).
 
-Each unit settles in the logic column between its SRAMs and its pins, so
-after placement each gate moves to the middle of the box around the clock
-pins that it drives, which shortens the longest way below it. The bank gates
-thus stand where the bank registers in the logic column and the SRAM clock
-pins at both edges of the bank column balance. The tree builder builds only
-below the taps, with leaves of at most 40 registers within 200 um, at most
-600 um between tree cells, and a sink slew aim of 0.22 ns at the slow
-corner. After the trees are built, delay cells in front of the faster taps
-raise every region's mean arrival to that of the slowest.
+Below each tap, the tree is built by the tree stage's own script from the
+sink positions, in three kinds of cells, all ``clkbuf_16``:
+
+========= ==================================================================
+Level     Rule
+========= ==================================================================
+leaf      at most 24 sinks within a 160 um box, an SRAM clock pin counted
+          as 4 sinks, placed at the middle of its sinks
+mid       at most 8 buffers of the level below, placed at the middle of
+          them, repeated upward until at most 4 buffers remain
+root      the last 4 or fewer buffers, placed beside the gate; a tree of 4
+          leaves or fewer has its leaves driven by the gate
+========= ==================================================================
+
+A group of sinks is split in two at the median of the longer side of its
+box, in proportion to the number of leaves that it needs, until every group
+fits a leaf. Dense areas thus give leaves of equal size, and a lone sink far
+out gets a small leaf of its own. Leaves and mids are grouped upward in the
+same way into groups of equal count. The trees of run F23 are listed below.
+
+========== ======= ====== ==== ===== =====
+Region     Sinks   Leaves Mids Roots Depth
+========== ======= ====== ==== ===== =====
+ports      2,025   89     12   2     3
+cache      2,229   119    15   2     3
+bank0      138     13     0    2     2
+bank1      138     14     0    2     2
+wbuf       4,169   206    26   4     3
+ramseq     71      13     0    2     2
+flashseq   61      4      0    0     1
+free       169     14     0    2     2
+free_south 66      9      0    2     2
+========== ======= ====== ==== ===== =====
+
+The tree builder's own trees had five levels below the cache and
+write-buffer gates (runs S7 to S10), and none of its settings bounded the
+depth (run F22), which is why the trees are built by script.
+
+Delay cells in front of the faster gates then raise every region's mean
+arrival to that of the slowest. The trees are not balanced further at this
+stage. Delay cells in front of early mids, placed on the estimate, ended
+up carrying the latest sinks once extracted (run F28), since the estimate
+errs by about 0.1 ns either way from one buffer to the next. The spread is
+instead evened out after routing, on the extracted wires (section 13.5). The ``rck_ram``,
+``rck_flash``, ``pclk`` and ``scan_clk`` trees below their root muxes are
+left to the tree builder.
+
+Every ``clk_mem`` net above the leaves is marked as a clock net and routed
+on met3 to met5 only. The trunk, the gate outputs and the nets of the roots
+get a non-default rule of minimum width and double spacing. Double width is
+not used, because it adds plate capacitance where the wire's resistance
+costs less than 0.02 ns a stage. The spaced rule on the mid nets as well
+left 4 to 12 gcells full at the mouths of the channels beside the small
+SRAMs (runs F23 to F25), where the clock nets pushed data wires down to
+met1. The leaf nets keep the default rule and layers.
+
+The tree stage builds and balances the trees with every layer's capacitance
+raised at the slow corner by the factor of section 13.5, since sign-off
+extracts that corner with the kit's maximum rules and the placement estimate
+otherwise reads the tree 0.7 ns early. The fast corner keeps the estimate as
+it is. Timing repair after the tree reads the platform's values again, so
+that the model changes the clock and nothing else.
 
 Placement regions are not used. Boxes that gathered the ports, cache and
 write-buffer cells during global placement kept those registers within 350
@@ -613,11 +665,11 @@ to 650 um, but the cells stayed at the boxes' density and global routing
 overflowed by 2,913 tracks (run F11). Bank registers held in the write
 channels left the bank trees no room for leaf buffers (run F1).
 
-The SRAM clock pins of a region lie at both ends of their macros, up to
-700 um from the region's flops. Buffers of their own beside the gate, whose
-trees were built first, let the trees of the flops be built compact, but the
-tree builder then balanced the flops against the slowest SRAM branch, and
-the banks came out later (runs F10 to F12), so each region keeps one tree.
+Each unit settles in the logic column between its SRAMs and its pins, so
+after placement each gate moves to the middle of the box around the clock
+pins that it drives. The bank gates thus stand where the bank registers in
+the logic column and the SRAM clock pins at both edges of the bank column
+balance.
 
 Each gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``xip_clock_gate``, with
 its test enable on ``scan_en``. The taps and their sinks are listed below.
@@ -677,21 +729,31 @@ setup and hold at both corners without exception.
 7.3 Clock budgets
 -----------------
 
-The clock tree is planned to the budgets below at the slow corner. Section 13
-derives them.
+The clock tree is planned to the budgets below at the slow corner, which
+section 13.5 derives stage by stage.
 
 =================================================== =========== ===========
 Quantity                                            Plan        Limit
 =================================================== =========== ===========
-clk_mem port to tap                                 1.5 ns
-tap to leaf                                         2.0 ns
-clk_mem insertion                                   3.5 ns      4.0 ns
+clk_mem port to gate output                         1.6 ns
+gate output to the latest sink                      1.6 ns
+clk_mem latest sink, tree stage estimate            3.3 ns      3.7 ns
+clk_mem insertion, extracted, with 5% variation     3.7 ns      4.0 ns
 clk_mem skew across all regions                     0.4 ns      0.6 ns
 skew among the ports, free, ramseq and flashseq     0.15 ns
 port registers from the mean arrival                0.3 ns      0.3 ns
 port registers with macros from the mean arrival    0.5 ns      0.5 ns
 rck_ram and rck_flash skew                          0.2 ns      0.5 ns
+clock-pin slew at tt, every flop and SRAM clock pin 0.12 ns     0.15 ns
 =================================================== =========== ===========
+
+The insertion limit holds at the slow corner with on-chip variation, so the
+latest late arrival is counted with 5% added. A skew is the spread of the
+late arrivals at one corner, as the trees are balanced. On-chip variation
+acts on the paths between regions in sign-off's timing checks, which derate
+every path by 5% each way; the skew with that variation (latest late
+arrival plus 5% less earliest early arrival less 5%, less the variation
+shared up to the root mux) is reported beside it for information.
 
 The top delivers the neighbor's clock 3.8 ns after its root and balances the
 block's ``clk_mem`` port so that the mean arrival at the block's registers
@@ -839,7 +901,7 @@ side; the scan ports keep none. In ``func`` the scan ports carry nothing and
 are budgeted at 5 ns each way against ``clk_mem``.
 
 In shift mode ``scan_clk`` reaches all four roots, and the ``clk_mem`` root is
-about 4 ns deeper than the others. Delay cells in front of the scan input of
+about 1 to 3 ns deeper than the others at ss. Delay cells in front of the scan input of
 the ``pclk``, ``rck_ram`` and ``rck_flash`` root muxes bring the mean shift
 arrival of each root to that of ``clk_mem``: they are sized on placement
 estimates when the tree is built and corrected on the extracted wires before
@@ -930,7 +992,7 @@ Figure             Value
 Core               2391.54 x 1781.60 um (4.261 mm\ :sup:`2`)
 Die                2416.38 x 1808.80 um (4.371 mm\ :sup:`2`)
 Aspect ratio       1.34 (core)
-Row utilization    56.3% at the start of placement, 57.9% on the final layout (cells and taps, run S10)
+Row utilization    56.3% at the start of placement, 58.1% on the final layout (cells and taps, run S11)
 ================== ==============================================
 
 The first floorplan (runs P1 to S4) stood the small SRAMs in pairs at the
@@ -1020,12 +1082,21 @@ assertions are active in every run. Its runs are listed below.
        just before it (pseudo-LRU never chooses the most recently used way)
 
 The gate enable check runs the ordering and resets_mem runs in a second top
-that also reads the busy flops and regional gate enables of section 7.2, so
-it is kept out of the sign-off runs. After 32 cycles with no AHB or APB
-transfer and both chip selects high, every busy flop and every enable must
-be 0. In every cycle in which work reaches a region (a read request,
-lookup, write, fill request, drain, invalidation or port response), that
-region's gate must be enabled.
+that also reads the busy flops and regional gate enables of section 7.2.
+Sign-off's mutant run builds its benches on a flattened netlist, in which
+those names do not exist, so the check runs in CI on its own. In every
+cycle from the 32nd with no AHB or APB transfer and both chip selects high,
+every busy flop and every enable must be 0. In every cycle in which work
+reaches a region (a read request, lookup, write, fill request, drain,
+invalidation, ``CTRL.CACHE_INV`` or port response, and a line write into a
+bank), that region's gate must be enabled. It fails on the cache busy flop
+held set (sign-off's mutant 21), which no output shows.
+
+Mutant 24 of sign-off's mutant run, the data port's retry response taken
+out of ``response_any``, changes no output as long as the AHB master keeps
+``HREADY`` equal to the port's ``HREADYOUT`` in its data phase, which every
+bench master does. The equivalence checker gave no answer on it, and a
+formal proof on a reduced model with that rule passes (run M2).
 
 The workload run prints the three figures below, which the locked limits
 hold as goals.
@@ -1154,45 +1225,92 @@ budget, so the constraint is 13.5 ns at the 4.0 ns insertion limit.
 13.5 Insertion and skew
 -----------------------
 
-The plan allows about 1.5 ns from the port to each tap and about 2.0 ns below
-it, for 3.5 ns of insertion against the 4.0 ns limit. The skew target of
-0.4 ns leaves 0.2 ns of the 0.6 ns limit. The rck trees are kept within
-150 um of their pins and aimed at 0.2 ns against the 0.5 ns limit, because a
-target of 0.3 ns would use the whole window of their port registers.
+The trees of the 55% floorplan up to run S10 put the latest register 5.16 ns
+after the port at ss_100C_1v60, while the tree stage, on placement
+estimates, read 4.40 ns for the same path. On S10's final layout the two
+readings differ in the cell delays, not in the wires: every wire on the path
+costs 0.003 to 0.03 ns either way, but each net's capacitance is larger in
+the extraction, so every driver is slower. The ratio of extracted to
+estimated wire capacitance over the ``clk_mem`` nets of S10 is listed below.
 
-As built on the 55% floorplan (run S10, extracted final layout), the trunk
-reaches the gates in 2.2 to 3.7 ns at ss_100C_1v60, delay cells included, and
-the trees below them add 1.1 to 3.0 ns. The latest register is at 5.16 ns
-against the 4.0 ns limit (1.81 ns at ff_n40C_1v95), and the mean arrival at
-the registers is 4.78 ns at ss and 1.67 ns at ff. Insertion stays open. On
-the path to the cache's latest register the input and root mux take 0.70 ns,
-three trunk stages 1.50 ns, the gate 0.45 ns and five levels of
-``clkbuf_16`` below it 2.55 ns, each stage 0.36 to 0.62 ns at ss (run S7,
-the same tree). The tree stage balances the taps on placement estimates,
-which read the insertion about 0.8 ns lower than the extracted wires, so
-the margin that the stage sees is not there at sign-off. The corridor
-floorplan had 5.55 ns (run R7). Larger tree leaves (a 300 um cluster
-diameter, run F22) gave 485 leaf buffers instead of 497 and took 0.03 ns
-off the cache region, so the diameter does not set the depth.
+============================== ====== ============= =============
+Nets                           Count  ss / estimate ff / estimate
+============================== ====== ============= =============
+leaf nets                      446    1.30          1.00
+tree nets, default rule        83     1.34          1.04
+tree nets, tree builder's rule 28     1.15          0.91
+trunk nets, double width       25     1.51          1.15
+============================== ====== ============= =============
 
-The skew across the regions is 0.485 ns at ss against 0.6 ns (0.169 ns at
-ff). Without a correction after routing it was 0.615 ns (run S7), with bank
-SRAM clock pins up to 0.6 ns before the cache's latest registers. The first
-func ECO round therefore reads every ``clk_mem`` register and SRAM clock pin
-on the extracted wires, and a pin that arrives more than 0.5 ns before the
-latest one gets clock buffers of drive 4 or more, held to the tree stage's
-0.22 ns sink slew, that bring it within 0.35 ns of it; the latest pin is not
-touched, so insertion does not grow. In run S10 seven bank SRAM clock pins
-got one cell each. The read paths that those pins launch had
-1.0 ns or more of setup slack. The rck trees have 0.08 and 0.03 ns of skew
-at ss, 97.4% of the ``clk_mem`` flops are behind a regional gate, and the
-taps that hold port registers lie within 0.29 ns of one another at ss.
+The estimate thus matches the fast extraction (minimum rules) and reads the
+slow one (maximum rules) 30% light. Layers are not the cause: the nets above
+the leaves lie mostly on met3 and met4 in S10. The double-width trunk has the
+largest ratio, since its plate capacitance grows with the width. The tree
+stage therefore raises every layer's capacitance by 1.30 at the slow corner,
+and the trunk and tree nets get minimum width with double spacing (section
+7.1). The aim is that the tree stage's latest arrival lies within 0.15 ns of
+the extracted one on the same layout.
+
+The path to the latest sink at ss is budgeted below. Stage delays of a
+``clkbuf_16`` are taken from S10's extraction, about 0.30 ns plus 1.1 ns per
+pF of load: 0.42 ns for a leaf of 24 sinks and 0.53 ns for a buffer that
+drives 0.2 pF of wire and pins.
+
+===================================================== =========
+Stage                                                 ss
+===================================================== =========
+port to root mux input, wire                          0.06 ns
+root mux ``mux2_8``, nine head buffers beside it      0.45 ns
+head buffer and branch of up to 1,700 um              0.55 ns
+gate ``sdlclkp_4`` with up to four roots beside it    0.48 ns
+root, driving up to 8 mids                            0.53 ns
+mid, driving up to 8 leaves                           0.53 ns
+leaf, driving up to 24 sinks                          0.42 ns
+wires on the way                                      0.10 ns
+latest sink of the slowest region                     3.10 ns
+spread within a region, half                          0.15 ns
+routing and ECO                                       0.30 ns
+===================================================== =========
+
+That is about 3.3 ns on the tree stage's estimate and 3.5 ns extracted, or
+3.7 ns with 5% of on-chip variation, against the 4.0 ns limit. The banks'
+branches are the longest, but their trees are two levels deep, a level less
+than the largest regions. A layout is taken to detailed routing only when
+the tree stage predicts 3.7 ns or less. The input and root mux took 0.70 ns
+in S10 because the mux drove a 700 um spine of double-width wire (0.17 pF);
+with the head buffers beside it, its load falls to about 0.07 pF.
+
+The skew target of 0.4 ns leaves 0.2 ns of the 0.6 ns limit. Within a
+region, leaves of equal size and mids of equal fanout keep the spread near
+0.2 to 0.3 ns. The first func ECO round reads every ``clk_mem`` register
+and SRAM clock pin on the extracted wires. A gate or tree buffer whose every
+sink arrives more than 0.5 ns before the latest sink gets delay cells in
+front of it, from the gates down, until its latest sink comes within
+0.35 ns of the latest one. A single pin still before that window then gets
+clock buffers of drive 4 or more, held to the tree stage's 0.22 ns sink
+slew. The latest pin is not touched, so insertion does not grow. The rck
+trees are kept within 150 um of their pins and aimed at 0.2 ns against the
+0.5 ns limit, because a target of 0.3 ns would use the whole window of their
+port registers.
+
+As built (run S11, extracted final layout), the tree stage predicted the
+latest sink at 3.55 ns at ss and the extraction has it at 3.69 ns (3.88 ns
+with 5% of variation); every region lies within 0.15 ns of its prediction.
+On the path to that sink the port wire and root mux take 0.54 ns, the head
+buffer and its 1,366 um branch 0.64 ns, the gate 0.51 ns, and the root, mid
+and leaf below it 0.72, 0.81 and 0.47 ns. The mid drives eight leaves spread
+over the cache region and is the slowest stage. The late arrivals of
+``clk_mem`` spread by 0.494 ns at ss and 0.175 ns at ff. Counted with 5% of
+variation (latest late arrival plus 5% less earliest early arrival less
+5%), the skew is 1.025 ns at ss, which is also sign-off's ``clock_skew``
+figure (0.794 ns in run S10). The first ECO round delayed 20 subtrees
+(both bank gates, a bank root and 17 leaves) and three single pins.
 
 13.6 Gate enable path
 ---------------------
 
-A gate sits at its tap, about 1.5 ns from the port, and the busy flops that
-launch its enable sit at leaves about 3.5 ns from the port. The enable thus
+A gate sits at its tap, about 1.1 ns from the port, and the busy flops that
+launch its enable sit at leaves about 3.1 ns from the port. The enable thus
 loses about 2 ns of the 10 ns cycle. After the uncertainty and the gate's own
 setup it keeps about 7 ns, of which about 6.3 ns remain for logic and wire.
 This holds only with at most two logic levels and about 1 mm of wire, which
@@ -1201,10 +1319,11 @@ is why the enables are flat ORs of registered busy flops.
 13.7 Gated fraction and cell count
 ----------------------------------
 
-The planned flop counts of section 7.1 add up to about 12,170, of which 300
-are on the free branch. About 97% of the ``clk_mem`` flops are behind a
-regional gate, against the 90% required. The unit estimates add up to about
-39,000 synthesized cells and about 49,000 placed. Each write-buffer entry is
+The flop counts of section 7.1 add up to 9,042 ``clk_mem`` flops, of which 235
+are on the free branch, so 97.4% of them are behind a regional gate, against
+the 90% required. The plan's unit estimates (about 12,170 flops, 39,000
+synthesized cells and 49,000 placed) were set before synthesis, and section
+11 gives the synthesized size. Each write-buffer entry is
 about 190 cells, so the range of ``WB_ENTRIES`` moves the count by only about
 8,000 cells, and section 11 applies.
 
@@ -1254,7 +1373,7 @@ tracks across it for the wiring between the ports and the units below them.
 The west edge has 964 um beside bank 0 clear of the SRAM pins for 83 pins.
 
 The starting utilization is the cell area of the scan netlist with its taps
-over all rows at the start of placement: 56.3% (runs S7 to S10). Over the rows
+over all rows at the start of placement: 56.3% (runs S7 to S11). Over the rows
 outside the soft blockages of the channels (0.878 of 1.075 mm\ :sup:`2` on
 run F14's layout) it is about 69%.
 
@@ -1325,9 +1444,21 @@ F14's layout, without the clock delay that earlier layouts gave those
 registers). Registering the decode one cycle later, or a shorter tree, would
 remove the weakness.
 
-The ``clk_mem`` insertion misses its limit of 4.0 ns at ss_100C_1v60
-(section 13.5). The extracted layout puts the tree about 0.8 ns later than
-the placement estimates that the tree stage balances on.
+The ``clk_mem`` insertion meets its limit with 0.12 ns to spare at
+ss_100C_1v60 once 5% of variation is counted (3.88 ns, section 13.5). The
+tree stage's estimate reads each region within 0.15 ns of the extraction,
+but the banks, with their long root nets, read about 0.1 ns heavy and the
+dense regions about 0.15 ns light, so the first ECO round must delay the
+bank subtrees on the extracted wires.
+
+The skew limit is read as the spread of the late arrivals at one corner
+(section 7.3). Counted as latest late arrival with 5% of variation less
+earliest early arrival with 5% less, as sign-off's ``clock_skew`` figure
+counts it, the skew is 1.025 ns at ss, against 0.6 ns. The paths between
+regions carry that variation in sign-off's timing checks, which pass.
+
+The clock-pin slew at tt is 139.8 ps against 150 ps (run S11), less margin
+than the tree builder's trees had (120.8 ps, run S10).
 
 Nets into SRAM inputs at the core edge and beside the channels have no row
 for an antenna diode. met5 is obstructed over those edges, so that no wire
@@ -1343,7 +1474,7 @@ check the minimum area of a hole enclosed by metal: run S5 had one such hole
 in met4 and run S7 one in met3. A stage after the antenna stage therefore
 lists every hole under the kit's minimum hole area on met1 to met5 with the
 net whose wires enclose it, closes it with a patch of that net, and reads
-the result again; the layouts of runs S8 to S10 had none.
+the result again; the layouts of runs S8 to S11 had none.
 
 16 RTL Freeze
 =============
@@ -1381,9 +1512,17 @@ After the release, a stage that closes metal holes under the minimum hole
 area and a clock balance in the first ECO round (section 13.5) removed the
 DRC marker and the skew miss; no RTL changed. The clean-checkout
 ``make signoff`` of commit ``fd4fb9c`` (run S10) ended ``SIGNOFF PASS`` with
-29 checks passed, and the project's clock report misses only the
-``clk_mem`` insertion limit (5.16 ns against 4.0 ns at ss_100C_1v60), which
-stands in ``signoff/pending``. No new release is declared while it is open.
+29 checks passed, and the project's clock report missed only the
+``clk_mem`` insertion limit (5.16 ns against 4.0 ns at ss_100C_1v60).
+
+The clock structure of section 7.1 (head buffers, trees built by script,
+the slow-corner wire model and the subtree balance after routing) then
+brought the insertion to 3.69 ns, 3.88 ns with 5% of variation; no RTL
+changed. The clean-checkout ``make signoff`` of commit ``3b891a9`` (run S11)
+ended ``SIGNOFF PASS`` with 29 checks passed and every project check passed,
+and ``signoff/pending`` is empty. Release 1.1 is declared on commit ``3b891a9``:
+``signoff run --release`` on the build of run S11 ended ``SIGNOFF PASS``
+with 30 checks passed.
 
 17 Hand-off Views
 =================
