@@ -331,7 +331,9 @@ The ``clk_mem`` structure of specification section 7.1 (head buffers beside
 the root mux, trees built by script below the gates, spaced clock wires on
 the upper layers and the slow-corner wire model) was reviewed against the
 hand-off sheet before its first flow run (run F23), by a reviewer who had
-no part in it and read only the requirements and the specification. The
+no part in it and read only the requirements and the specification. Two
+trials of the tree stage in a scratch build folder, which debugged the
+tree script, came before the findings. The
 reviewer recomputed the stage budget of section 13.5 from the slow Liberty
 and worked the floorplan's gate places through it. The findings are listed
 below.

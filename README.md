@@ -55,7 +55,7 @@ capacitances raised to what sign-off's slow extraction reads, so that its
 prediction (3.546 ns) lies within 0.15 ns of the extracted layout in every
 region. The first ECO round evens out early subtrees on the extracted wires.
 The record is `runs/F23_scripted_trees.rst`, and the structure was reviewed
-before its first run (`doc/design_review.rst`, section 3).
+before its first flow run (`doc/design_review.rst`, section 3).
 
 Open points that are not misses (specification, section 15):
 
