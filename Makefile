@@ -28,6 +28,7 @@ include flow/scan.mk
 include model/model.mk
 include flow/cts.mk
 include flow/route.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -114,7 +115,8 @@ proof-mutant24:
 # The whole sign-off run on the final layout, then the project's own checks:
 # scan shift on the routed netlist, the four-state reset check, the clock
 # tree table from the extracted views at both corners and the floorplan and
-# scan targets on the final DEF.
+# scan targets on the final DEF. ECO 1 is then built on that layout and
+# signed off with the same checks (eco/eco.mk).
 .PHONY: signoff
 
 # Every step runs, and the target fails at the end if any of them failed.
@@ -131,6 +133,7 @@ signoff: final views
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF) || failed="$$failed floorplan"; \
+	$(MAKE) eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
