@@ -193,7 +193,8 @@ cycle.
 
 A port holds a data phase in wait states in the following cases:
 
-* a read missed in the cache, and waits for its line fill;
+* a read missed in the cache, and waits for its line fill, and for a new
+  fill when ``CTRL.CACHE_INV`` left that fill's line invalid (section 7.3);
 * a read matched a write-buffer entry that does not cover it alone
   (section 4.5), and waits for the matching entries to drain;
 * a write found fewer than four free write-buffer entries, or another port
@@ -294,13 +295,17 @@ write to the bytes of a read that waits for  free: old or new bytes, never a mix
 the entries of its line                      written transfer. The read does not wait for
                                              the write's entry
 write to a line while its entry drains       accepted. A new entry is allocated for it
-read of a line whose fill is in progress     read waits for the fill, then hits
+read of a line whose fill is in progress     read waits for the fill, then hits, unless
+                                             ``CTRL.CACHE_INV`` reaches the cache during
+                                             the fill (section 7.3)
 write to a line whose fill is in progress    accepted. The fill completes, and reads of
                                              the line see the write
-two misses to the same line                  one fill. The second read hits after it
+two misses to the same line                  one fill. The second read hits after it,
+                                             with the exception of the row above
 misses to RAM and flash in the same set      both fills proceed. Each takes a different way
 region write during traffic                  section 4.4
-cache invalidate during a fill               lines of that fill may stay valid
+cache invalidate during a fill               the line of that fill stays invalid
+                                             (section 7.3)
 ============================================ =================================================
 
 5 HyperRAM PHY Port
@@ -496,9 +501,82 @@ Bits    Field              Meaning
 17      FLASH_BUSY         flash sequencer in a transaction or with work queued
 ======= ================== ===================================================
 
-A write of 1 to ``CTRL.CACHE_INV`` invalidates every cache line in one cycle.
-Lines of a fill that is in progress may be valid afterwards, so software
-invalidates only while ``FLASH_BUSY`` is 0.
+A write of 1 to ``CTRL.CACHE_INV`` invalidates every cache line of both
+devices. Software writes it after it has changed device content behind the
+cache, and every read whose address phase follows the write's ``PREADY`` then
+returns the device's new content. No status has to be polled, and the write
+may be made while either device is filling a line.
+
+The write crosses from ``pclk`` to ``clk_mem`` in the handshake of section
+7.1. The register file raises its acknowledge at the 4th or 5th ``clk_mem`` edge
+after the ``pclk`` edge at which the request rises, the synchronizer deciding
+which (two synchronizer stages and one register, section 4.2 of the design
+specification). The request rises
+at the edge that samples the setup phase, unless the acknowledge of the
+previous access has not yet fallen. The ``clk_mem``
+cycle that begins at that edge is called cycle *I* below. The invalidation
+takes effect at the edge that ends cycle *I*, and ``PREADY`` follows at
+least two ``pclk`` cycles later. The rule is given in the table below for
+every case that can meet it. A fill *starts* in the cycle of the miss that
+sends the engine to its device, and *sets its line valid* in the cycle in
+which it writes the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - line valid before cycle *I*
+     - invalid from the end of cycle *I*
+   * - fill of either engine that starts in cycle *I* or earlier and has not
+       set its line valid before cycle *I*
+     - the fill completes and writes its data and tag, but its line stays
+       invalid
+   * - fill that sets its line valid in cycle *I*
+     - the line is invalid from the end of cycle *I*
+   * - fill that starts in cycle *I* + 1 or later
+     - unaffected, its line becomes valid
+   * - lookup that compares its tag in cycle *I* or earlier (address phase
+       in cycle *I* - 2 or earlier when the lookup is not delayed)
+     - may hit the old line and return the old data
+   * - lookup that compares its tag after cycle *I*, which includes every
+       read whose address phase is in cycle *I* - 1 or later
+     - never hits a line that was valid, or whose fill started, before the
+       end of cycle *I*
+   * - read waiting for a fill whose line stays invalid
+     - looks up again when that fill ends and is then served as any read of
+       its line. A miss starts a new fill, and the read returns the content
+       that the device holds when that fill reads it
+   * - drain invalidation (section 4.5 of the specification) that clears
+       valid bits in cycle *I*
+     - both take effect. The drain's line is invalid and the drain
+       completes
+   * - a second write of ``CTRL.CACHE_INV`` during the same fill
+     - the fill's line stays invalid, as for one write
+   * - ``rst_mem_n`` during the handshake
+     - every line is invalid and every fill is abandoned. The APB write ends
+       as section 2.3 gives, with ``PSLVERR`` = 1 unless its ``PREADY`` was
+       already high
+   * - ``rst_apb_n`` during the handshake
+     - the invalidation takes place exactly once, as above, or not at all.
+       Software that saw no ``PREADY`` writes ``CTRL.CACHE_INV`` again
+
+Reads from other ports that are in flight around the write are ordered
+freely against it, within the rows above. Every read whose address phase
+follows the write's ``PREADY`` has its address phase after cycle *I*, and so
+returns new content. A fill whose line stays invalid still writes its data
+into the way that it reserved, and the way is free again once the fill ends.
+
+Each write that lands in a fill adds that fill's time to the wait of every
+read that waits for it. Software must leave at least 1 us between two writes of ``CTRL.CACHE_INV``,
+which is longer than a fill of either device at any ``LATENCY`` and
+``DUMMY``. Writes that follow more closely can hold such a read, and
+with it the write buffer's drains, for as long as they go on.
+
+Release 1.1 lacks the second row. There, a fill that is in progress in cycle
+*I* sets its line valid with the data that it fetched, and the write is safe
+only while both sequencers are idle. Release 1.2 implements the table above.
 
 7.4 Capture FIFOs
 -----------------

@@ -302,7 +302,35 @@ that does not belong to it:
   ``fill_wake`` is pulsed.
 
 A HyperRAM fill is active, as seen by the write buffer, from its miss until
-its tag and valid bit are written.
+its tag is written.
+
+From release 1.2 each fill engine has a stale flag, which marks a fill that
+was running, or started, when ``CTRL.CACHE_INV`` reached the cache. Its next
+state is
+
+``stale_next = cache_inv | (stale & busy)``
+
+where ``cache_inv`` is the one-cycle pulse from the register file and
+``busy`` is the engine's registered state away from idle in the same cycle.
+An engine accepts a miss only in a cycle in which it is idle, and never in
+its tag-write cycle, so the flag clears at the edge that starts a fill unless
+the pulse is in that same cycle. The tag write of a fill with the flag set
+writes the tag but leaves the valid flop clear. The pulse clears every valid
+flop at the edge that ends its cycle, and this clear wins over a tag write's
+set at the same edge. A fill ends at its tag write whether or not it sets
+the valid flop: ``fill_wake`` is pulsed, the write buffer sees the HyperRAM
+fill end, and the waiting reads look up again and are served as any read of
+the line. Interface specification section 7.3 gives the outcome of every
+case.
+
+The pulse comes from the register file, which serves the APB write in
+``clk_mem``. The APB shim's request passes a two-stage synchronizer on the
+free branch and one more flop there (``busy_sync``), which also opens the
+ports and cache regions (section 7.2). The register file's acknowledge and
+``cache_inv`` flops load at the next edge. ``cache_inv`` is therefore high
+for exactly one cycle, which begins at the fourth or fifth ``clk_mem`` edge
+after the request rises. The acknowledge returns through a two-stage
+``pclk`` synchronizer, and ``PREADY`` is registered after it.
 
 4.3 Write-buffer entries
 ------------------------
@@ -347,7 +375,9 @@ No drain starts while a released read is outstanding. A fill of its line
 therefore never runs beside a drain of that line, as case 1 of section 14
 requires, and the line that the fill writes stays valid until the read has
 hit it. A read is released only when its recorded entry is freed, with no
-other drain in progress, so the hold lasts for one lookup or one fill.
+other drain in progress, so the hold lasts for one lookup or one fill, and
+one more fill for each write of ``CTRL.CACHE_INV`` that leaves the read's
+fill invalid (section 4.2).
 
 A drain is not held back by writes to its line. A write in the allocate
 stage (section 2.3) lands at the start edge, before the first staging read.
@@ -406,7 +436,7 @@ or earlier, may see either value, as the interface specification, section
 
 A port that receives RETRY waits for ``retry_wake`` and then looks up again.
 ``retry_wake`` is the OR of ``fill_wake`` (a fill of either device has written
-its tag and valid bit) and ``free_wake`` (an entry was freed). The port
+its tag) and ``free_wake`` (an entry was freed). The port
 records any wake pulse from the cycle of its grant up to the RETRY response,
 and in that case looks up again at once. Without this, a fill or drain that
 ends between the decision and the response would leave the read waiting for a
@@ -426,8 +456,8 @@ The longest wait of a read while other ports write its line in every cycle
 is counted from the read's address phase (cycle 0) to the cycle in which
 ``HREADYOUT`` = 1 ends its data phase. It holds with no other read in
 progress, no entry of another line in the write buffer, ``RAM_TIMING.LATENCY``
-= L, the reset levels of ``RAM_FIFO_LEVEL`` and any PHY timing that the
-interface specification, section 5.4, allows. The data phase ends in cycle 130 + 4L at the latest, which is cycle
+= L, the reset levels of ``RAM_FIFO_LEVEL``, no write of ``CTRL.CACHE_INV`` during the wait, and any
+PHY timing that the interface specification, section 5.4, allows. The data phase ends in cycle 130 + 4L at the latest, which is cycle
 178 at the reset latency of 12. In that time the HyperRAM sees at most two
 line reads and two line writes. The longest case is a first lookup that
 misses, a second lookup after that fill that finds a draining entry and the
@@ -474,6 +504,14 @@ steps are listed below.
    * - ``fill_wake``, request, lookup, hit, ``HREADYOUT`` = 1
      - 5
      - 130 + 4L
+
+Each write of ``CTRL.CACHE_INV`` that lands in a fill that the read waits
+for adds one lookup and one fill (35 + L cycles) and one line read to the
+bound. Writes that follow each other more closely than a fill time can hold
+a read, and with it every drain, for as long as they go on, so software
+leaves at least 1 us (100 cycles) between them, which is longer than a fill
+of either device at the largest ``LATENCY`` and ``DUMMY`` of 31 (interface
+specification, section 7.3).
 
 The strobe timing is the latest that section 5.4 of the interface
 specification allows. The last strobe edge comes at most 8 cycles after the
@@ -1403,8 +1441,8 @@ design follows in each case is given below.
      - A drain that starts before a fill's tag write invalidates nothing, and
        the fill then leaves a stale line valid.
      - A drain does not start while a HyperRAM fill of either cache line
-       that it covers is active, from the miss until the fill's tag and
-       valid bit are written.
+       that it covers is active, from the miss until the fill's tag is
+       written.
    * - 2
      - The collision bypass of the plan had no source for the unwritten
        bytes of a partial-word write.
@@ -1432,8 +1470,12 @@ fetch is issued for a line that has an entry.
 15 Known Weaknesses
 ===================
 
-After ``CTRL.CACHE_INV``, lines of a fill in progress can be valid. Software
-invalidates only while the flash sequencer is idle.
+In release 1.1, lines of a fill in progress could be valid after
+``CTRL.CACHE_INV``, so the write was safe only while both sequencers were
+idle. ECO 1 (release 1.2) leaves such lines invalid (section 4.2). Each
+write of ``CTRL.CACHE_INV`` that lands in a fill costs every read that waits
+for it one more fill, and writes closer than 1 us apart can hold such reads
+and the drains without bound (section 4.7).
 
 The address-phase decode of the AHB ports (window compare, ``HRESP`` and the
 read start) runs in the cycle the address arrives. The 4.5 ns input budget
