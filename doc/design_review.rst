@@ -432,3 +432,111 @@ below.
      - Added to section 7.3 (150 ps at tt at every flop and SRAM clock pin).
      - Sign-off clock-pin slew.
      - fixed
+
+4 ECO 1 Review
+==============
+
+The rule of interface specification section 7.3 for ``CTRL.CACHE_INV``
+during a line fill, and the stale flag of specification section 4.2 that
+implements it, were reviewed before the RTL patch was committed and before
+any bench or layout run, by a reviewer who had no part in the change and
+read only the requirements and the specification with the new rule. A
+draft of the patch existed in a scratch copy and was not shown. The
+reviewer worked each cycle of a fill of each engine, reads waiting on a
+fill, two fills at once, drain invalidations, a second write, both resets
+during the handshake and lookups in flight through the rule, and stopped
+with four serious findings. Twenty further cases passed. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - ``CTRL.CACHE_INV`` in the cycle of a fill's tag write. The flag is
+       set in that cycle but read only from the next, so the tag write sets
+       the valid flop at the edge at which the pulse clears it. Neither
+       document said which wins, and if the set wins the fault of release
+       1.1 returns.
+     - serious
+     - Specification 4.2 states that the clear wins. The RTL's next state
+       of a valid flop already applies the clear after the set, so the
+       patch is unchanged.
+     - ``cache_inv_fill``: cycle *I* in every cycle of a fill of each
+       engine, the tag-write cycle included. Pipeline model with
+       ``INV_STALE``.
+     - passed
+   * - E2
+     - Interface 4.6 still said that the lines of a fill may stay valid
+       after ``CTRL.CACHE_INV``, two more of its rows were no longer true,
+       and specification 15 still listed the weakness with a different
+       restriction (flash idle against both idle).
+     - serious
+     - The three rows of 4.6 now point to section 7.3, and section 15
+       states the release 1.1 restriction once (both sequencers idle).
+     - ``cache_inv_fill`` fails on the release 1.1 RTL and passes on the
+       patched RTL (run E7).
+     - passed
+   * - E3
+     - The flag was not tied to its fill. Read with "busy" as section 7.2
+       uses it, a fill whose miss follows cycle *I*, or one that starts
+       just after a stale fill, keeps the flag and leaves its line
+       invalid, fill after fill.
+     - serious
+     - Specification 4.2 gives the next state in registered terms:
+       ``stale_next = cache_inv | (stale & busy)`` with ``busy`` the
+       engine's state in the current cycle. An engine takes a miss only
+       while idle and never in its tag-write cycle, so the flag clears at
+       the edge that starts a fill. The patch already does this.
+     - ``cache_inv_fill`` counts device reads: a line whose fill starts
+       after cycle *I* is read once and then hits. Pipeline model.
+     - passed
+   * - E4
+     - Each write that lands in a fill costs every read waiting on it one
+       more fill, beyond the bound of specification 4.7 (225 against 178
+       cycles at L = 12). Writes closer than a fill time hold such a read,
+       and with it every drain, without bound.
+     - serious
+     - The cost is inherent in the rule. Interface 3.4 lists the wait,
+       7.3 asks software for 1 us between writes, specification 4.4 and
+       4.7 give the increment, and section 15 lists the weakness.
+     - Not covered by a test. ``cache_inv_fill`` keeps its writes 1 us
+       apart.
+     - open, documented
+   * - E5
+     - Specification 4.2, 4.7 and 14 ended a fill when its "tag and valid
+       bit" are written, which a stale fill never does.
+     - minor
+     - A fill ends at its tag write, whether or not it sets the valid flop.
+     - ``cache_inv_fill``: every read that waited on a stale fill of either
+       engine completes.
+     - passed
+   * - E6
+     - The rows for lookups in flight gave no outcome for a lookup delayed
+       by arbitration, and the row for a waiting read was wrong for a
+       HyperRAM read that the write buffer forwards after the fill.
+     - minor
+     - The rows are keyed on the cycle of the tag compare, and a waiting
+       read is served as any read of its line after the fill.
+     - Not covered by a test.
+     - wording only
+   * - E7
+     - The edge count of cycle *I* and the ``PREADY`` delay could not be
+       derived from the documents, and the ``rst_mem_n`` row left out the
+       exception of interface 2.3.
+     - minor
+     - Specification 4.2 describes the path from the APB shim to the
+       valid flops. The ``rst_mem_n`` row cites section 2.3.
+     - ``cache_inv_fill`` places cycle *I* by the 4th or 5th edge rule and
+       sweeps both. The count itself is not measured.
+     - passed
+
+The bench of the ECO also measured a read miss at 46 cycles on the HyperRAM
+(``LATENCY`` 12) and 50 on the flash (``DUMMY`` 16), where interface 3.3 said
+about 23 plus the latency. Section 3.3 now gives 34 plus the latency.

@@ -180,10 +180,13 @@ read, forwarded from write buffer   5          newest match covers every byte re
 posted write                        1          write buffer has four free entries
 write ERROR                         2          section 4.3
 read ERROR                          2          section 4.3
-read miss                           about 23 + latency   device idle
+read miss, HyperRAM                 34 + L     device idle, L = ``LATENCY``
+read miss, flash                    34 + D     device idle, D = ``DUMMY``
 =================================== ========== ===========================
 
-The read-hit latency is 4 against the specification's limit of 5. Three
+The read-miss counts are those of the bench's PHY models at the reset
+values, within a cycle. The read-hit latency is 4 against the
+specification's limit of 5. Three
 ports together reach at most 0.75 read hits a cycle, because each port has one
 transfer outstanding. The block accepts one read lookup and one write every
 cycle.
