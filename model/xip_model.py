@@ -104,6 +104,7 @@ class World:
         self.tags = [[None] * WAYS for _ in range(SETS)]
         self.lines = [[None] * WAYS for _ in range(SETS)]
         self.plru = [0] * SETS
+        self.fills = {}
         self.entries = []
         self.fifo_sticky = 0
 
@@ -146,6 +147,7 @@ class World:
 
     def cache_read(self, device, line):
         index = (line // LINE_BYTES) % SETS
+        self._end_fills(device, index)
         tag = (device, line >> 12)
         for way in range(WAYS):
             if self.tags[index][way] == tag:
@@ -168,11 +170,44 @@ class World:
     def cache_invalidate_all(self):
         self.tags = [[None] * WAYS for _ in range(SETS)]
         self.lines = [[None] * WAYS for _ in range(SETS)]
+        for fill in self.fills.values():
+            fill["stale"] = True
+
+    # line fills
+    def begin_fill(self, device, address):
+        line = address & ~(LINE_BYTES - 1)
+        index = (line // LINE_BYTES) % SETS
+        self._end_fills(device, index)
+        way = self._victim(index)
+        self.tags[index][way] = None
+        self.lines[index][way] = None
+        data = bytes(self.device_byte(device, line + k) for k in range(LINE_BYTES))
+        self.fills[device] = {"line": line, "index": index, "way": way, "data": data, "stale": False}
+
+    def end_fill(self, device):
+        fill = self.fills.pop(device, None)
+        if fill is None:
+            return
+        index, way = fill["index"], fill["way"]
+        if not fill["stale"]:
+            self.tags[index][way] = (device, fill["line"] >> 12)
+            self.lines[index][way] = fill["data"]
+        self._touch(index, way)
+
+    # A tag write may come at any time, so an access first ends the fills
+    # that it could wait for (its device's engine) or take a way from (its
+    # set). A drain waits for a RAM fill of either of its lines.
+    def _end_fills(self, device=None, index=None, wb_line=None):
+        for other, fill in list(self.fills.items()):
+            if (other == device or fill["index"] == index
+                    or (other == RAM and fill["line"] // WB_LINE_BYTES == wb_line)):
+                self.end_fill(other)
 
     # write buffer
     def drain_oldest(self):
         entry = self.entries.pop(0)
         base = entry["line"] * WB_LINE_BYTES
+        self._end_fills(wb_line=entry["line"])
         for k in range(WB_LINE_BYTES):
             if entry["mask"] >> k & 1:
                 self.ram[base + k] = entry["data"][k]
@@ -182,6 +217,7 @@ class World:
     def begin_drain(self):
         for entry in self.entries:
             if not entry["draining"]:
+                self._end_fills(wb_line=entry["line"])
                 entry["draining"] = True
                 base = entry["line"] * WB_LINE_BYTES
                 for half in (0, LINE_BYTES):
@@ -354,6 +390,14 @@ class XipModel:
     def begin_drain(self):
         for world in self.worlds:
             world.begin_drain()
+
+    def begin_fill(self, device, address):
+        for world in self.worlds:
+            world.begin_fill(device, address % DEVICE_BYTES)
+
+    def end_fill(self, device):
+        for world in self.worlds:
+            world.end_fill(device)
 
     # single transfers
     def ahb_read(self, port, haddr, size):

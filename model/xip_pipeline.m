@@ -13,6 +13,12 @@
 -- Each switch is true in the checked model, and make turns one off at a
 -- time.
 
+-- In a round, software changes the device content behind the cache and
+-- then writes CTRL.CACHE_INV, which may reach the cache in any later cycle
+-- and again before the round is over. To keep the run within five minutes,
+-- the change is made in a cycle with no other input and an empty write
+-- buffer, and port 1 posts no write until the round is over.
+
 const
   LINES:        2;
   PARTS:        2;
@@ -26,6 +32,7 @@ const
   KEEP_WAKE:    true;
   CLEAR_FIRST:  true;
   OLDER_ONLY:   true;
+  INV_STALE:    true;
 
 type
   Line:   0..LINES-1;
@@ -36,9 +43,13 @@ type
   Age:    1..ENTRIES;
   Frees:  0..ENTRIES+1;
 
+  -- cur: the newest completed write of its word (or the reset value)
+  -- ok[p]: port p may return this copy for its pending read
+  -- old: read from the device before its content changed
   Value: record
     cur:    boolean;
     ok:     array [Port] of boolean;
+    old:    boolean;
   end;
 
   Block:  array [Part] of Value;
@@ -59,6 +70,12 @@ type
   FillState:  enum { F_IDLE, F_REQ, F_WORD0, F_BEATS, F_WORD1, F_TAG };
   DrainState: enum { D_IDLE, D_STAGE, D_DEVICE };
 
+  -- C_LOADED       every copy holds the device content
+  -- C_CHANGED      changed behind the cache, not yet invalidated
+  -- C_INVALIDATED  CACHE_INV has reached the cache since the change, and
+  --                copies from before it are left
+  Content:    enum { C_LOADED, C_CHANGED, C_INVALIDATED };
+
   PortRec: record
     stage:     Stage;
     line:      Line;
@@ -66,6 +83,7 @@ type
     woken:     boolean;
     tag_read:  array [Way] of Line;
     way_good:  array [Way] of boolean;
+    way_old:   array [Way] of boolean;
     hit_way:   Way;
     fwd_entry: Entry;
     good:      boolean;
@@ -119,6 +137,7 @@ var
   fill_line:   Line;
   fill_way:    Way;
   fill_buffer: Block;
+  fill_stale:  boolean;
 
   drain_state: DrainState;
   drain_entry: Entry;
@@ -128,6 +147,8 @@ var
 
   fill_wake:   boolean;
   free_wake:   boolean;
+
+  content:     Content;
 
 -- ----------------------------------------------------------------------------
 --  Data copies
@@ -227,6 +248,7 @@ begin
   port[p].woken := false;
   undefine port[p].tag_read;
   undefine port[p].way_good;
+  undefine port[p].way_old;
   undefine port[p].hit_way;
   undefine port[p].fwd_entry;
   undefine port[p].good;
@@ -305,6 +327,32 @@ begin
   undefine way[w].data;
 end;
 
+function OldLeft(): boolean;
+begin
+  for v: Way do
+    for r: Part do
+      if !isundefined(way[v].data[r].cur) & way[v].data[r].old then
+        return true;
+      endif;
+    end;
+  end;
+  if fill_state = F_WORD0 | fill_state = F_BEATS | fill_state = F_WORD1 then
+    for r: Part do
+      if !isundefined(fill_buffer[r].cur) & fill_buffer[r].old then
+        return true;
+      endif;
+    end;
+  endif;
+  for p: Port do
+    for v: Way do
+      if !isundefined(port[p].way_old[v]) & port[p].way_old[v] then
+        return true;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
 procedure Deliver(p: Port; good: boolean);
 begin
   if !good then
@@ -327,6 +375,7 @@ begin
   for l: Line do
     for q: Part do
       device[l][q].cur := true;
+      device[l][q].old := false;
       for p: Port do
         device[l][q].ok[p] := false;
       end;
@@ -353,6 +402,7 @@ begin
   undefine fill_line;
   undefine fill_way;
   undefine fill_buffer;
+  fill_stale := false;
   drain_state := D_IDLE;
   undefine drain_entry;
   undefine drain_data;
@@ -360,6 +410,7 @@ begin
   undefine inval_line;
   fill_wake := false;
   free_wake := false;
+  content := C_LOADED;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -368,16 +419,24 @@ end;
 
 -- Inputs of the cycle: read0 (0 none, else the word of a fetch of line 0),
 -- act1 (0 none, 1-4 read, 5-8 write), event (0 none, 1 a group of four
--- fill beats ready in the FIFO, 2 drain write done). The device read is
--- taken at the first group, and the second group may come any cycle later.
-ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
+-- fill beats ready in the FIFO, 2 drain write done) and soft (the next
+-- software step, the content change in C_LOADED and CACHE_INV reaching the
+-- cache otherwise). The device read is taken at the first group, and the
+-- second group may come any cycle later.
+ruleset read0: 0..PARTS; act1: 0..8; event: 0..2; soft: boolean do
   rule "cycle"
     (read0 != 0 -> port[0].stage = S_IDLE)
     & (act1 != 0 -> (port[1].stage = S_IDLE & !held))
     & (event = 1 -> (fill_state = F_REQ | fill_state = F_BEATS))
     & (event = 2 -> (drain_state = D_DEVICE & !entry[drain_entry].drained))
+    & (act1 >= 5 -> content = C_LOADED)
+    & ((soft & content = C_LOADED)
+       -> (read0 = 0 & act1 = 0 & event = 0 & !held & !stage1.valid & !stage2.valid & Used() = 0))
   ==>
   var wake:        boolean;
+  var old:         boolean;
+  var inval:       boolean;
+  var change:      boolean;
   var next_fill:   boolean;
   var next_free:   boolean;
   var tag_write:   boolean;
@@ -404,6 +463,8 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
   var active_line: Line;
   begin
     wake := fill_wake | free_wake;
+    inval := soft & content != C_LOADED;
+    change := soft & content = C_LOADED;
     fill_active := fill_state != F_IDLE;
     if fill_active then
       active_line := fill_line;
@@ -534,10 +595,14 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
             if way[v].valid & !isundefined(port[p].tag_read[v]) & port[p].tag_read[v] = l then
               found := true;
               port[p].good := port[p].way_good[v];
+              old := port[p].way_old[v];
               lru := v;
             endif;
           end;
           if found then
+            if content = C_INVALIDATED & old then
+              error "lookup after CACHE_INV hits data older than the invalidation";
+            endif;
             port[p].stage := S_HIT;
           else
             port[p].stage := S_RETRY;
@@ -549,6 +614,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
         endif;
         undefine port[p].tag_read;
         undefine port[p].way_good;
+        undefine port[p].way_old;
       endif;
     end;
 
@@ -575,9 +641,11 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
         endif;
         if isundefined(way[v].data[port[grant].part].cur) then
           port[grant].way_good[v] := false;
+          port[grant].way_old[v] := false;
         else
           port[grant].way_good[v] := way[v].data_line[port[grant].part] = port[grant].line
                                      & way[v].data[port[grant].part].ok[grant];
+          port[grant].way_old[v] := way[v].data[port[grant].part].old;
         endif;
       end;
       port[grant].stage := S_DECIDE;
@@ -585,10 +653,15 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
       rr := (grant + 1) % PORTS;
     endif;
 
-    -- Fill engine
+    -- Fill engine. A stale fill leaves its way invalid, and its tag and
+    -- data are dropped because an invalid way is never read.
     if fill_state = F_TAG then
-      way[fill_way].tag := fill_line;
-      way[fill_way].valid := true;
+      if INV_STALE & fill_stale then
+        ClearWay(fill_way);
+      else
+        way[fill_way].tag := fill_line;
+        way[fill_way].valid := true;
+      endif;
       lru := fill_way;
       fill_state := F_IDLE;
       undefine fill_line;
@@ -728,6 +801,7 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
       new1.line := stage1.line;
       new1.part := stage1.part;
       new1.data.cur := true;
+      new1.data.old := false;
       for p: Port do
         new1.data.ok[p] := Pending(p) & port[p].line = stage1.line & port[p].part = stage1.part;
       end;
@@ -756,6 +830,46 @@ ruleset read0: 0..PARTS; act1: 0..8; event: 0..2 do
       ClearStage(stage1);
     endif;
 
+    -- CACHE_INV clears every valid bit at the edge that ends its cycle,
+    -- after the tag write of this cycle. A way being filled is not valid
+    -- and keeps its words.
+    if inval then
+      for v: Way do
+        if way[v].valid then
+          way[v].valid := false;
+          ClearWay(v);
+        endif;
+      end;
+      content := C_INVALIDATED;
+    endif;
+
+    -- Stale flag, held while the engine is busy in this cycle
+    fill_stale := INV_STALE & (inval | (fill_stale & fill_active));
+
+    -- Content change behind the cache
+    if change then
+      for v: Way do
+        for r: Part do
+          if !isundefined(way[v].data[r].cur) then
+            way[v].data[r].old := true;
+          endif;
+        end;
+      end;
+      if fill_state = F_WORD0 | fill_state = F_BEATS | fill_state = F_WORD1 then
+        for r: Part do
+          if !isundefined(fill_buffer[r].cur) then
+            fill_buffer[r].old := true;
+          endif;
+        end;
+      endif;
+      content := C_CHANGED;
+    endif;
+
+    -- Round over once no copy from before the change is left
+    if content = C_INVALIDATED & !fill_stale & !OldLeft() then
+      content := C_LOADED;
+    endif;
+
     fill_wake := next_fill;
     free_wake := next_free;
   end;
@@ -780,6 +894,10 @@ invariant "data: a valid line with no entry is current"
     (way[w].valid & !LineMatch(way[w].tag) & !(stage2.valid & stage2.line = way[w].tag))
     -> forall q: Part do way[w].data_line[q] = way[w].tag & way[w].data[q].cur end
   end;
+
+-- A lookup whose tag compare comes after the cycle in which CACHE_INV
+-- reached the cache never hits data that the device held before its
+-- content change. This is checked at the compare, in the rule above.
 
 -- A stalled read waits for the entries that its line had at the stall, at
 -- most ENTRIES, and no drain starts after them until it is served.

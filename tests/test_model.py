@@ -74,6 +74,10 @@ def run_step(model, step, where):
         model.drain()
     elif kind == "begin_drain":
         model.begin_drain()
+    elif kind == "begin_fill":
+        model.begin_fill(DEVICES[step["device"]], number(step["address"]))
+    elif kind == "end_fill":
+        model.end_fill(DEVICES[step["device"]])
     elif kind == "reset":
         model.reset()
     elif kind == "device":
