@@ -145,7 +145,9 @@ CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
 # The bench, its coverage and the mutants run first, because they find a
-# fault of the RTL ahead of the layout. The gate enable check reads inside
+# fault of the RTL ahead of the layout. ECO 1 follows release 1.1's layout
+# with its own lock, design and bench checks on the patched copy, its gate
+# enable check, its layout and its proof (eco/eco.mk). The gate enable check reads inside
 # the design, which sign-off's mutant run cannot build, so it runs here on
 # its own. The layout is then built through
 # routing and finishing, and its checks run on the final DEF, the placed DEF
@@ -160,6 +162,7 @@ ci:
 	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)
 	$(timed) $(MAKE) early
 	$(timed) $(MAKE) equiv-routed
+	$(timed) $(MAKE) eco1-ci
 	cat $(CI_TIMES)
 
 # ----------------------------------------------------------------------------

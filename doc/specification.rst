@@ -1647,3 +1647,93 @@ from the final layout and the views' SPEF, and the limits of section 7.3
 stand beside them.
 
 .. include:: clock_table.rst
+
+18 ECO 1
+========
+
+ECO 1 makes release 1.2 from the routed layout of release 1.1. It implements
+the rule of interface specification section 7.3 with the stale flags of
+section 4.2, and changes nothing else. The RTL, scripts and sign-off
+configuration of release 1.1 stay as they are, so ``make`` still rebuilds
+that layout, and ECO 1 is a set of stages on its final database
+(``eco/eco.mk``).
+
+18.1 Change
+-----------
+
+The change is two patches, applied by ``make`` to a copy of the project in
+``build/eco1/src``. The RTL patch (``eco/eco1_rtl.patch``) adds the two stale
+flags to ``xip_cache`` and gates the valid set of the tag write with the
+owner's flag, in 12 changed lines. The bench patch (``eco/eco1_tb.patch``)
+adds the ``cache_inv_fill`` run of section 12.1 and lists it with the other
+runs. The copy is synthesized by the flow's own synthesis step, and its
+netlist is the reference of every equivalence check of the ECO.
+
+18.2 Edit list and targets
+--------------------------
+
+Synthesis restructures the whole cache for a change of one signal, so the
+two synthesized netlists cannot be compared gate by gate (64,915 cells for
+release 1.1, 65,423 for the copy). ``eco/derive.py`` compares instead the
+netlist of release 1.1's final layout with the copy's netlist by simulation
+signatures, register by register, with registers and SRAM outputs matched by
+name and scan held off. It finds the registers whose next state differs,
+and the net of the old netlist that, replaced by a function of the new
+registers, makes them all equal. The gates of that function are taken from
+the copy's netlist down to nets that the old netlist already has. The edit
+list is then checked on fresh random patterns against every register and
+output. The result for ECO 1 is listed below.
+
+====================================== ==========================================
+Item                                   Edit list
+====================================== ==========================================
+new registers                          ``u_cache.fill_stale_q[0]``, ``[1]``
+registers with a changed next state    246 of the 1,024 valid flops seen in the
+                                       patterns, all behind one signal
+rectified signal                       tag write into the valid flops
+cells added                            2 registers, 1 ``and2b_4``, 1 ``a22o_1``,
+                                       2 ``a21o_1``
+cells removed or resized               none
+pins moved                             17 valid-bit gates to the gated tag write
+nets whose pins change                 about 25
+check on fresh patterns                15,185 endpoints, 0 mismatches
+====================================== ==========================================
+
+The targets of the ECO's sign-off configuration follow from the edit list
+and the layout rules of section 18.3. The edit list adds 6 cells, and the
+layout may add one buffer for each of the 7 inputs of its gates that come
+from existing nets, so at most 13 cells are added. None is removed, resized
+or moved. The router reroutes each net whose pins change (at most 30, the
+edit list's 25 and the buffers' own) and may move neighbours to clear
+spacing, so at most ten rerouted nets are allowed for each, which is 300
+nets or 0.5% of the design's nets. Random patterns exercise only a
+quarter of the valid flops, so the edit list is no proof. Sign-off's
+equivalence check of the final netlist against the copy's netlist, and the
+copy's own proof of its routed netlist against the patched RTL, settle it.
+
+18.3 Layout
+-----------
+
+``eco/layout.tcl`` reads release 1.1's final database and applies the edit
+list. A new register takes the scan twin of its master, the clock net of a
+register that shares its clock in the copy's netlist (its reference), a
+place beside that register and a place in its scan chain just ahead of it.
+Every other cell keeps its master, place and wires. A new gate takes the
+nearest run of fill and decap cells that is wide enough near the centre of
+its nets, its output net counted three times, and each of its inputs takes
+the copy of its signal, through buffers or pairs of inverters, whose driver
+lies nearest. A second pass moves a gate whose nets then centre more than
+20 um away. An input that still lies more than 40 um from its driver is fed
+through a new ``buf_2`` beside the driver, so that no existing net gains a
+long wire and its slew stays as release 1.1 left it. Last, every new cell
+takes size 2 when the nets it drives span more than 60 um of half
+perimeter, and size 4 beyond 150 um, because at ss a size 1 output reaches
+the 1 ns slew limit within about 150 um. These rules came from trial runs
+of the layout stage (runs E3 to E6), in which the stale flags' outputs and
+two existing nets that gained loads broke the slew limit. The nets whose
+pins changed are routed again, and the base flow's antenna, hole and
+finishing stages follow, so the sites that the new cells leave free are
+filled again. The sign-off configuration ``signoff/sunchales_xip_eco1.toml``
+holds the layout of release 1.1 frozen in ports, pins, outline, clock tree
+and placement, and lists the two new registers as the only changes to the
+clock tree.

@@ -19,6 +19,16 @@ ECO1_SYNTH   := $(ECO1_BUILD)/synth/$(TOP).v
 # far from its first site.
 export ECO1_MOVE_UM := 20
 
+# A new cell takes size 2 when the nets it drives span more than
+# ECO1_SIZE2_UM of half perimeter, and size 4 beyond ECO1_SIZE4_UM.
+export ECO1_SIZE2_UM := 60
+export ECO1_SIZE4_UM := 150
+
+# A new gate's input that lies farther than ECO1_TAP_UM from the driver of
+# its net is fed through a new ECO1_TAP_BUFFER beside that driver.
+export ECO1_TAP_UM     := 40
+export ECO1_TAP_BUFFER := sky130_fd_sc_hd__buf_2
+
 # ----------------------------------------------------------------------------
 #  Patched copy
 # ----------------------------------------------------------------------------
@@ -214,3 +224,16 @@ eco1-scan-shift: $(ECO1_FINAL_DB)
 eco1-equiv: $(ECO1_FINAL_DB) $(ECO1_SYNTH)
 	$(MAKE) -C $(ECO1_SRC) equiv-routed BUILD=$(ECO1_BUILD) FINAL_DB=$(abspath $(ECO1_FINAL_DB)) \
 	  -o $(abspath $(ECO1_FINAL_DB))
+
+# ----------------------------------------------------------------------------
+#  Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-ci
+
+eco1-ci: $(ECO1)/design.json
+	$(timed) signoff run signoff/sunchales_xip_eco1.toml --only lock,design,bench --out $(BUILD)/ci/eco1_bench
+	$(timed) env -C $(ECO1_SRC) BUILD=$(ECO1_BUILD) tb/run.sh verilator gates_ordering gates_resets_mem
+	$(timed) $(MAKE) eco1-final
+	$(timed) $(PYTHON) flow/check_floorplan.py $(ECO1_FINAL_DEF) $(SCAN_DEF)
+	$(timed) $(MAKE) eco1-equiv

@@ -38,6 +38,7 @@ set new_flops  {}
 set removed    {}
 set touched    [dict create]
 set reference_of [dict create]
+set added_taps   {}
 
 proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -45,19 +46,37 @@ proc touch {net} {
     }
 }
 
+# The edit list gives names as the netlist writes them. The database keeps
+# the brackets of synthesized names escaped, as the DEF must, so new names
+# are escaped alike and existing ones are looked up in either form.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
 proc find_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "ECO edit: no instance $name"
     }
     return $inst
 }
 
+proc find_net {name} {
+    set net [$::block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        set net [$::block findNet $name]
+    }
+    return $net
+}
+
 proc eco_net {name} {
-    if {[$::block findNet $name] ne "NULL"} {
+    if {[find_net $name] ne "NULL"} {
         error "ECO edit: net $name exists"
     }
-    odb::dbNet_create $::block $name
+    odb::dbNet_create $::block [db_name $name]
 }
 
 proc eco_cell {name master_name} {
@@ -65,7 +84,7 @@ proc eco_cell {name master_name} {
     if {$master eq "NULL"} {
         error "ECO edit: no master $master_name"
     }
-    lappend ::new_cells [odb::dbInst_create $::block $master $name]
+    lappend ::new_cells [odb::dbInst_create $::block $master [db_name $name]]
 }
 
 # A new register takes the scan twin of its master, the clock net of its
@@ -77,7 +96,7 @@ proc eco_flop {name master_name reference_name} {
     }
     set master [$::db findMaster sky130_fd_sc_hd__s$base]
     set reference [find_inst $reference_name]
-    set flop [odb::dbInst_create $::block $master $name]
+    set flop [odb::dbInst_create $::block $master [db_name $name]]
     foreach pin {CLK SCE SCD} {
         set net [[$reference findITerm $pin] getNet]
         [$flop findITerm $pin] connect $net
@@ -85,12 +104,12 @@ proc eco_flop {name master_name reference_name} {
     }
     lappend ::new_cells $flop
     lappend ::new_flops [list $flop $reference]
-    dict set ::reference_of $name $reference
+    dict set ::reference_of [$flop getName] $reference
 }
 
 proc eco_connect {inst_name pin net_name} {
     set inst [find_inst $inst_name]
-    set net [$::block findNet $net_name]
+    set net [find_net $net_name]
     if {$net eq "NULL"} {
         error "ECO edit: no net $net_name"
     }
@@ -271,15 +290,58 @@ while {[llength $pending] > 0} {
 
 # Each input of a new gate then takes the copy of its signal whose driver
 # lies nearest, where the layout carries the signal through buffers or
-# pairs of inverters. The edit list names the root of such a tree, which
+# pairs of inverters. New registers keep their reference's nets. The edit list names the root of such a tree, which
 # can lie far from the gate.
+# Delay cells are left out, because they hold a path's hold slack.
 proc buffer_like {master} {
-    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} $master]
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} $master]
 }
 proc inverter_like {master} {
     return [regexp {^sky130_fd_sc_hd__(inv|clkinv)_[0-9]+$} $master]
 }
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# The root of a net's tree: up through buffers and pairs of inverters
+proc net_root {net} {
+    while 1 {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[buffer_like $master]} {
+            set net [input_net $cell]
+            continue
+        }
+        if {![inverter_like $master]} {
+            return $net
+        }
+        set above [driver_iterm [input_net $cell]]
+        if {$above eq "" || ![inverter_like [[[$above getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [input_net [$above getInst]]
+    }
+}
+
 proc net_copies {net} {
+    set net [net_root $net]
     set copies [list $net]
     set frontier [list [list $net 0]]
     while {[llength $frontier] > 0} {
@@ -319,6 +381,7 @@ foreach inst $new_cells {
     dict set new_names [$inst getName] 1
 }
 foreach inst $new_cells {
+    if {[dict exists $reference_of [$inst getName]]} continue
     lassign [$inst getLocation] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -358,6 +421,80 @@ foreach inst $new_cells {
     if {abs($x - $target_x) + abs($y - $target_y) <= $::env(ECO1_MOVE_UM) * $dbu} continue
     $inst setPlacementStatus NONE
     place_in_fill $inst $target_x $target_y
+}
+# An input of a new gate that lies more than ECO1_TAP_UM from the driver of
+# its net is fed through a new buffer beside that driver. The existing net
+# then gains one buffer input close to its driver in place of a long wire,
+# so its slew stays where release 1.1 left it.
+set taps 0
+foreach inst $new_cells {
+    if {[dict exists $reference_of [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        if {[string match "eco1_*" [$net getName]] || [string match "*fill_stale*" [$net getName]]} continue
+        set driver [driver_place $net]
+        if {$driver eq ""} continue
+        lassign $driver driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= $::env(ECO1_TAP_UM) * $dbu} continue
+        set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO1_TAP_BUFFER)] eco1_tap_$taps]
+        set tapped [odb::dbNet_create $block eco1_tap_net_$taps]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tapped
+        $iterm disconnect
+        $iterm connect $tapped
+        touch $net
+        touch $tapped
+        place_in_fill $buffer $driver_x $driver_y
+        lappend new_cells $buffer
+        lappend ::added_taps $buffer
+        puts [format "tap    %-40s %-6s through %s from %s" [$inst getName] [[$iterm getMTerm] getName] \
+            [$buffer getName] [$net getName]]
+        incr taps
+    }
+}
+
+# Drive strength from the half perimeter of the nets that a new cell
+# drives: the edit list gives the size that synthesis chose for the
+# synthesized placement, and at ss a size 1 output reaches the 1 ns slew
+# limit within about 150 um. A cell is never made smaller, and it moves to
+# a fill run again if it grows.
+proc driven_length {inst} {
+    set length 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach other [[$iterm getNet] getITerms] {
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set length [expr {max($length, [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])}]
+    }
+    return [expr {double($length) / $::dbu}]
+}
+foreach inst $new_cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} continue
+    set length [driven_length $inst]
+    set want [expr {$length > $::env(ECO1_SIZE4_UM) ? 4 : ($length > $::env(ECO1_SIZE2_UM) ? 2 : 1)}]
+    if {$want <= $size} continue
+    set larger [$db findMaster $family$want]
+    if {$larger eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set centre_x [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    $inst setPlacementStatus NONE
+    $inst swapMaster $larger
+    puts [format "sized  %-40s %s to %s for %.0f um" [$inst getName] $master $family$want $length]
+    place_in_fill $inst $centre_x $y
+}
+
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
 }
 set placed_cells $new_cells
 global_connect

@@ -28,13 +28,13 @@ reason = "ECO 1 adds the two stale flags, which are new sinks of the cache's clo
 #  ECO targets
 # ----------------------------------------------------------------------------
 
-# Derived from the edit list in the specification, section 18.2: two
-# registers and four gates are added, no cell is removed, resized or moved,
-# and about 25 nets change their pins, each of which may make the router
-# reroute up to ten of its neighbours.
+# Derived in the specification, section 18.2: two registers, four gates
+# and at most seven input buffers are added, no cell is removed, resized
+# or moved, and at most 30 nets change their pins, each of which may make
+# the router reroute up to ten of its neighbours.
 [[goal]]
 figure = "cells_added"
-max    = 6
+max    = 13
 
 [[goal]]
 figure = "cells_removed"
@@ -50,7 +50,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 250
+max    = 300
 
 # ----------------------------------------------------------------------------
 #  Modes
