@@ -571,6 +571,11 @@ follows the write's ``PREADY`` has its address phase after cycle *I*, and so
 returns new content. A fill whose line stays invalid still writes its data
 into the way that it reserved, and the way is free again once the fill ends.
 
+Posted writes are not affected by the invalidation, and an entry that
+drains after software changed the same HyperRAM bytes behind the block
+overwrites them. Software that changes HyperRAM content behind the block
+waits for ``STATUS.WB_EMPTY`` first.
+
 Each write that lands in a fill adds that fill's time to the wait of every
 read that waits for it. Software must leave at least 1 us between two writes of ``CTRL.CACHE_INV``,
 which is longer than a fill of either device at any ``LATENCY`` and

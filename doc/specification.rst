@@ -317,7 +317,9 @@ its tag-write cycle, so the flag clears at the edge that starts a fill unless
 the pulse is in that same cycle. The tag write of a fill with the flag set
 writes the tag but leaves the valid flop clear. The pulse clears every valid
 flop at the edge that ends its cycle, and this clear wins over a tag write's
-set at the same edge. A fill ends at its tag write whether or not it sets
+set at the same edge. The pseudo-LRU bits are updated at
+a fill's start, not at its tag write, so a stale fill leaves them as any
+fill does. A fill ends at its tag write whether or not it sets
 the valid flop: ``fill_wake`` is pulsed, the write buffer sees the HyperRAM
 fill end, and the waiting reads look up again and are served as any read of
 the line. Interface specification section 7.3 gives the outcome of every
@@ -1118,6 +1120,15 @@ assertions are active in every run. Its runs are listed below.
        drains and by ``CTRL.CACHE_INV``, four lines of an invalidated set
        kept together, and in every set a miss that spares the line read
        just before it (pseudo-LRU never chooses the most recently used way)
+   * - cache_inv_fill
+     - from release 1.2 (ECO 1): ``CTRL.CACHE_INV`` written with cycle *I*
+       in every cycle of a line fill of each engine, from before the miss
+       to after the tag write, with the line's device content changed
+       before the write. Each word of the read in flight must be old or
+       new, four reads after ``PREADY`` must return new content, and the
+       line must be read from the device again exactly when its fill began
+       at or before cycle *I*. Writes are 1 us apart, and the run prints
+       how many trials landed before, during and after the fill
 
 The gate enable check runs the ordering and resets_mem runs in a second top
 that also reads the busy flops and regional gate enables of section 7.2.
@@ -1175,6 +1186,24 @@ CI. Both are to be run, and each counterexample becomes a case of the
      - the lookup pipeline cycle by cycle with the CAM, the entry table, the
        valid bits and the fill reservation, and only the stalls and retries of
        sections 2 and 4. Checks data, order and deadlock.
+
+The pipeline model also checks the ``CTRL.CACHE_INV`` rule of interface
+specification section 7.3. In a round the device content changes behind
+the cache, and ``CACHE_INV`` then reaches the cache in any later cycle, once
+or more. Every copy read from the device before the change is marked old,
+and a lookup whose tag compare follows the round's first ``CACHE_INV`` must
+not hit an old copy. The fill engine carries the stale flag of section 4.2,
+with ``busy`` taken in the current cycle, and the cut ``INV_STALE`` removes
+it. Without the flag the check fails within ten cycles: a fill reads its
+line, the content changes, ``CACHE_INV`` arrives before the tag write, and
+the waiting read hits the old line (case ``murphi_inv_during_fill``). To
+keep the run within five minutes, the change is made in a cycle with no
+other input and an empty write buffer, and no write is posted during a
+round. A drain therefore never meets ``CACHE_INV`` in the model, and the
+flash engine, the APB handshake and the resets of the rule are not
+modelled. The model checks data only, not the stronger outcome that a line
+whose fill started before cycle *I* stays invalid even with new data, which
+the ``cache_inv_fill`` run checks by its device reads.
 
 12.3 Own scripts
 ----------------
