@@ -1,0 +1,128 @@
+.. ============================================================================
+.. E1_cache_inv_eco.rst    Runs E1 to E8 and S12: ECO 1
+.. ============================================================================
+
+============================
+Runs E1 to E8 and S12: ECO 1
+============================
+
+ECO 1 edits the final layout of release 1.1 (run S11's flow, commit
+``3b891a9``) so that no fill that was running at a write of
+``CTRL.CACHE_INV`` sets its line valid (interface specification, section
+7.3, and specification, section 18). Runs E1 to E8 are runs of the ECO's
+layout stage ``eco/layout.tcl`` on one edit list from ``eco/derive.py``, and
+S12 is the clean-checkout ``make signoff`` of both configurations. A first
+test of the edit procedures with a made-up list of one register and one
+gate, in a scratch folder, came before E1.
+
+1 Bench and model
+=================
+
+The ``cache_inv_fill`` run of the bench patch was run on a copy with the
+bench patch alone, that is on release 1.1's RTL, in Verilator. It failed,
+and its first failing check was::
+
+    CHECK FAILED at cycle 2091: HyperRAM read 2038c0c0 after CACHE_INV returned a000000c, expected a010000c (cycle I at 40 of the fill)
+    verilator  cache_inv_fill   BENCH FAIL     1.6 s
+
+On the patched copy it passes in both simulators (2.1 s in Verilator, 0.9 s
+in the project's simulator), with these trials:
+
+========= ====== ======= ================= =========================== ==================
+Engine    Fill   Trials  Cycle *I* range   PREADY before/during/after  Old data in flight
+========= ====== ======= ================= =========================== ==================
+HyperRAM  46     58      -8 to +49         3 / 46 / 9                  6
+flash     50     62      -8 to +53         3 / 50 / 9                  6
+========= ====== ======= ================= =========================== ==================
+
+On release 1.1's RTL, 12 HyperRAM and 12 flash trials returned stale data
+after ``PREADY``, and 34 and 38 trials kept a line valid that had to be
+fetched again. Every other bench run passes on the patched copy in
+Verilator, and sign-off's design and bench checks pass on it.
+
+The pipeline model with ``INV_STALE`` cut fails in 10 cycles with "lookup
+after CACHE_INV hits data older than the invalidation" (74,231 states in a
+single-thread run, case ``tests/cases/murphi_inv_during_fill.json``). With the
+stale flag it passes: 1,689,988 states and 5,668,462 rules fired in 181 s.
+``make model-variants`` now requires a counterexample from every variant,
+and it was seen to fail on a time-out (``MODEL_LIMIT=0.01``: "messages_FILL_GUARD:
+timed out").
+
+2 Edit list
+===========
+
+``eco/derive.py`` reads release 1.1's routed netlist (62,564 cells) and the
+patched copy's netlist (65,435 cells) in 8.6 s, simulates 16,384 patterns on
+each, and finds 246 valid flops with a changed next state, all in the
+fan-out of the new registers. It rectifies one signal, the tag write into
+the valid flops, and writes::
+
+    cells added {'sky130_fd_sc_hd__and2b_4': 1, 'sky130_fd_sc_hd__a22o_1': 1, 'sky130_fd_sc_hd__a21o_1': 2, 'sky130_fd_sc_hd__dfrtp_1': 2}, removed {}, pins reconnected 39, 25.4 s
+    verify: 16384 patterns, 15185 endpoints compared, 0 mismatches, 0 without a counterpart, 257 changed endpoints exercised
+
+3 Layout runs
+=============
+
+Each run reads release 1.1's final database, applies the edit list, places
+the new cells in fill sites, routes the touched nets and times func (and
+then shift) on the flow's own extraction. The runs are listed below with
+what stopped or failed and the fix that followed.
+
+=== ======================= ============================================ =================================================
+Run Flow setup, ss (ns)     Result                                       Fix for the next run
+=== ======================= ============================================ =================================================
+E1  not reached             stopped writing the chain table: the         lockup latch rows are copied as they are
+                            lockup latch rows have no position
+E2  not reached             stopped: no reference register in the        names compared with their escapes removed
+                            chain table, whose names escape brackets
+E3  +0.110                  complete. The worst path ran through the     nets counted once each at their centre, and a
+                            owner mux (``a22o_1``, slew 0.725 ns) placed  second pass with every new cell placed
+                            300 um from its gate
+E4  +0.075                  sign-off ``--only``: clock_tree changed      new registers listed under ``except``; output
+                            (the two registers); slew 1.017 ns at the    net counted three times
+                            ``a21o_1`` into a stale flag; slack passed
+                            (+0.246 ns)
+E5  +0.107                  slew 1.263 ns at the gated tag write's       each input takes the nearest copy of its
+                            input, which took the tag write at its       signal through buffers and inverter pairs
+                            root and drew it across the cache
+E6  +0.116                  frozen, electrical and slack passed          registers and nets named with escaped
+                            (+0.276 ns), but parasitics failed on 12     brackets as the database keeps them
+                            nets of the new registers: their bracket
+                            names did not match in the DEF
+E7  +0.116                  whole sign-off trial: 29 passed, failed      input buffers beside far drivers, and drive
+                            electrical (the stale flags' outputs 121     strength from the driven length
+                            and 123 fF against 115.4 fF, slew up to
+                            1.592 ns) and record (no row yet)
+E8  +0.096                  frozen, parasitics, electrical and slack     none
+                            pass (+0.253 ns); every project check
+                            passes
+=== ======================= ============================================ =================================================
+
+The first sign-off check on E4 stopped before it ran: sign-off's reader
+refuses the layout tool's database ("incompatible database schema revision
+0.139 > 0.129"), so the ECO's configuration names DEF files, as release
+1.1's does. The check of E6 that found the parasitics fault also reported
+errors in power and IR, because the patched copy was made again while it
+ran. It was stopped and not counted.
+
+Three trials of E8's rules in a scratch folder, read with the flow's slew
+report at 0.8 ns (the ECO's 25% margin under the 1 ns limit), went from 49
+pins over to 5 and then 0. They showed that a copy must be searched from
+the root of its tree, that delay cells hold hold slack and are not buffers,
+and that the new registers keep their reference's scan and clock nets.
+
+E8 adds 12 cells (2 registers, 4 gates and 6 input buffers), sizes up six
+of them (both stale flags to ``sdfrtp_4`` for 474 and 526 um of output net,
+the owner mux to ``a22o_4``, one ``a21o`` to size 2 and two buffers to size
+4) and routes 29 touched nets. Its worst setup path at ss is the write
+buffer's ``w3_entry_q[0]`` at +0.253 ns by sign-off (+0.276 ns in S11), with
+no new cell on it; the router moved neighbours of the touched nets (207
+nets rerouted). The new registers' clock arrives within 4 ps of their
+references at both corners (3.538 against 3.535 ns late at ss for flag 0).
+The project checks on E8's layout: all 8 chains flush, every clock check
+passes with the figures of S11, the floorplan and scan targets pass, the
+equivalence checker proves the routed netlist equal to the patched RTL,
+and the four-state reset check passes.
+
+The stage takes about 40 s, and antenna, holes, finishing and GDS about a
+minute more. The antenna check found no pin and the hole check no hole.
