@@ -237,3 +237,21 @@ eco1-ci: $(ECO1)/design.json
 	$(timed) $(MAKE) eco1-final
 	$(timed) $(PYTHON) flow/check_floorplan.py $(ECO1_FINAL_DEF) $(SCAN_DEF)
 	$(timed) $(MAKE) eco1-equiv
+
+# ----------------------------------------------------------------------------
+#  Clock table of the ECO layout
+# ----------------------------------------------------------------------------
+
+# From release 1.2 on, the hand-off's clock table is that of the ECO layout.
+.PHONY: eco1-clock-table
+
+eco1-clock-table: CLOCK_DB        := $(ECO1_FINAL_DB)
+eco1-clock-table: CLOCK_OUT       := $(ECO1)/clock_table
+eco1-clock-table: CLOCK_SPEF_SLOW := $(ECO1_VIEWS)/$(TOP)_ss_100C_1v60.spef
+eco1-clock-table: CLOCK_SPEF_FAST := $(ECO1_VIEWS)/$(TOP)_ff_n40C_1v95.spef
+
+eco1-clock-table: $(ECO1_FINAL_DB) $(ECO1_VIEWS)/$(TOP).lef
+	$(clock_sessions)
+	-$(PYTHON) flow/clock_report.py $(CLOCK_OUT) --database $(CLOCK_DB) --run "$(CLOCK_RUN)" \
+	  --target "make eco1-clock-table" $(CLOCK_LIMITS)
+	cp $(CLOCK_OUT)/clock_table.rst $(CLOCK_TABLE)
