@@ -20,3 +20,24 @@ sunchales_xip,setup_slack_ns,0.276279
 sunchales_xip,synth_cells,64915
 sunchales_xip,timed_endpoints,45124
 sunchales_xip,wire_length_um,3.69387e+06
+sunchales_xip_eco1,bench_cycles,22489
+sunchales_xip_eco1,bench_fill_stream_cycles,8
+sunchales_xip_eco1,bench_forward_cycles,5
+sunchales_xip_eco1,bench_hit_latency_cycles,4
+sunchales_xip_eco1,bench_read_hits_per_kcycle,750
+sunchales_xip_eco1,bench_read_write_same_cycle,751
+sunchales_xip_eco1,bench_write_accept_cycles,1
+sunchales_xip_eco1,bench_writes_per_kcycle,1000
+sunchales_xip_eco1,cell_area_um2,609678
+sunchales_xip_eco1,core_area_um2,4.26077e+06
+sunchales_xip_eco1,die_area_um2,4.37075e+06
+sunchales_xip_eco1,excepted_endpoints,7880
+sunchales_xip_eco1,exceptions,24
+sunchales_xip_eco1,hold_slack_ns,0.175821
+sunchales_xip_eco1,max_delays_ns,52.5
+sunchales_xip_eco1,period_ns,10
+sunchales_xip_eco1,power_mw,194.648
+sunchales_xip_eco1,setup_slack_ns,0.253372
+sunchales_xip_eco1,synth_cells,65423
+sunchales_xip_eco1,timed_endpoints,45134
+sunchales_xip_eco1,wire_length_um,3.69703e+06
