@@ -481,7 +481,8 @@ listed below.
      - The three rows of 4.6 now point to section 7.3, and section 15
        states the release 1.1 restriction once (both sequencers idle).
      - ``cache_inv_fill`` fails on the release 1.1 RTL and passes on the
-       patched RTL (run E7).
+       patched RTL (``runs/E1_cache_inv_eco.rst``, section 1, and run
+       S12).
      - passed
    * - E3
      - The flag was not tied to its fill. Read with "busy" as section 7.2

@@ -10,8 +10,11 @@ Sunchales-XIP Integration Notes
 ==================
 
 Sunchales-XIP is handed over as one flat hard block, ``sunchales_xip``, in
-sky130hd with 12 SRAMs. Its layout figures are those of the final layout of
-run S11. Release 1.0 (run S7) has the same outline, pins and keep-outs. The outline is listed below, with the origin at the lower left
+sky130hd with 12 SRAMs. The current release is 1.2, release 1.1 with ECO 1
+(specification, section 18), and its layout figures are those of ECO 1's
+final layout in run S12. Releases 1.0 (run S7) and 1.1 (run S11) have the
+same outline, pins and keep-outs, and release 1.2 differs from 1.1 in 12
+cells. The outline is listed below, with the origin at the lower left
 corner of the die.
 
 =============== ============================================================
@@ -99,7 +102,8 @@ arrival comes at the same time.
 The block's mean ``clk_mem`` arrival, counted from its pin midway between
 the early and late arrival of its registers (without SRAMs and gates), is
 taken from the clock table of the specification, section 17.4
-(``doc/clock_table.rst``), which was measured on run S11. Its figures are
+(``doc/clock_table.rst``), which was measured on release 1.2's layout in run
+S12. The figures of release 1.1 (run S11) are the same to 0.01 ns. They are
 listed below.
 
 ============ ===================== ==================
@@ -223,9 +227,10 @@ pins, which the met5 straps cross. The static drop must stay within 2% on
 each rail, and the grid is sized to take about half of it, which leaves the
 rest to the rails and vias below (specification, section 13.9).
 
-Power and IR-drop figures are given in section 5.1 from sign-off run S11.
+Power and IR-drop figures are given in section 5.1 from the sign-off of
+release 1.2 in run S12. Release 1.1's (run S11) differ by under 0.1 mW.
 
-5.1 Figures of run S11
+5.1 Figures of run S12
 ----------------------
 
 The figures of the sign-off run are listed below.
@@ -293,7 +298,9 @@ block has one test mode, shift, and the tester drives it as follows:
 
 Every flop except the first stage of each synchronizer is a mux-D scan flop
 in one of the eight chains. On run F14 seven chains hold 1,211 flops and one
-holds 1,212, and runs S7 to S11 stitch them the same way. Chain 0 also passes the ``pclk``, ``rck_flash`` and
+holds 1,212, and runs S7 to S11 stitch them the same way. In release 1.2 the
+two registers of ECO 1 join chain 3, each ahead of the register beside it,
+so chain 3 holds 1,213 flops. Chain 0 also passes the ``pclk``, ``rck_flash`` and
 ``rck_ram`` roots behind four lockup latches (``sky130_fd_sc_hd__dlxtn``),
 and every chain starts and ends in the ``clk_mem`` root, so each scan output
 carries a ``clk_mem`` register. The shift budgets count from the mean
@@ -315,7 +322,9 @@ In ``func`` the top holds ``scan_mode`` and ``scan_en`` at 0, and
 
 ``make views`` writes the views below from the final layout database into
 the ``views`` folder of the build (``build/views/``), and builds the final
-layout first where it is missing. None of them is committed.
+layout first where it is missing. These are release 1.1's views. The views
+of release 1.2 are the same files, written from ECO 1's final layout by
+``make eco1-views`` into ``build/eco1/views/``. None of them is committed.
 
 ============ ================================== ============================== ===================
 View         File                               Content                        Target
@@ -330,7 +339,7 @@ Parasitics   ``sunchales_xip_CORNER.spef``      max, nominal and min RC        `
 Timing model ``sunchales_xip_CORNER.lib``       ``func`` at each corner        ``make views``
 Constraints  ``sunchales_xip_MODE_CORNER.sdc``  ``func`` and ``shift`` at each ``make views``
                                                 corner
-Clock table  ``doc/clock_table.rst``            arrivals by region             ``make clock_table``
+Clock table  ``doc/clock_table.rst``            arrivals by region             ``make eco1-clock-table``
 ============ ================================== ============================== ===================
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the max,
@@ -364,15 +373,29 @@ driving cell at the clock port, which the timing model leaves out.
 and compares it with the block's own constraints and netlist
 (specification, section 17.3).
 
-9 Items Not Checked
-===================
+9 Release 1.2
+=============
+
+Release 1.2 changes what software must do around ``CTRL.CACHE_INV`` and
+nothing at the pins. A write of 1 to it now leaves invalid every line whose
+fill was in progress, so it may be made while either device fills a line,
+and every read whose address phase follows its ``PREADY`` returns the new
+content (interface specification, section 7.3). Software keeps such writes
+at least 1 us apart, and waits for ``STATUS.WB_EMPTY`` before it changes
+HyperRAM content behind the block. The timing views differ from release
+1.1's by the 12 cells of ECO 1, and the worst setup slack at ss_100C_1v60
+falls from +0.276 ns to +0.253 ns on a write-buffer path inside the block.
+
+10 Items Not Checked
+====================
 
 The following has not been checked:
 
 * No router and no DRC deck has read the LEF or the GDS at a top level. The
   met5 obstructions of section 6 were seen in an abstract written from the
   final database of run F14, and no other part of it was examined. The
-  views of run S11 were built by ``make signoff`` and not read back.
+  views of runs S11 and S12 were built by ``make signoff`` and not read
+  back, and ``make views-check`` has not been run on release 1.2's views.
 * The timing model counts its arcs from its clock pins, so it cannot carry
   a ``set_max_delay -ignore_clock_latency`` bound and loses every exception
   to inner pins. On the views of run R7 the model showed up to 1.9 ns more

@@ -1506,6 +1506,17 @@ write of ``CTRL.CACHE_INV`` that lands in a fill costs every read that waits
 for it one more fill, and writes closer than 1 us apart can hold such reads
 and the drains without bound (section 4.7).
 
+The ``cache_inv_fill`` run sees cycle *I* and the tag write only through the
+pins. It places cycle *I* by the rule of interface section 7.3 and sweeps
+both edges that the synchronizer allows. Its data check catches only
+trials whose fill took the old content, because the content changes before
+the APB write starts, about 10 cycles ahead of cycle *I*. The device-read
+count covers the other trials from the fill's first command beat on, and
+neither check can tell the first six cycles after the miss apart. The run
+does not cover a second write in one fill, the resets during the handshake,
+a drain invalidation in cycle *I*, the instruction port, other ``LATENCY``
+and ``DUMMY`` values, or contention from other traffic.
+
 The address-phase decode of the AHB ports (window compare, ``HRESP`` and the
 read start) runs in the cycle the address arrives. The 4.5 ns input budget
 counts from the mean ``clk_mem`` arrival, and the 5% derates on that
@@ -1594,6 +1605,17 @@ ended ``SIGNOFF PASS`` with 29 checks passed and every project check passed,
 and ``signoff/pending`` is empty. Release 1.1 is declared on commit ``3b891a9``:
 ``signoff run --release`` on the build of run S11 ended ``SIGNOFF PASS``
 with 30 checks passed.
+
+ECO 1 (section 18) then changed ``xip_cache`` by a patch that ``make``
+applies to a copy, and the layout of release 1.1 by edits on its routed
+database, so that no fill that was running at a write of ``CTRL.CACHE_INV``
+sets its line valid. The reason is review finding E2 and the failing run
+``cache_inv_fill`` on release 1.1's RTL. The clean-checkout ``make signoff``
+of commit ``cec1e77`` (run S12) ended ``SIGNOFF PASS`` for both release 1.1
+(29 checks) and ECO 1 (30 checks), with every project check passed.
+Release 1.2 is declared on commit ``cec1e77``: ``signoff run --release`` on
+the ECO's configuration and the build of run S12 ended ``SIGNOFF PASS`` with
+31 checks passed. Release 1.1 stays as it was declared on ``3b891a9``.
 
 17 Hand-off Views
 =================
@@ -1735,7 +1757,10 @@ from existing nets, so at most 13 cells are added. None is removed, resized
 or moved. The router reroutes each net whose pins change (at most 30, the
 edit list's 25 and the buffers' own) and may move neighbours to clear
 spacing, so at most ten rerouted nets are allowed for each, which is 300
-nets or 0.5% of the design's nets. Random patterns exercise only a
+nets or 0.5% of the design's nets. The targets were first set from the
+edit list alone (6 cells and 250 nets) after run E6, and raised to these
+figures when run E7 showed that the new gates need input buffers and
+larger sizes. Random patterns exercise only a
 quarter of the valid flops, so the edit list is no proof. Sign-off's
 equivalence check of the final netlist against the copy's netlist, and the
 copy's own proof of its routed netlist against the patched RTL, settle it.
@@ -1766,3 +1791,16 @@ filled again. The sign-off configuration ``signoff/sunchales_xip_eco1.toml``
 holds the layout of release 1.1 frozen in ports, pins, outline, clock tree
 and placement, and lists the two new registers as the only changes to the
 clock tree.
+
+18.4 Results
+------------
+
+Run S12 built ECO 1 from a clean checkout and signed it off
+(``runs/E1_cache_inv_eco.rst`` compares every check with release 1.1). The
+ECO added 12 cells (two registers, four gates and six input buffers),
+removed, resized and moved none, and rerouted 207 nets, within the targets
+of section 18.2. Every sign-off check and project check passed. The worst
+setup slack at ss_100C_1v60 fell from +0.276 ns to +0.253 ns, on a
+write-buffer path that holds no new cell, and every clock figure of section
+7.3 is unchanged. The new registers are clocked within 4 ps of the
+registers beside them.

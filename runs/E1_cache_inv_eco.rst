@@ -126,3 +126,64 @@ and the four-state reset check passes.
 
 The stage takes about 40 s, and antenna, holes, finishing and GDS about a
 minute more. The antenna check found no pin and the hole check no hole.
+
+4 Run S12
+=========
+
+S12 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+``cec1e77`` with an empty build folder (60.6 minutes). It built release 1.1
+from its RTL and signed it off, then built ECO 1 on that layout and signed
+it off with the project's checks on both layouts. Its last lines were::
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sunchales_xip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    make eco1-signoff: every step passed
+    make signoff: every step passed
+
+The ECO's layout in S12 is that of run E8, cell for cell. The figures of
+release 1.1 (S11, and S12's first half, which repeated them exactly) and of
+ECO 1 (S12) are compared below.
+
+========================================== ===================== =====================
+Check                                      Release 1.1 (S11)     ECO 1 (S12)
+========================================== ===================== =====================
+sign-off verdict                           PASS, 29 checks       PASS, 30 checks
+setup, func, ss / tt / ff (ns)             +0.276/+1.972/+2.439  +0.253/+1.968/+2.437
+hold, func, ss / tt / ff (ns)              +0.619/+0.300/+0.176  +0.619/+0.300/+0.176
+setup, shift, ss / tt / ff (ns)            +0.812/+2.918/+3.616  +0.812/+2.918/+3.616
+hold, shift, ss / tt / ff (ns)             +0.644/+0.323/+0.176  +0.645/+0.323/+0.176
+TNS, every mode and corner                 0                     0
+clk_mem insertion with 5%, ss / ff (ns)    3.876 / 1.360         3.876 / 1.360
+clk_mem skew, ss / ff (ns)                 0.494 / 0.175         0.494 / 0.175
+rck skew, ram / flash, ss (ns)             0.083 / 0.066         0.083 / 0.066
+flops behind a regional gate               8,807 of 9,042, 97.4% 8,809 of 9,044, 97.4%
+gate enables, both corners                 all met               all met
+clock-pin slew, tt (ps)                    139.8                 139.8
+global-route overflow                      0                     not rerun; 0 in the
+                                                                 incremental route
+router violations, DRC deck markers        0, 0                  0, 0
+LVS, antenna                               pass, pass            pass, pass
+static IR, worst rail                      0.18%                 0.18%
+power at the workload (mW)                 194.6                 194.6
+mutants, control mutants                   93.3%, 100%           93.3%, 100%
+coverage, lines / branches                 99.46% / 98.91%       99.46% / 98.91%
+equivalence with its synthesized netlist   pass                  pass (the patched copy's)
+routed netlist against the RTL (own)       EQUIVALENT            EQUIVALENT (patched RTL)
+scan chains                                8 flush, 1,211-1,212  8 flush, 1,211-1,213
+cells placed, registers                    62,552, 9,749         62,565, 9,751
+========================================== ===================== =====================
+
+The ECO's own figures against its targets (specification, section 18.2)
+are cells added 12 (at most 13), removed 0, resized 0 and moved 0 (at most
+0 each), and nets rerouted 207 (at most 300).
+
+The two mutants that survive in release 1.1 survive in ECO 1 under new
+numbers (22 and 25), since the patch moves the mutant list by one line.
+The first holds the cache busy flag set. The gate enable check, which CI
+runs on the patched copy, fails on it there too (the mutation by hand in a
+scratch copy: "CHECK FAILED at cycle 4827: busy flags 00000000100000 after
+32 idle cycles"). The second takes the data port's retry response out, in
+port RTL that the patch does not touch (run M2).
+
+``signoff run signoff/sunchales_xip_eco1.toml --release`` then ran on S12's
+build (section 5).

@@ -72,6 +72,15 @@ F29 0a41def global route n/a      n/a      n/a         2        not run  not rea
 F30 0a41def global route n/a      n/a      n/a         1        not run  not read
 F31 0a41def ECO, final   +0.119   0        +0.182 (ff) 0        0        not read
 S11 0a41def sign-off     +0.276   0        +0.176 (ff) 0        0 (deck) 0.610
+E1  bad63f4 ECO 1, stop  n/a      n/a      n/a         n/a      n/a      not read
+E2  bad63f4 ECO 1, stop  n/a      n/a      n/a         n/a      n/a      not read
+E3  bad63f4 ECO 1, final +0.110   0        +0.182 (ff) n/a      0        not read
+E4  bad63f4 ECO 1, final +0.075   0        +0.182 (ff) n/a      0        not read
+E5  bad63f4 ECO 1, final +0.107   0        +0.182 (ff) n/a      0        not read
+E6  bad63f4 ECO 1, final +0.116   0        +0.182 (ff) n/a      0        not read
+E7  bad63f4 ECO 1, final +0.116   0        +0.182 (ff) n/a      0        not read
+E8  bad63f4 ECO 1, final +0.096   0        +0.182 (ff) n/a      0        not read
+S12 bad63f4 sign-off     +0.253   0        +0.176 (ff) 0        0 (deck) 0.610
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -88,6 +97,14 @@ clean-checkout ``make signoff`` runs (records S5_release_signoff.rst,
 S8_holes_and_skew.rst and F23_scripted_trees.rst); their area is sign-off's
 cell area of the final layout and their DRC count is the deck's.
 
+E1 to E8 are runs of ECO 1's layout stage on release 1.1's final layout;
+their timing is the flow's own extraction, E1 and E2 stopped before
+routing, and the overflow column does not apply, since only the touched
+nets are routed again. S12 is the clean-checkout ``make signoff`` of both
+configurations, and its row gives ECO 1's figures (release 1.1's repeated
+S11's). Their RTL is the patched copy, whose patch first landed in
+``bad63f4``.
+
 The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs P2 and P3), G1_first_global_route.rst (run G1), C1_clock_regions.rst
 (run C1), R1_regions_route.rst (runs R1 and R2), R3_shift_and_ports.rst
@@ -95,8 +112,9 @@ The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
 to F18), S5_release_signoff.rst (runs S5 to S7), S8_holes_and_skew.rst
 (runs F19 to F22 and S8 to S10), F23_scripted_trees.rst (runs F23 to F31
-and S11) and M2_port_retry_mutant.rst (the data-port retry mutant's
-equivalence runs). ``signoff.csv`` holds the figures that run S11 recorded
-(``signoff run --record``). The RTL column names the last commit that changed
+and S11), M2_port_retry_mutant.rst (the data-port retry mutant's
+equivalence runs) and E1_cache_inv_eco.rst (runs E1 to E8 and S12).
+``signoff.csv`` holds the figures that run S12 recorded for both
+configurations (``signoff run --record``). The RTL column names the last commit that changed
 the RTL before the run.
 

@@ -11,109 +11,135 @@ regionally gated `clk_mem` trunk, with the modes `func` and `shift`.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the final layout of run S11 (`make final`, drawn by
+The picture is the final layout of release 1.2 (ECO 1 in run S12, drawn by
 `flow/gds.py`, met1 to met4): bank 0's four 512x32 SRAMs at the west edge,
 the logic column with the AHB ports in the north and the sequencers in the
 south, the column of tag (south) and write-buffer (north) SRAMs, the east
-channel and bank 1 at the east edge.
+channel and bank 1 at the east edge. It differs from release 1.1's layout
+in 12 cells.
 
 ## Status
 
-**Signed off.** From a clean checkout of commit `3b891a9` with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--record` (run S11, 37.4 minutes)
-ended with these lines:
+**Signed off. Release 1.2 is commit `cec1e77`.**
+Release 1.2 is release 1.1 with ECO 1, which lets no line fill that was
+running at a write of `CTRL.CACHE_INV` set its line valid (interface
+specification, section 7.3). From a clean checkout of commit `cec1e77`
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` (run
+S12, 60.6 minutes) built and signed off release 1.1, then built ECO 1 on
+its routed database and signed it off. It ended with these lines:
 
     SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sunchales_xip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    make eco1-signoff: every step passed
     make signoff: every step passed
 
-**Release 1.1 is commit `3b891a9`.** `signoff run
-signoff/sunchales_xip.toml --release` on the build of run S11 (25.3 minutes)
-ended `SIGNOFF PASS sunchales_xip: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`. Release 1.0 (commit `4a779bf`, run S7) was not
-signed off. The commits after `3b891a9` change documents and run records
-only.
+`signoff run signoff/sunchales_xip_eco1.toml --release` on the build of run
+S12 (22.3 minutes) then ended `SIGNOFF PASS sunchales_xip_eco1: 31 passed;
+not applicable: rebuilt, levels, faults`. The commits after `cec1e77` add
+the sign-off record, documents, run records and the target that writes
+the clock table from the ECO layout (`make eco1-clock-table`, with an
+option of the clock report that names it).
 
-Closed (run S11): every check of the sign-off command (lock, design, size,
-structure, bench, coverage and mutants, gate-level simulation, equivalence
-with the RTL, the RTL register check, crossings, placement, macros, grid,
-routing, antennas, DRC, LVS, parasitics, corners, timing of both modes at
-every corner, clocks, electrical, constraints, exceptions, SDC, power, IR
-drop and the goals), and every project check: the scan shift of the routed
-netlist (all 8 chains flush), the four-state reset check, the floorplan and
-scan targets, and the clock report (`clk_mem` insertion and skew, rck skew,
-the gated fraction, one gate at each tap and every gate enable at both
-corners). CI (`.ci/run`) passed from a fresh clone of `3b891a9` with an
-empty `HOME`. `signoff/pending` is empty.
+| Release | Commit | Sign-off run | State |
+|---|---|---|---|
+| 1.0 | `4a779bf` | S7 | not signed off |
+| 1.1 | `3b891a9` | S11, and S12 again | signed off (`--release`: 30 passed) |
+| 1.2 (ECO 1) | `cec1e77` | S12 | signed off (`--release`: 31 passed) |
 
-Closed since run S10: the `clk_mem` insertion, 5.163 ns at ss in S10 and
-3.692 ns now (3.876 ns with 5% of on-chip variation, which the clock report
-now counts). The trunk became one head buffer per tap beside the root mux,
-the trees below the gates are built by `flow/tree.py` three levels deep
-where the tree builder had five, the trunk and gate outputs are spaced but
-no longer widened, and the tree stage times the slow corner on wire
-capacitances raised to what sign-off's slow extraction reads, so that its
-prediction (3.546 ns) lies within 0.15 ns of the extracted layout in every
-region. The first ECO round evens out early subtrees on the extracted wires.
-The record is `runs/F23_scripted_trees.rst`, and the structure was reviewed
-before its first flow run (`doc/design_review.rst`, section 3).
+ECO 1 was made as a change to a released block: the RTL, scripts and
+sign-off configuration of release 1.1 stay as they are, and `make` still
+rebuilds and signs off its layout. The RTL and bench changes are patches in
+`eco/` that `make` applies to a copy. The copy's netlist is compared with
+release 1.1's routed netlist to give an edit list of 2 registers and 4
+gates (`eco/derive.py`), and `eco/layout.tcl` applies it to the routed
+database in fill sites, with 6 input buffers and drive sizes chosen from
+the layout, and routes only the touched nets; the base flow's antenna, hole
+and finishing stages follow. The ECO's own sign-off configuration
+(`signoff/sunchales_xip_eco1.toml`) holds the layout of release 1.1 frozen
+in ports, pins, outline, clock tree and placement, with the two new
+registers as the only exceptions. Specification section 18 describes it,
+`doc/design_review.rst` section 4 holds the review of the rule (findings E1
+to E7), and `runs/E1_cache_inv_eco.rst` the runs.
+
+Closed (run S12, both layouts): every check of the sign-off command (lock,
+design, size, structure, bench, coverage and mutants, gate-level
+simulation, equivalence with the synthesized netlist, the RTL register
+check, crossings, placement, macros, grid, routing, antennas, DRC, LVS,
+parasitics, corners, timing of both modes at every corner, clocks,
+electrical, constraints, exceptions, SDC, power, IR drop and the goals, and
+for ECO 1 the frozen layout and its own targets), and every project check
+on both layouts: the scan shift of the routed netlist (all 8 chains
+flush), the four-state reset check, the floorplan and scan targets, the
+clock report, and for ECO 1 the equivalence checker's proof of the routed
+netlist against the patched RTL. The bench run `cache_inv_fill` fails on
+release 1.1's RTL and passes on ECO 1's. CI (`.ci/run`) passed from a
+fresh clone of `cec1e77` with an empty `HOME` in 27.1 minutes.
+`signoff/pending` is empty.
 
 Open points that are not misses (specification, section 15):
 
+- Each write of `CTRL.CACHE_INV` that lands in a fill costs the reads that
+  wait for it one more fill, and writes closer than 1 us apart can hold
+  such reads, and the drains, without bound. Software keeps the writes
+  1 us apart (interface specification, section 7.3). No test covers the
+  added wait (review finding E4).
 - The skew limit is read as the spread of the late arrivals at one corner
   (0.494 ns at ss). Counted as latest late arrival plus 5% less earliest
   early arrival less 5%, as sign-off's `clock_skew` figure counts it, the
-  skew is 1.025 ns (0.794 ns in S10); the review's finding K2 on this was
-  not adopted, and the paths between regions carry that variation in
-  sign-off's timing checks, which pass.
-- Two mutants survive within sign-off's bars. The cache busy flag held set
-  (mutant 21) changes no output, and the project's gate enable check, which
-  catches it, reads inside the design. Sign-off's mutant run builds its
-  benches on a flattened netlist, so with that check given as an extra
-  bench its build stopped at the first name inside the design; the check
-  runs in CI on its own instead. The
-  data-port retry response (mutant 24): the equivalence checker gave no
-  answer in 10 minutes (`make equiv-mutant24`), and a formal proof with the
-  open tools on a reduced model (`make proof-mutant24`, run M2) shows that
-  the outputs agree as long as the master holds the AHB rule on `HREADY`;
-  without that rule the two designs part inside the port.
+  skew is 1.026 ns; the review's finding K2 on this was not adopted, and
+  the paths between regions carry that variation in sign-off's timing
+  checks, which pass.
+- Two mutants survive within sign-off's bars, in both releases (21 and 24
+  in 1.1, 22 and 25 in ECO 1). The cache busy flag held set changes no
+  output, and the project's gate enable check, which catches it on both
+  RTLs, reads inside the design. Sign-off's mutant run builds its benches
+  on a flattened netlist, so the check runs in CI on its own. The data-port
+  retry response: the equivalence checker gave no answer in 10 minutes
+  (`make equiv-mutant24`), and a formal proof with the open tools on a
+  reduced model (`make proof-mutant24`, run M2) shows that the outputs
+  agree as long as the master holds the AHB rule on `HREADY`; without that
+  rule the two designs part inside the port.
 
-The table lists every target of the specification against its figure from
-run S11 unless another run is named. Timing at ss and ff, power and the IR
-drop rest on the SRAMs' typical-only Liberty with a 10% derate, so they are
-estimates.
+The table lists every target of the specification against its figure for
+release 1.1 (run S11) and release 1.2 (run S12). Timing at ss and ff, power
+and the IR drop rest on the SRAMs' typical-only Liberty with a 10% derate,
+so they are estimates.
 
-| Target (specification) | Limit | Measured | Source | State |
+| Target (specification) | Limit | Release 1.1 (S11) | Release 1.2 (S12) | State |
 |---|---|---|---|---|
-| Read hit latency | 5 cycles | 4 cycles | S11 `workload` | met |
-| Posted write acceptance | 1 cycle | 1 cycle | S11 `workload` | met |
-| Line fill stream | 8 cycles | 8 cycles | S11 `workload` | met |
-| Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | S11 `workload` | recorded |
-| Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | S11 | met |
-| Outline | under 7 mm2, about 1.4:1 | core 2391.54 x 1781.60 um, aspect 1.34 | S11 | met |
-| Starting utilization | 55% | 56.3% (cells and taps over the rows); 58.1% final | S11 | met |
-| Cells | 130,000 ceiling | 64,915 synthesized, 62,552 placed in the final layout | S11 | met |
-| Setup, func, ss / tt / ff | 0 ns | +0.276 / +1.972 / +2.439 ns (estimate) | S11 | met |
-| Hold, func, ss / tt / ff | 0 ns | +0.619 / +0.300 / +0.176 ns (estimate) | S11 | met |
-| Setup and hold, shift | 0 ns | setup +0.812 ns (ss), hold +0.176 ns (ff) (estimate) | S11 | met |
-| Clock-pin slew, typical | 150 ps | 139.8 ps | S11 | met |
-| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.752 ns (ss), 0.327 ns (ff) | S11 clock report | met |
-| clk_mem insertion, with 5% variation | 4.0 ns | 3.876 ns (ss; 3.692 ns without), 1.360 ns (ff) | S11 clock report | met |
-| clk_mem skew across regions | 0.6 ns | 0.494 ns (ss), 0.175 ns (ff); 1.025 ns at ss counted with variation | S11 clock report | met |
-| rck skew | 0.5 ns | 0.083 ns (ram), 0.066 ns (flash) | S11 clock report | met |
-| Flops behind a regional gate | 90% | 97.4% | S11 clock report | met |
-| One gate at each tap; gate enables at both corners | no exception | all met | S11 clock report | met |
-| Routing on met1 to met5 | no overflow, no DRC | no global-route overflow, 0 router violations, 0 deck markers | S11 | met |
-| Antenna | none | none | S11 | met |
-| Static IR per rail | 2% | 0.18% (3.25 mV), estimate | S11 | met |
-| Power at the workload | recorded | 194.6 mW (SRAMs 122.1 mW), estimate | S11 | recorded |
-| Mutants caught | sign-off's bar | 93.3% (control 100%); 2 survive (cache busy flag, data-port retry response), see above | S11 | met |
-| Coverage | sign-off's bar | 99.46% lines, 98.91% branches | S11 | met |
-| Scan chains | 8, about equal | 8 chains of 1,211 or 1,212 flops, all flush | S11 scan shift | met |
+| Read hit latency | 5 cycles | 4 cycles | 4 cycles | met |
+| Posted write acceptance | 1 cycle | 1 cycle | 1 cycle | met |
+| Line fill stream | 8 cycles | 8 cycles | 8 cycles | met |
+| Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | the same | recorded |
+| `CTRL.CACHE_INV` during a fill | no stale line after `PREADY` | fails (`cache_inv_fill`) | passes | met in 1.2 |
+| Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | the same | met |
+| Outline | under 7 mm2, about 1.4:1 | core 2391.54 x 1781.60 um, aspect 1.34 | the same | met |
+| Starting utilization | 55% | 56.3%; 58.1% final | 58.1% final | met |
+| Cells | 130,000 ceiling | 64,915 synthesized, 62,552 placed | 65,423 synthesized (copy), 62,565 placed | met |
+| Setup, func, ss / tt / ff | 0 ns | +0.276 / +1.972 / +2.439 ns | +0.253 / +1.968 / +2.437 ns | met |
+| Hold, func, ss / tt / ff | 0 ns | +0.619 / +0.300 / +0.176 ns | +0.619 / +0.300 / +0.176 ns | met |
+| Setup and hold, shift | 0 ns | setup +0.812 ns (ss), hold +0.176 ns (ff) | the same | met |
+| Clock-pin slew, typical | 150 ps | 139.8 ps | 139.8 ps | met |
+| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.752 ns (ss), 0.327 ns (ff) | the same | met |
+| clk_mem insertion, with 5% variation | 4.0 ns | 3.876 ns (ss), 1.360 ns (ff) | the same | met |
+| clk_mem skew across regions | 0.6 ns | 0.494 ns (ss), 0.175 ns (ff) | the same | met |
+| rck skew | 0.5 ns | 0.083 ns (ram), 0.066 ns (flash) | the same | met |
+| Flops behind a regional gate | 90% | 97.4% | 97.4% | met |
+| One gate at each tap; gate enables at both corners | no exception | all met | all met | met |
+| Routing on met1 to met5 | no overflow, no DRC | no overflow, 0 router violations, 0 deck markers | touched nets routed again, 0 router violations, 0 deck markers | met |
+| Antenna | none | none | none | met |
+| Static IR per rail | 2% | 0.18% (3.25 mV) | 0.18% (3.25 mV) | met |
+| Power at the workload | recorded | 194.6 mW (SRAMs 122.1 mW) | 194.6 mW | recorded |
+| Mutants caught | sign-off's bar | 93.3% (control 100%), 2 survive | 93.3% (control 100%), 2 survive | met |
+| Coverage | sign-off's bar | 99.46% lines, 98.91% branches | the same | met |
+| Scan chains | 8, about equal | 8 chains of 1,211 or 1,212 flops, all flush | 1,211 to 1,213 flops, all flush | met |
+| ECO 1 cells added, removed, resized, moved | 13, 0, 0, 0 (section 18.2) | n/a | 12, 0, 0, 0 | met |
+| ECO 1 nets rerouted | 300 | n/a | 207 | met |
 
 The block's mean `clk_mem` arrival at the registers is 3.24 ns at ss and
-1.16 ns at ff, 0.56 ns and 2.64 ns before the neighbor's clock at 3.8 ns
-(`doc/clock_table.rst`, generated from run S11). The integration notes
-are `doc/integration.rst`.
+1.16 ns at ff in both releases, 0.56 ns and 2.64 ns before the neighbor's
+clock at 3.8 ns (`doc/clock_table.rst`, generated from release 1.2's layout
+in run S12). The integration notes are `doc/integration.rst`.
 
 The level is flat, so the sign-off run's timing is the flat timing of the
 block.
@@ -136,47 +162,58 @@ files (`FLOW_HOME`) come from the environment.
                      # negative slack that signoff/pending does not list;
                      # the gate enable check; the floorplan and scan target
                      # check; sign-off's early check on the placed DEF;
-                     # equivalence of the routed netlist with the RTL
+                     # equivalence of the routed netlist with the RTL; then
+                     # ECO 1: lock, design and bench on the patched copy,
+                     # its gate enable check, its layout, floorplan check
+                     # and routed equivalence
     make bench       # every testbench run in both simulators
     make final views # the layout to GDS and the hand-off views (LEF, Liberty
                      # at three corners, netlist, SPEF, SDC of both modes)
     make model       # the Murphi models (outside CI)
     make signoff     # the whole sign-off run, then the scan shift test of
                      # the routed netlist, the four-state reset check, the
-                     # clock tree table and checks, and the floorplan check
+                     # clock tree table and checks, and the floorplan check;
+                     # then the same for ECO 1 (make eco1-signoff) with the
+                     # routed equivalence of the ECO layout
+    make eco1-final eco1-views  # ECO 1 on the final layout of release 1.1,
+                     # and its hand-off views
 
 `build/` is a link to a folder outside the checkout that the user makes
 (`.ci/run` makes a new one for each run). From a fresh clone with an empty
-`HOME` and only the system folders on the `PATH`, `.ci/run` passed in 21.4
-minutes at commit `3b891a9`, beside a sign-off run (bench, coverage and
-mutants 4.0 minutes, the gate enable check 2.7 minutes, the flow to the
-final layout 12.1 minutes, early sign-off 2.1 minutes, routed equivalence
-24 seconds). Where python3 lacks pytest or the klayout module, it installs
-them into a virtual environment in the build folder. `make signoff
-SIGNOFF_FLAGS=--record` also records the run's figures in
-`runs/signoff.csv`. `make clock_path` lists the stages of the path to each
-region's latest `clk_mem` sink, and `make equiv-mutant24` and `make
-proof-mutant24` repeat the two runs on mutant 24 (the first ends without an
-answer).
+`HOME` and only the system folders on the `PATH`, `.ci/run` passed in 27.1
+minutes at commit `cec1e77`, beside run S12 (bench, coverage and mutants
+3.4 minutes, the gate enable check 2.3 minutes, the flow to the final
+layout 11.2 minutes, early sign-off 1.7 minutes, routed equivalence 19
+seconds, and ECO 1's bench 1.0 minute, gate check 2.6 minutes, layout 4.0
+minutes and routed equivalence 21 seconds). Where python3 lacks pytest or
+the klayout module, it installs them into a virtual environment in the
+build folder. `make signoff SIGNOFF_FLAGS=--record` also records the run's
+figures in `runs/signoff.csv`. `make clock_path` lists the stages of the
+path to each region's latest `clk_mem` sink, and `make equiv-mutant24` and
+`make proof-mutant24` repeat the two runs on mutant 24 (the first ends
+without an answer).
 
 ## Hand-off views
 
-The views of the final layout are written to `build/views/` and are not
+The views of release 1.2 are those of ECO 1's final layout, written by
+`make eco1-views` to `build/eco1/views/`; `make views` writes release 1.1's
+to `build/views/`. The two sets have the same files, and none is
 committed. Each SDC stands alone, with every port delay a plain number
 against the clock at the block pin (specification, section 17).
 
-| View | File | Target |
+| View | File | Target (release 1.1 / 1.2) |
 |---|---|---|
-| Layout | `sunchales_xip.gds` | `make views` |
-| Abstract with pins and obstructions as drawn | `sunchales_xip.lef` | `make views` |
-| Netlist without tap, decap and fill cells | `sunchales_xip.v` | `make views` |
-| Parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | `sunchales_xip_CORNER.spef` | `make views` |
-| Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` |
-| Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` |
-| Clock insertion and skew by region (committed) | `doc/clock_table.rst` | `make clock_table` |
+| Layout | `sunchales_xip.gds` | `make views` / `make eco1-views` |
+| Abstract with pins and obstructions as drawn | `sunchales_xip.lef` | `make views` / `make eco1-views` |
+| Netlist without tap, decap and fill cells | `sunchales_xip.v` | `make views` / `make eco1-views` |
+| Parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | `sunchales_xip_CORNER.spef` | `make views` / `make eco1-views` |
+| Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` / `make eco1-views` |
+| Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` / `make eco1-views` |
+| Clock insertion and skew by region (committed, release 1.2) | `doc/clock_table.rst` | `make eco1-clock-table` (release 1.1: `make clock_table`) |
 
-`make views-check` reads every view back in OpenSTA and compares it with
-the block's own constraints and netlist.
+`make views-check` reads every view of release 1.1 back in OpenSTA and
+compares it with the block's own constraints and netlist. It was not run on
+the views of release 1.2.
 
 ## Layout of the repository
 
@@ -189,6 +226,7 @@ the block's own constraints and netlist.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, placement, scan, clock tree, routing, ECO and report scripts |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | ECO 1: its RTL and bench patches, edit list, layout stage and make rules |
+| `signoff/` | sign-off configurations of release 1.1 and ECO 1, locked limits and open items |
 | `doc/` | specification, interface specification, review table, integration notes, generated clock table, layout picture |
 | `runs/` | table of runs, the record of each run and `signoff.csv` |
