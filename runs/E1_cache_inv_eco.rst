@@ -187,3 +187,17 @@ port RTL that the patch does not touch (run M2).
 
 ``signoff run signoff/sunchales_xip_eco1.toml --release`` then ran on S12's
 build (section 5).
+
+5 Release run
+=============
+
+``signoff run signoff/sunchales_xip_eco1.toml --release`` ran on the build of
+run S12 after its sign-off record was committed (22.3 minutes). It ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sunchales_xip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.2 is declared on commit ``cec1e77``. The clock table of the
+specification, section 17.4, was then written from the ECO layout of S12
+by ``make eco1-clock-table``. CI (``.ci/run``) passed from a fresh clone of
+``cec1e77`` with an empty ``HOME`` in 27.1 minutes, beside run S12.
