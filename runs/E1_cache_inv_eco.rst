@@ -44,6 +44,8 @@ The pipeline model with ``INV_STALE`` cut fails in 10 cycles with "lookup
 after CACHE_INV hits data older than the invalidation" (74,231 states in a
 single-thread run, case ``tests/cases/murphi_inv_during_fill.json``). With the
 stale flag it passes: 1,689,988 states and 5,668,462 rules fired in 181 s.
+``make model model-variants`` on commit ``3f0b5f2`` passed (the pipeline
+model in 185 s), every cut failing with its counterexample.
 ``make model-variants`` now requires a counterexample from every variant,
 and it was seen to fail on a time-out (``MODEL_LIMIT=0.01``: "messages_FILL_GUARD:
 timed out").
