@@ -28,7 +28,6 @@ include flow/scan.mk
 include model/model.mk
 include flow/cts.mk
 include flow/route.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -115,8 +114,7 @@ proof-mutant24:
 # The whole sign-off run on the final layout, then the project's own checks:
 # scan shift on the routed netlist, the four-state reset check, the clock
 # tree table from the extracted views at both corners and the floorplan and
-# scan targets on the final DEF. ECO 1 is then built on that layout and
-# signed off with the same checks (eco/eco.mk).
+# scan targets on the final DEF.
 .PHONY: signoff
 
 # Every step runs, and the target fails at the end if any of them failed.
@@ -133,7 +131,6 @@ signoff: final views
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF) || failed="$$failed floorplan"; \
-	$(MAKE) eco1-signoff || failed="$$failed eco1"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -145,9 +142,7 @@ CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
 # The bench, its coverage and the mutants run first, because they find a
-# fault of the RTL ahead of the layout. ECO 1 follows release 1.1's layout
-# with its own lock, design and bench checks on the patched copy, its gate
-# enable check, its layout and its proof (eco/eco.mk). The gate enable check reads inside
+# fault of the RTL ahead of the layout. The gate enable check reads inside
 # the design, which sign-off's mutant run cannot build, so it runs here on
 # its own. The layout is then built through
 # routing and finishing, and its checks run on the final DEF, the placed DEF
@@ -156,13 +151,12 @@ ci:
 	rm -rf $(BUILD)/ci
 	mkdir -p $(BUILD)/ci
 	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
-	$(timed) tb/run.sh verilator gates_ordering gates_resets_mem
+	$(timed) tests/bench/run.sh verilator gates_ordering gates_resets_mem
 	$(timed) $(PYTHON) -m pytest -q tests
 	$(timed) $(MAKE) final
 	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)
 	$(timed) $(MAKE) early
 	$(timed) $(MAKE) equiv-routed
-	$(timed) $(MAKE) eco1-ci
 	cat $(CI_TIMES)
 
 # ----------------------------------------------------------------------------

@@ -86,7 +86,8 @@
       "+test=ordering",
       "+test=ordering +seed=2 +latency=6",
       "+test=regions",
-      "+test=cache"
+      "+test=cache",
+      "+test=cache_inv_fill"
     ]
   },
   "spec": "doc/specification.rst",

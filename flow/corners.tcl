@@ -64,8 +64,8 @@ proc report_corner_slack {folder} {
 # Keys of sign-off's open items
 proc pending_keys {} {
     set keys {}
-    if {[file exists signoff/pending]} {
-        set pending [open signoff/pending]
+    if {[file exists tb/pending]} {
+        set pending [open tb/pending]
         while {[gets $pending line] >= 0} {
             if {[regexp {^(\S+)} $line -> key]} {
                 lappend keys $key

@@ -33,7 +33,7 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 # Overflow stops the stage here, ahead of a detailed route that could not
-# close, unless signoff/pending lists it (global_route_overflow). The rounds
+# close, unless tb/pending lists it (global_route_overflow). The rounds
 # are given, which keeps the router from ending early while a few gcells are
 # still full (run F27 ended so with two). The report
 # lists the crowded gcells and their nets; the router itself goes on. It

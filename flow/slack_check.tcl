@@ -5,7 +5,7 @@
 # Each ECO stage times one mode, so the result of the last one is timed
 # again in the other mode here. CHECK_DB names the database, CHECK_MODE the mode and
 # CHECK_FOLDER where the extraction and reports go. Negative slack that
-# signoff/pending does not list stops the build.
+# tb/pending does not list stops the build.
 
 source flow/corners.tcl
 

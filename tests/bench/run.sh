@@ -3,12 +3,12 @@
 # run.sh    Build the testbench and run every run
 # ============================================================================
 
-# tb/run.sh [verilator|simulator|all] [RUN ...]
+# tests/bench/run.sh [verilator|simulator|all] [RUN ...]
 # The simulator is run as "$SIM_CMD FILELIST PLUSARGS", with SIM_CMD set by
 # the tool settings. BUILD and BENCH_JOBS come from make when it calls this.
 
 set -u
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/../.."
 
 which=${1:-all}
 [ $# -gt 0 ] && shift
@@ -37,7 +37,7 @@ kit="$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram/sky130_sram_1kbyte_1rw1r_32
 
 # The gate enable check wraps the bench in its own top, which looks inside
 # the design and so stays out of the sign-off runs.
-gate_top=tb/tb_gate_enables.sv
+gate_top=tests/bench/tb_gate_enables.sv
 { cat "$build/files.f"; echo "$gate_top"; } > "$build/files_gates.f"
 
 # ============================================================================
@@ -55,7 +55,7 @@ if [ $# -gt 0 ]; then
     esac
   done
 else
-  runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast regions cache"
+  runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast regions cache cache_inv_fill"
   gate_runs="ordering resets_mem"
 fi
 

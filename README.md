@@ -20,61 +20,36 @@ in 12 cells.
 
 ## Status
 
-**Signed off. Release 1.2 is commit `cec1e77`.**
+**Release 1.2 (commit `cec1e77`) is the last signed-off release.** The
+main line is the base of release 2.0, the block's first power recovery,
+which clocks each SRAM port only in cycles in which it is selected
+(specification, section 19). It is not signed off yet.
+
+The base folds ECO 1 into the sources: the RTL holds the change of
+`rtl/xip_cache.sv`, `design.json` lists the bench run `cache_inv_fill`, and
+the bench in `tb/` is release 1.2's. The bench files are held fixed for
+release 2.0, and `tb/pending` is the list of open items.
+
+| Release | Commit | Sign-off run | State | How to build |
+|---|---|---|---|---|
+| 1.0 | `4a779bf` | S7 | not signed off | `make signoff` at `4a779bf` |
+| 1.1 | `3b891a9` | S11, and S12 again | signed off (`--release`: 30 passed) | `make signoff` at `3b891a9` or `cec1e77` |
+| 1.2 (ECO 1) | `cec1e77` | S12 | signed off (`--release`: 31 passed) | `make signoff` at `cec1e77`, whose `make eco1-final eco1-views` build ECO 1 on release 1.1's layout |
+| 2.0 | none yet | none yet | in work | `make signoff` on the main line |
+
 Release 1.2 is release 1.1 with ECO 1, which lets no line fill that was
 running at a write of `CTRL.CACHE_INV` set its line valid (interface
-specification, section 7.3). From a clean checkout of commit `cec1e77`
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` (run
-S12, 60.6 minutes) built and signed off release 1.1, then built ECO 1 on
-its routed database and signed it off. It ended with these lines:
+specification, section 7.3). It was built as an ECO on release 1.1's
+routed database, with its RTL and bench changes as patches in `eco/`, and
+signed off in run S12 from a clean checkout of `cec1e77`:
 
     SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sunchales_xip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     make eco1-signoff: every step passed
     make signoff: every step passed
 
-`signoff run signoff/sunchales_xip_eco1.toml --release` on the build of run
-S12 (22.3 minutes) then ended `SIGNOFF PASS sunchales_xip_eco1: 31 passed;
-not applicable: rebuilt, levels, faults`. The commits after `cec1e77` add
-the sign-off record, documents, run records and the target that writes
-the clock table from the ECO layout (`make eco1-clock-table`, with an
-option of the clock report that names it).
-
-| Release | Commit | Sign-off run | State |
-|---|---|---|---|
-| 1.0 | `4a779bf` | S7 | not signed off |
-| 1.1 | `3b891a9` | S11, and S12 again | signed off (`--release`: 30 passed) |
-| 1.2 (ECO 1) | `cec1e77` | S12 | signed off (`--release`: 31 passed) |
-
-ECO 1 was made as a change to a released block: the RTL, scripts and
-sign-off configuration of release 1.1 stay as they are, and `make` still
-rebuilds and signs off its layout. The RTL and bench changes are patches in
-`eco/` that `make` applies to a copy. The copy's netlist is compared with
-release 1.1's routed netlist to give an edit list of 2 registers and 4
-gates (`eco/derive.py`), and `eco/layout.tcl` applies it to the routed
-database in fill sites, with 6 input buffers and drive sizes chosen from
-the layout, and routes only the touched nets; the base flow's antenna, hole
-and finishing stages follow. The ECO's own sign-off configuration
-(`signoff/sunchales_xip_eco1.toml`) holds the layout of release 1.1 frozen
-in ports, pins, outline, clock tree and placement, with the two new
-registers as the only exceptions. Specification section 18 describes it,
-`doc/design_review.rst` section 4 holds the review of the rule (findings E1
-to E7), and `runs/E1_cache_inv_eco.rst` the runs.
-
-Closed (run S12, both layouts): every check of the sign-off command (lock,
-design, size, structure, bench, coverage and mutants, gate-level
-simulation, equivalence with the synthesized netlist, the RTL register
-check, crossings, placement, macros, grid, routing, antennas, DRC, LVS,
-parasitics, corners, timing of both modes at every corner, clocks,
-electrical, constraints, exceptions, SDC, power, IR drop and the goals, and
-for ECO 1 the frozen layout and its own targets), and every project check
-on both layouts: the scan shift of the routed netlist (all 8 chains
-flush), the four-state reset check, the floorplan and scan targets, the
-clock report, and for ECO 1 the equivalence checker's proof of the routed
-netlist against the patched RTL. The bench run `cache_inv_fill` fails on
-release 1.1's RTL and passes on ECO 1's. CI (`.ci/run`) passed from a
-fresh clone of `cec1e77` with an empty `HOME` in 27.1 minutes.
-`signoff/pending` is empty.
+Specification section 18 describes ECO 1, `doc/design_review.rst` section 4
+holds the review of its rule, and `runs/E1_cache_inv_eco.rst` the runs.
 
 Open points that are not misses (specification, section 15):
 
@@ -159,24 +134,17 @@ files (`FLOW_HOME`) come from the environment.
                      # unconstrained endpoints, unmatched constraint names,
                      # illegal macros, unconnected supplies, antennas, metal
                      # holes it cannot close and
-                     # negative slack that signoff/pending does not list;
+                     # negative slack that tb/pending does not list;
                      # the gate enable check; the floorplan and scan target
                      # check; sign-off's early check on the placed DEF;
-                     # equivalence of the routed netlist with the RTL; then
-                     # ECO 1: lock, design and bench on the patched copy,
-                     # its gate enable check, its layout, floorplan check
-                     # and routed equivalence
+                     # equivalence of the routed netlist with the RTL
     make bench       # every testbench run in both simulators
     make final views # the layout to GDS and the hand-off views (LEF, Liberty
                      # at three corners, netlist, SPEF, SDC of both modes)
     make model       # the Murphi models (outside CI)
     make signoff     # the whole sign-off run, then the scan shift test of
                      # the routed netlist, the four-state reset check, the
-                     # clock tree table and checks, and the floorplan check;
-                     # then the same for ECO 1 (make eco1-signoff) with the
-                     # routed equivalence of the ECO layout
-    make eco1-final eco1-views  # ECO 1 on the final layout of release 1.1,
-                     # and its hand-off views
+                     # clock tree table and checks, and the floorplan check
 
 `build/` is a link to a folder outside the checkout that the user makes
 (`.ci/run` makes a new one for each run). From a fresh clone with an empty
@@ -195,38 +163,37 @@ without an answer).
 
 ## Hand-off views
 
-The views of release 1.2 are those of ECO 1's final layout, written by
-`make eco1-views` to `build/eco1/views/`; `make views` writes release 1.1's
-to `build/views/`. The two sets have the same files, and none is
-committed. Each SDC stands alone, with every port delay a plain number
+`make views` writes the views of the layout that the checkout builds to
+`build/views/`, and none is committed. Release 1.2's views come from
+`make eco1-views` at commit `cec1e77` (`build/eco1/views/`), release 1.1's
+from `make views` at `3b891a9`. Each SDC stands alone, with every port delay a plain number
 against the clock at the block pin (specification, section 17).
 
-| View | File | Target (release 1.1 / 1.2) |
+| View | File | Target |
 |---|---|---|
-| Layout | `sunchales_xip.gds` | `make views` / `make eco1-views` |
-| Abstract with pins and obstructions as drawn | `sunchales_xip.lef` | `make views` / `make eco1-views` |
-| Netlist without tap, decap and fill cells | `sunchales_xip.v` | `make views` / `make eco1-views` |
-| Parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | `sunchales_xip_CORNER.spef` | `make views` / `make eco1-views` |
-| Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` / `make eco1-views` |
-| Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` / `make eco1-views` |
-| Clock insertion and skew by region (committed, release 1.2) | `doc/clock_table.rst` | `make eco1-clock-table` (release 1.1: `make clock_table`) |
+| Layout | `sunchales_xip.gds` | `make views` |
+| Abstract with pins and obstructions as drawn | `sunchales_xip.lef` | `make views` |
+| Netlist without tap, decap and fill cells | `sunchales_xip.v` | `make views` |
+| Parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 | `sunchales_xip_CORNER.spef` | `make views` |
+| Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` |
+| Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` |
+| Clock insertion and skew by region (committed) | `doc/clock_table.rst` | `make clock_table` (release 1.2's: `make eco1-clock-table` at `cec1e77`) |
 
-`make views-check` reads every view of release 1.1 back in OpenSTA and
-compares it with the block's own constraints and netlist. It was not run on
-the views of release 1.2.
+`make views-check` reads every view back in OpenSTA and compares it with
+the block's own constraints and netlist. It was run on release 1.1's views
+and not on release 1.2's.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench and its runner |
+| `tb/` | self-checking testbench and the list of open items (`tb/pending`) |
 | `model/` | Murphi models and the Python reference model |
-| `tests/` | reference-model tests, scan shift and reset tests, test cases |
+| `tests/` | bench runner and gate enable check, reference-model tests, scan shift and reset tests, test cases |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, placement, scan, clock tree, routing, ECO and report scripts |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `eco/` | ECO 1: its RTL and bench patches, edit list, layout stage and make rules |
-| `signoff/` | sign-off configurations of release 1.1 and ECO 1, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface specification, review table, integration notes, generated clock table, layout picture |
 | `runs/` | table of runs, the record of each run and `signoff.csv` |
