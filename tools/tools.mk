@@ -134,7 +134,7 @@ equiv-routed: $(FINAL_DB)
 
 .PHONY: bench
 bench:
-	SIM_CMD="$(BENCH_SIM)" tb/run.sh all
+	SIM_CMD="$(BENCH_SIM)" tests/bench/run.sh all
 
 # ----------------------------------------------------------------------------
 #  Equivalence of mutant 24 and the RTL
