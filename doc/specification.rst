@@ -1702,6 +1702,10 @@ stand beside them.
 18 ECO 1
 ========
 
+The files that this section names (``eco/``) stand at commit ``cec1e77``,
+which builds release 1.2. From release 2.0 on, the RTL change and the bench
+run are part of the sources.
+
 ECO 1 makes release 1.2 from the routed layout of release 1.1. It implements
 the rule of interface specification section 7.3 with the stale flags of
 section 4.2, and changes nothing else. The RTL, scripts and sign-off
@@ -1804,3 +1808,225 @@ setup slack at ss_100C_1v60 fell from +0.276 ns to +0.253 ns, on a
 write-buffer path that holds no new cell, and every clock figure of section
 7.3 is unchanged. The new registers are clocked within 4 ps of the
 registers beside them.
+
+19 Release 2.0: SRAM Port Clocks
+================================
+
+Release 2.0 is the block's first power recovery. It keeps the function of
+release 1.2, the outline, the pins and every target of this specification,
+including the hit latency of 4 cycles, and clocks each SRAM port only in
+cycles in which that port is selected. The target is a workload power
+(sign-off's ``power_mw``) of at most 150 mW, about 23% below release 1.2.
+
+19.1 Power of release 1.2
+-------------------------
+
+The power of release 1.2 at the workload (run S12, 194.6 mW) is broken down
+by group below. ``make power-table`` reads the sign-off run's final layout,
+typical-corner parasitics, workload activity and instance power, and writes
+the tables of this section.
+
+================================================ ========= =======
+Group                                            Power     Share
+================================================ ========= =======
+SRAM clock pins, from the SRAM views             58.1 mW   29.8%
+SRAM figure of the limits, 6 or 4 mW a macro     64.0 mW   32.9%
+clock network (muxes, trunk, gates, trees)       26.1 mW   13.4%
+registers                                        39.3 mW   20.2%
+other logic                                      7.2 mW    3.7%
+================================================ ========= =======
+
+Leakage (0.18 mW) is included in each group.
+
+The SRAM views charge a fixed energy at every edge of ``clk0`` and ``clk1``,
+whatever the port's select, of 13.81 pJ for the 512x32 and 9.59 pJ for the
+256x32. In release 1.2 both ports of every macro take their region's clock
+in every cycle that the regional gate is open, which is 96.8% of the
+workload's cycles for the banks and 98.2% for the cache and write buffer.
+The sign-off limits add a fixed 6 mW for each 512x32 and 4 mW for each
+256x32 (64 mW in all), the figures that the IR budget takes (section 13.9).
+No design change reaches that part, so 58 mW of the 122.1 mW of the SRAMs
+are open to gating.
+
+19.2 SRAM port access
+---------------------
+
+The access rate of a port is the fraction of the workload's ``clk_mem``
+cycles in which its select is set. The rates, and the power of each port
+now and when clocked only in those cycles, are listed below.
+
+======================= ==== ======== ========= ===========
+Macro                   Port Access    Power now Clocked when
+                             rate                selected
+======================= ==== ======== ========= ===========
+u_bank0.u_way0_{lo,hi}  0    2.29%    2.673 mW  0.063 mW
+u_bank0.u_way1_{lo,hi}  0    0.36%    2.673 mW  0.010 mW
+u_bank1.u_way0_{lo,hi}  0    0.20%    2.673 mW  0.005 mW
+u_bank1.u_way1_{lo,hi}  0    0.06%    2.673 mW  0.002 mW
+u_bank{0,1}.u_way*      1    22.47%   2.673 mW  0.621 mW
+u_cache.u_tag0          0    3.39%    1.883 mW  0.065 mW
+u_cache.u_tag1          0    2.20%    1.883 mW  0.042 mW
+u_cache.u_tag{0,1}      1    22.47%   1.883 mW  0.431 mW
+u_wbuf.u_data_{lo,hi}   0    14.35%   1.883 mW  0.275 mW
+u_wbuf.u_data_{lo,hi}   1    4.15%    1.883 mW  0.080 mW
+======================= ==== ======== ========= ===========
+
+Each row gives the figures of one macro's port.
+
+Every lookup reads port 1 of all eight data macros and both tag macros, so
+these ports share one rate. Port 0 of the data macros is written only by
+line fills, whose rate falls from way 0 of bank 0 to way 1 of bank 1
+because the workload's hot lines fill the first ways first. The write
+buffer's port 0 takes each posted write and its port 1 each forward and
+drain read.
+
+19.3 Expected power
+-------------------
+
+With every port clocked only when selected, the SRAM clock pins take about
+6.8 mW in place of 57.8 mW, a saving of 51.0 mW. The 24 port gates add
+about 0.3 mW, taken from the regional gates of release 1.2 (about 8 uW each
+with their clock running, and the switching of a short net to one SRAM pin
+in selected cycles only). The expected workload power is thus about
+144 mW, 6 mW under the target. The gating of the SRAM ports alone reaches
+the target, so no other group is changed. The next largest groups, the
+register clock pins and the clock network, are left for a later release.
+
+19.4 Port clock gates
+---------------------
+
+Each SRAM wrapper holds one clock gate for each port, through the
+project's gate wrapper ``xip_clock_gate`` (``sdlclkp_4``). Both gates take
+the wrapper's clock, which is the region clock below the regional gate,
+and the regional gates and their enable rule (section 7.2) are unchanged.
+The gates are listed below.
+
+=========================== ===== ==================== ====================
+Wrapper                     Count Gate ``u_gate0``     Gate ``u_gate1``
+=========================== ===== ==================== ====================
+u_bank{0,1}.u_way{0,1}_*    8     ``write_way0/1``     ``rd_en`` (lookup)
+u_cache.u_tag{0,1}          2     ``tag0/1_cs0``       ``lk_valid``
+u_wbuf.u_data_{lo,hi}       2     ``w3_valid_q``       ``port1_read``
+=========================== ===== ==================== ====================
+
+The enable of each gate is its port's select, ``cs0`` or ``cs1`` of the
+wrapper, which is the select for the coming edge. The gate's latch takes
+the enable while the clock is low and holds it through the high phase, so
+a selected edge reaches the macro and an unselected one does not. Because
+the enable is the select itself, no cycle can have a port selected with
+its gate closed, and the wrappers need no assertion for it. The test
+enable of each port gate is tied low (section 19.7).
+
+A port gate is placed beside the clock pin that it drives, just outside the
+macro's keep-out, so that its output net is a short wire to one pin. Port
+0 and port 1 clock pins lie at opposite corners of each macro, 500 to
+700 um apart, which is why each port has its own gate.
+
+19.5 Clock tree
+---------------
+
+A port gate takes the place of a leaf buffer. Its clock input is a load of
+the tree level above the leaves, grouped by place with that level's leaf
+buffers, and its output drives the SRAM pin alone. An SRAM clock pin thus
+sees the level above the leaves and the gate, where a register sees that
+level and a leaf buffer. At ss a ``sdlclkp_4`` with one SRAM pin and a
+short wire takes about 0.3 ns, and a leaf buffer with 24 sinks about
+0.42 ns (section 13.5), so the SRAM pins arrive up to about 0.1 ns before
+the registers of their region and ``clk_mem`` insertion does not grow. In
+release 1.2 the latest insertion was 3.876 ns with variation, at a
+register of the cache region, against the 4.0 ns limit. A port gate hung
+on a leaf like a register would have put the tag macros' pins at about
+4.07 ns, over the limit.
+
+The tap balance of the tree stage counts each port gate's clock input as
+a sink. The clock report lists the port gates apart from the regional
+gates, with the insertion at the SRAM pin and the enable's setup and hold
+slack at both corners.
+
+19.6 Timing budgets
+-------------------
+
+The budgets below were read on release 1.2's extracted final layout (run
+S12) at ss_100C_1v60 and ff_n40C_1v95 with 5% variation, and set against
+the changes of the port gates. The SRAM Liberty is typical only, so every
+figure that rests on an SRAM arc is an estimate.
+
+=========================================== ============ ============ ==================
+Path                                        Release 1.2  Change       Release 2.0 budget
+=========================================== ============ ============ ==================
+tag read to hit decision (tag ``dout``),    +1.30 ns     SRAM clock   +1.2 ns or more
+setup at ss                                              0 to 0.1 ns
+                                                         earlier
+bank data read to way select, setup at ss   +0.94 ns     as above     +0.9 ns or more
+select into SRAM ``csb``, setup at ss       +1.35 ns     SRAM clock   +1.2 ns or more
+                                                         up to 0.1 ns
+                                                         earlier
+address into SRAM, setup at ss              +0.90 ns     as above     +0.8 ns or more
+port gate enable, setup at ss               none         gate clocked +0.5 ns or more
+                                                         about 0.4 ns
+                                                         before the
+                                                         SRAM pin,
+                                                         gate setup
+                                                         about 0.2 ns
+port gate enable, hold at ff                none         gate clocked +0.1 ns or more
+                                                         before the
+                                                         launching
+                                                         leaves
+SRAM inputs, hold at ff                     +0.26 ns     SRAM clock   +0.2 ns or more
+                                                         0 to 0.05 ns
+                                                         earlier
+clk_mem insertion with variation, ss        3.876 ns     none at the  4.0 ns limit
+                                                         SRAM pins
+=========================================== ============ ============ ==================
+
+The tag read is the path that section 13.3 counts as the tight one on
+plan. On the layout of release 1.2 its worst slack was +1.30 ns. A later
+SRAM clock would take from it one for one, which is why the gate replaces a leaf
+buffer and does not follow one. The selects come from the arbitration and
+remap cycle (``lk_valid``) and from the fill and write-buffer state
+(registered), and already feed ``csb`` with at least 1.35 ns of slack. The
+gate samples the same signal about 0.4 ns earlier than the macro, and its
+latch's setup is larger than the macro's, so the enable keeps about
+0.5 ns more than it needs.
+
+19.7 Resets and scan
+--------------------
+
+The port gates have no reset. Every select is 0 in reset (section 8.1), so
+no SRAM port is clocked while its logic is in reset, and the first
+selected edge after a reset is the first edge at which a select is set. In
+release 1.2 the macros were clocked but not selected in that time, which
+changes no SRAM content.
+
+The test enable of each port gate is tied low. In shift mode the gates thus
+follow their selects, which come from logic behind the shifting registers
+and change at random. An SRAM port may then read or write at random, but
+no scan chain passes through a macro and SRAM content is not part of the
+scan test, so shift is unaffected. Gates held open in shift would clock
+all 24 ports at every shift edge for no use. The enables are timed in
+shift mode at the ``scan_clk`` period like every other path.
+
+19.8 Read data of a port without a clock
+----------------------------------------
+
+In the kit's SRAM model a clock edge sets the read data of its port to
+unknown, and a selected read sets it to the word at the falling edge. A
+port that is clocked but not selected, as in release 1.2, thus shows
+unknown data after each edge. A port without a clock keeps the data of its
+last selected read. The design reads a port's data only in the cycle after
+a selected read of that port (the tag compare and way select after a
+lookup, the forward and drain staging after a write-buffer read), so it
+never reads the data of an unselected cycle in either release. The
+gate-level simulation uses the same model and shows the same behaviour.
+
+The collision rule of section 4.8 is unchanged. A collision needs both
+ports selected at one edge, and then both gates are open. The wrappers'
+assertion is clocked by the wrapper's clock ahead of the gates and checks
+every edge as before.
+
+19.9 Targets
+------------
+
+Release 2.0 keeps every target of the earlier sections and adds the power
+goal of the sign-off configuration, ``power_mw`` at most 150 mW. The
+workload's throughput figures (section 12.1) must be unchanged.

@@ -147,3 +147,13 @@ reason = "FIFO words are read only behind the synchronized write pointer."
 scheme = "qualified"
 from   = ["u_regs.u_shim.address_q", "u_regs.u_shim.data_q", "u_regs.u_shim.write_q"]
 reason = "The APB request words are held from before the request rises until the acknowledge falls, and are used only behind the synchronized request."
+
+# ----------------------------------------------------------------------------
+#  Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Workload power about 23% below release 1.2's 194.6 mW (specification,
+# section 19)
+[[goal]]
+figure = "power_mw"
+max    = 150
