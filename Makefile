@@ -28,6 +28,7 @@ include flow/scan.mk
 include model/model.mk
 include flow/cts.mk
 include flow/route.mk
+include flow/power.mk
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -114,8 +115,14 @@ proof-mutant24:
 # The whole sign-off run on the final layout, then the project's own checks:
 # scan shift on the routed netlist, the four-state reset check, the clock
 # tree table from the extracted views at both corners and the floorplan and
-# scan targets on the final DEF.
-.PHONY: signoff
+# scan targets on the final DEF, and the abstract's outline and pins against
+# release 1.2's.
+.PHONY: signoff lef-compare
+
+LEF_REFERENCE := tests/cases/lef_pins/release_1_2.txt
+
+lef-compare: views
+	$(PYTHON) flow/lef_pins.py compare $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef
 
 # Every step runs, and the target fails at the end if any of them failed.
 # The level is flat, so the sign-off run's timing is the flat timing.
@@ -131,6 +138,7 @@ signoff: final views
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF) || failed="$$failed floorplan"; \
+	$(PYTHON) flow/lef_pins.py compare $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef || failed="$$failed lef"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

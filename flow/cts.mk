@@ -53,3 +53,18 @@ clock_path: $(CLOCK_DB)
 	mkdir -p $(CLOCK_OUT)
 	CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_STAGES=$(CLOCK_OUT)/stages_slow.csv \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/stages_slow.log flow/clock_path.tcl
+
+# Worst slack at each SRAM's pin groups and at each port gate's enable, with
+# the clock arrival at the SRAM pins, on a routed database at both corners
+SRAM_TIMING_OUT ?= $(BUILD)/sram_timing
+
+.PHONY: sram-timing
+
+sram-timing: $(KIT_VIEWS)
+	mkdir -p $(SRAM_TIMING_OUT)
+	SRAM_CORNER=slow SRAM_DB=$(CLOCK_DB) SRAM_SPEF=$(CLOCK_SPEF_SLOW) SRAM_OUT=$(SRAM_TIMING_OUT)/ss.txt \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(SRAM_TIMING_OUT)/ss.log flow/sram_timing.tcl
+	SRAM_CORNER=fast SRAM_DB=$(CLOCK_DB) SRAM_SPEF=$(CLOCK_SPEF_FAST) SRAM_OUT=$(SRAM_TIMING_OUT)/ff.txt \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(SRAM_TIMING_OUT)/ff.log flow/sram_timing.tcl
+	grep -h 'SRAM-TIMING' $(SRAM_TIMING_OUT)/ss.log $(SRAM_TIMING_OUT)/ff.log
+	test $$(cat $(SRAM_TIMING_OUT)/ss.log $(SRAM_TIMING_OUT)/ff.log | grep -c 'SRAM-TIMING DONE') -eq 2
