@@ -1822,21 +1822,26 @@ cycles in which that port is selected. The target is a workload power
 -------------------------
 
 The power of release 1.2 at the workload (run S12, 194.6 mW) is broken down
-by group below. ``make power-table`` reads the sign-off run's final layout,
-typical-corner parasitics, workload activity and instance power, and writes
-the tables of this section.
+by group below. ``make power-table`` reads a whole sign-off run's final
+layout, typical-corner parasitics, workload activity and instance power,
+and writes the tables of this section. Its groups add up to sign-off's
+``power_mw``.
 
-================================================ ========= =======
-Group                                            Power     Share
-================================================ ========= =======
-SRAM clock pins, from the SRAM views             58.1 mW   29.8%
-SRAM figure of the limits, 6 or 4 mW a macro     64.0 mW   32.9%
-clock network (muxes, trunk, gates, trees)       26.1 mW   13.4%
-registers                                        39.3 mW   20.2%
-other logic                                      7.2 mW    3.7%
-================================================ ========= =======
+==================================================== ========= =======
+Group                                                Power     Share
+==================================================== ========= =======
+SRAM clock pins, energy of the SRAM views            57.8 mW   29.7%
+SRAM figure of the limits, 6 or 4 mW for each macro  64.0 mW   32.9%
+clock network (root muxes, trunk, gates, trees)      26.2 mW   13.4%
+register clock pins                                  38.9 mW   20.0%
+other register power                                 0.4 mW    0.2%
+other logic                                          7.2 mW    3.7%
+leakage                                              0.2 mW    0.1%
+==================================================== ========= =======
 
-Leakage (0.18 mW) is included in each group.
+The register clock pins are each register's internal power computed again
+with its data, scan, reset and output pins held quiet. The tables of this
+section stand as generated in ``doc/power/release_1_2/``.
 
 The SRAM views charge a fixed energy at every edge of ``clk0`` and ``clk1``,
 whatever the port's select, of 13.81 pJ for the 512x32 and 9.59 pJ for the
@@ -1885,9 +1890,9 @@ drain read.
 
 With every port clocked only when selected, the SRAM clock pins take about
 6.8 mW in place of 57.8 mW, a saving of 51.0 mW. The 24 port gates add
-about 0.3 mW, taken from the regional gates of release 1.2 (about 8 uW each
-with their clock running, and the switching of a short net to one SRAM pin
-in selected cycles only). The expected workload power is thus about
+about 0.2 mW, taken from the regional gates of release 1.2 (about 8 uW each
+with their clock running) and the switching of one SRAM pin in selected
+cycles only, with the short wire to the pin left out. The expected workload power is thus about
 144 mW, 6 mW under the target. The gating of the SRAM ports alone reaches
 the target, so no other group is changed. The next largest groups, the
 register clock pins and the clock network, are left for a later release.
@@ -1946,9 +1951,10 @@ slack at both corners.
 19.6 Timing budgets
 -------------------
 
-The budgets below were read on release 1.2's extracted final layout (run
-S12) at ss_100C_1v60 and ff_n40C_1v95 with 5% variation, and set against
-the changes of the port gates. The SRAM Liberty is typical only, so every
+The budgets below were read on release 1.2's final layout with sign-off's
+parasitics of run S12 (``make sram-timing``) at ss_100C_1v60 and
+ff_n40C_1v95 with 5% variation, and set against the changes of the port
+gates. The SRAM Liberty is typical only, so every
 figure that rests on an SRAM arc is an estimate.
 
 =========================================== ============ ============ ==================
