@@ -541,3 +541,127 @@ listed below.
 The bench of the ECO also measured a read miss at 46 cycles on the HyperRAM
 (``LATENCY`` 12) and 50 on the flash (``DUMMY`` 16), where interface 3.3 said
 about 23 plus the latency. Section 3.3 now gives 34 plus the latency.
+
+5 Release 2.0 Review
+====================
+
+The plan of release 2.0 (specification section 19: one clock gate for each
+SRAM port, enabled by the port's select) was reviewed before the RTL was
+written, by a reviewer who had no part in the change and read only the
+requirements, the requirements of the change and the specification with
+its new section, together with the kit's SRAM and cell views. The reviewer
+worked the tag read into the hit decision, the gate enables at both
+corners, the selects, hold at the SRAM inputs, the insertion limit, the
+first cycle after each reset alone, scan shift, read data of a port with
+and without a clock in the kit's model and in gate-level simulation, the
+collision rule and the power derivation. The review found two serious
+faults and stopped short of five. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - Port 0 of the four bank macros at the core's north and south corners
+       has its clock pin on the core edge, with the nearest row about
+       380 um away in the read channel. The gate cannot stand beside the
+       pin, and driving that wire alone it takes about 0.50 ns with 0.26 ns
+       of slew at ss and 0.13 to 0.16 ns at tt, against the 0.15 ns limit.
+       Leaving the four ports ungated would cost about 10.5 mW and miss the
+       power target.
+     - serious
+     - A gate farther than 100 um from its pin drives it through a
+       ``clkbuf_16`` beside the gate (specification 19.4). The bank trees
+       are shallower than the cache tree, which absorbs the added stage
+       (19.5). The four ports take writes only, so their later clock costs
+       only hold at their inputs (19.6).
+     - Clock report: distance, insertion and slew at every SRAM pin.
+       Sign-off timing and clock-pin slew.
+     - open until the release run
+   * - P2
+     - Every figure of the plan was read on release 1.2, which is release
+       1.1's layout with ECO 1's cells, while release 2.0 is synthesized,
+       placed and routed afresh. The tree stage's go rule of 3.7 ns allows
+       3.85 ns extracted, 4.04 ns with variation, over the 4.0 ns limit.
+     - serious
+     - Run B1 builds release 1.2's sources through the same flow without
+       port gates as the baseline. Release 2.0 goes to detailed routing only
+       at a predicted latest sink of 3.65 ns or less (19.5).
+     - Run B1 and its record. The tree stage's prediction against the
+       extracted insertion in the clock report.
+     - open until the release run
+   * - P3
+     - The gate's delay (0.34 to 0.38 ns at ss with one pin, not 0.3 ns)
+       and its latch setup (0.29 ns rising, 0.44 ns falling, not 0.2 ns)
+       were wrong, and the text had the enable gaining slack where it loses
+       it.
+     - minor
+     - Figures and reasoning corrected. The enable keeps about +0.54 to
+       +0.64 ns against a budget of +0.3 ns (19.6).
+     - Clock report: enable setup of every port gate at ss.
+     - open until the release run
+   * - P4
+     - An SRAM pin that had a small leaf of its own in release 1.2 (about
+       0.30 ns) moves about 0.08 ns later behind its gate, not earlier, which
+       took the bank data read below its budget of +0.9 ns.
+     - minor
+     - Budgets set for a move of either sign on every pin, with 0.3 ns or
+       more for the new placement (19.6).
+     - ``make sram-timing`` on the final layout, per SRAM pin.
+     - open until the release run
+   * - P5
+     - The hold budget at the SRAM inputs started from their own worst
+       slack (+0.26 ns), while the requirements of the change quote the
+       worst register hold (+0.176 ns).
+     - minor
+     - Both are listed apart, each with its own budget (19.6).
+     - Sign-off hold at ff. ``make sram-timing``.
+     - open until the release run
+   * - P6
+     - The table of enables named signals of the parent units, two names
+       for the one lookup select, and a registered lookup valid would open
+       the tag gates one edge late and leave port 1 holding the previous
+       lookup's word, which the kit's model does not flag.
+     - minor
+     - Each gate's enable is the wrapper's own ``cs0`` or ``cs1``, the
+       signal that the macro's ``csb`` takes for the same edge. The table
+       names the units' signals only as the drivers of the selects (19.4).
+     - Gate enable check: each port's clock against its select at every
+       edge.
+     - passed
+   * - P7
+     - The checks did not cover the new gates. A port gate held open changes
+       no output, so it survives every run of the locked bench.
+     - minor
+     - The gate enable check samples each port's clock half a nanosecond
+       after each edge of its wrapper's clock and requires it high exactly
+       when the port was selected (19.8). With port 1 of one tag wrapper held
+       open, the check failed in its first checked cycle while the bench
+       run passed.
+     - ``tests/bench/run.sh verilator gates_ordering gates_resets_mem``, in
+       CI.
+     - passed
+   * - P8
+     - Wording: the macros were not clocked in reset in release 1.2, since
+       the regional gates were closed; the readers omitted the tag
+       invalidation read; the clock pins are 753 um and 578 um apart, not
+       500 to 700 um; 57.8 mW against 58.1 mW; two names for one group.
+     - wording
+     - Corrected (19.3, 19.4, 19.7, 19.8).
+     - none needed
+     - passed
+
+Ten cases passed: the tag read against a clock move of 0.1 ns either way,
+the enable hold at ff (about +0.38 ns), the selects (all registered, none
+through the address-phase decode), hold at the SRAM inputs behind a gate
+near its pin, the insertion at those pins, the first cycle after each
+reset alone, scan shift with the test enable low, read data with and
+without a clock in the kit's model and at gate level, the collision rule,
+and the power derivation (143.9 mW, 6.1 mW under the target with all 24
+ports gated).

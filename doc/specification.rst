@@ -1892,10 +1892,18 @@ With every port clocked only when selected, the SRAM clock pins take about
 6.8 mW in place of 57.8 mW, a saving of 51.0 mW. The 24 port gates add
 about 0.2 mW, taken from the regional gates of release 1.2 (about 8 uW each
 with their clock running) and the switching of one SRAM pin in selected
-cycles only, with the short wire to the pin left out. The expected workload power is thus about
-144 mW, 6 mW under the target. The gating of the SRAM ports alone reaches
-the target, so no other group is changed. The next largest groups, the
-register clock pins and the clock network, are left for a later release.
+cycles only, with the short wire to the pin left out. The expected workload
+power is thus about 144 mW, 6 mW under the target. The gating of the SRAM
+ports alone reaches the target only with all 24 ports gated, since each
+bank port left on its region clock would cost about 2.6 mW. No other group
+is changed. The next largest groups, the register clock pins (38.9 mW) and
+the clock network (26.2 mW), are left for a later release.
+
+The figures of this section and of section 19.6 were read on release 1.2,
+which is release 1.1's layout with ECO 1's cells. Release 2.0 is
+synthesized, placed and routed afresh, so run B1 builds the sources of
+release 1.2 through the same flow without the port gates, and its figures
+are the baseline against which release 2.0's are judged.
 
 19.4 Port clock gates
 ---------------------
@@ -1904,28 +1912,35 @@ Each SRAM wrapper holds one clock gate for each port, through the
 project's gate wrapper ``xip_clock_gate`` (``sdlclkp_4``). Both gates take
 the wrapper's clock, which is the region clock below the regional gate,
 and the regional gates and their enable rule (section 7.2) are unchanged.
-The gates are listed below.
+The enable of each gate is its port's select inside the wrapper (``cs0``
+or ``cs1``), the same signal that the macro's ``csb`` input takes for the
+same edge. The signals that drive the selects are listed below.
 
-=========================== ===== ==================== ====================
-Wrapper                     Count Gate ``u_gate0``     Gate ``u_gate1``
-=========================== ===== ==================== ====================
-u_bank{0,1}.u_way{0,1}_*    8     ``write_way0/1``     ``rd_en`` (lookup)
-u_cache.u_tag{0,1}          2     ``tag0/1_cs0``       ``lk_valid``
-u_wbuf.u_data_{lo,hi}       2     ``w3_valid_q``       ``port1_read``
-=========================== ===== ==================== ====================
+=========================== ===== ================================ ======================
+Wrapper                     Count ``cs0`` (``u_gate0``)            ``cs1`` (``u_gate1``)
+=========================== ===== ================================ ======================
+u_bank{0,1}.u_way{0,1}_*    8     way write of the line fill       lookup (``lk_valid``)
+u_cache.u_tag{0,1}          2     tag write or invalidation read   lookup (``lk_valid``)
+u_wbuf.u_data_{lo,hi}       2     posted write (``w3_valid_q``)    forward or drain read
+=========================== ===== ================================ ======================
 
-The enable of each gate is its port's select, ``cs0`` or ``cs1`` of the
-wrapper, which is the select for the coming edge. The gate's latch takes
-the enable while the clock is low and holds it through the high phase, so
-a selected edge reaches the macro and an unselected one does not. Because
-the enable is the select itself, no cycle can have a port selected with
-its gate closed, and the wrappers need no assertion for it. The test
-enable of each port gate is tied low (section 19.7).
+The gate's latch takes the enable while the clock is low and holds it
+through the high phase, so a selected edge reaches the macro and an
+unselected one does not. Because the enable is the select itself, no cycle
+can have a port selected with its gate closed, and the wrappers need no
+assertion for it. The test enable of each port gate is tied low (section
+19.7).
 
-A port gate is placed beside the clock pin that it drives, just outside the
-macro's keep-out, so that its output net is a short wire to one pin. Port
-0 and port 1 clock pins lie at opposite corners of each macro, 500 to
-700 um apart, which is why each port has its own gate.
+The two clock pins of a macro lie at opposite corners, 753 um apart on the
+512x32 and 578 um on the 256x32, so each port has its own gate. A port gate
+is placed at the row place nearest to the clock pin that it drives. Twenty
+gates then stand within about 60 um of their pins. Port 0 of a bank macro
+has its clock pin on the macro's outer edge, which lies on the core edge,
+and for the four macros at the core's north and south corners the nearest
+row is in the read channel, about 380 um away. A gate farther than 100 um
+from its pin drives it through a ``clkbuf_16`` beside the gate, because the
+gate alone would give that wire about 0.26 ns of slew at ss and 0.13 to
+0.16 ns at tt, against the 0.15 ns limit.
 
 19.5 Clock tree
 ---------------
@@ -1934,101 +1949,116 @@ A port gate takes the place of a leaf buffer. Its clock input is a load of
 the tree level above the leaves, grouped by place with that level's leaf
 buffers, and its output drives the SRAM pin alone. An SRAM clock pin thus
 sees the level above the leaves and the gate, where a register sees that
-level and a leaf buffer. At ss a ``sdlclkp_4`` with one SRAM pin and a
-short wire takes about 0.3 ns, and a leaf buffer with 24 sinks about
-0.42 ns (section 13.5), so the SRAM pins arrive up to about 0.1 ns before
-the registers of their region and ``clk_mem`` insertion does not grow. In
-release 1.2 the latest insertion was 3.876 ns with variation, at a
-register of the cache region, against the 4.0 ns limit. A port gate hung
-on a leaf like a register would have put the tag macros' pins at about
-4.07 ns, over the limit.
+level and a leaf buffer. At ss a ``sdlclkp_4`` with one SRAM pin takes 0.34
+to 0.38 ns, and a leaf buffer with 24 sinks about 0.42 ns (section 13.5),
+so these SRAM pins arrive with the registers of their region or up to
+0.08 ns before them. A port gate hung on a leaf like a register would have
+put the tag macros' pins of release 1.2 at about 4.1 ns, over the 4.0 ns
+insertion limit. The four buffered bank pins see the gate and the buffer,
+about 0.3 ns after the bank's registers. The bank trees are about 0.23 ns
+shallower than the cache tree (the tree stage of run S12 predicted
+3.32 ns and 3.36 ns for the bank regions against 3.55 ns for the cache),
+so these pins stay within the cache region's latest arrival.
 
-The tap balance of the tree stage counts each port gate's clock input as
-a sink. The clock report lists the port gates apart from the regional
-gates, with the insertion at the SRAM pin and the enable's setup and hold
-slack at both corners.
+The tree stage balances the taps on the registers and the SRAM clock pins,
+through the port gates. A layout of release 2.0 is taken to detailed
+routing only when the tree stage predicts the latest ``clk_mem`` sink at
+3.65 ns or less, which allows the 0.15 ns by which the estimate has read
+light (section 13.5) and 5% of variation within the 4.0 ns limit. The
+clock report lists the port gates apart from the regional gates, with the
+distance to the pin, the insertion at the SRAM pin and the enable's setup
+and hold slack at both corners.
 
 19.6 Timing budgets
 -------------------
 
-The budgets below were read on release 1.2's final layout with sign-off's
+The figures below were read on release 1.2's final layout with sign-off's
 parasitics of run S12 (``make sram-timing``) at ss_100C_1v60 and
-ff_n40C_1v95 with 5% variation, and set against the changes of the port
-gates. The SRAM Liberty is typical only, so every
-figure that rests on an SRAM arc is an estimate.
+ff_n40C_1v95 with 5% variation. They are planning figures. Run B1 gives
+the baseline of the new flow, and the release must meet timing with no
+exception in sign-off. The SRAM Liberty is typical only, so every figure
+that rests on an SRAM arc is an estimate.
 
-=========================================== ============ ============ ==================
-Path                                        Release 1.2  Change       Release 2.0 budget
-=========================================== ============ ============ ==================
-tag read to hit decision (tag ``dout``),    +1.30 ns     SRAM clock   +1.2 ns or more
-setup at ss                                              0 to 0.1 ns
-                                                         earlier
-bank data read to way select, setup at ss   +0.94 ns     as above     +0.9 ns or more
-select into SRAM ``csb``, setup at ss       +1.35 ns     SRAM clock   +1.2 ns or more
-                                                         up to 0.1 ns
-                                                         earlier
-address into SRAM, setup at ss              +0.90 ns     as above     +0.8 ns or more
-port gate enable, setup at ss               none         gate clocked +0.5 ns or more
-                                                         about 0.4 ns
-                                                         before the
-                                                         SRAM pin,
-                                                         gate setup
-                                                         about 0.2 ns
-port gate enable, hold at ff                none         gate clocked +0.1 ns or more
-                                                         before the
-                                                         launching
-                                                         leaves
-SRAM inputs, hold at ff                     +0.26 ns     SRAM clock   +0.2 ns or more
-                                                         0 to 0.05 ns
-                                                         earlier
-clk_mem insertion with variation, ss        3.876 ns     none at the  4.0 ns limit
-                                                         SRAM pins
-=========================================== ============ ============ ==================
+=========================================== ============ ==================
+Path                                        Release 1.2  Release 2.0 budget
+=========================================== ============ ==================
+tag read (port 1) to hit decision, setup    +2.04 ns     +1.5 ns
+tag read (port 0) for invalidation, setup   +1.30 ns     +0.9 ns
+bank data read to way select, setup         +0.94 ns     +0.6 ns
+select into SRAM ``csb``, setup             +1.35 ns     +1.0 ns
+address into SRAM, setup                    +0.90 ns     +0.6 ns
+port gate enable, setup                     none         +0.3 ns
+port gate enable, hold at ff                none         +0.1 ns
+SRAM inputs, hold at ff                     +0.26 ns     +0.1 ns
+registers, hold at ff                       +0.176 ns    +0.05 ns
+clk_mem insertion with variation, ss        3.876 ns     4.0 ns (limit)
+=========================================== ============ ==================
 
-The tag read is the path that section 13.3 counts as the tight one on
-plan. On the layout of release 1.2 its worst slack was +1.30 ns. A later
-SRAM clock would take from it one for one, which is why the gate replaces a leaf
-buffer and does not follow one. The selects come from the arbitration and
-remap cycle (``lk_valid``) and from the fill and write-buffer state
-(registered), and already feed ``csb`` with at least 1.35 ns of slack. The
-gate samples the same signal about 0.4 ns earlier than the macro, and its
-latch's setup is larger than the macro's, so the enable keeps about
-0.5 ns more than it needs.
+A later SRAM clock takes from the read paths and gives to the input paths
+one for one, and an earlier one does the reverse. Each SRAM pin moves by
+the difference between its gate and the leaf that drove it in release 1.2,
+which is 0.08 ns later for a pin that had a small leaf of its own (0.30 ns)
+and up to 0.08 ns earlier for a pin on a full leaf. The read budgets leave
+0.3 ns or more for that and for the new placement. The selects come from
+registers (the lookup valid, the fill and tag write state and the write
+buffer's stage flops), and none passes through the address-phase decode.
+The gate samples its enable 0.34 to 0.38 ns before the macro, and its
+latch setup at ss is 0.29 ns for a rising and 0.44 ns for a falling
+enable, against about 0.11 ns for the macro's ``csb``, so the enable keeps
+about 1.35 less 0.38 less 0.33, or +0.64 ns, and +0.54 ns where the pin
+also moves 0.1 ns earlier. At ff the gate is clocked about 0.13 ns before
+its pin, and its hold requirement is close to the macro's, which leaves the
+enable about +0.3 ns of hold. The four buffered bank pins take port-0
+writes only, so their later clock adds setup at their inputs and takes
+about 0.05 ns of hold at ff.
 
 19.7 Resets and scan
 --------------------
 
 The port gates have no reset. Every select is 0 in reset (section 8.1), so
 no SRAM port is clocked while its logic is in reset, and the first
-selected edge after a reset is the first edge at which a select is set. In
-release 1.2 the macros were clocked but not selected in that time, which
-changes no SRAM content.
+selected edge after a reset is the first edge at which a select is set.
+While the region clock is stopped it is low, so each port gate's latch is
+transparent and settles to the select's reset value. An access in the
+first cycle after a reset is looked up through the same gates. The
+regional gates of release 1.2 were closed in reset too, so the macros were
+not clocked there either. ``rst_apb_n`` reaches no select.
 
 The test enable of each port gate is tied low. In shift mode the gates thus
 follow their selects, which come from logic behind the shifting registers
 and change at random. An SRAM port may then read or write at random, but
 no scan chain passes through a macro and SRAM content is not part of the
-scan test, so shift is unaffected. Gates held open in shift would clock
-all 24 ports at every shift edge for no use. The enables are timed in
-shift mode at the ``scan_clk`` period like every other path.
+scan test, so shift is unaffected. Release 1.2 clocked every port at every
+shift edge, and gates held open in shift would do the same for no use.
+The enables are timed in shift mode at the ``scan_clk`` period like every
+other path.
 
 19.8 Read data of a port without a clock
 ----------------------------------------
 
 In the kit's SRAM model a clock edge sets the read data of its port to
-unknown, and a selected read sets it to the word at the falling edge. A
-port that is clocked but not selected, as in release 1.2, thus shows
-unknown data after each edge. A port without a clock keeps the data of its
-last selected read. The design reads a port's data only in the cycle after
-a selected read of that port (the tag compare and way select after a
-lookup, the forward and drain staging after a write-buffer read), so it
-never reads the data of an unselected cycle in either release. The
-gate-level simulation uses the same model and shows the same behaviour.
+unknown one time unit later, and a selected read sets it to the word after
+the falling edge. A port that is clocked but not selected, as in release
+1.2, thus shows unknown data after each edge. A port without a clock keeps
+the data of its last selected read. The design reads a port's data only in
+the cycle after a selected read of that port (the tag compare and way
+select after a lookup, the tag read of an invalidation, the forward and
+drain staging after a write-buffer read), and stalls, retries and forwards
+issue new reads, so it never reads the data of an unselected cycle in
+either release. The gate-level simulation uses the same model, in which
+the time unit is 1 ns, well above the offsets of 0.1 to 0.2 ns between the
+SRAM and register clock pins.
 
 The collision rule of section 4.8 is unchanged. A collision needs both
 ports selected at one edge, and then both gates are open. The wrappers'
 assertion is clocked by the wrapper's clock ahead of the gates and checks
 every edge as before.
+
+A port gate held open would change no output, because the unknown data of
+an unselected edge is never read, so no bench run of the locked bench can
+find it. The project's gate enable check therefore also checks, half a
+nanosecond after each edge of each wrapper's clock, that each port's clock
+is high exactly when its select was set for that edge.
 
 19.9 Targets
 ------------
