@@ -1,5 +1,5 @@
 // ============================================================================
-//  xip_clock_gate.sv    Regional clock gate with test enable
+//  xip_clock_gate.sv    Clock gate with test enable
 // ============================================================================
 
 module xip_clock_gate (

@@ -1,5 +1,5 @@
 // ============================================================================
-//  xip_sram_256x32.sv    Dual-port 256x32 SRAM with collision check
+//  xip_sram_256x32.sv    Dual-port 256x32 SRAM with port clock gates
 // ============================================================================
 
 module xip_sram_256x32 (
@@ -15,16 +15,37 @@ module xip_sram_256x32 (
     output logic [31:0]      dout1
 );
 
+    // port clock gates
+    // The select is the enable, so the gate and the macro take the same
+    // signal for the same edge. The test enable is held low, so that in
+    // shift mode the gates still follow their selects.
+    logic clk0;
+    logic clk1;
+
+    xip_clock_gate u_gate0 (
+        .clk         (clk),
+        .enable      (cs0),
+        .test_enable (1'b0),
+        .gclk        (clk0)
+    );
+
+    xip_clock_gate u_gate1 (
+        .clk         (clk),
+        .enable      (cs1),
+        .test_enable (1'b0),
+        .gclk        (clk1)
+    );
+
     // macro
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (clk),
+        .clk0   (clk0),
         .csb0   (~cs0),
         .web0   (~we0),
         .wmask0 (wmask0),
         .addr0  (addr0),
         .din0   (din0),
         .dout0  (dout0),
-        .clk1   (clk),
+        .clk1   (clk1),
         .csb1   (~cs1),
         .addr1  (addr1),
         .dout1  (dout1)

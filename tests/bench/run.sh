@@ -78,7 +78,7 @@ summary=""
 record() {
   result=$(grep -v '^- ' "$3" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
   case $2 in
-    gates_*) grep -q '^gate checks: ' "$3" || result="" ;;
+    gates_*) { grep -q '^gate checks: ' "$3" && grep -q '^port gate checks: ' "$3"; } || result="" ;;
   esac
   [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; status=1; }
   summary="$summary$(printf '%-10s %-16s %-11s %6.1f s' "$1" "$2" "$result" "$4")\n"

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_gate_enables.sv    Busy flags and regional gate enables
+// tb_gate_enables.sv    Busy flags, regional and SRAM port gates
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -88,12 +88,61 @@ module tb_gate_enables;
   end
 
   // ==========================================================================
+  // SRAM port gates
+  // ==========================================================================
+
+  // Half a nanosecond after each edge of its wrapper's clock, an SRAM port's
+  // clock must be high exactly when the port was selected for that edge.
+  int port_checks = 0;
+  int port_edges = 0;
+
+  `define PORT_GATE_CHECK(WRAPPER, PORT) \
+    always @(posedge bench.dut.WRAPPER.clk) begin \
+      bit selected; \
+      selected = bench.dut.WRAPPER.cs``PORT; \
+      if (bench.rst_mem_n && !bench.scan_mode) begin \
+        #0.5; \
+        port_checks++; \
+        if (selected) \
+          port_edges++; \
+        check(bench.dut.WRAPPER.clk``PORT === selected, \
+              $sformatf("%s port %0d clock %b for select %b", `"WRAPPER`", PORT, bench.dut.WRAPPER.clk``PORT, selected)); \
+      end \
+    end
+
+  `PORT_GATE_CHECK(u_bank0.u_way0_lo, 0)
+  `PORT_GATE_CHECK(u_bank0.u_way0_lo, 1)
+  `PORT_GATE_CHECK(u_bank0.u_way0_hi, 0)
+  `PORT_GATE_CHECK(u_bank0.u_way0_hi, 1)
+  `PORT_GATE_CHECK(u_bank0.u_way1_lo, 0)
+  `PORT_GATE_CHECK(u_bank0.u_way1_lo, 1)
+  `PORT_GATE_CHECK(u_bank0.u_way1_hi, 0)
+  `PORT_GATE_CHECK(u_bank0.u_way1_hi, 1)
+  `PORT_GATE_CHECK(u_bank1.u_way0_lo, 0)
+  `PORT_GATE_CHECK(u_bank1.u_way0_lo, 1)
+  `PORT_GATE_CHECK(u_bank1.u_way0_hi, 0)
+  `PORT_GATE_CHECK(u_bank1.u_way0_hi, 1)
+  `PORT_GATE_CHECK(u_bank1.u_way1_lo, 0)
+  `PORT_GATE_CHECK(u_bank1.u_way1_lo, 1)
+  `PORT_GATE_CHECK(u_bank1.u_way1_hi, 0)
+  `PORT_GATE_CHECK(u_bank1.u_way1_hi, 1)
+  `PORT_GATE_CHECK(u_cache.u_tag0, 0)
+  `PORT_GATE_CHECK(u_cache.u_tag0, 1)
+  `PORT_GATE_CHECK(u_cache.u_tag1, 0)
+  `PORT_GATE_CHECK(u_cache.u_tag1, 1)
+  `PORT_GATE_CHECK(u_wbuf.u_data_lo, 0)
+  `PORT_GATE_CHECK(u_wbuf.u_data_lo, 1)
+  `PORT_GATE_CHECK(u_wbuf.u_data_hi, 0)
+  `PORT_GATE_CHECK(u_wbuf.u_data_hi, 1)
+
+  // ==========================================================================
   // Run end
   // ==========================================================================
 
   final begin
     $display("gate checks: %0d idle windows, %0d cycles with work", quiet_checks, work_checks);
-    if (quiet_checks == 0 || work_checks == 0)
+    $display("port gate checks: %0d port cycles, %0d selected edges", port_checks, port_edges);
+    if (quiet_checks == 0 || work_checks == 0 || port_checks == 0 || port_edges == 0)
       $display("BENCH FAIL");
   end
 
