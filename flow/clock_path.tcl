@@ -39,7 +39,8 @@ proc late_arrival {pin} {
     return ""
 }
 
-# Register and macro clock pins below a net, through the tree's buffers
+# Register and macro clock pins below a net, through the tree's buffers and
+# the SRAM port gates
 proc sinks_below {net} {
     set found {}
     set front [list $net]
@@ -50,7 +51,8 @@ proc sinks_below {net} {
                 set cell [get_cells -of_objects $pin]
                 set master [get_property $cell ref_name]
                 if {[regexp {__diode} $master]} continue
-                if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]} {
+                if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]
+                        || [string match *.u_gate?.u_cell [get_full_name $cell]]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 } else {
                     lappend found $pin

@@ -23,6 +23,7 @@ parser.add_argument("--variation", type=float, default=0.05,
 parser.add_argument("--gated", type=float, default=0.90)
 parser.add_argument("--tap-plan", default=os.path.join(os.environ.get("BUILD", "build"), "cts", "taps.tcl"))
 parser.add_argument("--tap-distance", type=float, default=30.0)
+parser.add_argument("--port-gates", type=int, default=24, help="SRAM port gates, one for each SRAM clock pin")
 parser.add_argument("--clock-slew", type=float, default=1.0,
                     help="the SDC's slew limit (set_max_transition), which binds clock paths too")
 parser.add_argument("--neighbor-clock", type=float, default=3.8,
@@ -252,6 +253,89 @@ for region in clk_mem_regions + ["free_south"]:
                   f"{corner}: {region} enable {side} slack {value or 'none'} ns >= 0")
 
 # ----------------------------------------------------------------------------
+#  Port gates
+# ----------------------------------------------------------------------------
+
+PORT_GATE = re.compile(r"^(\S+)\.u_gate([01])\.u_cell$")
+SRAM_PIN = re.compile(r"^(\S+)\.u_macro/clk([01])$")
+
+
+def timed(value):
+    number = float(value)
+    if math.isnan(number) or abs(number) >= 1e6:
+        raise ValueError(f"untimed value {value}")
+    return number
+
+
+def own_pin(gate, pin):
+    gate_match, pin_match = PORT_GATE.match(gate), SRAM_PIN.match(pin)
+    return bool(gate_match and pin_match and gate_match.groups() == pin_match.groups())
+
+
+port_gates = {corner: {} for corner in corners}
+missing = {}
+unread = {corner: [] for corner in corners}
+for corner in corners:
+    try:
+        rows = read_rows(f"port_gates_{corner}.csv")
+    except OSError as error:
+        missing[corner] = error
+        continue
+    for line, row in enumerate(rows, 2):
+        try:
+            port_gates[corner][row["gate"]] = {
+                "region": row["region"], "pin": row["sram_pin"], "pins": int(row["sram_pins"]),
+                "distance": float(row["distance_um"]), "late": timed(row["pin_late_ns"]),
+                "setup": timed(row["enable_setup_ns"]), "hold": timed(row["enable_hold_ns"])}
+        except (KeyError, TypeError, ValueError) as error:
+            unread[corner].append(f"line {line}: {error}")
+
+with_variation = 1 + arguments.variation
+say()
+say(f"Port gates: SRAM pin insertion (late, {arguments.variation:.0%} variation added) and enable slack (ns)")
+say(f"{'gate':36s} {'region':8s} {'um':>5s} " + " ".join(f"{corner + ' ' + quantity:>14s}" for corner in corners
+                                                       for quantity in ("insertion", "setup", "hold")))
+for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
+    entries = [port_gates[corner].get(gate) for corner in corners]
+    first = next(entry for entry in entries if entry)
+    figures = []
+    for entry in entries:
+        if entry:
+            values = (with_variation * entry["late"], entry["setup"], entry["hold"])
+            figures += [f"{value:14.3f}" for value in values]
+        else:
+            figures += [f"{'none':>14s}"] * 3
+    say(f"{gate:36s} {first['region']:8s} {first['distance']:5.1f} " + " ".join(figures))
+
+gated_regions = [region for region in clk_mem_regions if region != "free"]
+for corner in corners:
+    gates = port_gates[corner]
+    if corner in missing:
+        check(False, f"{corner}: port gates not measured ({missing[corner]})")
+    else:
+        check(not unread[corner], f"{corner}: every port gate row is read"
+              + (f" ({len(unread[corner])} not, {'; '.join(unread[corner][:3])})" if unread[corner] else ""))
+    check(len(gates) == arguments.port_gates,
+          f"{corner}: {len(gates)} port gates found, {arguments.port_gates} expected")
+    strays = sorted(gate for gate, entry in gates.items() if entry["region"] not in gated_regions)
+    check(not strays, f"{corner}: every port gate lies below a regional gate"
+          + (f" ({len(strays)} not, {' '.join(strays[:3])})" if strays else ""))
+    crossed = sorted(gate for gate, entry in gates.items()
+                     if entry["pins"] != 1 or not own_pin(gate, entry["pin"]))
+    check(not crossed, f"{corner}: every port gate drives its own port's SRAM clock pin alone"
+          + (f" ({len(crossed)} not, {' '.join(crossed[:3])})" if crossed else ""))
+    for side in ("setup", "hold"):
+        negative = sum(1 for entry in gates.values() if entry[side] < 0.0)
+        if gates:
+            worst = min(gates, key=lambda gate: gates[gate][side])
+            where = f"worst {gates[worst][side]:.3f} ns at {worst}"
+        else:
+            where = "no port gate read"
+        check(bool(gates) and negative == 0,
+              f"{corner}: port gate enable {side} slack >= 0 ({where}, {negative} negative)")
+check(set(port_gates["slow"]) == set(port_gates["fast"]), "the same port gates at both corners")
+
+# ----------------------------------------------------------------------------
 #  Clock-path slew
 # ----------------------------------------------------------------------------
 
@@ -369,6 +453,24 @@ table += [textwrap.fill(
     f"and without SRAMs and gates. The top delivers the neighbor's clock {arguments.neighbor_clock} ns "
     "after its root, and the offset below is how much later the block's mean arrival comes.", 78), ""]
 table += rst_table(["Corner", "Mean arrival", f"Offset from {arguments.neighbor_clock} ns"], rows)
+table += [""]
+
+rows = []
+for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
+    entries = [port_gates[corner].get(gate) for corner in corners]
+    row = [gate, next(entry for entry in entries if entry)["pin"]]
+    for entry in entries:
+        if entry:
+            row += [ns(with_variation * entry["late"]), f"{entry['setup']:+.2f}", f"{entry['hold']:+.2f}"]
+        else:
+            row += ["", "", ""]
+    rows.append(row)
+table += [textwrap.fill(
+    "Each SRAM clock pin is driven by a port gate of its own, whose enable is the port's select. The port "
+    f"gates are listed below, with the insertion at the SRAM pin ({arguments.variation:.0%} of on-chip variation "
+    "added to the late arrival) and the setup and hold slack of the enable, in ns.", 78), ""]
+table += rst_table(["Gate", "SRAM pin"] + [f"{name} {quantity}" for name in (slow, fast)
+                                           for quantity in ("insertion", "setup", "hold")], rows)
 
 table_file = arguments.table or os.path.join(arguments.folder, "clock_table.rst")
 with open(table_file, "w") as text:

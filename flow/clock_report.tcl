@@ -39,9 +39,37 @@ set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 #  Clock pins below each clock port
 # ----------------------------------------------------------------------------
 
+# SRAM clock pins that a gate drives, through any delay cells that the ECO
+# put in front of them. A regional gate drives none.
+proc sram_pins_of_gate {cell} {
+    set block [ord::get_db_block]
+    set found {}
+    set front [list $cell]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach output [get_pins -of_objects $driver -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {$net eq "" || $net eq "NULL"} continue
+                foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set load [get_cells -of_objects $pin]
+                    if {[[[$block findInst [get_full_name $load]] getMaster] isBlock]} {
+                        lappend found $pin
+                    } elseif {[regexp {__(clk)?(buf|dlybuf|dlygate)} [get_property $load ref_name]]} {
+                        lappend next $load
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
 # Each clock pin is found from its port through buffers, inverters, delay
-# cells, root muxes and gates, with the last root mux and the last gate on
-# the way. A pin that no gate clocks belongs to the free branch.
+# cells, root muxes and gates, with the last root mux and the last regional
+# gate on the way. A pin that no gate clocks belongs to the free branch. A
+# port gate passes its region on to its SRAM pin.
 proc clock_pins_below {port} {
     set found {}
     set front [list [list [get_nets -of_objects [get_ports $port]] none free]]
@@ -60,7 +88,11 @@ proc clock_pins_below {port} {
                 set below_region $region
                 if {[regexp {__s?dl?clkp} $master]} {
                     lappend found [list $pin $root $region]
-                    set below_region [expr {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> gated] ? $gated : "gate $name"}]
+                    if {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> gated]} {
+                        set below_region $gated
+                    } elseif {![llength [sram_pins_of_gate $cell]]} {
+                        set below_region "gate $name"
+                    }
                 } elseif {[regexp {__mux2} $master]} {
                     regexp {^u_clocks\.u_mux_(\w+)\.u_cell$} $name -> below_root
                 } elseif {![regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]} {
@@ -92,6 +124,7 @@ set ports [expr {$mode eq "func" ? {clk_mem rck_ram rck_flash pclk} : {scan_clk}
 set table [open $out/arrivals_$suffix.csv w]
 puts $table "region,root,pin,kind,clock,early_ns,late_ns"
 set seen [dict create]
+set gate_regions [dict create]
 foreach port $ports {
     foreach item [clock_pins_below $port] {
         lassign $item pin root region
@@ -120,6 +153,9 @@ foreach port $ports {
             puts $table "$region,$root,$name,$kind,[join $time ,]"
         }
         dict set seen $name 1
+        if {$kind eq "gate"} {
+            dict set gate_regions [get_full_name $cell] $region
+        }
     }
 }
 
@@ -207,6 +243,29 @@ if {$mode eq "func"} {
             [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $early $late $setup $hold]
     }
     close $facts
+
+    # Port gates, found as the gates whose output drives an SRAM clock pin,
+    # with the arrival at that pin and the slack of the enable
+    set rows [open $out/port_gates_$corner.csv w]
+    puts $rows "gate,region,sram_pin,sram_pins,distance_um,pin_early_ns,pin_late_ns,enable_setup_ns,enable_hold_ns"
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set gate [$inst getName]
+        set pins [sram_pins_of_gate [get_cells $gate]]
+        if {![llength $pins]} continue
+        set pin [lindex $pins 0]
+        set region [expr {[dict exists $gate_regions $gate] ? [dict get $gate_regions $gate] : "none"}]
+        lassign [[$inst findITerm GCLK] getAvgXY] found x y
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set time [arrival $pin]
+        lassign [expr {$time eq "" ? {none {} {}} : $time}] clock early late
+        set setup [get_property [get_pins $gate/GATE] slack_max]
+        set hold  [get_property [get_pins $gate/GATE] slack_min]
+        puts $rows [format "%s,%s,%s,%d,%.1f,%s,%s,%s,%s" $gate $region [get_full_name $pin] [llength $pins] \
+            $distance $early $late $setup $hold]
+    }
+    close $rows
 }
 
 # ----------------------------------------------------------------------------

@@ -34,7 +34,8 @@ proc driven_net {inst} {
     return [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction == output"]]
 }
 
-# Register and SRAM clock pins below a net, through the tree's buffers
+# Register and SRAM clock pins below a net, through the tree's buffers and
+# the port gates
 proc sinks_below {net} {
     set found {}
     set front [list $net]
@@ -43,7 +44,8 @@ proc sinks_below {net} {
         foreach each $front {
             foreach pin [get_pins -quiet -of_objects $each -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
-                if {[regexp {__(clk)?(buf|inv|dlybuf)} [get_property $cell ref_name]]} {
+                if {[regexp {__(clk)?(buf|inv|dlybuf)} [get_property $cell ref_name]]
+                        || [dict exists $::port_gates [get_full_name $cell]]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 } else {
                     lappend found $pin
@@ -65,6 +67,109 @@ proc mean_arrival {pins} {
         set total [expr {$total + [late_arrival $pin]}]
     }
     return [expr {$total / [llength $pins]}]
+}
+
+# ----------------------------------------------------------------------------
+#  Port gates beside their SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# A port gate is a clock gate whose output drives an SRAM clock pin. Each one
+# must drive its pin alone, and every SRAM clock pin must have one.
+set port_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set macro_pins 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            incr macro_pins
+        }
+    }
+    if {!$macro_pins} continue
+    if {[llength $loads] != 1} {
+        error "clock gate [$inst getName] drives an SRAM clock pin among [llength $loads] pins, not alone"
+    }
+    dict set port_gates [$inst getName] [lindex $loads 0]
+    $net setSigType CLOCK
+}
+set sram_clock_pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr sram_clock_pins [llength [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]]
+    }
+}
+if {[dict size $port_gates] != $sram_clock_pins} {
+    error "[dict size $port_gates] port gates found for $sram_clock_pins SRAM clock pins"
+}
+
+# Each gate goes to the row place that puts its output nearest the SRAM pin.
+# The rows stop at the macro halos, so a pin that faces rows gets its gate
+# just outside the halo beside it. A bank SRAM's port-0 clock pin lies on the
+# core edge, which has no rows, and its gate stands at the nearest channel.
+set rows [$block getRows]
+dict for {name pin} $port_gates {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set output [[$master findMTerm GCLK] getBBox]
+    set offset_x [expr {([$output xMin] + [$output xMax]) / 2}]
+    set offset_y [expr {([$output yMin] + [$output yMax]) / 2}]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    foreach row $rows {
+        set box [$row getBBox]
+        if {[$box dx] < $width} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + round(double($pin_x - $offset_x - [$box xMin]) / $site) * $site}]
+        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set y [expr {[$row getOrient] eq "MX" ? [$box yMax] - $offset_y : [$box yMin] + $offset_y}]
+        set distance [expr {abs($x + $offset_x - $pin_x) + abs($y - $pin_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $x [$box yMin] [$row getOrient]]
+        }
+    }
+    lassign $best distance x y orient
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+detailed_placement
+
+# Wire from each gate's output to its pin. A gate farther than
+# PORT_GATE_REACH gets a clock buffer beside it for the long wire, since
+# the gate alone would give its pin about 0.26 ns of slew at ss.
+set farthest 0.0
+set port_buffers {}
+dict for {name pin} $port_gates {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance [micron [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    puts [format "port gate %-36s %6.1f um from %s/%s" $name $distance [[$pin getInst] getName] \
+        [[$pin getMTerm] getName]]
+    if {$distance > $::env(PORT_GATE_REACH)} {
+        set index [llength $port_buffers]
+        set buffer [insert_buffer -buffer_cell $::env(PORT_GATE_BUFFER) \
+            -load_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+            -location [list [micron $x] [micron $y]] \
+            -buffer_name port_buffer_$index -net_name port_buffer_${index}_clock]
+        lappend port_buffers [get_full_name $buffer]
+        [$block findNet [get_full_name [driven_net [get_full_name $buffer]]]] setSigType CLOCK
+    }
+}
+puts [format "port gates %d, farthest %.1f um from its pin, %d with a buffer" [dict size $port_gates] \
+    $farthest [llength $port_buffers]]
+if {[llength $port_buffers]} {
+    detailed_placement
+    foreach name $port_buffers {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -318,7 +423,14 @@ dict for {tap input} $tap_inputs {
         if {!$found} {
             lassign [[$iterm getInst] getLocation] x y
         }
-        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "macro" : "flop"}]
+        set inst [$iterm getInst]
+        if {[dict exists $port_gates [$inst getName]]} {
+            set kind port_gate
+        } elseif {[[$inst getMaster] isBlock]} {
+            set kind macro
+        } else {
+            set kind flop
+        }
         puts $sink_file [format "sink %d %.2f %.2f %s" [llength $sink_pins] [micron $x] [micron $y] $kind]
         lappend sink_pins [get_full_name $pin]
     }
@@ -329,19 +441,20 @@ dict for {tap input} $tap_inputs {
     source $build/tree_$tap.tcl
 
     # Buffers go in from the leaves up. The names that the plan gives are
-    # suffixed on insertion, so each plan name is mapped to its cell.
+    # suffixed on insertion, so each plan name is mapped to its cell. A load
+    # given as a number is a sink, which above the leaves is a port gate.
     set placed [dict create]
     foreach level $tree_levels {
         lassign $level kind buffers
         foreach entry $buffers {
             lassign $entry name place loads
-            if {$kind eq "leaf"} {
-                set pins [lmap index $loads {lindex $sink_pins $index}]
-            } else {
-                set pins [lmap load $loads {
+            set pins [lmap load $loads {
+                if {[string is integer -strict $load]} {
+                    lindex $sink_pins $load
+                } else {
                     get_full_name [get_pins -of_objects [get_cells [dict get $placed $load]] -filter "direction == input"]
-                }]
-            }
+                }
+            }]
             set buffer [insert_buffer -buffer_cell $::env(TREE_BUFFER) -load_pins $pins -location $place \
                 -buffer_name $name -net_name ${name}_clock]
             dict set placed $name [get_full_name $buffer]
@@ -511,8 +624,8 @@ set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells $shift_cells]
 delete_clock [get_clocks shift_balance]
 
-# Timing repair would otherwise resize the trees below the taps and undo the
-# balance.
+# Timing repair would otherwise resize the trees below the taps, port gates
+# included, and undo the balance.
 set tree_cells {}
 dict for {tap output} $tap_outputs {
     set front [list [get_nets -of_objects [get_pins $output]]]
@@ -521,7 +634,8 @@ dict for {tap output} $tap_outputs {
         foreach net $front {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
-                if {[regexp {__clk(buf|dlybuf)} [get_property $cell ref_name]]} {
+                if {[regexp {__clk(buf|dlybuf)} [get_property $cell ref_name]]
+                        || [dict exists $port_gates [get_full_name $cell]]} {
                     lappend tree_cells $cell
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 }

@@ -62,7 +62,9 @@ puts [format "clock balance: %d clk_mem sinks, %.3f to %.3f ns, skew %.3f ns" \
 
 # A gate or tree buffer whose every sink is before the window is delayed as
 # a whole, in front of its clock input, which takes one cell where the pins
-# below it would take one each. The tree is walked from the gates down, so
+# below it would take one each. An SRAM port gate is walked through, so that
+# its SRAM pin counts, and is never delayed as a whole, since that would
+# move its enable's timing. The tree is walked from the gates down, so
 # that a subtree delayed higher up is not delayed again below.
 proc subtree_sinks {cell} {
     set found {}
@@ -72,7 +74,8 @@ proc subtree_sinks {cell} {
         foreach net $front {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set below [get_cells -of_objects $pin]
-                if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]} {
+                if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]
+                        || [string match *.u_gate?.u_cell [get_full_name $below]]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $below -filter "direction == output"]]
                 } else {
                     lappend found $pin

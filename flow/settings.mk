@@ -136,6 +136,11 @@ export TREE_SPACED_LEVELS    :=
 export TREE_FANOUT           := 8
 export TREE_GATE_FANOUT      := 4
 
+# SRAM port gates: a gate farther than this (um) from its SRAM clock pin
+# drives the pin through a buffer beside it
+export PORT_GATE_REACH       := 100
+export PORT_GATE_BUFFER      := sky130_fd_sc_hd__clkbuf_16
+
 # Slow-corner wire capacitance over the platform's layer values, the ratio
 # of the slow extraction to the placement estimate on run S10's clock nets
 export SLOW_WIRE_CAP_SCALE   := 1.30

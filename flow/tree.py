@@ -19,6 +19,7 @@ clearance = float(sys.argv[8])
 # ----------------------------------------------------------------------------
 
 sinks = []
+port_gates = []
 macros = []
 with open(sinks_file) as text:
     for line in text:
@@ -32,9 +33,14 @@ with open(sinks_file) as text:
         elif word[0] == "macro":
             macros.append(tuple(float(value) for value in word[1:5]))
         elif word[0] == "sink":
+            if word[4] not in ("flop", "macro", "port_gate"):
+                sys.exit(f"tree.py: sink {word[1]} of unknown kind {word[4]}")
+            if word[4] == "port_gate":
+                port_gates.append((float(word[2]), float(word[3]), 1.0, int(word[1])))
+                continue
             weight = macro_weight if word[4] == "macro" else 1.0
             sinks.append((float(word[2]), float(word[3]), weight, int(word[1])))
-if not sinks:
+if not sinks and not port_gates:
     sys.exit(f"tree.py: no sinks below {name}")
 
 
@@ -96,7 +102,7 @@ def split_in_two(items, first, count):
     return items[:cut], items[cut:]
 
 
-leaves = leaves_of(sinks)
+leaves = leaves_of(sinks) if sinks else []
 
 # ----------------------------------------------------------------------------
 #  Levels above the leaves
@@ -109,22 +115,35 @@ buffers = []
 for index, group in enumerate(leaves):
     x, y = middle(group)
     buffers.append((x, y, 1.0, index))
-levels.append(("leaf", [(f"{name}_leaf_{index}", buffers[index][:2], [sink[3] for sink in group])
-                        for index, group in enumerate(leaves)]))
+if leaves:
+    levels.append(("leaf", [(f"{name}_leaf_{index}", buffers[index][:2], [sink[3] for sink in group])
+                            for index, group in enumerate(leaves)]))
+lower = [f"{name}_leaf_{index}" for index in range(len(leaves))]
+
+# A port gate stands in for a leaf buffer. It joins the leaf buffers as a
+# load of the level above, and the gate's fanout counts it like a leaf, so
+# with few enough leaves and gates both hang on the gate itself. Its load is
+# written as its sink number.
+for x, y, _, index in port_gates:
+    buffers.append((x, y, 1.0, len(lower)))
+    lower.append(index)
+gates_on = "the regional gate"
 
 depth = 1
 while len(buffers) > gate_fanout:
     groups = split(buffers, math.ceil(len(buffers) / fanout))
     last = len(groups) <= gate_fanout
     kind = "root" if last else f"mid{depth}"
-    lower = levels[-1][1]
     level = []
     above = []
     for index, group in enumerate(groups):
         place = gate if last else middle(group)
-        level.append((f"{name}_{kind}_{index}", place, [lower[item[3]][0] for item in group]))
+        level.append((f"{name}_{kind}_{index}", place, [lower[item[3]] for item in group]))
         above.append((place[0], place[1], 1.0, index))
     levels.append((kind, level))
+    if depth == 1:
+        gates_on = kind
+    lower = [buffer for buffer, _, _ in level]
     buffers = above
     depth += 1
 
@@ -141,6 +160,9 @@ with open(plan_file, "w") as text:
         text.write("    }}\n")
     text.write("}\n")
 
-sizes = [len(group) for group in leaves]
-print(f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {min(sizes)} to {max(sizes)}, "
-      f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
+sizes = [len(group) for group in leaves] or [0]
+summary = (f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {min(sizes)} to {max(sizes)}, "
+           f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
+if port_gates:
+    summary += f", {len(port_gates)} port gates on {gates_on}"
+print(summary)

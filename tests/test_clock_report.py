@@ -1,0 +1,76 @@
+# ============================================================================
+#  test_clock_report.py    Port gate checks of the clock report
+# ============================================================================
+
+import pathlib
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+REPORT = ROOT / "flow" / "clock_report.py"
+CASE = ROOT / "tests" / "cases" / "clock_report"
+
+
+def report(tmp_path, replace=None, remove=None):
+    """Run the report on the measured case, with one file replaced or removed."""
+    folder = tmp_path / "clocks"
+    shutil.copytree(CASE, folder)
+    if replace:
+        source, target = replace
+        shutil.copy(CASE / source, folder / target)
+    if remove:
+        (folder / remove).unlink()
+    run = subprocess.run([sys.executable, str(REPORT), str(folder), "--tap-plan", str(CASE / "taps.tcl"),
+                          "--table", str(tmp_path / "table.rst")], capture_output=True, text=True)
+    misses = [line[6:] for line in run.stdout.splitlines() if line.startswith("MISS")]
+    return run, misses
+
+
+def test_measured_case_passes_and_lists_24_port_gates(tmp_path):
+    run, misses = report(tmp_path)
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert misses == []
+    table = (tmp_path / "table.rst").read_text()
+    section = table[table.index("port gate of its own"):]
+    assert sum(1 for line in section.splitlines() if line.startswith("u_") and ".u_gate" in line) == 24
+    assert "u_cache.u_tag1.u_gate1.u_cell    u_cache.u_tag1.u_macro/clk1" in section
+
+
+@pytest.mark.parametrize("source, target, expected", [
+    ("bad_slow_23_gates.csv", "port_gates_slow.csv", [
+        "slow: 23 port gates found, 24 expected", "the same port gates at both corners"]),
+    ("bad_slow_25_gates.csv", "port_gates_slow.csv", [
+        "slow: 25 port gates found, 24 expected",
+        "slow: every port gate drives its own port's SRAM clock pin alone (1 not, u_cache.u_tag0.u_gate1.u_cell_1)",
+        "the same port gates at both corners"]),
+    ("bad_slow_setup.csv", "port_gates_slow.csv", [
+        "slow: port gate enable setup slack >= 0 (worst -0.042 ns at u_bank1.u_way1_hi.u_gate1.u_cell, 1 negative)"]),
+    ("bad_fast_hold.csv", "port_gates_fast.csv", [
+        "fast: port gate enable hold slack >= 0 (worst -0.013 ns at u_cache.u_tag1.u_gate0.u_cell, 1 negative)"]),
+    ("bad_slow_wiring.csv", "port_gates_slow.csv", [
+        "slow: every port gate lies below a regional gate (1 not, u_bank0.u_way1_lo.u_gate0.u_cell)",
+        "slow: every port gate drives its own port's SRAM clock pin alone "
+        "(2 not, u_wbuf.u_data_hi.u_gate0.u_cell u_wbuf.u_data_hi.u_gate1.u_cell)"]),
+])
+def test_bad_port_gates_fail(tmp_path, source, target, expected):
+    run, misses = report(tmp_path, replace=(source, target))
+    assert run.returncode == 1
+    assert misses == expected
+
+
+def test_unread_port_gate_rows_fail(tmp_path):
+    run, misses = report(tmp_path, replace=("bad_fast_unread.csv", "port_gates_fast.csv"))
+    assert run.returncode == 1
+    assert misses[0].startswith("fast: every port gate row is read (2 not, line 3: untimed value INF; line 24:")
+    assert "fast: 22 port gates found, 24 expected" in misses
+
+
+def test_missing_port_gate_section_fails(tmp_path):
+    run, misses = report(tmp_path, remove="port_gates_fast.csv")
+    assert run.returncode == 1
+    assert misses[0].startswith("fast: port gates not measured")
+    assert "fast: 0 port gates found, 24 expected" in misses
+    assert "fast: port gate enable setup slack >= 0 (no port gate read, 0 negative)" in misses
