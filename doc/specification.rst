@@ -1954,11 +1954,12 @@ to 0.38 ns, and a leaf buffer with 24 sinks about 0.42 ns (section 13.5),
 so these SRAM pins arrive with the registers of their region or up to
 0.08 ns before them. A port gate hung on a leaf like a register would have
 put the tag macros' pins of release 1.2 at about 4.1 ns, over the 4.0 ns
-insertion limit. The four buffered bank pins see the gate and the buffer,
-about 0.3 ns after the bank's registers. The bank trees are about 0.23 ns
-shallower than the cache tree (the tree stage of run S12 predicted
-3.32 ns and 3.36 ns for the bank regions against 3.55 ns for the cache),
-so these pins stay within the cache region's latest arrival.
+insertion limit. The four gates that drive their pins through a buffer
+hang one level higher, on their regional gate's output, so that the
+buffer's stage takes the place of the level above the leaves. Hung with
+the other port gates, these four pins were the latest of the block on the
+tree stage's estimate (3.63 ns, 0.58 ns after the mean of their region, in
+run R1).
 
 The tree stage balances the taps on the registers and the SRAM clock pins,
 through the port gates. A layout of release 2.0 is taken to detailed
