@@ -1955,11 +1955,13 @@ so these SRAM pins arrive with the registers of their region or up to
 0.08 ns before them. A port gate hung on a leaf like a register would have
 put the tag macros' pins of release 1.2 at about 4.1 ns, over the 4.0 ns
 insertion limit. The four gates that drive their pins through a buffer
-hang one level higher, on their regional gate's output, so that the
-buffer's stage takes the place of the level above the leaves. Hung with
-the other port gates, these four pins were the latest of the block on the
-tree stage's estimate (3.63 ns, 0.58 ns after the mean of their region, in
-run R1).
+hang on the same level as the other port gates, so their pins see one
+stage more than the registers and are the latest of the block (run R1:
+3.63 ns on the tree stage's estimate, 0.58 ns after their region's mean,
+against the go rule of 3.65 ns below). Hung one level higher, on the
+regional gate's output, they lengthened that net by about 1,000 um and
+made both bank gates about 1 ns slower, so that every other tap had to be
+delayed as much (run R2: 4.62 ns predicted).
 
 The tree stage balances the taps on the registers and the SRAM clock pins,
 through the port gates. A layout of release 2.0 is taken to detailed

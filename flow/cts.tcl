@@ -141,12 +141,9 @@ detailed_placement
 
 # Wire from each gate's output to its pin. A gate farther than
 # PORT_GATE_REACH gets a clock buffer beside it for the long wire, since
-# the gate alone would give its pin about 0.26 ns of slew at ss. Such a gate
-# stays on its regional gate's output, a level above the other port gates,
-# so that the buffer's stage does not make its pin the latest of the tree.
+# the gate alone would give its pin about 0.26 ns of slew at ss.
 set farthest 0.0
 set port_buffers {}
-set far_gates [dict create]
 dict for {name pin} $port_gates {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
@@ -163,7 +160,6 @@ dict for {name pin} $port_gates {
             -location [list [micron $x] [micron $y]] \
             -buffer_name port_buffer_$index -net_name port_buffer_${index}_clock]
         lappend port_buffers [get_full_name $buffer]
-        dict set far_gates $name 1
         [$block findNet [get_full_name [driven_net [get_full_name $buffer]]]] setSigType CLOCK
     }
 }
@@ -428,9 +424,7 @@ dict for {tap input} $tap_inputs {
             lassign [[$iterm getInst] getLocation] x y
         }
         set inst [$iterm getInst]
-        if {[dict exists $far_gates [$inst getName]]} {
-            continue
-        } elseif {[dict exists $port_gates [$inst getName]]} {
+        if {[dict exists $port_gates [$inst getName]]} {
             set kind port_gate
         } elseif {[[$inst getMaster] isBlock]} {
             set kind macro
