@@ -144,9 +144,13 @@ for channel in (read_channel, write_channel, read_channel):
 column_height = rows[-1] + way_height - core_y0
 height = snap(column_height, ROW_HEIGHT, 0.0, "up")
 
-# The width gives the rows the cell area at the target utilization.
+# The width gives the rows the cell area at the target utilization, unless
+# CORE_WIDTH holds the width of a released outline.
 target_area = macro_area + cell_area / setting("TARGET_UTILIZATION")
 width = snap(target_area / height, SITE_WIDTH, 0.0, "up")
+if env.get("CORE_WIDTH"):
+    print(f"core width         {width:.2f} um from the cell area, {setting('CORE_WIDTH'):.2f} um held")
+    width = setting("CORE_WIDTH")
 logic_least = setting("LOGIC_MIN_WIDTH")
 min_width = 2 * way_width + small_width + east_channel + logic_least + 2 * halo
 if width < min_width:

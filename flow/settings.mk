@@ -42,6 +42,9 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 
 # ----------------------------------------------------------------------------
 
 export TARGET_UTILIZATION := 0.55
+# Core width of release 1.2's outline, which later releases keep with its
+# pins and grid; left empty, the width follows from the cell area
+export CORE_WIDTH         := 2391.54
 export ASPECT_RATIO       := 1.4
 export MAX_CORE_AREA_MM2  := 7.0
 export CORE_MARGIN        := 12.0
