@@ -64,16 +64,18 @@ foreach macro $macros {
 #  Port gates
 # ----------------------------------------------------------------------------
 
-# A port gate is a clock gate whose output drives an SRAM clock pin.
+# The port gates are the clock gates inside the SRAM wrappers.
 set gates 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {![string match *u_macro/clk* [get_full_name [lindex $loads 0]]]} continue
+    if {![string match *.u_gate?.u_cell [get_full_name $cell]]} continue
     incr gates
     set enable [get_pins [get_full_name $cell]/GATE]
     puts $table [format "%s GATE %s %s" [get_full_name $cell] [worst $enable slack_max] [worst $enable slack_min]]
 }
 puts $table "port_gates $gates"
 close $table
+if {$gates != 0 && $gates != 24} {
+    puts "SRAM-TIMING FAIL found $gates port gates, not 24"
+    exit 1
+}
 puts "SRAM-TIMING DONE $corner, $gates port gates"
