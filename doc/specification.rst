@@ -993,7 +993,9 @@ about half the APB wires on met1 and met3 alone: met5 over a row cannot be
 reached from the pins on its top and bottom edges. The gaps of the small
 column (51 to 58 um) lie level with the channels of bank 1, which carry
 bank 1's wiring through to the logic column. Every channel, gap and the
-east channel carries a soft placement blockage. Each SRAM's top edge lies
+east channel carries a soft placement blockage, and from release 2.0 so do
+the strips between the small column and the core's south and north edges
+(run R3). Each SRAM's top edge lies
 0.8 um above a multiple of 6.9 um, the small SRAMs on the grid step nearest
 the middle of their bank row and the top one a step lower, which leaves
 rows above it.
@@ -1955,13 +1957,16 @@ so these SRAM pins arrive with the registers of their region or up to
 0.08 ns before them. A port gate hung on a leaf like a register would have
 put the tag macros' pins of release 1.2 at about 4.1 ns, over the 4.0 ns
 insertion limit. The four gates that drive their pins through a buffer
-hang on the same level as the other port gates, so their pins see one
-stage more than the registers and are the latest of the block (run R1:
-3.63 ns on the tree stage's estimate, 0.58 ns after their region's mean,
-against the go rule of 3.65 ns below). Hung one level higher, on the
-regional gate's output, they lengthened that net by about 1,000 um and
-made both bank gates about 1 ns slower, so that every other tap had to be
-delayed as much (run R2: 4.62 ns predicted).
+each take a top-level buffer of their own beside the regional gate, in
+place of a root and a leaf, so that their pins see as many stages as the
+registers and their long wire carries no other load. Hung with the other
+port gates, these pins saw one stage more, behind a root whose net
+spanned the bank, and were the latest of the block (run R1: 3.63 ns on the
+tree stage's estimate, 0.58 ns after their region's mean; run R3: 3.86 ns,
+with 0.81 ns of slew at the gate's input). Hung on the regional gate's
+output instead, they lengthened that net by about 1,000 um and made both
+bank gates about 1 ns slower, so that every other tap had to be delayed as
+much (run R2: 4.62 ns predicted).
 
 The tree stage balances the taps on the registers and the SRAM clock pins,
 through the port gates. A layout of release 2.0 is taken to detailed

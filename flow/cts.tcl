@@ -141,9 +141,11 @@ detailed_placement
 
 # Wire from each gate's output to its pin. A gate farther than
 # PORT_GATE_REACH gets a clock buffer beside it for the long wire, since
-# the gate alone would give its pin about 0.26 ns of slew at ss.
+# the gate alone would give its pin about 0.26 ns of slew at ss. The tree
+# plan gives such a gate a top-level buffer of its own.
 set farthest 0.0
 set port_buffers {}
+set far_gates [dict create]
 dict for {name pin} $port_gates {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
@@ -160,6 +162,7 @@ dict for {name pin} $port_gates {
             -location [list [micron $x] [micron $y]] \
             -buffer_name port_buffer_$index -net_name port_buffer_${index}_clock]
         lappend port_buffers [get_full_name $buffer]
+        dict set far_gates $name 1
         [$block findNet [get_full_name [driven_net [get_full_name $buffer]]]] setSigType CLOCK
     }
 }
@@ -424,7 +427,9 @@ dict for {tap input} $tap_inputs {
             lassign [[$iterm getInst] getLocation] x y
         }
         set inst [$iterm getInst]
-        if {[dict exists $port_gates [$inst getName]]} {
+        if {[dict exists $far_gates [$inst getName]]} {
+            set kind far_port_gate
+        } elseif {[dict exists $port_gates [$inst getName]]} {
             set kind port_gate
         } elseif {[[$inst getMaster] isBlock]} {
             set kind macro

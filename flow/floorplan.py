@@ -218,6 +218,11 @@ for k in range(3):
     channels.append((f"small_{k}_{k + 1}", "gap", small_x, small_y[k] + small_height,
                      small_x + small_width, small_y[k + 1]))
 channels.append(("east", "column", east_x0, core_y0, east_x1, core_y1))
+# The strips between the small SRAM column and the core's south and north
+# edges are blocked too: cells placed there in run R3 crowded the mouth of
+# the south strip, and global routing left one gcell a track short.
+channels.append(("small_south", "edge", small_x, core_y0, small_x + small_width, small_y[0]))
+channels.append(("small_north", "edge", small_x, small_y[3] + small_height, small_x + small_width, core_y1))
 blocked_channels = channels
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,7 @@ clearance = float(sys.argv[8])
 
 sinks = []
 port_gates = []
+far_gates = []
 macros = []
 with open(sinks_file) as text:
     for line in text:
@@ -33,14 +34,17 @@ with open(sinks_file) as text:
         elif word[0] == "macro":
             macros.append(tuple(float(value) for value in word[1:5]))
         elif word[0] == "sink":
-            if word[4] not in ("flop", "macro", "port_gate"):
+            if word[4] not in ("flop", "macro", "port_gate", "far_port_gate"):
                 sys.exit(f"tree.py: sink {word[1]} of unknown kind {word[4]}")
+            if word[4] == "far_port_gate":
+                far_gates.append(int(word[1]))
+                continue
             if word[4] == "port_gate":
                 port_gates.append((float(word[2]), float(word[3]), 1.0, int(word[1])))
                 continue
             weight = macro_weight if word[4] == "macro" else 1.0
             sinks.append((float(word[2]), float(word[3]), weight, int(word[1])))
-if not sinks and not port_gates:
+if not sinks and not port_gates and not far_gates:
     sys.exit(f"tree.py: no sinks below {name}")
 
 
@@ -147,6 +151,17 @@ while len(buffers) > gate_fanout:
     buffers = above
     depth += 1
 
+# A far port gate drives its SRAM pin through a buffer, one stage more than
+# a port gate beside its pin. It takes a top-level buffer of its own beside
+# the gate, so that its long wire carries no other load and its pin keeps
+# the stage count of the registers.
+if far_gates:
+    far_level = [(f"{name}_far_{index}", gate, [sink]) for index, sink in enumerate(far_gates)]
+    if levels and levels[-1][0] == "root":
+        levels[-1] = ("root", levels[-1][1] + far_level)
+    else:
+        levels.append(("root", far_level))
+
 # ----------------------------------------------------------------------------
 #  Plan for the layout script
 # ----------------------------------------------------------------------------
@@ -165,4 +180,6 @@ summary = (f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {
            f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
 if port_gates:
     summary += f", {len(port_gates)} port gates on {gates_on}"
+if far_gates:
+    summary += f", {len(far_gates)} far port gates on buffers of their own"
 print(summary)

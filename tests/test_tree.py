@@ -111,3 +111,24 @@ def test_unknown_sink_kind_fails(tmp_path):
     run, _ = plan(CASES / "unknown_kind.txt", WIDE, tmp_path)
     assert run.returncode != 0
     assert "unknown kind gate" in run.stderr
+
+
+# ----------------------------------------------------------------------------
+#  Far port gates
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("arguments", [WIDE, DEEP])
+def test_far_port_gates_take_a_top_buffer_each(tmp_path, arguments):
+    sinks = CASES / "far_port_gates.txt"
+    far = {index for index, kind in sink_kinds(sinks).items() if kind == "far_port_gate"}
+    run, text = plan(sinks, arguments, tmp_path)
+    assert run.returncode == 0, run.stderr
+    assert f"{len(far)} far port gates on buffers of their own" in run.stdout
+    levels = levels_of(text)
+    top_kind, top = levels[-1]
+    assert top_kind == "root"
+    own = [loads for buffer, loads in top if "_far_" in buffer]
+    assert sorted(load for loads in own for load in loads) == sorted(far)
+    assert all(len(loads) == 1 for loads in own)
+    assert not any(load in far for _, level in levels for buffer, loads in level
+                   if "_far_" not in buffer for load in loads)
