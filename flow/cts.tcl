@@ -111,6 +111,27 @@ if {[dict size $port_gates] != $sram_clock_pins} {
 # just outside the halo beside it. A bank SRAM's port-0 clock pin lies on the
 # core edge, which has no rows, and its gate stands at the nearest channel.
 set rows [$block getRows]
+set channels {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend channels [$blockage getBBox]
+    }
+}
+proc in_channel {x0 y0 x1 y1} {
+    foreach box $::channels {
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A gate keeps out of the soft-blocked channels when a row outside them lies
+# within PORT_GATE_OUTSIDE of its pin. In a channel's mouth the gate's
+# clock, enable and tie nets crowded the SRAM wiring, and global routing
+# left four gcells a track short at bank 0's mouths (run W4). Only its
+# output then enters the channel, as the leaf net did in release 1.2.
+set outside_reach [expr {$::env(PORT_GATE_OUTSIDE) * $dbu}]
 dict for {name pin} $port_gates {
     set inst [$block findInst $name]
     set master [$inst getMaster]
@@ -120,17 +141,34 @@ dict for {name pin} $port_gates {
     set offset_y [expr {([$output yMin] + [$output yMax]) / 2}]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best {}
+    set best_outside {}
     foreach row $rows {
         set box [$row getBBox]
         if {[$box dx] < $width} continue
         set site [[$row getSite] getWidth]
-        set x [expr {[$box xMin] + round(double($pin_x - $offset_x - [$box xMin]) / $site) * $site}]
-        set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
         set y [expr {[$row getOrient] eq "MX" ? [$box yMax] - $offset_y : [$box yMin] + $offset_y}]
-        set distance [expr {abs($x + $offset_x - $pin_x) + abs($y - $pin_y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $x [$box yMin] [$row getOrient]]
+        set wanted [list [expr {$pin_x - $offset_x}]]
+        foreach channel $channels {
+            if {[$channel yMin] < [$box yMax] && [$channel yMax] > [$box yMin]} {
+                lappend wanted [$channel xMax] [expr {[$channel xMin] - $width}]
+            }
         }
+        foreach want $wanted {
+            set x [expr {[$box xMin] + round(ceil(double($want - [$box xMin]) / $site)) * $site}]
+            set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+            set distance [expr {abs($x + $offset_x - $pin_x) + abs($y - $pin_y)}]
+            set place [list $distance $x [$box yMin] [$row getOrient]]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best $place
+            }
+            if {![in_channel $x [$box yMin] [expr {$x + $width}] [$box yMax]]
+                    && (![llength $best_outside] || $distance < [lindex $best_outside 0])} {
+                set best_outside $place
+            }
+        }
+    }
+    if {[llength $best_outside] && [lindex $best_outside 0] <= $outside_reach} {
+        set best $best_outside
     }
     lassign $best distance x y orient
     $inst setPlacementStatus PLACED

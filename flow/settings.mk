@@ -142,6 +142,9 @@ export TREE_GATE_FANOUT      := 4
 # SRAM port gates: a gate farther than this (um) from its SRAM clock pin
 # drives the pin through a buffer beside it
 export PORT_GATE_REACH       := 100
+# A gate stands outside the channels when a row there lies within this
+# distance (um) of its pin
+export PORT_GATE_OUTSIDE     := 60
 export PORT_GATE_BUFFER      := sky130_fd_sc_hd__clkbuf_16
 
 # Slow-corner wire capacitance over the platform's layer values, the ratio
