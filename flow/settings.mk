@@ -179,9 +179,10 @@ export CLOCK_ROUTING_LAYERS := met3-met5
 
 # Global route capacity kept back on each layer for detailed routing. With
 # 0.3 on met1 the mouths of the channels beside the small SRAMs came one
-# track short (runs F25 and F29), where few cells need pin access.
+# track short (runs F25 and F29), and with 0.25 bank 0's east edge did so
+# at four gcells with free tracks (run W5), where few cells need pin access.
 export ROUTE_THREADS           := 8
-export ROUTE_LAYER_ADJUSTMENTS := met1 0.25 met2 0.1 met3 0.05 met4 0.05 met5 0.05
+export ROUTE_LAYER_ADJUSTMENTS := met1 0.2 met2 0.1 met3 0.05 met4 0.05 met5 0.05
 export ROUTE_CONGESTION_ROUNDS := 100
 
 # Antenna repair after global routing, with its ratio margin in percent
