@@ -115,8 +115,9 @@ proof-mutant24:
 # The whole sign-off run on the final layout, then the project's own checks:
 # scan shift on the routed netlist, the four-state reset check, the clock
 # tree table from the extracted views at both corners and the floorplan and
-# scan targets on the final DEF, and the abstract's outline and pins against
-# release 1.2's.
+# scan targets on the final DEF, the abstract's outline and pins against
+# release 1.2's, the slack at the SRAM pins and port gates, and the power
+# table of the sign-off run.
 .PHONY: signoff lef-compare
 
 LEF_REFERENCE := tests/cases/lef_pins/release_1_2.txt
@@ -126,19 +127,25 @@ lef-compare: views
 
 # Every step runs, and the target fails at the end if any of them failed.
 # The level is flat, so the sign-off run's timing is the flat timing.
-# SIGNOFF_FLAGS passes options to the sign-off command (--record, --release).
+# SIGNOFF_FLAGS passes options to the sign-off command (--record, --release),
+# and SIGNOFF_RUN names the run in the generated tables.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN   ?=
 
 signoff: final views
 	@failed=""; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
-	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks \
+	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks CLOCK_RUN="$(SIGNOFF_RUN)" \
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF) || failed="$$failed floorplan"; \
 	$(PYTHON) flow/lef_pins.py compare $(LEF_REFERENCE) $(VIEWS)/$(TOP).lef || failed="$$failed lef"; \
+	$(MAKE) sram-timing CLOCK_DB=$(FINAL_DB) SRAM_TIMING_OUT=$(BUILD)/signoff/sram_timing \
+	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
+	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed sram-timing"; \
+	$(MAKE) power-table POWER_OUT=$(BUILD)/signoff/power_table POWER_RUN="$(SIGNOFF_RUN)" || failed="$$failed power-table"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
