@@ -33,12 +33,17 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The regions gather each unit's cells during global placement only. Repair
 # and tree buffers join no region and could not stand inside one, so the
-# regions go before the first legalization.
+# regions go before the first legalization. An incremental pass without
+# them then spreads the cells at the design's density from where the boxes
+# left them.
 foreach group [[ord::get_db_block] getGroups] {
     odb::dbGroup_destroy $group
 }
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
+}
+if {[llength $::env(PLACE_REGIONS)]} {
+    global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 }
 
 # ----------------------------------------------------------------------------

@@ -58,12 +58,15 @@ export LOGIC_MIN_WIDTH    := 400.0
 export EDGE_MET5_KEEPOUT  := 12.0
 
 # Units whose cells are gathered in a box of their band during global
-# placement (none). Boxes for the ports, cache and write buffer, taken away
-# before legalization, kept the cache and write-buffer registers within 350
-# to 650 um, but the cells stayed at the boxes' density and global routing
-# overflowed by 2,913 tracks in the logic column (run F11). Bank registers
-# held in the write channels left no room for leaf buffers (run F1).
-export PLACE_REGIONS      :=
+# placement, after which a free incremental pass spreads them. Boxes for the
+# ports, cache and write buffer without that pass kept the cells at the
+# boxes' density and global routing overflowed by 2,913 tracks in the logic
+# column (run F11), and so did the ports' box alone (run W7). Without a box
+# the placer put the write buffer in the ports' band and the ports in the
+# middle, and the AHB inputs missed setup by 0.37 ns (run W6). Bank
+# registers held in the write channels left no room for leaf buffers (run
+# F1).
+export PLACE_REGIONS      := ports
 export MACRO_HALO         := 6.0
 export SRAM_Y_PITCH       := 6.9
 export SRAM_Y_OFFSET      := 0.8
