@@ -582,8 +582,10 @@ faults and stopped short of five. The findings are listed below.
        (19.5). The four ports take writes only, so their later clock costs
        only hold at their inputs (19.6).
      - Clock report: distance, insertion and slew at every SRAM pin.
-       Sign-off timing and clock-pin slew.
-     - open until the release run
+       Sign-off timing and clock-pin slew. Run S13: the four pins keep the
+       insertion under 4.0 ns (3.768 ns at the block's latest sink), and
+       the clock-pin slew at tt is 147.3 ps.
+     - passed
    * - P2
      - Every figure of the plan was read on release 1.2, which is release
        1.1's layout with ECO 1's cells, while release 2.0 is synthesized,
@@ -594,8 +596,9 @@ faults and stopped short of five. The findings are listed below.
        port gates as the baseline. Release 2.0 goes to detailed routing only
        at a predicted latest sink of 3.65 ns or less (19.5).
      - Run B1 and its record. The tree stage's prediction against the
-       extracted insertion in the clock report.
-     - open until the release run
+       extracted insertion in the clock report. Run S13 went to routing at
+       3.472 ns predicted and extracted 3.768 ns with variation.
+     - passed
    * - P3
      - The gate's delay (0.34 to 0.38 ns at ss with one pin, not 0.3 ns)
        and its latch setup (0.29 ns rising, 0.44 ns falling, not 0.2 ns)
@@ -604,8 +607,9 @@ faults and stopped short of five. The findings are listed below.
      - minor
      - Figures and reasoning corrected. The enable keeps about +0.54 to
        +0.64 ns against a budget of +0.3 ns (19.6).
-     - Clock report: enable setup of every port gate at ss.
-     - open until the release run
+     - Clock report: enable setup of every port gate at ss. Run S13:
+       +0.94 ns at the worst gate.
+     - passed
    * - P4
      - An SRAM pin that had a small leaf of its own in release 1.2 (about
        0.30 ns) moves about 0.08 ns later behind its gate, not earlier, which
@@ -613,16 +617,19 @@ faults and stopped short of five. The findings are listed below.
      - minor
      - Budgets set for a move of either sign on every pin, with 0.3 ns or
        more for the new placement (19.6).
-     - ``make sram-timing`` on the final layout, per SRAM pin.
-     - open until the release run
+     - ``make sram-timing`` on the final layout, per SRAM pin. Run S13:
+       every read budget holds, and the address into the banks' port 1
+       keeps +0.17 ns against its budget of +0.6 ns (19.6).
+     - address budget missed, sign-off timing met
    * - P5
      - The hold budget at the SRAM inputs started from their own worst
        slack (+0.26 ns), while the requirements of the change quote the
        worst register hold (+0.176 ns).
      - minor
      - Both are listed apart, each with its own budget (19.6).
-     - Sign-off hold at ff. ``make sram-timing``.
-     - open until the release run
+     - Sign-off hold at ff. ``make sram-timing``. Run S13: +0.28 ns at the
+       SRAM inputs and +0.175 ns at the registers.
+     - passed
    * - P6
      - The table of enables named signals of the parent units, two names
        for the one lookup select, and a registered lookup valid would open
@@ -641,9 +648,10 @@ faults and stopped short of five. The findings are listed below.
      - minor
      - The gate enable check samples each port's clock half a nanosecond
        after each edge of its wrapper's clock and requires it high exactly
-       when the port was selected (19.8). With port 1 of one tag wrapper held
-       open, the check failed in its first checked cycle while the bench
-       run passed.
+       when the port was selected (19.8). With port 1 held open in the
+       256x32 wrapper (both tag and both write-buffer macros), both gate runs
+       failed in their first checked cycles while all twelve bench runs
+       passed.
      - ``tests/bench/run.sh verilator gates_ordering gates_resets_mem``, in
        CI.
      - passed

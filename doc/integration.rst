@@ -102,29 +102,29 @@ arrival comes at the same time.
 The block's mean ``clk_mem`` arrival, counted from its pin midway between
 the early and late arrival of its registers (without SRAMs and gates), is
 taken from the clock table of the specification, section 17.4
-(``doc/clock_table.rst``), which was measured on release 1.2's layout in run
-S12. The figures of release 1.1 (run S11) are the same to 0.01 ns. They are
+(``doc/clock_table.rst``), which was measured on release 2.0's layout in run
+S13. Release 1.2's figures (run S12) were 3.24 ns and 1.16 ns. They are
 listed below.
 
 ============ ===================== ==================
 Corner       Mean arrival (ns)     Offset from 3.8 ns
 ============ ===================== ==================
-ss_100C_1v60 3.24                  -0.56
-ff_n40C_1v95 1.16                  -2.64
+ss_100C_1v60 3.06                  -0.74
+ff_n40C_1v95 1.10                  -2.70
 ============ ===================== ==================
 
 The block's registers are clocked ahead of the neighbour's at both corners,
-so the top delays the ``clk_mem`` pin by 0.56 ns at ss_100C_1v60 and by
-2.64 ns at ff_n40C_1v95 to align them. The two figures differ, so one delay
+so the top delays the ``clk_mem`` pin by 0.74 ns at ss_100C_1v60 and by
+2.70 ns at ff_n40C_1v95 to align them. The two figures differ, so one delay
 aligns only one corner. An offset that remains moves the block's side of
 every ``clk_mem`` port by that amount. A late block clock takes it from the
 neighbour's time for the block's outputs, and an early one from the hold
 margin at the neighbour. The view constraints of section 8 count every port
 delay from the mean arrival at their corner, so they hold only with this
-alignment. The latest ``clk_mem`` sink comes 3.69 ns after the pin at
-ss_100C_1v60 (3.88 ns with 5% of on-chip variation, against the 4.0 ns
-limit) and 1.30 ns at ff_n40C_1v95, and the late arrivals spread by
-0.494 ns at ss against the 0.6 ns skew limit.
+alignment. The latest ``clk_mem`` sink comes 3.59 ns after the pin at
+ss_100C_1v60 (3.77 ns with 5% of on-chip variation, against the 4.0 ns
+limit) and 1.27 ns at ff_n40C_1v95, and the late arrivals spread by
+0.499 ns at ss against the 0.6 ns skew limit.
 
 3 Clocks and Resets
 ===================
@@ -228,21 +228,28 @@ each rail, and the grid is sized to take about half of it, which leaves the
 rest to the rails and vias below (specification, section 13.9).
 
 Power and IR-drop figures are given in section 5.1 from the sign-off of
-release 1.2 in run S12. Release 1.1's (run S11) differ by under 0.1 mW.
+release 2.0 in run S13, with release 1.2's (run S12) beside them.
 
-5.1 Figures of run S12
-----------------------
+5.1 Figures of runs S12 and S13
+-------------------------------
 
-The figures of the sign-off run are listed below.
+The figures of the sign-off runs are listed below.
 
-============================== =================
-Figure                         Value
-============================== =================
-Workload power                 194.6 mW (SRAMs 122.1 mW), an estimate
-VDD current at 1.8 V           108.1 mA, an estimate
-Static IR drop, worst rail     3.25 mV (0.18%), an estimate
-Share of the 2% limit          9%
-============================== =================
+============================== ================= =================
+Figure                         Release 1.2 (S12) Release 2.0 (S13)
+============================== ================= =================
+Workload power                 194.6 mW          142.2 mW
+of which SRAMs                 122.1 mW          71.1 mW
+VDD current at 1.8 V           108.1 mA          79.0 mA
+Static IR drop, worst rail     3.25 mV (0.18%)   1.9 mV (0.11%)
+Share of the 2% limit          9%                5%
+============================== ================= =================
+
+Every figure is an estimate, since the SRAM power is what the SRAM views
+and the sign-off limits (6 mW for each 512x32 and 4 mW for each 256x32)
+state. In release 2.0 an SRAM port takes clock energy only in cycles in
+which it is selected, so the block's power follows the SRAM access rate of
+the top's workload more closely than before (specification, section 19).
 
 6 Keep-outs and Routing
 =======================
@@ -386,7 +393,20 @@ HyperRAM content behind the block. The timing views differ from release
 1.1's by the 12 cells of ECO 1, and the worst setup slack at ss_100C_1v60
 falls from +0.276 ns to +0.253 ns on a write-buffer path inside the block.
 
-10 Items Not Checked
+10 Release 2.0
+==============
+
+Release 2.0 changes nothing at the pins, the outline, the grid or the
+register map. It clocks each SRAM port only in cycles in which it is
+selected, which lowers the workload power from 194.6 mW to 142.2 mW. The
+timing views differ from release 1.2's in every figure, since the block
+was synthesized, placed and routed afresh: the mean ``clk_mem`` arrival
+moves 0.18 ns earlier at ss_100C_1v60 and 0.06 ns earlier at ff_n40C_1v95
+(section 2), and the worst setup slack inside the block is +0.171 ns at
+ss_100C_1v60. The top must take the alignment of section 2 from release
+2.0's clock table.
+
+11 Items Not Checked
 ====================
 
 The following has not been checked:
@@ -394,8 +414,9 @@ The following has not been checked:
 * No router and no DRC deck has read the LEF or the GDS at a top level. The
   met5 obstructions of section 6 were seen in an abstract written from the
   final database of run F14, and no other part of it was examined. The
-  views of runs S11 and S12 were built by ``make signoff`` and not read
-  back, and ``make views-check`` has not been run on release 1.2's views.
+  views of runs S11, S12 and S13 were built by ``make signoff`` and not
+  read back, and ``make views-check`` has not been run on the views of
+  releases 1.2 and 2.0.
 * The timing model counts its arcs from its clock pins, so it cannot carry
   a ``set_max_delay -ignore_clock_latency`` bound and loses every exception
   to inner pins. On the views of run R7 the model showed up to 1.9 ns more

@@ -699,10 +699,16 @@ otherwise reads the tree 0.7 ns early. The fast corner keeps the estimate as
 it is. Timing repair after the tree reads the platform's values again, so
 that the model changes the clock and nothing else.
 
-Placement regions are not used. Boxes that gathered the ports, cache and
-write-buffer cells during global placement kept those registers within 350
-to 650 um, but the cells stayed at the boxes' density and global routing
-overflowed by 2,913 tracks (run F11). Bank registers held in the write
+From release 2.0 one placement region is used. Global placement first
+gathers the ports unit (ports, remappers, register file and write arbiter)
+in a box of its band at the north edge, and once the box is removed an
+incremental global placement spreads the cells at the design's density.
+Without the box the placer of run W6 put the write buffer in the north band
+and the ports in the middle of the column, and the AHB address inputs
+missed setup by 0.37 ns. Boxes kept to the end of global placement held the
+cells at the boxes' density, and global routing overflowed, by 2,913 tracks
+with boxes for the ports, cache and write buffer (run F11) and in 24 gcells
+with the ports' box alone (run W7). Bank registers held in the write
 channels left the bank trees no room for leaf buffers (run F1).
 
 Each unit settles in the logic column between its SRAMs and its pins, so
@@ -995,7 +1001,7 @@ column (51 to 58 um) lie level with the channels of bank 1, which carry
 bank 1's wiring through to the logic column. Every channel, gap and the
 east channel carries a soft placement blockage, and from release 2.0 so do
 the strips between the small column and the core's south and north edges
-(run R3). Each SRAM's top edge lies
+(run W3). Each SRAM's top edge lies
 0.8 um above a multiple of 6.9 um, the small SRAMs on the grid step nearest
 the middle of their bank row and the top one a step lower, which leaves
 rows above it.
@@ -1560,6 +1566,17 @@ lists every hole under the kit's minimum hole area on met1 to met5 with the
 net whose wires enclose it, closes it with a patch of that net, and reads
 the result again; the layouts of runs S8 to S11 had none.
 
+From release 2.0 each SRAM port is clocked only when selected (section 19).
+A port gate held open changes no output, since the unknown read data of an
+unselected edge is never read, so no run of the locked bench can find it.
+Only the project's gate enable check, which reads inside the design, does.
+The lookup address into port 1 of the bank macros keeps +0.17 ns of setup
+at ss in release 2.0, below the plan's budget of +0.6 ns (section 19.6),
+and the clock-pin slew at tt is 147.3 ps against the 150 ps limit. The
+placement of the logic column depends on the ports' box of section 7.1:
+without it the write buffer took the north band and the AHB inputs missed
+setup (run W6).
+
 16 RTL Freeze
 =============
 
@@ -1618,6 +1635,14 @@ of commit ``cec1e77`` (run S12) ended ``SIGNOFF PASS`` for both release 1.1
 Release 1.2 is declared on commit ``cec1e77``: ``signoff run --release`` on
 the ECO's configuration and the build of run S12 ended ``SIGNOFF PASS`` with
 31 checks passed. Release 1.1 stays as it was declared on ``3b891a9``.
+
+Release 2.0 (section 19) was built from synthesis on release 1.2's
+floorplan after the review of section 5 of the review document. The
+clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit
+``1251695`` (run S13) ended ``SIGNOFF PASS`` with 29 checks passed and every
+project check passed, and ``tb/pending`` is empty. Release 2.0 is declared
+on commit ``1251695``: ``signoff run --release`` on the build of run S13
+ended ``SIGNOFF PASS`` with 30 checks passed.
 
 17 Hand-off Views
 =================
@@ -1961,12 +1986,12 @@ each take a top-level buffer of their own beside the regional gate, in
 place of a root and a leaf, so that their pins see as many stages as the
 registers and their long wire carries no other load. Hung with the other
 port gates, these pins saw one stage more, behind a root whose net
-spanned the bank, and were the latest of the block (run R1: 3.63 ns on the
-tree stage's estimate, 0.58 ns after their region's mean; run R3: 3.86 ns,
+spanned the bank, and were the latest of the block (run W1: 3.63 ns on the
+tree stage's estimate, 0.58 ns after their region's mean; run W3: 3.86 ns,
 with 0.81 ns of slew at the gate's input). Hung on the regional gate's
 output instead, they lengthened that net by about 1,000 um and made both
 bank gates about 1 ns slower, so that every other tap had to be delayed as
-much (run R2: 4.62 ns predicted).
+much (run W2: 4.62 ns predicted).
 
 The tree stage balances the taps on the registers and the SRAM clock pins,
 through the port gates. A layout of release 2.0 is taken to detailed
@@ -1980,27 +2005,39 @@ and hold slack at both corners.
 19.6 Timing budgets
 -------------------
 
-The figures below were read on release 1.2's final layout with sign-off's
-parasitics of run S12 (``make sram-timing``) at ss_100C_1v60 and
-ff_n40C_1v95 with 5% variation. They are planning figures. Run B1 gives
-the baseline of the new flow, and the release must meet timing with no
-exception in sign-off. The SRAM Liberty is typical only, so every figure
-that rests on an SRAM arc is an estimate.
+The budgets below were set from release 1.2's final layout (run S12) at
+ss_100C_1v60 and ff_n40C_1v95 with 5% variation, read by ``make
+sram-timing``. They are planning figures, while the release must meet
+sign-off's timing with no exception. Run B1 gives the baseline of the new
+flow. The SRAM Liberty is typical only, so every figure that rests on an
+SRAM arc is an estimate.
 
-=========================================== ============ ==================
-Path                                        Release 1.2  Release 2.0 budget
-=========================================== ============ ==================
-tag read (port 1) to hit decision, setup    +2.04 ns     +1.5 ns
-tag read (port 0) for invalidation, setup   +1.30 ns     +0.9 ns
-bank data read to way select, setup         +0.94 ns     +0.6 ns
-select into SRAM ``csb``, setup             +1.35 ns     +1.0 ns
-address into SRAM, setup                    +0.90 ns     +0.6 ns
-port gate enable, setup                     none         +0.3 ns
-port gate enable, hold at ff                none         +0.1 ns
-SRAM inputs, hold at ff                     +0.26 ns     +0.1 ns
-registers, hold at ff                       +0.176 ns    +0.05 ns
-clk_mem insertion with variation, ss        3.876 ns     4.0 ns (limit)
-=========================================== ============ ==================
+=========================================== ======== ======== ======== ========
+Path                                        1.2      B1       2.0      Budget
+                                            (S12)             (S13)
+=========================================== ======== ======== ======== ========
+tag read (port 1) to hit decision, setup    +2.04    +1.55    +1.57    +1.5
+tag read (port 0) for invalidation, setup   +1.30    +1.23    +1.62    +0.9
+bank data read to way select, setup         +0.94    +0.38    +1.45    +0.6
+select into SRAM ``csb``, setup             +1.35    +0.83    +1.41    +1.0
+address into SRAM, setup                    +0.90    +0.46    +0.17    +0.6
+port gate enable, setup                     none     none     +0.95    +0.3
+port gate enable, hold at ff                none     none     +0.56    +0.1
+SRAM inputs, hold at ff                     +0.26    +0.27    +0.28    +0.1
+registers, hold at ff                       +0.176   +0.175   +0.175   +0.05
+clk_mem insertion with variation, ss        3.876    3.745    3.768    4.0
+=========================================== ======== ======== ======== ========
+
+Figures are in ns. The columns for release 1.2 and run B1 read each
+layout with its sign-off parasitics, and so does the column for release
+2.0 (run S13). The address into the SRAMs is the one path below its
+budget. It is the lookup address into port 1 of the bank macros, and its
+worst pin (``u_bank0.u_way0_lo``) keeps +0.17 ns. The new synthesis and
+placement took it from +0.90 ns to +0.46 ns without the gates (run B1),
+and the gates, which clock the bank read ports up to 0.3 ns earlier than
+the leaves that drove them, took the rest. The same earlier clock gave the
+bank data read 1.07 ns more. Sign-off's timing with 5% variation passes at
+every corner.
 
 A later SRAM clock takes from the read paths and gives to the input paths
 one for one, and an earlier one does the reverse. Each SRAM pin moves by
@@ -2074,3 +2111,42 @@ is high exactly when its select was set for that edge.
 Release 2.0 keeps every target of the earlier sections and adds the power
 goal of the sign-off configuration, ``power_mw`` at most 150 mW. The
 workload's throughput figures (section 12.1) must be unchanged.
+
+19.10 Results
+-------------
+
+Run S13 built release 2.0 from a clean checkout and signed it off
+(``runs/W1_sram_port_gates.rst``). The workload power is 142.2 mW against
+the 150 mW goal, 52.4 mW below release 1.2, and the workload's throughput
+figures are those of release 1.2. The power of both releases is listed by
+group below, from ``make power-table`` on runs S12 and S13.
+
+============================================= ========= ========= =========
+Group                                         1.2 (S12) 2.0 (S13) Change
+============================================= ========= ========= =========
+SRAM clock pins, energy of the SRAM views     57.82 mW  6.80 mW   -51.02 mW
+SRAM figure of the limits                     64.00 mW  64.00 mW  0
+clock network                                 26.18 mW  25.07 mW  -1.11 mW
+  of which SRAM port gates                    none      0.09 mW   +0.09 mW
+register clock pins                           38.92 mW  38.91 mW  0
+other register power                          0.40 mW   0.41 mW   +0.01 mW
+other logic                                   7.16 mW   6.84 mW   -0.32 mW
+leakage                                       0.18 mW   0.18 mW   0
+total (``power_mw``)                          194.65 mW 142.21 mW -52.44 mW
+============================================= ========= ========= =========
+
+The SRAM clock pins fell by exactly the derivation of section 19.3, and the
+clock network lost the leaf buffers that had driven the SRAM pins, less
+the 24 port gates and the 4 buffers of the far gates. The other groups
+moved by 0.3 mW or less with the new synthesis and placement. The
+generated tables stand in ``doc/power/release_2_0/``.
+
+Every clock figure of section 7.3 holds. The latest ``clk_mem`` insertion
+is 3.768 ns at ss with 5% of variation (3.876 ns in release 1.2), the skew
+across regions is 0.499 ns at ss and 0.194 ns at ff, and 97.4% of the
+``clk_mem`` flops are behind a regional gate. Every port gate enable keeps
++0.95 ns of setup at ss and +0.56 ns of hold at ff. The clock-pin slew at
+tt is 147.3 ps against the 150 ps limit (139.8 ps in release 1.2). The
+abstract's outline and
+its 557 pins with their 656 shapes equal release 1.2's (``make
+lef-compare``).

@@ -81,6 +81,16 @@ E6  bad63f4 ECO 1, final +0.116   0        +0.182 (ff) n/a      0        not rea
 E7  bad63f4 ECO 1, final +0.116   0        +0.182 (ff) n/a      0        not read
 E8  bad63f4 ECO 1, final +0.096   0        +0.182 (ff) n/a      0        not read
 S12 bad63f4 sign-off     +0.253   0        +0.176 (ff) 0        0 (deck) 0.610
+B1  f740ca3 sign-off (p) +0.068   0        +0.175 (ff) 0        0        not read
+W1  b67c3ec sign-off (p) +0.087   0        +0.174 (ff) 0        0        not read
+W2  b67c3ec clock tree   n/a      n/a      n/a         not run  not run  not read
+W3  b67c3ec global route n/a      n/a      n/a         1        not run  not read
+W4  b67c3ec global route n/a      n/a      n/a         4        not run  not read
+W5  b67c3ec global route n/a      n/a      n/a         4        not run  not read
+W6  b67c3ec ECO, final   -0.367   -3.396   +0.184 (ff) 0        0        not read
+W7  b67c3ec global route n/a      n/a      n/a         28       not run  not read
+W8  b67c3ec ECO, final   +0.114   0        +0.182 (ff) 0        0        not read
+S13 b67c3ec sign-off     +0.171   0        +0.175 (ff) 0        0 (deck) 0.613
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -105,6 +115,15 @@ configurations, and its row gives ECO 1's figures (release 1.1's repeated
 S11's). Their RTL is the patched copy, whose patch first landed in
 ``bad63f4``.
 
+B1 is release 1.2's sources through the flow of release 2.0's plan, and W1
+to W8 are full flows of release 2.0 from synthesis; (p) marks a sign-off
+run with ``--only slack,power,clocks``. The timing of W6 and W8 is the
+flow's own extraction, and their overflow column and those of W3 to W7
+count tracks over global routing's held-back capacity. S13 is the
+clean-checkout ``make signoff`` of release 2.0. The ``sunchales_xip_eco1``
+rows of ``signoff.csv`` are run S12's for release 1.2, whose configuration
+stands at commit ``cec1e77``.
+
 The records are P1_first_placement.rst (run P1), P2_rtl_restructure.rst
 (runs P2 and P3), G1_first_global_route.rst (run G1), C1_clock_regions.rst
 (run C1), R1_regions_route.rst (runs R1 and R2), R3_shift_and_ports.rst
@@ -113,8 +132,9 @@ X1_reset_check.rst (the four-state reset check), F1_outline_55.rst (runs F1
 to F18), S5_release_signoff.rst (runs S5 to S7), S8_holes_and_skew.rst
 (runs F19 to F22 and S8 to S10), F23_scripted_trees.rst (runs F23 to F31
 and S11), M2_port_retry_mutant.rst (the data-port retry mutant's
-equivalence runs) and E1_cache_inv_eco.rst (runs E1 to E8 and S12).
-``signoff.csv`` holds the figures that run S12 recorded for both
-configurations (``signoff run --record``). The RTL column names the last commit that changed
+equivalence runs), E1_cache_inv_eco.rst (runs E1 to E8 and S12) and
+W1_sram_port_gates.rst (runs B1, W1 to W8 and S13).
+``signoff.csv`` holds the figures that run S13 recorded (``signoff run
+--record``). The RTL column names the last commit that changed
 the RTL before the run.
 

@@ -139,3 +139,107 @@ too (a placement-only trial). W7 held the ports unit in a box of its band
 during global placement (``PLACE_REGIONS = ports``), at the box density of
 72%, which put every unit back in its band, but global routing then left 24
 gcells over in the box, as run F11 had seen with three boxes.
+
+Five placement trials followed in scratch checkouts, each judged at global
+routing. A box for the write buffer alone (58%) left 315 gcells over, and
+boxes for the ports unit at 58% and 65% left 976 and 290; a box for the
+ports and remappers alone overflowed 7,242 gcell edges. W8 (commit
+``1251695``) keeps the ports' box of W7 for global placement and, once the
+boxes are gone, runs an incremental global placement without them, which
+spreads the cells at the design's density from where the boxes left them.
+The units kept their bands (ports at 1054, 1422 um, remappers at 1624 um,
+the write buffer at 853 um), the tree stage predicted 3.472 ns, global
+routing ended with no gcell over and the lowest demand of these runs
+(512,609 of 1,218,863 tracks), and the ECO closed::
+
+    ss      setup      0.114      0.000        0
+    ss      hold       0.681      0.000        0
+    ff      setup      2.493      0.000        0
+    ff      hold       0.182      0.000        0
+
+A sixth trial with the incremental pass also routability-driven gave the
+same placement and was stopped.
+
+5 Sign-off
+==========
+
+S13 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S13`` from a fresh
+clone of commit ``1251695`` with an empty build folder. It took 34.0 minutes
+with CI running beside it, and ended::
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+The project's checks in it: all 8 scan chains flush with their exact
+lengths (1,211 or 1,212 flops), the four-state reset check passed, every
+clock check passed, the floorplan and scan targets passed (56.1% at the
+start of placement, 58.4% placed), and ``make lef-compare`` found the
+outline, 557 pins and 656 pin shapes equal to release 1.2's. The tables
+that it wrote from the clock report and the power run were generated in
+the clone with only ``runs/signoff.csv`` changed by the record, which is
+why their header names the checkout ``1251695-dirty``. CI (``.ci/run``)
+passed from a fresh clone of ``1251695`` with an empty ``HOME`` in 27.6
+minutes beside S13, its flow to the final layout taking 20.1 minutes of it.
+
+The targets of the job are listed below against run S12, the sign-off of
+release 1.2.
+
+============================================== ====================== ======================
+Target                                         Release 1.2 (S12)      Release 2.0 (S13)
+============================================== ====================== ======================
+sign-off checks                                29 passed              29 passed
+setup, func, ss / tt / ff (ns)                 +0.253 / +1.968 /      +0.171 / +2.152 /
+                                               +2.437                 +2.562
+hold, func, ss / tt / ff (ns)                  +0.619 / +0.300 /      +0.664 / +0.313 /
+                                               +0.176                 +0.175
+setup and hold, shift (ns)                     +0.812 (ss), +0.176    +1.321 (ss), +0.180
+                                               (ff)                   (ff)
+TNS, every mode and corner                     0                      0
+``clk_mem`` insertion with 5% variation        3.876 / 1.360 ns       3.768 / 1.334 ns
+(ss / ff)
+``clk_mem`` skew (ss / ff)                     0.494 / 0.175 ns       0.499 / 0.194 ns
+rck skew at ss (ram / flash)                   0.083 / 0.066 ns       0.037 / 0.101 ns
+flops behind a regional gate                   97.4%                  97.4%
+regional gate enables, both corners            met                    met
+port gate enables, setup ss / hold ff          none                   +0.945 / +0.556 ns
+clock-pin slew at tt                           139.8 ps               147.3 ps
+clock-network slew against 1.0 ns (ss / ff)    0.752 / 0.327 ns       0.666 / 0.274 ns
+global routing overflow, router, deck          0, 0, 0                0, 0, 0
+LVS, antenna                                   passed                 passed
+static IR drop                                 0.18% (3.25 mV)        0.11% (1.9 mV)
+mutants caught (control)                       93.3% (100%)           93.3% (100%)
+coverage, lines and branches                   99.46%, 98.91%         99.46%, 98.91%
+routed netlist against the RTL                 proved                 proved (CI)
+scan chains                                    8, all flush           8, all flush
+four-state reset check                         passed                 passed
+floorplan and scan targets                     passed                 passed
+abstract's outline and pins                    reference              equal
+``power_mw`` (goal 150 mW)                     194.6 mW               142.2 mW
+read hits and writes per kilocycle             750 and 1,000          750 and 1,000
+hit latency, write accept, fill stream         4, 1, 8 cycles         4, 1, 8 cycles
+synthesized and placed cells                   65,423, 62,565         64,764, 62,818
+cell area                                      0.610 mm2              0.613 mm2
+============================================== ====================== ======================
+
+Two figures come close to their limits. The clock-pin slew at tt is 147.3
+ps against 150 ps, and the lookup address into the bank macros' port 1
+keeps +0.17 ns at ss, below the plan's budget of +0.6 ns but within
+sign-off's timing (specification, section 19.6). Two mutants survive, as
+in release 1.2: the cache busy flag held set, which the gate enable check
+catches (a hand-made copy of the mutant on release 2.0's RTL failed both
+gate runs at their first idle window), and the data-port retry response.
+
+After the record was committed (``c5fa165``), ``signoff run
+signoff/sunchales_xip.toml --release`` on S13's build took 22.6 minutes and
+ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sunchales_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 2.0 is declared on commit ``1251695``. The clock table and the power
+tables in ``doc/`` were written again from S13's build in the clean
+checkout of ``c5fa165`` (``make clock_table`` and ``make power-table``),
+with the same content as the tables of the sign-off run.
+
+Not run: ``make views-check`` on release 2.0's views, and a top-level read
+of its LEF or GDS.
