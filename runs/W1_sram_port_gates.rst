@@ -241,5 +241,14 @@ tables in ``doc/`` were written again from S13's build in the clean
 checkout of ``c5fa165`` (``make clock_table`` and ``make power-table``),
 with the same content as the tables of the sign-off run.
 
+The project's new checks were each seen to fail on a bad input: the
+abstract comparison, the power table and the clock report's port gate
+checks by their tests in ``tests/`` (a moved pin, a taller outline, a
+missing input, a sum that does not close, 23 and 25 gates, a negative
+enable slack), the gate enable check on a port held open, and ``make
+sram-timing`` on a missing SPEF (``SRAM-TIMING FAIL no parasitics``, exit
+2). Its check for a count of port gates other than 24 has not been run on
+a bad input.
+
 Not run: ``make views-check`` on release 2.0's views, and a top-level read
 of its LEF or GDS.
