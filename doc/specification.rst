@@ -1887,23 +1887,23 @@ The access rate of a port is the fraction of the workload's ``clk_mem``
 cycles in which its select is set. The rates, and the power of each port
 now and when clocked only in those cycles, are listed below.
 
-======================= ==== ======== ========= ===========
-Macro                   Port Access    Power now Clocked when
-                             rate                selected
-======================= ==== ======== ========= ===========
-u_bank0.u_way0_{lo,hi}  0    2.29%    2.673 mW  0.063 mW
-u_bank0.u_way1_{lo,hi}  0    0.36%    2.673 mW  0.010 mW
-u_bank1.u_way0_{lo,hi}  0    0.20%    2.673 mW  0.005 mW
-u_bank1.u_way1_{lo,hi}  0    0.06%    2.673 mW  0.002 mW
-u_bank{0,1}.u_way*      1    22.47%   2.673 mW  0.621 mW
-u_cache.u_tag0          0    3.39%    1.883 mW  0.065 mW
-u_cache.u_tag1          0    2.20%    1.883 mW  0.042 mW
-u_cache.u_tag{0,1}      1    22.47%   1.883 mW  0.431 mW
-u_wbuf.u_data_{lo,hi}   0    14.35%   1.883 mW  0.275 mW
-u_wbuf.u_data_{lo,hi}   1    4.15%    1.883 mW  0.080 mW
-======================= ==== ======== ========= ===========
+====================== ==== =========== ========= =============
+Macro                  Port Access rate Power now Selected only
+====================== ==== =========== ========= =============
+u_bank0.u_way0_{lo,hi} 0    2.29%       2.673 mW  0.063 mW
+u_bank0.u_way1_{lo,hi} 0    0.36%       2.673 mW  0.010 mW
+u_bank1.u_way0_{lo,hi} 0    0.20%       2.673 mW  0.005 mW
+u_bank1.u_way1_{lo,hi} 0    0.06%       2.673 mW  0.002 mW
+u_bank{0,1}.u_way*     1    22.47%      2.673 mW  0.621 mW
+u_cache.u_tag0         0    3.39%       1.883 mW  0.065 mW
+u_cache.u_tag1         0    2.20%       1.883 mW  0.042 mW
+u_cache.u_tag{0,1}     1    22.47%      1.883 mW  0.431 mW
+u_wbuf.u_data_{lo,hi}  0    14.35%      1.883 mW  0.275 mW
+u_wbuf.u_data_{lo,hi}  1    4.15%       1.883 mW  0.080 mW
+====================== ==== =========== ========= =============
 
-Each row gives the figures of one macro's port.
+Each row gives the figures of one macro's port, and the last column its
+power when clocked only in cycles in which it is selected.
 
 Every lookup reads port 1 of all eight data macros and both tag macros, so
 these ports share one rate. Port 0 of the data macros is written only by
