@@ -248,7 +248,11 @@ missing input, a sum that does not close, 23 and 25 gates, a negative
 enable slack), the gate enable check on a port held open, and ``make
 sram-timing`` on a missing SPEF (``SRAM-TIMING FAIL no parasitics``, exit
 2). Its check for a count of port gates other than 24 has not been run on
-a bad input.
+a bad input. On W1's layout its first version, which took a gate whose
+first load was an SRAM clock pin, found 15 of the 24 gates: the 4 that
+drive a buffer and 5 more whose first load was some other pin, which was
+not looked into. Commit ``b5beb7b`` says that those 5 had an antenna diode
+there, which was not checked. The report now finds the gates by name.
 
 Not run: ``make views-check`` on release 2.0's views, and a top-level read
 of its LEF or GDS.
