@@ -18,8 +18,6 @@ parser.add_argument("folder")
 parser.add_argument("--insertion", type=float, default=4.0)
 parser.add_argument("--skew", type=float, default=0.6)
 parser.add_argument("--rck-skew", type=float, default=0.5)
-parser.add_argument("--variation", type=float, default=0.05,
-                    help="on-chip variation, late and early, on every delay from the port")
 parser.add_argument("--gated", type=float, default=0.90)
 parser.add_argument("--tap-plan", default=os.path.join(os.environ.get("BUILD", "build"), "cts", "taps.tcl"))
 parser.add_argument("--tap-distance", type=float, default=30.0)
@@ -66,6 +64,7 @@ def read_rows(name):
 # ----------------------------------------------------------------------------
 
 arrivals = {}
+trees = {}
 shift_arrivals = {}
 taps = {}
 roots = {}
@@ -77,6 +76,7 @@ for corner in corners:
         arrivals[corner] = read_rows(f"arrivals_{corner}.csv")
         taps[corner] = {row["region"]: row for row in read_rows(f"taps_{corner}.csv")}
         roots[corner] = {row["root"]: row for row in read_rows(f"roots_{corner}.csv")}
+        trees[corner] = {row["pin"]: row for row in read_rows(f"tree_{corner}.csv")}
         shift_arrivals[corner] = read_rows(f"arrivals_shift_{corner}.csv")
         shift_roots[corner] = {row["root"]: row for row in read_rows(f"roots_shift_{corner}.csv")}
         means[corner] = {row["clock"]: float(row["mean_ns"])
@@ -119,17 +119,72 @@ def spread(rows, tap):
             "early_low": min(early) if early else math.nan, "untimed": len(rows) - len(late), "count": len(rows)}
 
 
-def variation_skew(entry, corner, root):
-    """Latest late arrival with late variation less the earliest early arrival
-    with early variation, with the credit for the path that every pin shares
-    up to the root mux's output."""
-    late, early = 1 + arguments.variation, 1 - arguments.variation
-    shared = roots[corner].get(root, {})
-    credit = late * late_value(shared.get("late_ns")) - early * late_value(shared.get("early_ns"))
-    return late * entry["high"] - early * entry["early_low"] - credit
+# ----------------------------------------------------------------------------
+#  Skew with on-chip variation
+# ----------------------------------------------------------------------------
+
+# The arrivals are read with the SDC's derates in force (5% late and early on
+# every cell and net, as sign-off times), so the late arrival already carries
+# the late variation and the early arrival the early one. The skew of a pair
+# of clock pins is the late arrival at one less the early arrival at the
+# other less the variation on the path that they share, which is the late
+# less the early arrival at their last common pin. The tree of output pins
+# from the clock port gives each pair's last common pin: the lowest output
+# pin above both.
+
+
+def variation_skew(corner, late_rows, early_rows):
+    """Worst pair over late_rows (late side) and early_rows (early side), two
+    different pins: (skew, late row, early row, common pin, credit)."""
+    tree = trees[corner]
+    children = {}
+    for name, node in tree.items():
+        children.setdefault(node["parent"], []).append(name)
+    below = {}
+    for role, rows in (("late", late_rows), ("early", early_rows)):
+        for row in rows:
+            below.setdefault(row["driver"], {}).setdefault(row["pin"], {})[role] = row
+    best = [-math.inf, None, None, None, None]
+
+    def credit(name):
+        node = tree[name]
+        return late_value(node["late_ns"]) - late_value(node["early_ns"])
+
+    def walk(name):
+        """Latest late and earliest early below the output pin name, each
+        with its row; the pairs that part at name are scored on the way."""
+        entries = []
+        for pin, roles in below.get(name, {}).items():
+            late = roles.get("late")
+            early = roles.get("early")
+            entries.append(((float(late["late_ns"]), late) if late else (-math.inf, None),
+                            (float(early["early_ns"]), early) if early else (math.inf, None), pin))
+        for child in children.get(name, []):
+            late, early = walk(child)
+            entries.append((late, early, child))
+        lates = sorted(entries, key=lambda entry: -entry[0][0])[:2]
+        earlies = sorted(entries, key=lambda entry: entry[1][0])[:2]
+        for late_entry in lates:
+            for early_entry in earlies:
+                if late_entry[2] == early_entry[2] or late_entry[0][1] is None or early_entry[1][1] is None:
+                    continue
+                shared = credit(name)
+                skew = late_entry[0][0] - early_entry[1][0] - shared
+                if skew > best[0]:
+                    best[:] = [skew, late_entry[0][1], early_entry[1][1], name, shared]
+        late = max((entry[0] for entry in entries), key=lambda item: item[0], default=(-math.inf, None))
+        early = min((entry[1] for entry in entries), key=lambda item: item[0], default=(math.inf, None))
+        return late, early
+
+    roots = [name for name, node in tree.items() if node["parent"] == ""]
+    sys.setrecursionlimit(10000)
+    for root in roots:
+        walk(root)
+    return tuple(best)
 
 
 summary = {}
+pairs = {}
 for corner in corners:
     for region in clk_mem_regions + other_regions + ["none"]:
         rows = [row for row in arrivals[corner] if row["region"] == region]
@@ -181,26 +236,70 @@ for corner in corners:
           f"({stray['flops'] if stray else 0} outside)")
     highest = max(entry["high"] for entry in clk_mem)
     lowest = min(entry["low"] for entry in clk_mem)
-    late = 1 + arguments.variation
-    check(late * highest <= arguments.insertion,
-          f"{corner}: clk_mem insertion {late * highest:.3f} ns <= {arguments.insertion} ns "
-          f"(latest late arrival {highest:.3f} ns, {arguments.variation:.0%} variation added)")
-    check(highest - lowest <= arguments.skew,
-          f"{corner}: clk_mem skew across regions {highest - lowest:.3f} ns <= {arguments.skew} ns")
-    say(f"info  {corner}: clk_mem skew with on-chip variation "
-        f"{variation_skew(summary[(corner, 'clk_mem')], corner, 'mem'):.3f} ns (latest late less earliest early)")
+    check(highest <= arguments.insertion,
+          f"{corner}: clk_mem insertion {highest:.3f} ns <= {arguments.insertion} ns "
+          f"(latest late arrival, with the SDC's 5% late derate)")
+    say(f"info  {corner}: clk_mem spread of the late arrivals {highest - lowest:.3f} ns")
+    for group, limit in (("clk_mem", arguments.skew), ("rck_ram", arguments.rck_skew),
+                         ("rck_flash", arguments.rck_skew)):
+        regions = clk_mem_regions if group == "clk_mem" else [group]
+        rows = [row for row in arrivals[corner] if row["region"] in regions and row["kind"] != "gate"
+                and row["late_ns"] and row["early_ns"]]
+        tree = trees[corner]
+        orphans = sorted(name for name, node in tree.items() if node["parent"] and node["parent"] not in tree)
+        untimed = sorted(name for name, node in tree.items()
+                         if math.isnan(late_value(node["late_ns"])) or math.isnan(late_value(node["early_ns"])))
+        if group == "clk_mem":
+            check(not orphans, f"{corner}: every clock tree output pin hangs from a clock port"
+                  + (f" ({len(orphans)} not, {' '.join(orphans[:3])})" if orphans else ""))
+            check(not untimed, f"{corner}: every clock tree output pin is timed"
+                  + (f" ({len(untimed)} not, {' '.join(untimed[:3])})" if untimed else ""))
+        lost = sorted(row["pin"] for row in rows if row["driver"] not in trees[corner])
+        check(not lost, f"{corner}: every {group} clock pin's driver is in the clock tree"
+              + (f" ({len(lost)} not, {' '.join(lost[:3])})" if lost else ""))
+        skew, late_row, early_row, common, shared = variation_skew(corner, rows, rows)
+        pairs[(corner, group)] = (skew, late_row, early_row, common, shared)
+        if math.isnan(skew):
+            check(False, f"{corner}: {group} skew with on-chip variation not measured (an untimed common pin)")
+            continue
+        if late_row is None:
+            check(False, f"{corner}: {group} skew with on-chip variation not measured (no pair of timed pins)")
+            continue
+        check(skew <= limit,
+              f"{corner}: {group} skew with on-chip variation {skew:.3f} ns <= {limit} ns")
+        say(f"      late {float(late_row['late_ns']):.4f} ns at {late_row['pin']} ({late_row['region']})")
+        say(f"      early {float(early_row['early_ns']):.4f} ns at {early_row['pin']} ({early_row['region']})")
+        say(f"      common pin {common}, late less early there {shared:.4f} ns")
     ports = [summary[(corner, region)] for region in port_regions]
     port_means = [entry["mean"] for entry in ports]
     say(f"info  {corner}: port-register taps' mean arrivals span {max(port_means) - min(port_means):.3f} ns "
         f"(plan 0.15 ns)")
     for region in ("rck_ram", "rck_flash"):
         entry = summary.get((corner, region), {"low": math.nan, "high": math.nan, "untimed": 1})
-        check(entry["untimed"] == 0 and entry["high"] - entry["low"] <= arguments.rck_skew,
-              f"{corner}: {region} skew {entry['high'] - entry['low']:.3f} ns <= {arguments.rck_skew} ns")
+        check(entry["untimed"] == 0, f"{corner}: every {region} clock pin is timed ({entry['untimed']} untimed)")
+        say(f"info  {corner}: {region} spread of the late arrivals {entry['high'] - entry['low']:.3f} ns")
     stray = summary.get((corner, "scan_clk none"))
     check(stray is None and summary[(corner, "scan_clk")]["untimed"] == 0,
           f"{corner}: every scan_clk clock pin lies below a root mux and is timed "
           f"({stray['count'] if stray else 0} outside)")
+
+# The skew with variation of each pair of regions: the late side in the
+# row's region, the early side in the column's
+region_pairs = {}
+for corner in corners:
+    timed_rows = {region: [row for row in arrivals[corner] if row["region"] == region and row["kind"] != "gate"
+                           and row["late_ns"] and row["early_ns"]] for region in clk_mem_regions}
+    for late_region in clk_mem_regions:
+        for early_region in clk_mem_regions:
+            region_pairs[(corner, late_region, early_region)] = variation_skew(
+                corner, timed_rows[late_region], timed_rows[early_region])[0]
+    say()
+    say(f"{corner}: clk_mem skew with on-chip variation by pair of regions (ns): late side in the row, "
+        f"early side in the column")
+    say(f"{'':9s} " + " ".join(f"{region:>8s}" for region in clk_mem_regions))
+    for late_region in clk_mem_regions:
+        say(f"{late_region:9s} " + " ".join(f"{region_pairs[(corner, late_region, region)]:8.3f}"
+                                            for region in clk_mem_regions))
 
 rows = arrivals["slow"]
 flops = [row for row in rows if row["kind"] == "flop" and row["region"] in clk_mem_regions + ["none"]]
@@ -290,9 +389,8 @@ for corner in corners:
         except (KeyError, TypeError, ValueError) as error:
             unread[corner].append(f"line {line}: {error}")
 
-with_variation = 1 + arguments.variation
 say()
-say(f"Port gates: SRAM pin insertion (late, {arguments.variation:.0%} variation added) and enable slack (ns)")
+say("Port gates: SRAM pin insertion (late arrival, with the SDC's 5% late derate) and enable slack (ns)")
 say(f"{'gate':36s} {'region':8s} {'um':>5s} " + " ".join(f"{corner + ' ' + quantity:>14s}" for corner in corners
                                                        for quantity in ("insertion", "setup", "hold")))
 for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
@@ -301,7 +399,7 @@ for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
     figures = []
     for entry in entries:
         if entry:
-            values = (with_variation * entry["late"], entry["setup"], entry["hold"])
+            values = (entry["late"], entry["setup"], entry["hold"])
             figures += [f"{value:14.3f}" for value in values]
         else:
             figures += [f"{'none':>14s}"] * 3
@@ -425,23 +523,56 @@ for corner in corners:
 
 rows = []
 for quantity, limit, key in (("clk_mem insertion, latest clock pin", arguments.insertion, "insertion"),
-                             ("clk_mem skew across all regions", arguments.skew, "skew"),
-                             ("rck_ram skew", arguments.rck_skew, "rck_ram"),
-                             ("rck_flash skew", arguments.rck_skew, "rck_flash")):
+                             ("clk_mem skew with on-chip variation", arguments.skew, "clk_mem"),
+                             ("clk_mem spread of the late arrivals", None, "spread"),
+                             ("rck_ram skew with on-chip variation", arguments.rck_skew, "rck_ram"),
+                             ("rck_ram spread of the late arrivals", None, "rck_ram spread"),
+                             ("rck_flash skew with on-chip variation", arguments.rck_skew, "rck_flash"),
+                             ("rck_flash spread of the late arrivals", None, "rck_flash spread")):
     values = []
     for corner in corners:
         if key == "insertion":
-            values.append((1 + arguments.variation) * summary[(corner, "clk_mem")]["high"])
-        elif key == "skew":
+            values.append(summary[(corner, "clk_mem")]["high"])
+        elif key == "spread":
             values.append(summary[(corner, "clk_mem")]["high"] - summary[(corner, "clk_mem")]["low"])
+        elif key.endswith(" spread"):
+            entry = summary[(corner, key.split()[0])]
+            values.append(entry["high"] - entry["low"])
         else:
-            values.append(summary[(corner, key)]["high"] - summary[(corner, key)]["low"])
-    state = "met" if all(value <= limit for value in values) else "missed"
-    rows.append([quantity, f"{limit:.1f}", ns(values[0]), ns(values[1]), state])
-table += [textwrap.fill("The limits of the specification, section 7.3, stand beside the measured values "
-                        "below. The insertion is the latest late arrival with 5% of on-chip variation "
-                        "added, and a skew is the spread of the late arrivals.", 78), ""]
+            values.append(pairs[(corner, key)][0])
+    if limit is None:
+        rows.append([quantity, "", ns(values[0]), ns(values[1]), ""])
+    else:
+        state = "met" if all(value <= limit for value in values) else "missed"
+        rows.append([quantity, f"{limit:.1f}", ns(values[0]), ns(values[1]), state])
+table += [textwrap.fill(
+    "The limits of the specification, section 7.3, stand beside the measured values below. The arrivals "
+    "are timed with the SDC's derates, 5% added to every cell and net delay for the late arrival and 5% "
+    "taken off for the early one, as sign-off times them. The insertion is the latest late arrival. A skew "
+    "with on-chip variation is the largest, over every pair of clock pins of the clock, of the late "
+    "arrival at one less the early arrival at the other less the variation on the path that the two "
+    "share (late less early arrival at their last common pin). The spread of the late arrivals is the "
+    "figure that releases up to 2.0 held to the skew limits, and has no limit of its own.", 78), ""]
 table += rst_table(["Quantity", "Limit", slow, fast, "State"], rows)
+table += [""]
+
+for corner in corners:
+    skew, late_row, early_row, common, shared = pairs[(corner, "clk_mem")]
+    if late_row is None:
+        continue
+    table += [textwrap.fill(
+        f"At {corner_names[corner]} the worst clk_mem pair is the late arrival at {late_row['pin']} "
+        f"({late_row['region']}), {float(late_row['late_ns']):.3f} ns, against the early arrival at "
+        f"{early_row['pin']} ({early_row['region']}), {float(early_row['early_ns']):.3f} ns. Their last "
+        f"common pin is {common}, where the late and early arrivals differ by {shared:.3f} ns, so the skew "
+        f"with variation is {skew:.3f} ns.", 78), ""]
+
+body = [[late_region] + [ns(region_pairs[("slow", late_region, early_region)]) for early_region in clk_mem_regions]
+        for late_region in clk_mem_regions]
+table += [textwrap.fill(
+    f"The clk_mem skew with on-chip variation at {slow} by pair of regions is listed below, with the late "
+    "side in the row's region and the early side in the column's.", 78), ""]
+table += rst_table(["Late, early"] + clk_mem_regions, body)
 table += [""]
 
 rows = []
@@ -461,14 +592,14 @@ for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
     row = [gate, next(entry for entry in entries if entry)["pin"]]
     for entry in entries:
         if entry:
-            row += [ns(with_variation * entry["late"]), f"{entry['setup']:+.2f}", f"{entry['hold']:+.2f}"]
+            row += [ns(entry["late"]), f"{entry['setup']:+.2f}", f"{entry['hold']:+.2f}"]
         else:
             row += ["", "", ""]
     rows.append(row)
 table += [textwrap.fill(
     "Each SRAM clock pin is driven by a port gate of its own, whose enable is the port's select. The port "
-    f"gates are listed below, with the insertion at the SRAM pin ({arguments.variation:.0%} of on-chip variation "
-    "added to the late arrival) and the setup and hold slack of the enable, in ns.", 78), ""]
+    "gates are listed below, with the insertion at the SRAM pin (the late arrival) and the setup and hold "
+    "slack of the enable, in ns.", 78), ""]
 table += rst_table(["Gate", "SRAM pin"] + [f"{name} {quantity}" for name in (slow, fast)
                                            for quantity in ("insertion", "setup", "hold")], rows)
 

@@ -69,15 +69,22 @@ proc sram_pins_of_gate {cell} {
 # Each clock pin is found from its port through buffers, inverters, delay
 # cells, root muxes and gates, with the last root mux and the last regional
 # gate on the way. A pin that no gate clocks belongs to the free branch. A
-# port gate passes its region on to its SRAM pin.
+# port gate passes its region on to its SRAM pin. Each pin is returned with
+# the output pin that drives its net (the clock port itself at the top) and
+# whether the clock is inverted there, and every output pin passed on the
+# way is entered in ::tree_nodes with the output pin above it, so that the
+# last pin that two clock paths share can be found.
+set ::tree_nodes [dict create]
+
 proc clock_pins_below {port} {
     set found {}
-    set front [list [list [get_nets -of_objects [get_ports $port]] none free]]
+    set front [list [list [get_nets -of_objects [get_ports $port]] none free $port 0]]
+    dict set ::tree_nodes $port [list "" 0]
     set seen [dict create]
     while {[llength $front]} {
         set next {}
         foreach item $front {
-            lassign $item net root region
+            lassign $item net root region driver inverted
             if {[dict exists $seen [get_full_name $net]]} continue
             dict set seen [get_full_name $net] 1
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -86,8 +93,9 @@ proc clock_pins_below {port} {
                 set master [get_property $cell ref_name]
                 set below_root $root
                 set below_region $region
+                set below_inverted $inverted
                 if {[regexp {__s?dl?clkp} $master]} {
-                    lappend found [list $pin $root $region]
+                    lappend found [list $pin $root $region $driver $inverted]
                     if {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> gated]} {
                         set below_region $gated
                     } elseif {![llength [sram_pins_of_gate $cell]]} {
@@ -95,14 +103,18 @@ proc clock_pins_below {port} {
                     }
                 } elseif {[regexp {__mux2} $master]} {
                     regexp {^u_clocks\.u_mux_(\w+)\.u_cell$} $name -> below_root
-                } elseif {![regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]} {
-                    lappend found [list $pin $root $region]
+                } elseif {[regexp {__(clk)?inv} $master]} {
+                    set below_inverted [expr {!$inverted}]
+                } elseif {![regexp {__(clk)?(buf|dlybuf|dlygate)} $master]} {
+                    lappend found [list $pin $root $region $driver $inverted]
                     continue
                 }
                 foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                     set loaded [get_nets -quiet -of_objects $output]
                     if {$loaded ne "" && $loaded ne "NULL"} {
-                        lappend next [list $loaded $below_root $below_region]
+                        dict set ::tree_nodes [get_full_name $output] [list $driver $below_inverted]
+                        lappend next [list $loaded $below_root $below_region [get_full_name $output] \
+                            $below_inverted]
                     }
                 }
             }
@@ -112,22 +124,33 @@ proc clock_pins_below {port} {
     return $found
 }
 
-proc arrival {pin} {
+# Early and late arrival of the clock's rising edge, read from the timer's
+# report with the SDC's derates in force. Where the clock is inverted, the
+# pin's falling transition is read.
+proc arrival {pin {inverted 0}} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
-    if {[regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
-        return [list $clock $early $late]
+    set sense [expr {$inverted ? "f" : "r"}]
+    foreach line [split $text "\n"] {
+        if {[regexp {\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late \
+                fall_early fall_late]} {
+            set early [expr {$inverted ? $fall_early : $rise_early}]
+            set late  [expr {$inverted ? $fall_late : $rise_late}]
+            if {[string is double -strict $early] && [string is double -strict $late]} {
+                return [list $clock $early $late]
+            }
+        }
     }
     return {}
 }
 
 set ports [expr {$mode eq "func" ? {clk_mem rck_ram rck_flash pclk} : {scan_clk}}]
 set table [open $out/arrivals_$suffix.csv w]
-puts $table "region,root,pin,kind,clock,early_ns,late_ns"
+puts $table "region,root,pin,kind,driver,clock,early_ns,late_ns"
 set seen [dict create]
 set gate_regions [dict create]
 foreach port $ports {
     foreach item [clock_pins_below $port] {
-        lassign $item pin root region
+        lassign $item pin root region driver inverted
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $pin]
         if {[regexp {__diode} [get_property $cell ref_name]]} {
@@ -146,11 +169,11 @@ foreach port $ports {
         if {$mode eq "func" && $port ne "clk_mem"} {
             set region $port
         }
-        set time [arrival $pin]
+        set time [arrival $pin $inverted]
         if {$time eq ""} {
-            puts $table "$region,$root,$name,$kind,none,,"
+            puts $table "$region,$root,$name,$kind,$driver,none,,"
         } else {
-            puts $table "$region,$root,$name,$kind,[join $time ,]"
+            puts $table "$region,$root,$name,$kind,$driver,[join $time ,]"
         }
         dict set seen $name 1
         if {$kind eq "gate"} {
@@ -163,10 +186,23 @@ foreach port $ports {
 set main_clock [lindex $ports 0]
 foreach pin [all_registers -clock [get_clocks $main_clock] -clock_pins] {
     if {![dict exists $seen [get_full_name $pin]]} {
-        puts $table "none,none,[get_full_name $pin],flop,[join [arrival $pin] ,]"
+        puts $table "none,none,[get_full_name $pin],flop,,[join [arrival $pin] ,]"
     }
 }
 close $table
+
+# Every output pin on the clock paths, with the output pin above it and its
+# early and late arrival: the points that two clock paths can share
+set nodes [open $out/tree_$suffix.csv w]
+puts $nodes "pin,parent,clock,early_ns,late_ns"
+dict for {name node} $::tree_nodes {
+    lassign $node parent inverted
+    set object [expr {$parent eq "" ? [get_ports $name] : [get_pins $name]}]
+    set time [arrival $object $inverted]
+    lassign [expr {$time eq "" ? {none {} {}} : $time}] clock early late
+    puts $nodes "$name,$parent,$clock,$early,$late"
+}
+close $nodes
 
 # ----------------------------------------------------------------------------
 #  Mean arrival at the registers

@@ -54,6 +54,18 @@ clock_path: $(CLOCK_DB)
 	CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_STAGES=$(CLOCK_OUT)/stages_slow.csv \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/stages_slow.log flow/clock_path.tcl
 
+# The timer's own arrival reports at the worst clk_mem pair of the clock
+# report in CLOCK_OUT, at both corners, with the figure that they give
+.PHONY: clock-pair
+
+clock-pair:
+	CLOCK_CORNER=slow PAIR_REPORT=$(CLOCK_OUT)/clock_report.txt \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/pair_slow.log flow/clock_pair.tcl
+	CLOCK_CORNER=fast PAIR_REPORT=$(CLOCK_OUT)/clock_report.txt \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(CLOCK_OUT)/pair_fast.log flow/clock_pair.tcl
+	grep -h 'CLOCK-PAIR' $(CLOCK_OUT)/pair_slow.log $(CLOCK_OUT)/pair_fast.log
+	test $$(cat $(CLOCK_OUT)/pair_slow.log $(CLOCK_OUT)/pair_fast.log | grep -c 'agrees') -eq 2
+
 # Worst slack at each SRAM's pin groups and at each port gate's enable, with
 # the clock arrival at the SRAM pins, on a routed database at both corners
 SRAM_TIMING_OUT ?= $(BUILD)/sram_timing

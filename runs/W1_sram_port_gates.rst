@@ -1,15 +1,15 @@
 .. ============================================================================
-.. W1_sram_port_gates.rst    Runs B1, W1 to W5 and S13: release 2.0
+.. W1_sram_port_gates.rst    Runs B1, W1 to W8 and S13: release 2.0
 .. ============================================================================
 
 ===========================================
-Runs B1, W1 to W5 and S13: SRAM port clocks
+Runs B1, W1 to W8 and S13: SRAM port clocks
 ===========================================
 
 Release 2.0 clocks each SRAM port only in cycles in which it is selected
 (specification, section 19). Run B1 builds release 1.2's sources through
 the flow as the baseline that the review asked for (design review, finding
-P2). Runs W1 to W5 are full flows of release 2.0 from synthesis, and S13 is
+P2). Runs W1 to W8 are full flows of release 2.0 from synthesis, and S13 is
 the clean-checkout ``make signoff``. The commit messages of this work name
 runs W1 to W3 R1 to R3, names that the run table gives to earlier runs.
 

@@ -74,3 +74,53 @@ def test_missing_port_gate_section_fails(tmp_path):
     assert misses[0].startswith("fast: port gates not measured")
     assert "fast: 0 port gates found, 24 expected" in misses
     assert "fast: port gate enable setup slack >= 0 (no port gate read, 0 negative)" in misses
+
+
+# ----------------------------------------------------------------------------
+#  Skew with on-chip variation
+# ----------------------------------------------------------------------------
+
+def test_measured_case_gives_the_worst_pair_and_its_common_pin(tmp_path):
+    run, misses = report(tmp_path)
+    assert run.returncode == 0, run.stdout + run.stderr
+    lines = run.stdout.splitlines()
+    at = lines.index("pass  slow: clk_mem skew with on-chip variation 0.220 ns <= 0.6 ns")
+    assert lines[at + 1:at + 4] == [
+        "      late 3.5700 ns at u_flashseq_flop_1/CLK (flashseq)",
+        "      early 3.2500 ns at u_cache.u_tag0.u_macro/clk0 (cache)",
+        "      common pin u_clocks.u_mux_mem.u_cell/X, late less early there 0.1000 ns"]
+    table = (tmp_path / "table.rst").read_text()
+    assert "clk_mem skew with on-chip variation   0.6   0.22" in table
+
+
+def test_early_pin_fails_the_skew_limit(tmp_path):
+    # One ramseq register 0.6 ns early: 3.57 late less 2.80 early less the
+    # root mux's 0.10 is 0.67 ns; inside ramseq the pair shares the leaf
+    # (credit 0.25), so 3.55 less 2.80 less 0.25 is 0.50 ns.
+    run, misses = report(tmp_path, replace=("bad_slow_skew.csv", "arrivals_slow.csv"))
+    assert run.returncode == 1
+    assert misses == ["slow: clk_mem skew with on-chip variation 0.670 ns <= 0.6 ns"]
+    row = next(line for line in run.stdout.splitlines() if line.startswith("ramseq "))
+    assert row.split()[6] == "0.500"
+
+
+def test_early_rck_pin_fails_the_rck_limit(tmp_path):
+    run, misses = report(tmp_path, replace=("bad_slow_rck_skew.csv", "arrivals_slow.csv"))
+    assert run.returncode == 1
+    assert misses == ["slow: rck_ram skew with on-chip variation 0.520 ns <= 0.5 ns"]
+
+
+def test_broken_tree_fails(tmp_path):
+    run, misses = report(tmp_path, replace=("bad_slow_tree.csv", "tree_slow.csv"))
+    assert run.returncode == 1
+    assert misses[0] == ("slow: every clock tree output pin hangs from a clock port (4 not, "
+                         "u_wbuf.u_data_hi.u_gate0.u_cell/GCLK u_wbuf.u_data_hi.u_gate1.u_cell/GCLK "
+                         "u_wbuf.u_data_lo.u_gate0.u_cell/GCLK)")
+    assert misses[1] == ("slow: every clk_mem clock pin's driver is in the clock tree (2 not, "
+                         "u_wbuf_flop_0/CLK u_wbuf_flop_1/CLK)")
+
+
+def test_missing_tree_fails(tmp_path):
+    run, misses = report(tmp_path, remove="tree_fast.csv")
+    assert run.returncode == 1
+    assert misses[0].startswith("fast corner has no measurement")
