@@ -366,14 +366,17 @@ below.
      - Counted as latest late arrival with 5% variation less earliest early
        arrival with 5% less, the skew of a 0.4 ns plan is about 0.68 ns.
      - high
-     - Not adopted as the limit. The skew limit is read as the spread of
-       the late arrivals at one corner, which is what the trees balance;
-       on-chip variation acts on the paths between regions in sign-off's
-       timing checks, which derate every path by 5% each way. The clock
-       report gives the skew with variation beside it for information
-       (specification section 7.3).
-     - Clock report; sign-off setup and hold.
-     - not adopted; 0.494 ns late spread, 1.025 ns with variation (run S11)
+     - Not adopted up to release 2.0, which read the skew limit as the
+       spread of the late arrivals at one corner. Adopted from release
+       2.1: the requirements state every target at the slow corner with
+       on-chip variation, and the spread leaves out the variation of every
+       stage below the last common pin, which sign-off's timing checks
+       count between any two registers. The limit is counted with
+       variation over every pair of clock pins, less the variation of the
+       shared path (specification section 7.3, section 6 below).
+     - Clock report at ss and ff on the extracted final layout.
+     - up to 2.0 not adopted (S11: 0.494 ns spread; the 1.025 ns then
+       reported added the derate twice). Release 2.1: see section 6.
    * - K3
      - A leaf of 24 sinks in a 300 um box needs 600 to 1,000 um of wire,
        which takes the clock-pin slew past 150 ps at tt.

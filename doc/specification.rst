@@ -784,22 +784,36 @@ Quantity                                            Plan        Limit
 clk_mem port to gate output                         1.6 ns
 gate output to the latest sink                      1.6 ns
 clk_mem latest sink, tree stage estimate            3.3 ns      3.7 ns
-clk_mem insertion, extracted, with 5% variation     3.7 ns      4.0 ns
-clk_mem skew across all regions                     0.4 ns      0.6 ns
+clk_mem insertion, extracted, with 5% variation     3.5 ns      4.0 ns
+clk_mem skew with on-chip variation, ss and ff      0.50 ns     0.6 ns
+clk_mem spread of the late arrivals, ss             0.25 ns
 skew among the ports, free, ramseq and flashseq     0.15 ns
 port registers from the mean arrival                0.3 ns      0.3 ns
 port registers with macros from the mean arrival    0.5 ns      0.5 ns
-rck_ram and rck_flash skew                          0.2 ns      0.5 ns
+rck_ram and rck_flash skew with on-chip variation   0.2 ns      0.5 ns
 clock-pin slew at tt, every flop and SRAM clock pin 0.12 ns     0.15 ns
 =================================================== =========== ===========
 
-The insertion limit holds at the slow corner with on-chip variation, so the
-latest late arrival is counted with 5% added. A skew is the spread of the
-late arrivals at one corner, as the trees are balanced. On-chip variation
-acts on the paths between regions in sign-off's timing checks, which derate
-every path by 5% each way; the skew with that variation (latest late
-arrival plus 5% less earliest early arrival less 5%, less the variation
-shared up to the root mux) is reported beside it for information.
+Every limit holds at the slow corner with on-chip variation, and at the
+fast corner too. The arrivals are timed with the SDC's derates, as
+sign-off times every path: 5% added to each cell and net delay for the
+late arrival and 5% taken off for the early one. The insertion is the
+latest late arrival so timed. A skew with on-chip variation is the
+largest, over every pair of clock pins of the clock (registers and SRAM
+clock pins, in ``func``), of the late arrival at one less the early
+arrival at the other, less the variation on the path that the two share,
+which is the late less the early arrival at their last common pin. That is
+how sign-off's timing checks see two registers clocked from the tree, so a
+skew counted as the spread of the late arrivals alone leaves out the
+variation of every stage below the last common pin. Releases up to 2.0
+held the skew limits to that spread and reported the skew with variation
+for information only (design review, finding K2); from release 2.1 the
+limits are counted with variation, and the spread stays in the clock
+table beside it. The clock report of releases up to 2.0 also added 5% to
+late arrivals that already carried the SDC's derate, so its insertion
+(3.768 ns for release 2.0) was counted with 10.25% over the nominal
+delay; release 2.0's insertion counted once is 3.588 ns. Section 13.5
+derives the plan figures.
 
 The top delivers the neighbor's clock 3.8 ns after its root and balances the
 block's ``clk_mem`` port so that the mean arrival at the block's registers
@@ -1380,6 +1394,101 @@ variation (latest late arrival plus 5% less earliest early arrival less
 5%), the skew is 1.025 ns at ss, which is also sign-off's ``clock_skew``
 figure (0.794 ns in run S10). The first ECO round delayed 20 subtrees
 (both bank gates, a bank root and 17 leaves) and three single pins.
+
+Those figures of run S11 (and the 3.88 ns) count the 5% late derate
+twice, as section 7.3 says.
+
+**Skew with variation (release 2.1).** The budget below is derived from
+release 2.0's final layout (run S13) at ss, with the clock report's
+arrivals (SDC derates in force). At one corner every early arrival is
+0.95/1.05 = 0.905 times the late arrival at the same pin, since both
+derates act on the same delays. For a late pin *i* and an early pin *j*
+whose last common pin is *c*, the skew with variation is therefore
+
+    L(i) - 0.905 L(j) - 0.095 L(c) = [L(i) - L(j)] + 0.095 [L(j) - L(c)]
+
+the spread of the late arrivals plus 0.095 times the late depth of the
+early pin below the common pin. Pins of two regions share only the port
+wire and the root mux, whose output is at 0.529 ns late (0.050 ns of
+credit); pins of one region share the path down to its gate (or to the
+free tap), and come out 0.1 to 0.2 ns lower. In S13:
+
+========= ======== ======== ============ ============= ================
+Region    Earliest Latest   Earliest     Depth below   Worst pair with
+          late ns  late ns  early ns     the mux (ns)  region as late
+========= ======== ======== ============ ============= ================
+ports     3.106    3.405    2.810        2.88          0.560
+cache     3.097    3.588    2.802        3.06          0.743
+bank0     3.102    3.284    2.807        2.76          0.439
+bank1     3.105    3.322    2.809        2.79          0.477
+wbuf      3.102    3.364    2.806        2.84          0.519
+ramseq    3.089    3.284    2.795        2.76          0.431
+flashseq  3.160    3.347    2.859        2.82          0.502
+free      3.098    3.302    2.803        2.77          0.457
+========= ======== ======== ============ ============= ================
+
+The earliest sinks of every region lie at 3.09 to 3.16 ns, which is the
+floor of the first ECO round (0.5 ns before the latest sink), and the
+unshared depth below the mux is 2.76 to 3.06 ns, so the variation term is
+0.095 x (3.09 - 0.53) = 0.24 ns. The worst pair, 0.743 ns, is a cache
+register at 3.588 ns against a ramseq register at 3.089 ns (late). The
+late side is one group of cache registers (the stage-two address, fill and
+invalidation state) and the port-0 and port-1 clock pins of tag SRAM 0,
+all at 3.51 to 3.59 ns, below one mid buffer whose eight loads spread over
+704 um (``cache_mid1_12``, 0.77 ns with 0.53 ns of slew at its far
+leaves). The next latest sinks, at 3.39 to 3.45 ns, are registers in the
+ports and cache regions. Without that group the worst pair would be
+0.560 ns, 0.04 ns inside the limit.
+
+Budget, at ss: with an earliest sink at about 3.1 ns the variation term
+is 0.24 ns, so a spread of 0.25 ns gives about 0.50 ns and leaves
+0.10 ns for the difference between the flow's extraction and sign-off's
+and for the rerouting of the later ECO rounds (which moved single
+subtrees by up to 0.1 ns in S13). Every 0.5 ns of depth that is removed
+or shared below the mux buys about 0.05 ns. At ff the same spread is about
+0.2 ns and the variation term 0.08 ns, so ff follows from ss.
+
+The plan of release 2.1 keeps the tree's shape and takes two levers:
+
+- The levels above the leaves are split further where a group's loads
+  span more than ``TREE_MID_SPAN`` (400 um), so that no mid drives leaves
+  700 um apart. In S13's plan this splits two cache mids, and no other
+  tree. The cache group is then expected with the other cache mids,
+  3.3 to 3.4 ns.
+- The clock balance of the ECO rounds aims at the pair, not at the latest
+  pin alone: every sink more than 0.25 ns before the latest late arrival
+  is delayed (subtrees first, then single pins) until it comes within
+  0.15 ns of it, and the balance runs in the first two func ECO rounds,
+  the second on the routed and extracted wires of the first's cells,
+  since a trial cell has no wire and came out up to 0.1 ns later once
+  routed. The latest pin is not touched, so insertion does not grow.
+
+Levers not taken, with the reason:
+
+- A trunk shared further before it splits. The taps lie on every side of
+  the root mux at the north edge (branches of 480 to 1,674 um), so a
+  shared buffer toward the die centre would come on top of the paths to
+  the north taps (ports, free), and it would earn 0.095 of its own delay,
+  about 0.03 ns.
+- Shallower trees below the taps. One level less in the cache and
+  write-buffer regions takes about 0.5 ns off their depth and 0.05 ns off
+  the variation term, but needs leaves of 48 sinks or roots of 16 loads,
+  which break the 150 ps clock-pin slew at tt (147.3 ps today).
+- Fewer delay cells ahead of the gates. They are 0.4 to 1.1 ns on the
+  ports, bank 0, ramseq, flashseq and free branches and add their 5% like
+  any stage, but they are what balances those taps against the long
+  branches.
+
+What the change must keep, at ss and ff: insertion at most 4.0 ns; every
+regional and port gate enable's setup and hold (the ECO may delay a gate's
+clock, which moves both); the port registers' window around the mean
+arrival (0.3 ns, 0.5 ns with macros); the ramseq branch not later than
+the others (the HyperRAM output flops, section 7.3); the hit decision's
+slack with the tag SRAMs on the cache tap; hold at the SRAM inputs;
+clock-pin slew at tt at most 150 ps and clock-network slew within the
+SDC's 1.0 ns; ``scan_clk`` in ``shift``, which passes the same tree below
+the root mux and is balanced by its own ECO stage; and ``power_mw``
+within 150 mW, to which the delay cells add a little clock power.
 
 13.6 Gate enable path
 ---------------------

@@ -43,10 +43,18 @@ record, documents, run records and generated tables.
 | 1.2 (ECO 1) | `cec1e77` | S12 | signed off (`--release`: 31 passed) | `make signoff` at `cec1e77`, which builds release 1.1 and then ECO 1 on its layout (`make eco1-final eco1-views`) |
 | 2.0 | `1251695` | S13 | signed off (`--release`: 30 passed) | `make signoff` at `1251695` |
 
+Release 2.1 is in work. From it the skew limits of the specification
+(section 7.3) are counted with on-chip variation, as the insertion limit
+is: over every pair of clock pins, the late arrival at one less the early
+arrival at the other, less the variation of the path that they share. On
+release 2.0's layout `clk_mem` reads 0.743 ns at ss against the 0.6 ns
+limit (0.277 ns at ff), which `tb/pending` lists as
+`clk_mem_skew_variation` (`runs/V1_skew_variation.rst`). The rck trees
+read 0.102 ns and 0.175 ns against 0.5 ns.
+
 Release 2.0 folds ECO 1 into the sources (the change of `rtl/xip_cache.sv`
 and the bench run `cache_inv_fill`), and the bench in `tb/` is release
-1.2's, held fixed in the lock. `tb/pending`, the list of open items, is
-empty. The plan was reviewed before its RTL was written
+1.2's, held fixed in the lock. `tb/pending` is the list of open items. The plan was reviewed before its RTL was written
 (`doc/design_review.rst` section 5, findings P1 to P8), and the runs are in
 `runs/W1_sram_port_gates.rst`.
 
@@ -95,12 +103,12 @@ Open points that are not misses (specification, sections 15 and 19):
   such reads, and the drains, without bound. Software keeps the writes
   1 us apart (interface specification, section 7.3). No test covers the
   added wait (review finding E4).
-- The skew limit is read as the spread of the late arrivals at one corner
-  (0.499 ns at ss). Counted as latest late arrival plus 5% less earliest
-  early arrival less 5%, as sign-off's `clock_skew` figure counts it, the
-  skew is 1.050 ns; the review's finding K2 on this was not adopted, and
-  the paths between regions carry that variation in sign-off's timing
-  checks, which pass.
+- Release 2.0 read the skew limit as the spread of the late arrivals at
+  one corner (0.499 ns at ss). Counted with on-chip variation, as release
+  2.1 counts it, the skew of release 2.0 is 0.743 ns at ss. The clock
+  report of release 2.0 added the 5% late derate twice to its insertion
+  and to the skew with variation that it printed for information
+  (1.050 ns); counted once, the insertion is 3.588 ns.
 - Two mutants survive within sign-off's bars, as in release 1.2 (22 and
   25). The cache busy flag held set changes no output, and the project's
   gate enable check, which catches it, reads inside the design. Sign-off's
@@ -135,9 +143,10 @@ so they are estimates.
 | Setup and hold, shift | 0 ns | setup +0.812 ns (ss), hold +0.176 ns (ff) | setup +1.321 ns (ss), hold +0.180 ns (ff) | met |
 | Clock-pin slew, typical | 150 ps | 139.8 ps | 147.3 ps | met |
 | Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.752 ns (ss), 0.327 ns (ff) | 0.666 ns (ss), 0.274 ns (ff) | met |
-| clk_mem insertion, with 5% variation | 4.0 ns | 3.876 ns (ss), 1.360 ns (ff) | 3.768 ns (ss), 1.334 ns (ff) | met |
-| clk_mem skew across regions | 0.6 ns | 0.494 ns (ss), 0.175 ns (ff) | 0.499 ns (ss), 0.194 ns (ff) | met |
-| rck skew | 0.5 ns | 0.083 ns (ram), 0.066 ns (flash) | 0.037 ns (ram), 0.101 ns (flash) | met |
+| clk_mem insertion, with 5% variation | 4.0 ns | 3.876 ns (ss), 1.360 ns (ff), 5% added twice | 3.768 ns (ss), 1.334 ns (ff), 5% added twice; 3.588 ns (ss), 1.270 ns (ff) counted once | met |
+| clk_mem skew with on-chip variation (from release 2.1) | 0.6 ns | not measured | 0.743 ns (ss), 0.277 ns (ff) | missed (open for 2.1) |
+| clk_mem spread of the late arrivals (the skew count up to 2.0) | none from 2.1 (0.6 ns up to 2.0) | 0.494 ns (ss), 0.175 ns (ff) | 0.499 ns (ss), 0.194 ns (ff) | recorded |
+| rck skew (2.0: spread; with on-chip variation at ss in brackets) | 0.5 ns | 0.083 ns (ram), 0.066 ns (flash) | 0.037 ns (ram), 0.101 ns (flash) [0.102 ns, 0.175 ns] | met |
 | Flops behind a regional gate | 90% | 97.4% | 97.4% | met |
 | One gate at each tap; gate enables at both corners | no exception | all met | all met, the 24 port gates included (+0.945 ns setup, +0.556 ns hold) | met |
 | Routing on met1 to met5 | no overflow, no DRC | no overflow, 0 router violations, 0 deck markers | the same | met |
