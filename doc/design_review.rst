@@ -676,3 +676,154 @@ reset alone, scan shift with the test enable low, read data with and
 without a clock in the kit's model and at gate level, the collision rule,
 and the power derivation (143.9 mW, 6.1 mW under the target with all 24
 ports gated).
+
+6 Release 2.1 Review
+====================
+
+The plan of release 2.1 (specification sections 7.3 and 13.5: the skew
+limits counted with on-chip variation, mids held to a 400 um span and the
+ECO balance aimed at the pair) was reviewed before the first layout run,
+by a reviewer who had no part in the plan and read only the requirements
+and the specification. The reviewer reproduced the budget's algebra and
+every figure of run S13, and worked the gate enables, hold at the SRAM
+inputs, the port windows, the hit decision, the fast corner and the
+clock-pin slew through. The review found three serious faults. The
+findings are listed below; the status column is filled from the runs of
+``runs/V1_skew_variation.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Q1
+     - With the latest sink near 3.45 ns and a 0.25 ns window the floor is
+       3.20 ns, the variation term 0.254 ns and the figure 0.504 ns; the
+       0.1 ns by which later rounds moved subtrees in S13 takes it to
+       0.604 ns.
+     - serious
+     - The window is 0.20 ns and the aim 0.10 ns (about 0.46 ns planned).
+       The figure is measured on the final layout after the last round.
+     - Clock report at ss and ff.
+     - open
+   * - Q2
+     - As written, a subtree is lifted until its earliest sink is inside
+       the window, which would push its own latest sink past the latest of
+       the block (the ports gate from 3.405 to 3.599 ns).
+     - serious
+     - The balance already holds a subtree's own latest sink to the aim
+       (a gate or buffer is delayed only while that holds, and the walk
+       goes on to the levels below and to single pins). The specification
+       now says so. The second round measures again on routed wires.
+     - Clock report (insertion) on the final layout.
+     - open
+   * - Q3
+     - A lift of 0.2 to 0.35 ns at ss is 0.08 to 0.14 ns at ff and comes
+       off the hold of the paths into the lifted registers (+0.175 ns
+       today); scan hops in shift see the same cells.
+     - serious
+     - Each func ECO round repairs hold at both corners after the balance,
+       with its 0.15 ns margin. Shift slack is checked after the last func
+       round and stops the flow on a miss. The shift balance is not moved
+       unless that check fails.
+     - Sign-off hold in func and shift at every corner.
+     - open
+   * - Q4
+     - The cache registers at 3.45 ns against ramseq give 0.604 ns, not
+       the 0.560 ns stated.
+     - minor
+     - Not a fault: those registers hang from the same wide mid as the
+       group. The specification now names the pair behind 0.560 ns.
+     - Run S13 clock tree files.
+     - closed
+   * - Q5
+     - The balance lifts ramseq, so "not later than the others" cannot
+       hold as written.
+     - minor
+     - Reworded: no later than the window allows, with the HyperRAM
+       outputs' margin shown again.
+     - Sign-off setup of the HyperRAM outputs.
+     - open
+   * - Q6
+     - The lifts raise the mean arrival from which the port budgets count;
+       the views and integration notes keep the old mean.
+     - minor
+     - Sign-off times the port budgets from the mean arrival of the
+       layout in every run. The views and the integration notes are
+       generated again from the final layout.
+     - Sign-off timing; views and clock table.
+     - open
+   * - Q7
+     - The bank lookup address (+0.17 ns) loses up to 0.21 ns if its
+       launch register is lifted and its macro pin is not; the split moves
+       tag SRAM 0's pins about 0.2 ns earlier.
+     - minor
+     - Each ECO round repairs setup after the balance, and the SRAM pin
+       slack report reads every SRAM pin group.
+     - Sign-off setup; ``make sram-timing``.
+     - open
+   * - Q8
+     - The reason against a shared trunk stage fails; it is worth 0.03 to
+       0.05 ns.
+     - minor
+     - The reason is corrected. The stage is kept for a second attempt.
+     - Run record, if a second attempt is needed.
+     - open
+   * - Q9
+     - One level less needs about 70 and 130 sinks a leaf, not 48.
+     - wording
+     - Corrected.
+     - none needed
+     - closed
+   * - Q10
+     - As written, the span rule would also split the roots and add a
+       level to the banks; the cache needs a third root.
+     - minor
+     - The rule applies below the roots only (as built), and the
+       specification gives the new counts (cache 17 mids under 3 roots).
+     - ``tests/test_tree.py``; tree stage log.
+     - open
+   * - Q11
+     - A delay cell far from its load breaks the network slew limit and
+       slows the edge into a leaf.
+     - minor
+     - Each trial cell is placed at its load and kept only if the slew at
+       that load stays within the tree stage's 0.22 ns.
+     - Clock report (network slew); sign-off clock-pin slew at tt.
+     - open
+   * - Q12
+     - The number of delay cells is not bounded; 7.8 mW of the power goal
+       remains.
+     - minor
+     - The power table is run on the final layout.
+     - ``make power-table``; sign-off ``power_mw``.
+     - open
+   * - Q13
+     - The rck trees have no figure with variation and no step that
+       corrects a miss.
+     - minor
+     - The clock report gives the rck figures at both corners (S13:
+       0.102 and 0.175 ns at ss). No step corrects them; they are
+       0.3 ns inside the limit.
+     - Clock report.
+     - open
+   * - Q14
+     - Nothing computes the figure at ff, on sign-off's parasitics or
+       after the last round.
+     - minor
+     - The clock report computes it pair by pair at ss and ff on the
+       sign-off SPEF, and ``make signoff`` fails above the limits.
+     - Clock report in ``make signoff``.
+     - closed
+   * - Q15
+     - Wording: the 0.15 ns row of section 7.3 is an offset between tap
+       means, the insertion figures disagree, a column is mislabelled.
+     - wording
+     - Corrected.
+     - none needed
+     - closed

@@ -784,10 +784,11 @@ Quantity                                            Plan        Limit
 clk_mem port to gate output                         1.6 ns
 gate output to the latest sink                      1.6 ns
 clk_mem latest sink, tree stage estimate            3.3 ns      3.7 ns
-clk_mem insertion, extracted, with 5% variation     3.5 ns      4.0 ns
+clk_mem insertion, extracted, with 5% variation     3.6 ns      4.0 ns
 clk_mem skew with on-chip variation, ss and ff      0.50 ns     0.6 ns
 clk_mem spread of the late arrivals, ss             0.25 ns
-skew among the ports, free, ramseq and flashseq     0.15 ns
+offset between the means of ports, free, ramseq    0.15 ns
+and flashseq
 port registers from the mean arrival                0.3 ns      0.3 ns
 port registers with macros from the mean arrival    0.5 ns      0.5 ns
 rck_ram and rck_flash skew with on-chip variation   0.2 ns      0.5 ns
@@ -1414,7 +1415,7 @@ credit); pins of one region share the path down to its gate (or to the
 free tap), and come out 0.1 to 0.2 ns lower. In S13:
 
 ========= ======== ======== ============ ============= ================
-Region    Earliest Latest   Earliest     Depth below   Worst pair with
+Region    Earliest Latest   Earliest     Latest less   Worst pair with
           late ns  late ns  early ns     the mux (ns)  region as late
 ========= ======== ======== ============ ============= ================
 ports     3.106    3.405    2.810        2.88          0.560
@@ -1434,45 +1435,55 @@ unshared depth below the mux is 2.76 to 3.06 ns, so the variation term is
 register at 3.588 ns against a ramseq register at 3.089 ns (late). The
 late side is one group of cache registers (the stage-two address, fill and
 invalidation state) and the port-0 and port-1 clock pins of tag SRAM 0,
-all at 3.51 to 3.59 ns, below one mid buffer whose eight loads spread over
+all at 3.43 to 3.59 ns, below one mid buffer whose eight loads spread over
 704 um (``cache_mid1_12``, 0.77 ns with 0.53 ns of slew at its far
-leaves). The next latest sinks, at 3.39 to 3.45 ns, are registers in the
-ports and cache regions. Without that group the worst pair would be
-0.560 ns, 0.04 ns inside the limit.
+leaves). The next latest sinks are a ports leaf at 3.405 ns, which the
+first ECO round had delayed, and a cache leaf at 3.39 ns below the other
+wide mid (477 um). Without the group the worst pair would be that ports
+leaf against the ramseq register, 0.560 ns, 0.04 ns inside the limit.
 
-Budget, at ss: with an earliest sink at about 3.1 ns the variation term
-is 0.24 ns, so a spread of 0.25 ns gives about 0.50 ns and leaves
-0.10 ns for the difference between the flow's extraction and sign-off's
-and for the rerouting of the later ECO rounds (which moved single
-subtrees by up to 0.1 ns in S13). Every 0.5 ns of depth that is removed
-or shared below the mux buys about 0.05 ns. At ff the same spread is about
-0.2 ns and the variation term 0.08 ns, so ff follows from ss.
+Budget, at ss: with the latest sink at about 3.4 ns and every sink
+within 0.20 ns of it, the earliest early pin stands 2.7 ns below the mux
+and the variation term is 0.095 x 2.7 = 0.26 ns, so the skew with
+variation is about 0.46 ns. That leaves 0.14 ns for the difference
+between the flow's extraction and sign-off's and for the rerouting of the
+later ECO rounds, which moved single subtrees by up to 0.1 ns in S13.
+Every 0.5 ns of depth that is removed or shared below the mux buys about
+0.05 ns. At ff the same spread is about 0.1 ns and the variation term
+0.09 ns, so ff follows from ss.
 
 The plan of release 2.1 keeps the tree's shape and takes two levers:
 
-- The levels above the leaves are split further where a group's loads
-  span more than ``TREE_MID_SPAN`` (400 um), so that no mid drives leaves
-  700 um apart. In S13's plan this splits two cache mids, and no other
-  tree. The cache group is then expected with the other cache mids,
-  3.3 to 3.4 ns.
+- A mid group whose loads span more than ``TREE_MID_SPAN`` (400 um) is
+  cut at its widest gap until none does, so that no mid drives leaves
+  700 um apart. The roots stand beside the gate and are exempt, since
+  their loads are the mids spread over the region. On S13's sink places
+  the cache gets 17 mids under 3 roots (13 under 2 before) and the
+  write buffer 25 under 4 (23 under 3), where a port gate stood far from
+  its mid's leaves. The cache group is then expected with the other cache
+  mids, 3.3 to 3.4 ns.
 - The clock balance of the ECO rounds aims at the pair, not at the latest
-  pin alone: every sink more than 0.25 ns before the latest late arrival
-  is delayed (subtrees first, then single pins) until it comes within
-  0.15 ns of it, and the balance runs in the first two func ECO rounds,
-  the second on the routed and extracted wires of the first's cells,
-  since a trial cell has no wire and came out up to 0.1 ns later once
-  routed. The latest pin is not touched, so insertion does not grow.
+  pin alone: every sink more than 0.20 ns before the latest late arrival
+  is brought within 0.10 ns of it. A gate or tree buffer is delayed as a
+  whole only while its own latest sink stays within that aim, and the
+  walk goes on down to mids, leaves and single pins. The balance runs in
+  the first two func ECO rounds, the second on the routed and extracted
+  wires of the first's cells, since a trial cell has no wire and came out
+  up to 0.1 ns later once routed. Each round then repairs setup and hold
+  at both corners, and the shift slack is checked after the last round.
+  The latest pin is not touched, so insertion does not grow.
 
 Levers not taken, with the reason:
 
-- A trunk shared further before it splits. The taps lie on every side of
-  the root mux at the north edge (branches of 480 to 1,674 um), so a
-  shared buffer toward the die centre would come on top of the paths to
-  the north taps (ports, free), and it would earn 0.095 of its own delay,
-  about 0.03 ns.
+- A trunk shared further before it splits. A shared stage of about
+  0.3 ns between the mux and the head buffers earns 0.095 of its delay on
+  every pair across regions, about 0.03 ns, and adds the same 0.3 ns to
+  the insertion of the long branches. It is kept in reserve for a second
+  attempt.
 - Shallower trees below the taps. One level less in the cache and
   write-buffer regions takes about 0.5 ns off their depth and 0.05 ns off
-  the variation term, but needs leaves of 48 sinks or roots of 16 loads,
+  the variation term, but with at most 32 leaves under four roots it
+  needs about 70 sinks a leaf in the cache and 130 in the write buffer,
   which break the 150 ps clock-pin slew at tt (147.3 ps today).
 - Fewer delay cells ahead of the gates. They are 0.4 to 1.1 ns on the
   ports, bank 0, ramseq, flashseq and free branches and add their 5% like
@@ -1482,8 +1493,9 @@ Levers not taken, with the reason:
 What the change must keep, at ss and ff: insertion at most 4.0 ns; every
 regional and port gate enable's setup and hold (the ECO may delay a gate's
 clock, which moves both); the port registers' window around the mean
-arrival (0.3 ns, 0.5 ns with macros); the ramseq branch not later than
-the others (the HyperRAM output flops, section 7.3); the hit decision's
+arrival (0.3 ns, 0.5 ns with macros); the ramseq branch no later than
+the balance window allows, with the HyperRAM outputs' margin (about 3 ns
+after their 6.5 ns budget, section 7.3) shown again; the hit decision's
 slack with the tag SRAMs on the cache tap; hold at the SRAM inputs;
 clock-pin slew at tt at most 150 ps and clock-network slew within the
 SDC's 1.0 ns; ``scan_clk`` in ``shift``, which passes the same tree below
