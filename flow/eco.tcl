@@ -103,7 +103,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         source $::env(ECO_SHIFT_EDITS)
     }
     if {$mode eq "func"} {
-        if {$round == 1 && $::env(ECO_EDITS) ne ""} {
+        if {$round <= $::env(ECO_CLOCK_ROUNDS) && $::env(ECO_EDITS) ne ""} {
             source $::env(ECO_EDITS)
         }
         # Sign-off times the scan controls unheld for slew, so they are freed
@@ -189,6 +189,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$mode eq "func"} {
         set slews [slew_violators $build/slew_round_$round.rpt]
         puts [format "pins over the slew target %d" $slews]
+    }
+    # The clock balance runs again on the wires of its first cells.
+    if {$mode eq "func" && $::env(ECO_EDITS) ne "" && $round < $::env(ECO_CLOCK_ROUNDS)} {
+        continue
     }
     if {$changed == 0 || ([worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0
                           && $slews == 0)} {

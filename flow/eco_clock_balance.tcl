@@ -1,5 +1,5 @@
 # ============================================================================
-#  eco_clock_balance.tcl    First func ECO round: clk_mem skew, extracted
+#  eco_clock_balance.tcl    clk_mem balance in the func ECO rounds
 # ============================================================================
 
 # The tree stage balances the taps on wires estimated from the placement,

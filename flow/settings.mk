@@ -141,6 +141,9 @@ export TREE_MACRO_CLEARANCE  := 25
 export TREE_SPACED_LEVELS    :=
 export TREE_FANOUT           := 8
 export TREE_GATE_FANOUT      := 4
+# Widest box (um) of the loads of a level below the roots; run S13's cache
+# mid over 704 um was its slowest stage
+export TREE_MID_SPAN         := 400
 
 # SRAM port gates: a gate farther than this (um) from its SRAM clock pin
 # drives the pin through a buffer beside it
@@ -232,12 +235,16 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # brings the clk_mem sinks that arrive more than ECO_CLOCK_WINDOW before the
 # latest one to within ECO_CLOCK_AIM of it, on the extracted wires (run S7
 # missed the 0.6 ns skew limit by 0.015 ns on four bank SRAM clock pins).
-# The window keeps 0.1 ns of the limit for the later rounds, filling and
-# sign-off's own extraction.
+# From release 2.1 the skew limit counts on-chip variation, which adds
+# about 0.26 ns to the spread of the late arrivals at ss, so the window is
+# 0.20 ns. The balance runs in the first ECO_CLOCK_ROUNDS func rounds: a
+# trial cell has no wire yet, and the routed cells of the first round came
+# out up to 0.1 ns later than their trial (run S13).
 export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_clock_balance.tcl
-export ECO_CLOCK_WINDOW        := 0.50
-export ECO_CLOCK_AIM           := 0.35
+export ECO_CLOCK_WINDOW        := 0.20
+export ECO_CLOCK_AIM           := 0.10
+export ECO_CLOCK_ROUNDS        := 2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl

@@ -13,6 +13,7 @@ fanout = int(sys.argv[5])
 gate_fanout = int(sys.argv[6])
 macro_weight = float(sys.argv[7])
 clearance = float(sys.argv[8])
+mid_span = float(sys.argv[9]) if len(sys.argv) > 9 else math.inf
 
 # ----------------------------------------------------------------------------
 #  Sinks, gate and macros
@@ -133,9 +134,27 @@ for x, y, _, index in port_gates:
     lower.append(index)
 gates_on = "the regional gate"
 
+# A mid whose loads lie far apart drives a long star of wire and is the
+# slowest stage of its tree (run S13: eight leaves over 704 um took 0.77 ns
+# and left their registers 0.18 ns after every other region), so a group of
+# a level below the roots is cut at its widest gap until its loads span at
+# most mid_span.
+def within_span(group):
+    low_x, low_y, high_x, high_y = box(group)
+    if len(group) <= 1 or max(high_x - low_x, high_y - low_y) <= mid_span:
+        return [group]
+    axis = 0 if high_x - low_x >= high_y - low_y else 1
+    group = sorted(group, key=lambda item: (item[axis], item[1 - axis], item[3]))
+    gaps = [group[index + 1][axis] - group[index][axis] for index in range(len(group) - 1)]
+    cut = gaps.index(max(gaps)) + 1
+    return within_span(group[:cut]) + within_span(group[cut:])
+
+
 depth = 1
 while len(buffers) > gate_fanout:
     groups = split(buffers, math.ceil(len(buffers) / fanout))
+    if len(groups) > gate_fanout:
+        groups = [part for group in groups for part in within_span(group)]
     last = len(groups) <= gate_fanout
     kind = "root" if last else f"mid{depth}"
     level = []

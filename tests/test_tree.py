@@ -132,3 +132,50 @@ def test_far_port_gates_take_a_top_buffer_each(tmp_path, arguments):
     assert all(len(loads) == 1 for loads in own)
     assert not any(load in far for _, level in levels for buffer, loads in level
                    if "_far_" not in buffer for load in loads)
+
+
+# ----------------------------------------------------------------------------
+#  Span of the mid levels
+# ----------------------------------------------------------------------------
+
+def mid_spans(text, sinks):
+    """Largest side of the box around each mid buffer's loads."""
+    places = {}
+    for line in sinks.read_text().splitlines():
+        word = line.split()
+        if word and word[0] == "sink":
+            places[word[1]] = (float(word[2]), float(word[3]))
+    for name, x, y in re.findall(r"\{(\S+) \{(\S+) (\S+)\} \{", text):
+        places[name] = (float(x), float(y))
+    spans = {}
+    for kind, level in levels_of(text):
+        if not kind.startswith("mid"):
+            continue
+        for buffer, loads in level:
+            xs = [places[load][0] for load in loads]
+            ys = [places[load][1] for load in loads]
+            spans[buffer] = max(max(xs) - min(xs), max(ys) - min(ys))
+    return spans
+
+
+@pytest.mark.parametrize("name, arguments", [("wide", WIDE), ("deep", DEEP)])
+def test_plan_with_a_wide_mid_span_is_unchanged(tmp_path, name, arguments):
+    run, text = plan(CASES / "plain.txt", arguments + ["100000"], tmp_path)
+    assert run.returncode == 0, run.stderr
+    assert text == (CASES / f"plain_{name}.tcl").read_text().split("\n", 1)[1]
+
+
+def test_cache_mids_of_run_s13_are_held_to_the_span(tmp_path):
+    sinks = CASES / "cache_s13.txt"
+    run, text = plan(sinks, WIDE, tmp_path)
+    assert run.returncode == 0, run.stderr
+    assert max(mid_spans(text, sinks).values()) > 700
+    run, text = plan(sinks, WIDE + ["400"], tmp_path)
+    assert run.returncode == 0, run.stderr
+    spans = mid_spans(text, sinks)
+    assert max(spans.values()) <= 400
+    levels = levels_of(text)
+    assert [kind for kind, _ in levels] == ["leaf", "mid1", "root"]
+    gates = [index for index, kind in sink_kinds(sinks).items() if kind == "port_gate"]
+    assert sorted(load for _, loads in levels[1][1] for load in loads) == \
+        sorted([buffer for buffer, _ in levels[0][1]] + gates)
