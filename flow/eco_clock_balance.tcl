@@ -60,12 +60,16 @@ puts [format "clock balance: %d clk_mem sinks, %.3f to %.3f ns, skew %.3f ns" \
 #  Whole subtrees
 # ----------------------------------------------------------------------------
 
-# A gate or tree buffer whose every sink is before the window is delayed as
-# a whole, in front of its clock input, which takes one cell where the pins
-# below it would take one each. An SRAM port gate is walked through, so that
-# its SRAM pin counts, and is never delayed as a whole, since that would
-# move its enable's timing. The tree is walked from the gates down, so
-# that a subtree delayed higher up is not delayed again below.
+# A gate or tree buffer with a sink before the window is delayed as a whole,
+# in front of its clock input or, for a tree buffer, by a smaller buffer in
+# its place, as long as its own latest sink stays within the aim. That takes
+# one cell where the pins below it would take one each. A delay cell adds
+# 0.2 ns or more, and a smaller buffer 0.03 to 0.15 ns, held to the tree
+# stage's sink slew. An SRAM port gate is walked through, so that its SRAM
+# pin counts, and is never delayed as a whole, since that would move its
+# enable's timing. The tree is walked from the gates down, so that a
+# subtree delayed higher up is not delayed again below, and a subtree whose
+# latest sink leaves no room is left to the levels below it.
 proc subtree_sinks {cell} {
     set found {}
     set front [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
@@ -77,7 +81,7 @@ proc subtree_sinks {cell} {
                 if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]
                         || [string match *.u_gate?.u_cell [get_full_name $below]]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $below -filter "direction == output"]]
-                } else {
+                } elseif {![regexp {__diode} [get_property $below ref_name]]} {
                     lappend found $pin
                 }
             }
@@ -87,20 +91,45 @@ proc subtree_sinks {cell} {
     return $found
 }
 
-proc subtree_latest {cell} {
+# Earliest and latest late arrival and worst slew of a subtree's sinks
+proc subtree_span {cell} {
+    set earliest 1e9
     set latest 0.0
+    set slew 0.0
     foreach pin [subtree_sinks $cell] {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival ne ""} {
+            set earliest [expr {min($earliest, $arrival)}]
             set latest [expr {max($latest, $arrival)}]
         }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    return $latest
+    return [list $earliest $latest $slew]
+}
+
+proc subtree_latest {cell} {
+    return [lindex [subtree_span $cell] 1]
+}
+
+# Smaller clock buffers that may stand in for a tree buffer
+proc smaller_sizes {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {__clkbuf_(\d+)$} $master -> drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach size $::env(ECO_CLOCK_SIZES) {
+        if {[regexp {__clkbuf_(\d+)$} $size -> smaller] && $smaller < $drive} {
+            lappend sizes $size
+        }
+    }
+    return $sizes
 }
 
 set front [concat [get_cells -quiet u_clocks.u_gate_*.u_cell] [get_cells -quiet tap_free*]]
 set subtree_cells 0
 set subtrees 0
+set resized 0
 while {[llength $front]} {
     set next {}
     foreach cell $front {
@@ -108,23 +137,39 @@ while {[llength $front]} {
         if {$input eq ""} {
             set input [get_pins -of_objects $cell -filter "direction == input"]
         }
-        set start [subtree_latest $cell]
+        lassign [subtree_span $cell] start_early start
         # Antenna buffers on a clock net clock nothing below them.
-        if {$start > 0.0 && $start < $floor} {
-            incr subtrees
+        if {$start > 0.0 && $start_early < $floor} {
             set place [lmap value [[$block findInst [get_full_name $cell]] getLocation] {expr {double($value) / $dbu}}]
             # The tree stage holds its cells and nets; the hold is lifted for
-            # the insertion and put back after.
+            # the change and put back after.
             set held_cell [[$block findInst [get_full_name $cell]] isDoNotTouch]
             unset_dont_touch $cell
+            set changes 0
             while {1} {
                 set held [get_nets -of_objects $input]
                 unset_dont_touch $held
-                set now [subtree_latest $cell]
+                lassign [subtree_span $cell] now_early now
+                if {$now_early >= $floor} {
+                    set_dont_touch $held
+                    break
+                }
                 set best ""
                 set best_gain 0.0
                 set least ""
                 set least_gain 1e9
+                set original [get_property $cell ref_name]
+                foreach size [smaller_sizes $cell] {
+                    replace_cell $cell $size
+                    lassign [subtree_span $cell] -> after slew
+                    replace_cell $cell $original
+                    set gain [expr {$after - $now}]
+                    if {$slew > $::env(CTS_SINK_SLEW)} continue
+                    if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
+                        set best [list size $size]
+                        set best_gain $gain
+                    }
+                }
                 foreach delay $::env(CTS_DELAY_CELLS) {
                     begin_trial
                     insert_buffer -buffer_cell $delay -load_pins $input -location $place
@@ -133,11 +178,11 @@ while {[llength $front]} {
                     end_trial -undo
                     if {$slew > $::env(CTS_SINK_SLEW)} continue
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
-                        set best $delay
+                        set best [list delay $delay]
                         set best_gain $gain
                     }
                     if {$gain > 0.0 && $gain < $least_gain} {
-                        set least $delay
+                        set least [list delay $delay]
                         set least_gain $gain
                     }
                 }
@@ -152,17 +197,28 @@ while {[llength $front]} {
                     set_dont_touch $held
                     break
                 }
-                insert_buffer -buffer_cell $best -load_pins $input -location $place \
-                    -buffer_name clock_eco_tree_$subtree_cells -net_name clock_eco_tree_${subtree_cells}_clock
+                lassign $best kind master
+                if {$kind eq "size"} {
+                    replace_cell $cell $master
+                    incr resized
+                } else {
+                    insert_buffer -buffer_cell $master -load_pins $input -location $place \
+                        -buffer_name clock_eco_tree_$subtree_cells -net_name clock_eco_tree_${subtree_cells}_clock
+                    set_dont_touch [get_nets -of_objects $input]
+                    incr subtree_cells
+                }
                 set_dont_touch $held
-                set_dont_touch [get_nets -of_objects $input]
-                incr subtree_cells
+                incr changes
             }
             if {$held_cell} {
                 set_dont_touch $cell
             }
-            puts [format "clock balance: subtree of %-30s %.3f -> %.3f ns" [get_full_name $cell] $start \
-                [subtree_latest $cell]]
+            if {$changes} {
+                incr subtrees
+                lassign [subtree_span $cell] end_early end
+                puts [format "clock balance: subtree of %-30s %.3f to %.3f -> %.3f to %.3f ns" \
+                    [get_full_name $cell] $start_early $start $end_early $end]
+            }
         }
         foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
                 -filter "direction == output"]] -filter "direction == input"] {
@@ -174,7 +230,8 @@ while {[llength $front]} {
     }
     set front $next
 }
-puts [format "clock balance: %d subtrees delayed with %d cells" $subtrees $subtree_cells]
+puts [format "clock balance: %d subtrees delayed with %d cells and %d smaller buffers" \
+    $subtrees $subtree_cells $resized]
 
 # ----------------------------------------------------------------------------
 #  Single pins
@@ -188,10 +245,18 @@ foreach pin $sinks {
 }
 puts [format "clock balance: %d sinks before %.3f ns, aimed at %.3f ns" [llength $early] $floor $wanted]
 
+# A pin with less room below the latest sink than the smallest gain seen
+# so far is not tried, since no cell can fit it.
 set added 0
+set stays 0
+set smallest_gain 0.0
 foreach pin $early {
     set name  [get_full_name $pin]
     set start [balance_arrival $pin]
+    if {$latest - $::env(ECO_CLOCK_AIM) / 2.0 - $start < $smallest_gain} {
+        incr stays
+        continue
+    }
     set slash [string last / $name]
     set iterm [[$block findInst [string range $name 0 [expr {$slash - 1}]]] \
         findITerm [string range $name [expr {$slash + 1}] end]]
@@ -225,6 +290,9 @@ foreach pin $early {
                 set least $cell
                 set least_gain $gain
             }
+            if {$gain > 0.0 && ($smallest_gain == 0.0 || $gain < $smallest_gain)} {
+                set smallest_gain $gain
+            }
         }
         # A pin still before the window whose smallest cell overshoots the
         # aim takes that cell, as long as it stays clear of the latest sink
@@ -246,6 +314,7 @@ foreach pin $early {
     puts [format "clock balance: %-40s %.3f -> %.3f ns" $name $start [balance_arrival $pin]]
     if {[balance_arrival $pin] < $floor} {
         puts "clock balance: $name stays before the window"
+        incr stays
     }
 }
-puts [format "clock balance: %d delay cells" $added]
+puts [format "clock balance: %d delay cells, %d sinks stay before the window" $added $stays]

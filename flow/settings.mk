@@ -245,6 +245,7 @@ export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.20
 export ECO_CLOCK_AIM           := 0.10
 export ECO_CLOCK_ROUNDS        := 2
+export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
