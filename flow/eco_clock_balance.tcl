@@ -126,6 +126,75 @@ proc smaller_sizes {cell} {
     return $sizes
 }
 
+# ----------------------------------------------------------------------------
+#  Cells of an earlier round past the first latest sink
+# ----------------------------------------------------------------------------
+
+# The latest sink before any balance is the reference. A cell that an
+# earlier round put in and that carried its subtree past the reference once
+# routed (run V2: 0.05 to 0.12 ns past it, which set the block's latest
+# sink) is swapped for the cell that brings the subtree closest below it.
+if {![info exists ::balance_reference]} {
+    set ::balance_reference $latest
+} elseif {$latest > $::balance_reference} {
+    set trimmed 0
+    foreach inst [$block getInsts] {
+        if {![string match clock_eco* [$inst getName]]} continue
+        set cell [get_cells [$inst getName]]
+        lassign [subtree_span $cell] -> high
+        if {$high <= $::balance_reference} continue
+        set original [get_property $cell ref_name]
+        set held_cell [$inst isDoNotTouch]
+        unset_dont_touch $cell
+        set best ""
+        set best_high 0.0
+        set fastest $original
+        set fastest_high $high
+        foreach master [lsort -unique [concat $::env(CTS_DELAY_CELLS) $::env(ECO_CLOCK_CELLS)]] {
+            if {$master eq $original} continue
+            replace_cell $cell $master
+            lassign [subtree_span $cell] -> trial_high slew
+            replace_cell $cell $original
+            if {$slew > $::env(CTS_SINK_SLEW)} continue
+            if {$trial_high <= $::balance_reference && $trial_high > $best_high} {
+                set best $master
+                set best_high $trial_high
+            }
+            if {$trial_high < $fastest_high} {
+                set fastest $master
+                set fastest_high $trial_high
+            }
+        }
+        if {$best eq ""} {
+            set best $fastest
+        }
+        if {$best ne $original} {
+            replace_cell $cell $best
+            incr trimmed
+            puts [format "clock balance: %s %s -> %s, subtree latest %.3f -> %.3f ns" [$inst getName] \
+                $original $best $high [lindex [subtree_span $cell] 1]]
+        }
+        if {$held_cell} {
+            set_dont_touch $cell
+        }
+    }
+    set latest 0.0
+    set earliest 1e9
+    foreach pin $sinks {
+        set arrival [balance_arrival $pin]
+        set latest   [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+    }
+    set floor  [expr {$latest - $::env(ECO_CLOCK_WINDOW)}]
+    set wanted [expr {$latest - $::env(ECO_CLOCK_AIM)}]
+    puts [format "clock balance: %d cells swapped, %.3f to %.3f ns against %.3f ns before the balance" \
+        $trimmed $earliest $latest $::balance_reference]
+}
+
+# ----------------------------------------------------------------------------
+#  Subtree walk
+# ----------------------------------------------------------------------------
+
 set front [concat [get_cells -quiet u_clocks.u_gate_*.u_cell] [get_cells -quiet tap_free*]]
 set subtree_cells 0
 set subtrees 0
@@ -177,6 +246,7 @@ while {[llength $front]} {
                     set slew [get_property $input slew_max]
                     end_trial -undo
                     if {$slew > $::env(CTS_SINK_SLEW)} continue
+                    set gain [expr {$gain + $::env(ECO_CLOCK_WIRE)}]
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                         set best [list delay $delay]
                         set best_gain $gain
@@ -282,6 +352,7 @@ foreach pin $early {
             # away from the pin, so only cells that hold the tree stage's
             # sink slew with room to spare are taken.
             if {$slew > $::env(CTS_SINK_SLEW)} continue
+            set gain [expr {$gain + $::env(ECO_CLOCK_WIRE)}]
             if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                 set best $cell
                 set best_gain $gain

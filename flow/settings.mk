@@ -245,6 +245,10 @@ export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.20
 export ECO_CLOCK_AIM           := 0.10
 export ECO_CLOCK_ROUNDS        := 2
+# A trial cell has no wire, and routed cells of run V2 came out 0.05 to
+# 0.12 ns later than their trial, so each cell's gain is counted this much
+# (ns) larger when it is taken
+export ECO_CLOCK_WIRE          := 0.08
 export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16
