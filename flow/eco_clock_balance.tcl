@@ -132,8 +132,10 @@ proc smaller_sizes {cell} {
 
 # The latest sink before any balance is the reference. A cell that an
 # earlier round put in and that carried its subtree past the reference once
-# routed (run V2: 0.05 to 0.12 ns past it, which set the block's latest
-# sink) is swapped for the cell that brings the subtree closest below it.
+# routed (run V2: up to 0.16 ns past it, which set the block's latest sink)
+# is swapped for the cell that brings the subtree closest below it. The last
+# balance round only does that, so that no new cell stays unrouted in its
+# trial.
 if {![info exists ::balance_reference]} {
     set ::balance_reference $latest
 } elseif {$latest > $::balance_reference} {
@@ -190,10 +192,22 @@ if {![info exists ::balance_reference]} {
     puts [format "clock balance: %d cells swapped, %.3f to %.3f ns against %.3f ns before the balance" \
         $trimmed $earliest $latest $::balance_reference]
 }
+if {$round >= $::env(ECO_CLOCK_ROUNDS)} {
+    return
+}
 
 # ----------------------------------------------------------------------------
 #  Subtree walk
 # ----------------------------------------------------------------------------
+
+# Smallest gain seen for each cell, counted as taken
+set smallest [dict create]
+proc note_gain {master gain} {
+    upvar #0 smallest smallest
+    if {$gain > 0.0 && (![dict exists $smallest $master] || $gain < [dict get $smallest $master])} {
+        dict set smallest $master $gain
+    }
+}
 
 set front [concat [get_cells -quiet u_clocks.u_gate_*.u_cell] [get_cells -quiet tap_free*]]
 set subtree_cells 0
@@ -228,11 +242,20 @@ while {[llength $front]} {
                 set least ""
                 set least_gain 1e9
                 set original [get_property $cell ref_name]
+                # Room below the aim, and below the latest sink less half the
+                # aim for a subtree still wholly before the window; a cell
+                # whose smallest gain so far exceeds both is not tried.
+                set room [expr {$wanted + $::env(CTS_BALANCE_TOLERANCE) - $now}]
+                if {$now < $floor} {
+                    set room [expr {max($room, $latest - $::env(ECO_CLOCK_AIM) / 2.0 - $now)}]
+                }
                 foreach size [smaller_sizes $cell] {
+                    if {[dict exists $smallest $size] && [dict get $smallest $size] > $room} continue
                     replace_cell $cell $size
                     lassign [subtree_span $cell] -> after slew
                     replace_cell $cell $original
                     set gain [expr {$after - $now}]
+                    note_gain $size $gain
                     if {$slew > $::env(CTS_SINK_SLEW)} continue
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                         set best [list size $size]
@@ -240,13 +263,14 @@ while {[llength $front]} {
                     }
                 }
                 foreach delay $::env(CTS_DELAY_CELLS) {
+                    if {[dict exists $smallest $delay] && [dict get $smallest $delay] > $room} continue
                     begin_trial
                     insert_buffer -buffer_cell $delay -load_pins $input -location $place
                     set gain [expr {[subtree_latest $cell] - $now}]
                     set slew [get_property $input slew_max]
                     end_trial -undo
+                    note_gain $delay $gain
                     if {$slew > $::env(CTS_SINK_SLEW)} continue
-                    set gain [expr {$gain + $::env(ECO_CLOCK_WIRE)}]
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                         set best [list delay $delay]
                         set best_gain $gain
@@ -352,7 +376,6 @@ foreach pin $early {
             # away from the pin, so only cells that hold the tree stage's
             # sink slew with room to spare are taken.
             if {$slew > $::env(CTS_SINK_SLEW)} continue
-            set gain [expr {$gain + $::env(ECO_CLOCK_WIRE)}]
             if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                 set best $cell
                 set best_gain $gain
