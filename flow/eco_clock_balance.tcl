@@ -133,9 +133,8 @@ proc smaller_sizes {cell} {
 # The latest sink before any balance is the reference. A cell that an
 # earlier round put in and that carried its subtree past the reference once
 # routed (run V2: up to 0.16 ns past it, which set the block's latest sink)
-# is swapped for the cell that brings the subtree closest below it. The last
-# balance round only does that, so that no new cell stays unrouted in its
-# trial.
+# is swapped for the cell that brings the subtree closest below it. A sink
+# whose slew is already over the tree stage's limit may keep that slew.
 if {![info exists ::balance_reference]} {
     set ::balance_reference $latest
 } elseif {$latest > $::balance_reference} {
@@ -143,8 +142,9 @@ if {![info exists ::balance_reference]} {
     foreach inst [$block getInsts] {
         if {![string match clock_eco* [$inst getName]]} continue
         set cell [get_cells [$inst getName]]
-        lassign [subtree_span $cell] -> high
+        lassign [subtree_span $cell] -> high base_slew
         if {$high <= $::balance_reference} continue
+        set slew_limit [expr {max($::env(CTS_SINK_SLEW), $base_slew)}]
         set original [get_property $cell ref_name]
         set held_cell [$inst isDoNotTouch]
         unset_dont_touch $cell
@@ -157,7 +157,7 @@ if {![info exists ::balance_reference]} {
             replace_cell $cell $master
             lassign [subtree_span $cell] -> trial_high slew
             replace_cell $cell $original
-            if {$slew > $::env(CTS_SINK_SLEW)} continue
+            if {$slew > $slew_limit} continue
             if {$trial_high <= $::balance_reference && $trial_high > $best_high} {
                 set best $master
                 set best_high $trial_high
@@ -191,9 +191,6 @@ if {![info exists ::balance_reference]} {
     set wanted [expr {$latest - $::env(ECO_CLOCK_AIM)}]
     puts [format "clock balance: %d cells swapped, %.3f to %.3f ns against %.3f ns before the balance" \
         $trimmed $earliest $latest $::balance_reference]
-}
-if {$round >= $::env(ECO_CLOCK_ROUNDS)} {
-    return
 }
 
 # ----------------------------------------------------------------------------
@@ -232,7 +229,7 @@ while {[llength $front]} {
             while {1} {
                 set held [get_nets -of_objects $input]
                 unset_dont_touch $held
-                lassign [subtree_span $cell] now_early now
+                lassign [subtree_span $cell] now_early now base_slew
                 if {$now_early >= $floor} {
                     set_dont_touch $held
                     break
@@ -256,7 +253,7 @@ while {[llength $front]} {
                     replace_cell $cell $original
                     set gain [expr {$after - $now}]
                     note_gain $size $gain
-                    if {$slew > $::env(CTS_SINK_SLEW)} continue
+                    if {$slew > max($::env(CTS_SINK_SLEW), $base_slew)} continue
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
                         set best [list size $size]
                         set best_gain $gain

@@ -237,15 +237,14 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # missed the 0.6 ns skew limit by 0.015 ns on four bank SRAM clock pins).
 # From release 2.1 the skew limit counts on-chip variation, which adds
 # about 0.26 ns to the spread of the late arrivals at ss, so the window is
-# 0.20 ns. The balance runs in the first ECO_CLOCK_ROUNDS func rounds, each
-# on the routed wires of the one before: a trial cell has no wire yet, and
-# routed cells came out up to 0.16 ns later than their trial (run V2). The
-# last of those rounds only swaps such cells for faster ones.
+# 0.20 ns. The balance runs in the first ECO_CLOCK_ROUNDS func rounds, the
+# second on the routed wires of the first: a trial cell has no wire yet, and
+# routed cells came out up to 0.16 ns later than their trial (run V2).
 export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.20
 export ECO_CLOCK_AIM           := 0.10
-export ECO_CLOCK_ROUNDS        := 3
+export ECO_CLOCK_ROUNDS        := 2
 export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16

@@ -118,3 +118,151 @@ Checks seen to fail on bad inputs:
 
 The figure stands in ``tb/pending`` as ``clk_mem_skew_variation`` until a
 layout meets it.
+
+1 Run V1: mids held to 400 um, window 0.20 ns
+=============================================
+
+V1 (commit ``9f0459a``) is release 2.0's flow with the two levers of the
+plan (specification 13.5): mid groups cut at their widest gap until their
+loads span at most 400 um, and the ECO clock balance with a 0.20 ns
+window and a 0.10 ns aim in the first two func rounds. It ran from
+synthesis on release 2.0's floorplan.
+
+The span rule did what it was meant to: the tree stage predicted the
+latest sink at 3.468 ns at ss (3.55 ns planned in S13's tree stage), and
+on the routed wires before the balance the latest sink came to 3.502 ns,
+against 3.588 ns in S13. The 3.59 ns group of S13 is gone. The late side
+is now a set of cache leaves below three mids near the gate
+(``cache_mid1_11``, ``_13`` and ``_14``, about 400 sinks at 3.42 to
+3.50 ns), with a gap to the bulk of the sinks at 3.10 to 3.35 ns.
+Measured with the clock report on that state (the ECO's own extraction of
+the routed database), the figure before any balance was 0.824 ns at ss:
+
+    slow: clk_mem skew with on-chip variation 0.824 ns <= 0.6 ns
+          late 3.5018 ns at u_cache.s2_addr_q[23]$_DFFE_PP0P_/CLK (cache)
+          early 2.6281 ns at u_wbuf.u_data_lo.u_macro/clk0 (wbuf)
+
+The first func round's balance delayed 97 subtrees with 51 cells and then
+tried 1,228 single pins below the 3.302 ns floor, one after the other,
+for 25 minutes. 1,207 of them stayed: every clock buffer in front of a
+single register pin added 0.215 ns or more, which would have carried the
+pin past the latest sink less half the aim. Most of those pins sit at
+3.24 to 3.30 ns on full leaves whose own latest sink leaves less than
+0.2 ns of room.
+
+V1 stopped in its second func round: the balance script was changed in
+the checkout while the run was reading it, and the new script asked for a
+setting that the running flow did not have. Nothing of V1 was routed
+after its first round, so it has no final layout and no sign-off figure.
+From V2 on, layout runs use a checkout of their own commit.
+
+The changed balance (commit ``3b652da``) was first tried on V1's routed
+wires before the balance, in a scratch session without routing: it delays
+a subtree that has any sink before the window as long as its own latest
+sink stays within the aim, and takes a smaller clock buffer in place of a
+tree buffer (``clkbuf_8``, ``_4`` or ``_2``, each held to the 0.22 ns sink
+slew) where a delay cell's 0.2 ns step is too large. It delayed 96
+subtrees with 63 cells and 44 smaller buffers in 14 minutes, and left the
+sinks at 3.236 to 3.465 ns (a spread of 0.228 ns, about 0.49 ns with
+variation). The latest sink came down too, because the smaller leaves
+lighten the mids that also drive the latest ones. 923 single pins were
+still before the floor, at 3.24 to 3.30 ns, and none could take a cell.
+
+2 Run V2: the balance in smaller steps
+======================================
+
+V2 (commit ``3b652da``) is V1 with the changed balance, run from synthesis
+in a checkout of its own. Its layout up to the ECO is V1's cell for cell
+(the same 2.905 to 3.502 ns before the balance).
+
+=================================== ================= =================
+Balance                             Round 1           Round 2
+=================================== ================= =================
+sinks before the balance (ns, ss)   2.905 to 3.502    3.258 to 3.585
+subtrees delayed                    96                70
+delay cells                         63                47
+smaller buffers in place            44                24
+single pins given a cell            0 (923 stay)      4 (2,467 stay)
+changed cells, touched nets         1,211, 2,024      441, 768
+=================================== ================= =================
+
+The first round's trial left 3.236 to 3.465 ns, but once its cells were
+routed the latest sink stood at 3.585 ns, 0.08 ns above the latest sink
+before the balance. The second round then aimed at 3.485 ns and lifted
+another 70 subtrees. The ECO took 28.5 minutes and stopped after the
+second round, with setup and hold met at both corners.
+
+The clock report on V2's final layout (sign-off SPEF) passed every check:
+
+    pass  slow: clk_mem skew with on-chip variation 0.523 ns <= 0.6 ns
+          late 3.5853 ns at u_flash_fifo.underflow$_DFFE_PP0P_/CLK (free)
+          early 3.0127 ns at u_port_s.cap_match_q[0]$_DFFE_PP_/CLK (free)
+          common pin u_clocks.u_mux_mem.u_cell/X, late less early there 0.0500 ns
+    pass  fast: clk_mem skew with on-chip variation 0.242 ns <= 0.6 ns
+
+The late arrivals spread by 0.256 ns at ss (3.33 to 3.585 ns) and
+0.150 ns at ff. Every one of the latest sinks (3.55 to 3.585 ns) lies
+below a cell that the balance put in. The latest are the two
+single-register leaves of the south free tap: the first round delayed
+them from 3.287 to 3.427 ns in its trial, and routed they came to
+3.585 ns, 0.16 ns later. The next are a ports leaf that the second round
+aimed at 3.527 ns (3.567 ns routed) and leaves of the free, cache,
+flashseq and write-buffer regions. ``make clock-pair``
+agreed with the timer at both corners (0.5226 and 0.2418 ns).
+``signoff run --only slack,electrical,clocks`` on V2 passed: setup
++0.096 ns at ss (S13 +0.171 ns), hold +0.172 ns at ff, shift setup
++1.340 ns and hold +0.179 ns, clock-pin slew 146.1 ps at tt. The SRAM
+pin slack report found its 24 port gates, with the bank 0 lookup address
+at +0.295 ns (S13 +0.17 ns).
+
+V2 meets the limit with 0.077 ns to spare, against the 0.14 ns that the
+plan kept for the routing of the balance. The overshoot of the routed
+cells is the cause: a trial cell has no wire, and routed cells came out
+0.04 to 0.16 ns later than their trial.
+
+3 Run V3: a wire allowance on each cell
+=======================================
+
+V3 (commit ``7da28a7``) counts each inserted cell's gain 0.08 ns larger
+when it is taken, and in the second round swaps a first-round cell whose
+routed subtree went past the latest sink before the balance (3.502 ns)
+for the cell that brings it closest below.
+
+The allowance held the latest sink: after the first round's routing the
+sinks stood at 3.169 to 3.472 ns, and nothing needed a swap. But the
+first round took fewer cells (30 delay cells and 78 smaller buffers, 2,929
+sinks left before the floor), and with the allowance the second round
+found room for only 3 subtrees, leaving 1,182 sinks before 3.272 ns. The
+clock report on the final layout passed every check, with
+
+    pass  slow: clk_mem skew with on-chip variation 0.552 ns <= 0.6 ns
+          late 3.4771 ns at u_cache.s2_addr_q[23]$_DFFE_PP0P_/CLK (cache)
+          early 2.8745 ns at u_bank0.u_way1_hi.u_macro/clk0 (bank0)
+
+a spread of 0.300 ns at ss and 0.170 ns at ff, insertion 3.477 ns, setup
++0.186 ns at ss and hold +0.180 ns at ff in the flow's own timing. The
+ECO took 19.0 minutes. V3 is worse than V2 by 0.03 ns: the allowance
+keeps the late side but gives up more on the early side than it saves.
+
+4 Run V4: swapping the cells that overshot
+==========================================
+
+V4 (commit ``940bedb``) lifted in two rounds without an allowance, as V2
+did, and in its second and third rounds swapped cells of an earlier round
+whose routed subtree went past the latest sink before the balance; its
+trials skip a cell whose smallest gain so far exceeds the room, which took
+the first round's balance from 14 to 5 minutes. Its first round matched
+V2's within a few cells (92 subtrees, 66 delay cells and 37 smaller
+buffers; 3.258 to 3.583 ns once routed), but the second round swapped no
+cell. V4 was stopped there. A scratch session on V2's final layout showed
+the two causes. The swap was held to the tree stage's 0.22 ns sink slew,
+which a sink that was already over it can never meet; and the cell in
+front of the latest subtree (the south free tap's single-register leaf) is
+a ``clkbuf_1``, the fastest of every candidate there (3.585 ns, against
+3.638 to 4.270 ns for the others), so its overshoot lies in the routed
+wire and no swap can take it back. Removing such cells would return their
+subtrees to before the window, for about 0.01 ns on the figure.
+
+The release flow therefore keeps V2's two lifting rounds, with the faster
+trials and the swap of the second round (its slew rule now allows a sink
+its own slew). The release run S14 is its first full layout.
