@@ -644,8 +644,9 @@ Level     Rule
 ========= ==================================================================
 leaf      at most 24 sinks within a 160 um box, an SRAM clock pin counted
           as 4 sinks, placed at the middle of its sinks
-mid       at most 8 buffers of the level below, placed at the middle of
-          them, repeated upward until at most 4 buffers remain
+mid       at most 8 buffers of the level below within a 400 um box (from
+          release 2.1), placed at the middle of them, repeated upward
+          until at most 4 buffers remain
 root      the last 4 or fewer buffers, placed beside the gate; a tree of 4
           leaves or fewer has its leaves driven by the gate
 ========= ==================================================================
@@ -1370,13 +1371,14 @@ the tree stage predicts 3.7 ns or less. The input and root mux took 0.70 ns
 in S10 because the mux drove a 700 um spine of double-width wire (0.17 pF);
 with the head buffers beside it, its load falls to about 0.07 pF.
 
-The skew target of 0.4 ns leaves 0.2 ns of the 0.6 ns limit. Within a
-region, leaves of equal size and mids of equal fanout keep the spread near
-0.2 to 0.3 ns. The first func ECO round reads every ``clk_mem`` register
-and SRAM clock pin on the extracted wires. A gate or tree buffer whose every
-sink arrives more than 0.5 ns before the latest sink gets delay cells in
-front of it, from the gates down, until its latest sink comes within
-0.35 ns of the latest one. A single pin still before that window then gets
+Up to release 2.0 the skew target of 0.4 ns left 0.2 ns of the 0.6 ns
+limit, counted as the spread of the late arrivals. Within a region, leaves
+of equal size and mids of equal fanout keep the spread near 0.2 to 0.3 ns.
+The first func ECO round read every ``clk_mem`` register and SRAM clock
+pin on the extracted wires. A gate or tree buffer whose every sink arrived
+more than 0.5 ns before the latest sink got delay cells in front of it,
+from the gates down, until its latest sink came within 0.35 ns of the
+latest one (release 2.1 changes this rule, as described below). A single pin still before that window then gets
 clock buffers of drive 4 or more, held to the tree stage's 0.22 ns sink
 slew. The latest pin is not touched, so insertion does not grow. The rck
 trees are kept within 150 um of their pins and aimed at 0.2 ns against the

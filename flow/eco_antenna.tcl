@@ -1,16 +1,17 @@
 # ============================================================================
-#  eco_antenna.tcl    Diodes at the pins of sign-off's antenna check
+#  eco_antenna.tcl    Diodes or buffers at the pins of the antenna check
 # ============================================================================
 
 set top   $::env(TOP)
 set build $::env(BUILD)/eco_antenna
-read_db $::env(ECO_DB)
+set fix   $::env(ANTENNA_FIX)
+read_db $::env(ANTENNA_IN_DB)
 # The router's report of an earlier run is not counted again.
 file delete -force $build/route_drc.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set master [[ord::get_db] findMaster [expr {$fix eq "diodes" ? $::env(ANTENNA_DIODE) : $::env(ANTENNA_ECO_BUFFER)}]]
 
 # ----------------------------------------------------------------------------
 #  Diodes
@@ -19,7 +20,10 @@ set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
 # Each pin that the check lists gets diodes on its net in place of the decap
 # or fill cells nearest to the pin, which routing left in the rows; every
 # other cell stays where it is, and finishing fills what a diode leaves
-# free. The nets are routed again.
+# free. The nets are routed again. A pin that the check still lists after
+# that gets a buffer of its own beside it instead, since the new route to
+# the diodes can bring a longer wire to the pin (run S14: a met4 ratio of
+# 491 became 1,971 with two diodes, against 400).
 proc spare_site {x y width} {
     set block [ord::get_db_block]
     set spacers [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
@@ -39,7 +43,7 @@ proc spare_site {x y width} {
 }
 
 set pins {}
-set list [open $build/pins.txt]
+set list [open $::env(ANTENNA_PINS)]
 while {[gets $list line] >= 0} {
     if {[string trim $line] ne ""} {
         lappend pins [string trim $line]
@@ -58,6 +62,28 @@ if {[llength $pins] > 0} {
             findITerm [string range $name [expr {$slash + 1}] end]]
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
+        if {$fix eq "buffers"} {
+            set spare [spare_site $x $y [$master getWidth]]
+            if {$spare eq ""} {
+                error "no decap or fill cell to give way to a buffer at $name"
+            }
+            set orient [$spare getOrient]
+            lassign [$spare getLocation] spare_x spare_y
+            odb::dbInst_destroy $spare
+            set buffer [odb::dbInst_create $block $master antenna_eco_buffer_$added]
+            $buffer setOrient $orient
+            $buffer setLocation $spare_x $spare_y
+            $buffer setPlacementStatus FIRM
+            set pin_net [odb::dbNet_create $block antenna_eco_net_$added]
+            $iterm disconnect
+            $iterm connect $pin_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $pin_net
+            incr added
+            lappend touched $net $pin_net
+            puts "buffer at $name"
+            continue
+        }
         for {set k 0} {$k < $::env(ANTENNA_ECO_DIODES)} {incr k} {
             set spare [spare_site $x $y [$master getWidth]]
             if {$spare eq ""} {
@@ -89,7 +115,7 @@ if {[llength $pins] > 0} {
     }
     global_route -end_incremental
     detailed_route -output_drc $build/route_drc.rpt -verbose 1
-    puts [format "antenna diodes     %d on %d pins" $added [llength $pins]]
+    puts [format "antenna %-10s %d on %d pins" $fix $added [llength $pins]]
 }
 
 # ----------------------------------------------------------------------------

@@ -93,13 +93,26 @@ $(ECO_DB): $(STAMPS)/eco
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco/shift_check.log flow/slack_check.tcl || \
 	  { rm -f $(ECO_DB); exit 1; }
 
-# Diodes at the pins that sign-off's antenna check finds on the ECO result
+# Diodes at the pins that sign-off's antenna check finds on the ECO result,
+# then a buffer at each pin that the check still finds, and the check once
+# more, which must find none
+antenna_check = env ANTENNA_DEF=$(1) ANTENNA_FOLDER=$(2) \
+                openroad -no_splash -exit flow/antenna_check.tcl > $(2)/check.log 2>&1
+
 $(ANTENNA_DB): $(STAMPS)/eco_antenna
-	mkdir -p $(BUILD)/eco_antenna
-	env ANTENNA_DEF=$(BUILD)/eco/$(TOP).def ANTENNA_FOLDER=$(BUILD)/eco_antenna \
-	  openroad -no_splash -exit flow/antenna_check.tcl > $(BUILD)/eco_antenna/check.log 2>&1
+	rm -rf $(BUILD)/eco_antenna
+	mkdir -p $(BUILD)/eco_antenna/again $(BUILD)/eco_antenna/last
+	$(call antenna_check,$(BUILD)/eco/$(TOP).def,$(BUILD)/eco_antenna)
 	/usr/bin/time -v -o $(BUILD)/eco_antenna/time.log \
+	  env ANTENNA_FIX=diodes ANTENNA_IN_DB=$(ECO_DB) ANTENNA_PINS=$(BUILD)/eco_antenna/pins.txt \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_antenna/eco.log flow/eco_antenna.tcl
+	$(call antenna_check,$(BUILD)/eco_antenna/$(TOP).def,$(BUILD)/eco_antenna/again)
+	env ANTENNA_FIX=buffers ANTENNA_IN_DB=$(ANTENNA_DB) ANTENNA_PINS=$(BUILD)/eco_antenna/again/pins.txt \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_antenna/buffers.log flow/eco_antenna.tcl
+	$(call antenna_check,$(BUILD)/eco_antenna/$(TOP).def,$(BUILD)/eco_antenna/last)
+	grep -h "antenna nets" $(BUILD)/eco_antenna/check.log $(BUILD)/eco_antenna/again/check.log \
+	  $(BUILD)/eco_antenna/last/check.log
+	test ! -s $(BUILD)/eco_antenna/last/pins.txt || { rm -f $@; exit 1; }
 
 # Holes below the minimum hole area, which the router does not check, are
 # listed from the antenna stage's DEF and closed with a patch of their net;

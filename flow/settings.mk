@@ -197,6 +197,8 @@ export ANTENNA_MARGIN          := 30
 export ANTENNA_ROUNDS          := 5
 # Diodes at each pin that the sign-off antenna check finds after the ECO
 export ANTENNA_ECO_DIODES      := 2
+# Buffer at a pin that diodes did not cure
+export ANTENNA_ECO_BUFFER      := sky130_fd_sc_hd__buf_2
 
 # ----------------------------------------------------------------------------
 #  Corners and extraction
