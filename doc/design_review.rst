@@ -688,7 +688,7 @@ and the specification. The reviewer reproduced the budget's algebra and
 every figure of run S13, and worked the gate enables, hold at the SRAM
 inputs, the port windows, the hit decision, the fast corner and the
 clock-pin slew through. The review found three serious faults. The
-findings are listed below; the status column is filled from the runs of
+findings are listed below, with their status from the runs of
 ``runs/V1_skew_variation.rst``.
 
 .. list-table::
@@ -710,7 +710,8 @@ findings are listed below; the status column is filled from the runs of
      - The window is 0.20 ns and the aim 0.10 ns (about 0.46 ns planned).
        The figure is measured on the final layout after the last round.
      - Clock report at ss and ff.
-     - open
+     - limit met, plan missed: 0.554 ns at ss, 0.270 ns at ff (run
+       S15); routed cells landed up to 0.16 ns after their trials
    * - Q2
      - As written, a subtree is lifted until its earliest sink is inside
        the window, which would push its own latest sink past the latest of
@@ -721,7 +722,7 @@ findings are listed below; the status column is filled from the runs of
        goes on to the levels below and to single pins). The specification
        now says so. The second round measures again on routed wires.
      - Clock report (insertion) on the final layout.
-     - open
+     - passed: insertion 3.584 ns at ss (S15), 3.588 ns in release 2.0
    * - Q3
      - A lift of 0.2 to 0.35 ns at ss is 0.08 to 0.14 ns at ff and comes
        off the hold of the paths into the lifted registers (+0.175 ns
@@ -732,7 +733,7 @@ findings are listed below; the status column is filled from the runs of
        round and stops the flow on a miss. The shift balance is not moved
        unless that check fails.
      - Sign-off hold in func and shift at every corner.
-     - open
+     - passed: hold +0.171 ns (func) and +0.179 ns (shift) at ff (S15)
    * - Q4
      - The cache registers at 3.45 ns against ramseq give 0.604 ns, not
        the 0.560 ns stated.
@@ -748,7 +749,8 @@ findings are listed below; the status column is filled from the runs of
      - Reworded: no later than the window allows, with the HyperRAM
        outputs' margin shown again.
      - Sign-off setup of the HyperRAM outputs.
-     - open
+     - passed by sign-off setup at every corner (S15); the outputs'
+       own margin was not read out
    * - Q6
      - The lifts raise the mean arrival from which the port budgets count;
        the views and integration notes keep the old mean.
@@ -757,7 +759,8 @@ findings are listed below; the status column is filled from the runs of
        layout in every run. The views and the integration notes are
        generated again from the final layout.
      - Sign-off timing; views and clock table.
-     - open
+     - passed with little to spare: mean 3.27 ns at ss (+0.21 ns); the
+       recovery of ``rst_mem_n`` keeps +0.050 ns (S15)
    * - Q7
      - The bank lookup address (+0.17 ns) loses up to 0.21 ns if its
        launch register is lifted and its macro pin is not; the split moves
@@ -766,14 +769,15 @@ findings are listed below; the status column is filled from the runs of
      - Each ECO round repairs setup after the balance, and the SRAM pin
        slack report reads every SRAM pin group.
      - Sign-off setup; ``make sram-timing``.
-     - open
+     - sign-off met; the bank 0 lookup address keeps +0.098 ns, under
+       the +0.6 ns budget (S15)
    * - Q8
      - The reason against a shared trunk stage fails; it is worth 0.03 to
        0.05 ns.
      - minor
      - The reason is corrected. The stage is kept for a second attempt.
-     - Run record, if a second attempt is needed.
-     - open
+     - Run record.
+     - not evaluated: the attempts went to the balance (runs V2 to V4)
    * - Q9
      - One level less needs about 70 and 130 sinks a leaf, not 48.
      - wording
@@ -787,7 +791,7 @@ findings are listed below; the status column is filled from the runs of
      - The rule applies below the roots only (as built), and the
        specification gives the new counts (cache 17 mids under 3 roots).
      - ``tests/test_tree.py``; tree stage log.
-     - open
+     - passed: cache 17 mids under 3 roots, write buffer 25 under 4 (S15)
    * - Q11
      - A delay cell far from its load breaks the network slew limit and
        slows the edge into a leaf.
@@ -795,14 +799,14 @@ findings are listed below; the status column is filled from the runs of
      - Each trial cell is placed at its load and kept only if the slew at
        that load stays within the tree stage's 0.22 ns.
      - Clock report (network slew); sign-off clock-pin slew at tt.
-     - open
+     - passed: 0.687 ns network slew at ss, 146.1 ps at tt (S15)
    * - Q12
      - The number of delay cells is not bounded; 7.8 mW of the power goal
        remains.
      - minor
      - The power table is run on the final layout.
      - ``make power-table``; sign-off ``power_mw``.
-     - open
+     - passed: 142.72 mW, clock network +0.49 mW (S15)
    * - Q13
      - The rck trees have no figure with variation and no step that
        corrects a miss.
@@ -811,7 +815,7 @@ findings are listed below; the status column is filled from the runs of
        0.102 and 0.175 ns at ss). No step corrects them; they are
        0.3 ns inside the limit.
      - Clock report.
-     - open
+     - passed: 0.101 and 0.177 ns at ss (S15)
    * - Q14
      - Nothing computes the figure at ff, on sign-off's parasitics or
        after the last round.

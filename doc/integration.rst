@@ -102,29 +102,30 @@ arrival comes at the same time.
 The block's mean ``clk_mem`` arrival, counted from its pin midway between
 the early and late arrival of its registers (without SRAMs and gates), is
 taken from the clock table of the specification, section 17.4
-(``doc/clock_table.rst``), which was measured on release 2.0's layout in run
-S13. Release 1.2's figures (run S12) were 3.24 ns and 1.16 ns. They are
-listed below.
+(``doc/clock_table.rst``), which was measured on release 2.1's layout in run
+S15. Release 2.0's figures (run S13) were 3.06 ns and 1.10 ns, and release
+1.2's (run S12) 3.24 ns and 1.16 ns. They are listed below.
 
 ============ ===================== ==================
 Corner       Mean arrival (ns)     Offset from 3.8 ns
 ============ ===================== ==================
-ss_100C_1v60 3.06                  -0.74
-ff_n40C_1v95 1.10                  -2.70
+ss_100C_1v60 3.27                  -0.53
+ff_n40C_1v95 1.17                  -2.63
 ============ ===================== ==================
 
 The block's registers are clocked ahead of the neighbour's at both corners,
-so the top delays the ``clk_mem`` pin by 0.74 ns at ss_100C_1v60 and by
-2.70 ns at ff_n40C_1v95 to align them. The two figures differ, so one delay
+so the top delays the ``clk_mem`` pin by 0.53 ns at ss_100C_1v60 and by
+2.63 ns at ff_n40C_1v95 to align them. The two figures differ, so one delay
 aligns only one corner. An offset that remains moves the block's side of
 every ``clk_mem`` port by that amount. A late block clock takes it from the
 neighbour's time for the block's outputs, and an early one from the hold
 margin at the neighbour. The view constraints of section 8 count every port
 delay from the mean arrival at their corner, so they hold only with this
-alignment. The latest ``clk_mem`` sink comes 3.59 ns after the pin at
-ss_100C_1v60 (3.77 ns with 5% of on-chip variation, against the 4.0 ns
-limit) and 1.27 ns at ff_n40C_1v95, and the late arrivals spread by
-0.499 ns at ss against the 0.6 ns skew limit.
+alignment. The latest ``clk_mem`` sink comes 3.58 ns after the pin at
+ss_100C_1v60 with the 5% late derate (against the 4.0 ns limit) and
+1.33 ns at ff_n40C_1v95. Counted with on-chip variation over every pair of
+clock pins, the skew is 0.554 ns at ss and 0.270 ns at ff against the
+0.6 ns limit, and the late arrivals spread by 0.290 ns at ss.
 
 3 Clocks and Resets
 ===================
@@ -406,7 +407,22 @@ moves 0.18 ns earlier at ss_100C_1v60 and 0.06 ns earlier at ff_n40C_1v95
 ss_100C_1v60. The top must take the alignment of section 2 from release
 2.0's clock table.
 
-11 Items Not Checked
+11 Release 2.1
+==============
+
+Release 2.1 changes nothing at the pins, the outline, the grid or the
+register map, and its RTL is release 2.0's. It balances the ``clk_mem``
+tree so that the skew limit holds with on-chip variation (0.554 ns at
+ss_100C_1v60 against 0.6 ns). The balance delays the early sinks, so the
+mean ``clk_mem`` arrival moves 0.21 ns later at ss_100C_1v60 and 0.07 ns
+later at ff_n40C_1v95 (section 2), and the top must take the alignment
+from release 2.1's clock table. Every timing view differs from release
+2.0's. The worst setup slack inside the block is +0.050 ns at
+ss_100C_1v60, on the recovery of ``rst_mem_n`` at a port register, whose
+budget counts from the mean arrival. One write-buffer SRAM data input is
+driven through an added buffer, which the antenna stage placed beside it.
+
+12 Items Not Checked
 ====================
 
 The following has not been checked:
@@ -414,9 +430,9 @@ The following has not been checked:
 * No router and no DRC deck has read the LEF or the GDS at a top level. The
   met5 obstructions of section 6 were seen in an abstract written from the
   final database of run F14, and no other part of it was examined. The
-  views of runs S11, S12 and S13 were built by ``make signoff`` and not
-  read back, and ``make views-check`` has not been run on the views of
-  releases 1.2 and 2.0.
+  views of runs S11 and S12 were built by ``make signoff`` and not read
+  back. ``make views-check`` has not been run on release 1.2's views; it
+  passed on those of release 2.0 (run S13) and release 2.1 (run S15).
 * The timing model counts its arcs from its clock pins, so it cannot carry
   a ``set_max_delay -ignore_clock_latency`` bound and loses every exception
   to inner pins. On the views of run R7 the model showed up to 1.9 ns more

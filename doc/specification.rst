@@ -1657,18 +1657,22 @@ F14's layout, without the clock delay that earlier layouts gave those
 registers). Registering the decode one cycle later, or a shorter tree, would
 remove the weakness.
 
-The ``clk_mem`` insertion meets its limit with 0.12 ns to spare at
-ss_100C_1v60 once 5% of variation is counted (3.88 ns, section 13.5). The
+The ``clk_mem`` insertion meets its limit with 0.42 ns to spare at
+ss_100C_1v60 in release 2.1 (3.584 ns with the 5% late derate; releases up
+to 2.0 counted the derate twice, section 7.3). The
 tree stage's estimate reads each region within 0.15 ns of the extraction,
 but the banks, with their long root nets, read about 0.1 ns heavy and the
 dense regions about 0.15 ns light, so the first ECO round must delay the
 bank subtrees on the extracted wires.
 
-The skew limit is read as the spread of the late arrivals at one corner
-(section 7.3). Counted as latest late arrival with 5% of variation less
-earliest early arrival with 5% less, as sign-off's ``clock_skew`` figure
-counts it, the skew is 1.025 ns at ss, against 0.6 ns. The paths between
-regions carry that variation in sign-off's timing checks, which pass.
+From release 2.1 the skew limit is counted with on-chip variation
+(section 7.3), and ``clk_mem`` meets it with 0.046 ns to spare at ss
+(0.554 ns, section 20.2). The margin rests on the ECO's balance, whose
+routed cells land up to 0.16 ns later than their trials, so a layout
+change elsewhere can take the figure over the limit; the clock report of
+``make signoff`` fails it then. Lifting the early sinks raised the mean
+arrival from which the input budgets count, and the recovery of
+``rst_mem_n`` at a port register keeps +0.050 ns at ss.
 
 The clock-pin slew at tt is 139.8 ps against 150 ps (run S11), less margin
 than the tree builder's trees had (120.8 ps, run S10).
@@ -1679,7 +1683,9 @@ comes down onto such an input through via4, and the repair goes on for up to
 five rounds after detailed routing. The layout tool's antenna check and
 sign-off's can disagree on a net into an SRAM input (runs S5 and S6), so a
 stage after the ECO runs sign-off's check and adds diodes at each pin it
-finds. It relies on decap or fill cells near the pin.
+finds. It relies on decap or fill cells near the pin. From release 2.1
+the stage checks again, and a pin that the route to its diodes left over
+the limit gets a buffer of its own (run S14).
 
 Global routing left one track over on one gcell in the margin under the AHB
 pins in runs F13 to S6, and none from run S7 on. The detailed router does not
@@ -2273,3 +2279,62 @@ tt is 147.3 ps against the 150 ps limit (139.8 ps in release 1.2). The
 abstract's outline and
 its 557 pins with their 656 shapes equal release 1.2's (``make
 lef-compare``).
+
+20 Release 2.1: Skew with On-chip Variation
+===========================================
+
+20.1 Change
+-----------
+
+Release 2.1 counts the skew limits of section 7.3 with on-chip variation
+and closes the layout to them. The RTL, bench, floorplan, outline, macro
+places, pins and grid are those of release 2.0. The layout flow changes
+in three places:
+
+- The tree plan holds each mid group to a 400 um span (section 7.1).
+- The ECO's clock balance lifts every sink that lies more than 0.20 ns
+  before the latest late arrival to within 0.10 ns of it, in the first
+  two func rounds. A gate or tree buffer is delayed while its own latest
+  sink stays within the aim, by a delay cell or by a smaller clock buffer
+  in its place, and the second round swaps a first-round cell whose routed
+  subtree went past the latest sink before the balance.
+- The antenna stage checks again after its diodes and gives a pin that
+  still breaks the rule a buffer of its own (run S14 failed sign-off on
+  one such pin).
+
+20.2 Results
+------------
+
+Run S15 built release 2.1 from a clean checkout and signed it off
+(``runs/V1_skew_variation.rst``). The clock figures of both releases are
+listed below, from the clock report on the extracted final layouts of runs
+S13 and S15.
+
+=========================================== ======== ======== ======== ========
+Figure                                      2.0 ss   2.1 ss   2.0 ff   2.1 ff
+=========================================== ======== ======== ======== ========
+clk_mem skew with on-chip variation (ns)    0.743    0.554    0.277    0.270
+clk_mem spread of the late arrivals (ns)    0.499    0.290    0.194    0.179
+clk_mem insertion, latest late (ns)         3.588    3.584    1.270    1.334
+mean clk_mem arrival at the registers (ns)  3.06     3.27     1.10     1.17
+rck_ram skew with on-chip variation (ns)    0.102    0.101    0.049    0.049
+rck_flash skew with on-chip variation (ns)  0.175    0.177    0.078    0.078
+=========================================== ======== ======== ======== ========
+
+The skew with variation meets the 0.6 ns limit at both corners, with
+0.046 ns to spare at ss, but not the plan's 0.46 ns. The worst pair at ss
+is a cache register at 3.584 ns, below a delay cell of the second ECO
+round, against a ports register at 3.294 ns late (2.981 ns early) whose
+leaf had no room for a cell. Cells that the balance put in came out up to
+0.16 ns later once routed than in their trial, and the latest sinks of
+release 2.1 lie below such cells. The best layout of
+the work, run V2, read 0.523 ns with slower trials that made its ECO take
+28.5 minutes; release 2.1's trials skip a cell whose smallest gain so far
+exceeds the room, which keeps the ECO at 13 minutes and the CI run near
+30 minutes.
+
+Lifting the early sinks raised the mean ``clk_mem`` arrival, from which the
+port budgets count, by 0.21 ns at ss. The worst setup check at ss is now
+the recovery of ``rst_mem_n`` at a port register (+0.050 ns by sign-off,
+against +0.171 ns for release 2.0's worst path), and the top must align the block's ``clk_mem`` pin to
+the new mean arrival (integration notes, section 2).

@@ -91,6 +91,12 @@ W6  b67c3ec ECO, final   -0.367   -3.396   +0.184 (ff) 0        0        not rea
 W7  b67c3ec global route n/a      n/a      n/a         28       not run  not read
 W8  b67c3ec ECO, final   +0.114   0        +0.182 (ff) 0        0        not read
 S13 b67c3ec sign-off     +0.171   0        +0.175 (ff) 0        0 (deck) 0.613
+V1  b67c3ec ECO, stopped n/a      n/a      n/a         0        not run  not read
+V2  b67c3ec sign-off (p) +0.096   0        +0.172 (ff) 0        0        not read
+V3  b67c3ec ECO, final   +0.186   0        +0.180 (ff) 0        0        not read
+V4  b67c3ec ECO, stopped n/a      n/a      n/a         0        not run  not read
+S14 b67c3ec sign-off     +0.050   0        +0.171 (ff) 0        0 (deck) 0.615
+S15 b67c3ec sign-off     +0.050   0        +0.171 (ff) 0        0 (deck) 0.615
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -120,7 +126,11 @@ to W8 are full flows of release 2.0 from synthesis; (p) marks a sign-off
 run with ``--only slack,power,clocks``. The timing of W6 and W8 is the
 flow's own extraction, and their overflow column and those of W3 to W7
 count tracks over global routing's held-back capacity. S13 is the
-clean-checkout ``make signoff`` of release 2.0. The ``sunchales_xip_eco1``
+clean-checkout ``make signoff`` of release 2.0. V1 to V4 are full flows
+of release 2.1's clock balance from synthesis (V2 read with ``--only
+slack,electrical,clocks``, V3 with the flow's own extraction), V1 and V4
+stopped in the ECO; S14 and S15 are clean-checkout ``make signoff`` runs,
+and S14 failed sign-off on one antenna. The ``sunchales_xip_eco1``
 rows of ``signoff.csv`` are run S12's for release 1.2, whose configuration
 stands at commit ``cec1e77``.
 
@@ -133,8 +143,9 @@ to F18), S5_release_signoff.rst (runs S5 to S7), S8_holes_and_skew.rst
 (runs F19 to F22 and S8 to S10), F23_scripted_trees.rst (runs F23 to F31
 and S11), M2_port_retry_mutant.rst (the data-port retry mutant's
 equivalence runs), E1_cache_inv_eco.rst (runs E1 to E8 and S12) and
-W1_sram_port_gates.rst (runs B1, W1 to W8 and S13).
-``signoff.csv`` holds the figures that run S13 recorded (``signoff run
+W1_sram_port_gates.rst (runs B1, W1 to W8 and S13) and
+V1_skew_variation.rst (runs V1 to V4, S14 and S15).
+``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.
 

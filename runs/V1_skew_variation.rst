@@ -11,6 +11,17 @@ counted with on-chip variation, as the insertion limit is. This record
 gives the figure on release 2.0's layout (run S13) and then each layout
 run of the work that followed.
 
+The work took three approaches to the ECO's clock balance, each for the
+reason given in its section. The first lifts the early sinks in two
+rounds, in steps fine enough for a leaf (run V1, stopped by a change of
+the script under it, and run V2, which completed it at 0.523 ns). The
+second counts an allowance for the wire of each new cell (run V3,
+0.552 ns). The third swaps the cells that overshot once routed (run V4,
+stopped when its swap found nothing to do). The release flow is the
+first approach with faster trials and the third's swap (runs S14 and
+S15, 0.554 ns); S14 failed sign-off on an antenna, and S15 is the
+release.
+
 0 The figure on release 2.0 (run S13)
 =====================================
 
@@ -266,3 +277,129 @@ subtrees to before the window, for about 0.01 ns on the figure.
 The release flow therefore keeps V2's two lifting rounds, with the faster
 trials and the swap of the second round (its slew rule now allows a sink
 its own slew). The release run S14 is its first full layout.
+
+5 Run S14: the release flow, and an antenna
+===========================================
+
+S14 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S14`` from a clean
+checkout of ``c48a9ac`` with an empty build folder (45.1 minutes). Its
+ECO took 13.0 minutes (V2's 28.5). The balance went as in V4 in its first
+round; in the second the swap found no cell that it could bring below the
+first latest sink (the only cells past it drive the south free tap's
+single-register leaves, whose overshoot lies in the routed wire), and the
+faster trials lifted 44 subtrees where V2 lifted 70.
+
+The clock report passed every check, with the skew with variation at
+0.554 ns at ss (a cache register at 3.584 ns against a ports register
+at 2.981 ns early) and 0.270 ns at ff, 0.03 ns worse than V2: the trials
+that the smallest gain so far rules out include some that V2 took.
+
+Sign-off failed on one item:
+
+    FAIL  antenna      0 of 1 items passed, 135 s
+            fail nets: 1 nets break an antenna rule: net4091 on met4 at u_wbuf.u_data_lo.u_macro/din0[8] (ratio 1970.80, at most 400.00)
+    SIGNOFF FAIL sunchales_xip (not signed off): 27 passed; failed: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The antenna stage had found two SRAM input pins over the limit on the ECO
+result (``din0[8]`` at a met4 side ratio of 491) and given each two
+diodes. The route to the diodes took the net through a 72 um met4
+segment, and the ratio at the pin rose to 1,971; the stage did not check
+again. It now does: a pin still listed after the diodes gets a buffer of
+its own beside it, and a third check must find none (commit
+``25ddba8``). On S14's ECO database the three checks gave 2, 1 and 0
+antenna nets, with no router or wiring fault. The lock check was not
+applicable because the clone stood outside the folder where the locked
+limits are found; the release run was cloned where it applies.
+
+6 Run S15: release 2.1
+======================
+
+S15 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S15`` from a clean
+checkout of ``25ddba8`` with an empty build folder (45.9 minutes). Its
+layout is S14's up to the antenna stage, which found two pins, gave them
+diodes, found ``din0[8]`` again and gave it a buffer, and then found none.
+The run ended:
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: every step passed
+
+The figures against release 2.0 (run S13) are listed below.
+
+============================================== ======================= =======================
+Figure                                         2.0 (S13)               2.1 (S15)
+============================================== ======================= =======================
+clk_mem skew with on-chip variation, ss / ff   0.743 / 0.277 ns        0.554 / 0.270 ns
+clk_mem spread of the late arrivals, ss / ff   0.499 / 0.194 ns        0.290 / 0.179 ns
+clk_mem insertion (late, derate once), ss / ff 3.588 / 1.270 ns        3.584 / 1.334 ns
+rck_ram / rck_flash skew with variation, ss    0.102 / 0.175 ns        0.101 / 0.177 ns
+mean clk_mem arrival, ss / ff                  3.06 / 1.10 ns          3.27 / 1.17 ns
+setup func ss / tt / ff                        +0.171 / +2.152 / +2.562 +0.050 / +2.068 / +2.509
+hold func ss / tt / ff                         +0.664 / +0.313 / +0.175 +0.603 / +0.305 / +0.171
+shift setup ss / hold ff                       +1.321 / +0.180 ns      +1.341 / +0.179 ns
+clock-pin slew at tt                           147.3 ps                146.1 ps
+clock-network slew ss / ff                     0.666 / 0.274 ns        0.687 / 0.286 ns
+port gate enables, setup ss / hold ff          +0.945 / +0.556 ns      +0.873 / +0.487 ns
+bank 0 lookup address into port 1, setup ss    +0.17 ns                +0.098 ns
+gated flops, one regional gate per tap         97.4%, yes              97.4%, yes
+overflow, router and deck violations           0, 0, 0                 0, 0, 0
+LVS, antenna                                   pass, pass              pass, pass
+IR drop                                        0.11%                   0.106% (1.9 mV)
+power_mw                                       142.21 mW               142.72 mW
+mutants (control), coverage lines / branches   93.3% (100%), 99.46 / 98.91% the same
+scan shift                                     8 chains flush          8 chains flush
+four-state reset check, floorplan and scan     pass                    pass
+LEF outline, 557 pins and 656 shapes           equal to 1.2            equal to 1.2
+throughput (hit, accept, fill; per kcycle)     4, 1, 8; 750 and 1,000  the same
+============================================== ======================= =======================
+
+The worst pair at ss is a cache register at 3.584 ns, below a delay cell
+that the second ECO round put in front of its leaf (``cache_leaf_5``,
+trial aimed at 3.483 ns at most), against a ports register at 3.294 ns
+late (2.981 ns early) whose leaf had no room for a cell. ``make
+clock-pair`` agreed with the timer:
+
+    CLOCK-PAIR slow: 3.5842 late less 2.9805 early less (0.5252 less 0.4752) at the common pin = 0.5537 ns; clock report 0.554 ns
+    CLOCK-PAIR fast: 1.3340 late less 1.0454 early less (0.1998 less 0.1808) at the common pin = 0.2696 ns; clock report 0.270 ns
+
+The worst setup path at ss is now the recovery of ``rst_mem_n`` at
+``u_port_i.write_held_q``, whose input budget counts from the mean
+``clk_mem`` arrival; the lifted sinks raised that mean by 0.21 ns. The
+clock network draws 0.49 mW more than in release 2.0, for the 114 cells
+and 40 smaller buffers of the balance.
+
+After the record commit (``42ac241``), ``signoff run --release`` on S15's
+build (22.7 minutes) ended:
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sunchales_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) passed from a fresh clone of ``25ddba8`` with an empty
+``HOME`` in 25.9 minutes beside S15, 16.9 of them in the flow.
+
+What was not met or not done:
+
+- The plan's 0.46 ns (specification 13.5): 0.554 ns, 0.046 ns inside the
+  limit. V2 reached 0.523 ns with slower trials.
+- The lookup address into port 1 of bank 0 keeps +0.098 ns against the
+  plan's +0.6 ns budget (specification 19.6); sign-off's timing passes.
+- The shared trunk stage (review finding Q8) was not tried.
+
+7 Other checks of this work
+===========================
+
+- ``make views-check`` had not been run on the views of releases 1.2 and
+  2.0. On release 2.0's views (run S13's build) it passed every check in
+  7.0 minutes: the block's SDC in both modes, each view SDC with the
+  netlist and SPEF at every corner (1,094 port delays in ``func`` and
+  1,092 in ``shift``, each the block's moved by its clock's mean
+  arrival), and each corner's timing model within 0.1 ns of the netlist
+  at all 507 ports (worst -0.039 ns at ``apb_pwdata[9]`` setup at ss). On
+  release 2.1's views (run S15's build) it passed all 48 checks in
+  7.3 minutes, the timing model within 0.036 ns of the netlist (worst at
+  ``apb_psel`` hold at ss).
+- The SRAM pin slack report's gate count (``make sram-timing``) was run
+  once on a bad input: S13's final database with one port gate renamed
+  out of its wrapper's pattern (``tests/cases/sram_timing/rename_gate.tcl``)
+  stopped with ``SRAM-TIMING FAIL found 23 port gates, not 24``.
+- The title of run record W1 now names the runs that it records (B1, W1
+  to W8 and S13).
