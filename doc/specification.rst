@@ -788,8 +788,7 @@ clk_mem latest sink, tree stage estimate            3.3 ns      3.7 ns
 clk_mem insertion, extracted, with 5% variation     3.6 ns      4.0 ns
 clk_mem skew with on-chip variation, ss and ff      0.50 ns     0.6 ns
 clk_mem spread of the late arrivals, ss             0.25 ns
-offset between the means of ports, free, ramseq    0.15 ns
-and flashseq
+offset between the port regions' tap means          0.15 ns
 port registers from the mean arrival                0.3 ns      0.3 ns
 port registers with macros from the mean arrival    0.5 ns      0.5 ns
 rck_ram and rck_flash skew with on-chip variation   0.2 ns      0.5 ns

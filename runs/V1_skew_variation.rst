@@ -147,7 +147,7 @@ is now a set of cache leaves below three mids near the gate
 (``cache_mid1_11``, ``_13`` and ``_14``, about 400 sinks at 3.42 to
 3.50 ns), with a gap to the bulk of the sinks at 3.10 to 3.35 ns.
 Measured with the clock report on that state (the ECO's own extraction of
-the routed database), the figure before any balance was 0.824 ns at ss:
+the routed database), the figure before any balance was 0.824 ns at ss::
 
     slow: clk_mem skew with on-chip variation 0.824 ns <= 0.6 ns
           late 3.5018 ns at u_cache.s2_addr_q[23]$_DFFE_PP0P_/CLK (cache)
@@ -203,7 +203,7 @@ before the balance. The second round then aimed at 3.485 ns and lifted
 another 70 subtrees. The ECO took 28.5 minutes and stopped after the
 second round, with setup and hold met at both corners.
 
-The clock report on V2's final layout (sign-off SPEF) passed every check:
+The clock report on V2's final layout (sign-off SPEF) passed every check::
 
     pass  slow: clk_mem skew with on-chip variation 0.523 ns <= 0.6 ns
           late 3.5853 ns at u_flash_fifo.underflow$_DFFE_PP0P_/CLK (free)
@@ -294,7 +294,7 @@ The clock report passed every check, with the skew with variation at
 at 2.981 ns early) and 0.270 ns at ff, 0.03 ns worse than V2: the trials
 that the smallest gain so far rules out include some that V2 took.
 
-Sign-off failed on one item:
+Sign-off failed on one item::
 
     FAIL  antenna      0 of 1 items passed, 135 s
             fail nets: 1 nets break an antenna rule: net4091 on met4 at u_wbuf.u_data_lo.u_macro/din0[8] (ratio 1970.80, at most 400.00)
@@ -318,45 +318,46 @@ S15 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S15`` from a clean
 checkout of ``25ddba8`` with an empty build folder (45.9 minutes). Its
 layout is S14's up to the antenna stage, which found two pins, gave them
 diodes, found ``din0[8]`` again and gave it a buffer, and then found none.
-The run ended:
+The run ended::
 
     SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     make signoff: every step passed
 
 The figures against release 2.0 (run S13) are listed below.
 
-============================================== ======================= =======================
-Figure                                         2.0 (S13)               2.1 (S15)
-============================================== ======================= =======================
-clk_mem skew with on-chip variation, ss / ff   0.743 / 0.277 ns        0.554 / 0.270 ns
-clk_mem spread of the late arrivals, ss / ff   0.499 / 0.194 ns        0.290 / 0.179 ns
-clk_mem insertion (late, derate once), ss / ff 3.588 / 1.270 ns        3.584 / 1.334 ns
-rck_ram / rck_flash skew with variation, ss    0.102 / 0.175 ns        0.101 / 0.177 ns
-mean clk_mem arrival, ss / ff                  3.06 / 1.10 ns          3.27 / 1.17 ns
-setup func ss / tt / ff                        +0.171 / +2.152 / +2.562 +0.050 / +2.068 / +2.509
-hold func ss / tt / ff                         +0.664 / +0.313 / +0.175 +0.603 / +0.305 / +0.171
-shift setup ss / hold ff                       +1.321 / +0.180 ns      +1.341 / +0.179 ns
-clock-pin slew at tt                           147.3 ps                146.1 ps
-clock-network slew ss / ff                     0.666 / 0.274 ns        0.687 / 0.286 ns
-port gate enables, setup ss / hold ff          +0.945 / +0.556 ns      +0.873 / +0.487 ns
-bank 0 lookup address into port 1, setup ss    +0.17 ns                +0.098 ns
-gated flops, one regional gate per tap         97.4%, yes              97.4%, yes
-overflow, router and deck violations           0, 0, 0                 0, 0, 0
-LVS, antenna                                   pass, pass              pass, pass
-IR drop                                        0.11%                   0.106% (1.9 mV)
-power_mw                                       142.21 mW               142.72 mW
-mutants (control), coverage lines / branches   93.3% (100%), 99.46 / 98.91% the same
-scan shift                                     8 chains flush          8 chains flush
-four-state reset check, floorplan and scan     pass                    pass
-LEF outline, 557 pins and 656 shapes           equal to 1.2            equal to 1.2
-throughput (hit, accept, fill; per kcycle)     4, 1, 8; 750 and 1,000  the same
-============================================== ======================= =======================
+================================================ ========================== ==========================
+Figure                                           2.0 (S13)                  2.1 (S15)
+================================================ ========================== ==========================
+clk_mem skew with on-chip variation, ss / ff     0.743 / 0.277 ns           0.554 / 0.270 ns
+clk_mem spread of the late arrivals, ss / ff     0.499 / 0.194 ns           0.290 / 0.179 ns
+clk_mem insertion (late, derate once), ss / ff   3.588 / 1.270 ns           3.584 / 1.334 ns
+rck_ram / rck_flash skew with variation, ss      0.102 / 0.175 ns           0.101 / 0.177 ns
+mean clk_mem arrival, ss / ff                    3.06 / 1.10 ns             3.27 / 1.17 ns
+setup func ss / tt / ff (ns)                     +0.171 / +2.152 / +2.562   +0.050 / +2.068 / +2.509
+hold func ss / tt / ff (ns)                      +0.664 / +0.313 / +0.175   +0.603 / +0.305 / +0.171
+shift setup ss / hold ff                         +1.321 / +0.180 ns         +1.341 / +0.179 ns
+clock-pin slew at tt                             147.3 ps                   146.1 ps
+clock-network slew ss / ff                       0.666 / 0.274 ns           0.687 / 0.286 ns
+port gate enables, setup ss / hold ff            +0.945 / +0.556 ns         +0.873 / +0.487 ns
+bank 0 lookup address into port 1, setup ss      +0.17 ns                   +0.098 ns
+gated flops, one regional gate per tap           97.4%, yes                 97.4%, yes
+overflow, router and deck violations             0, 0, 0                    0, 0, 0
+LVS, antenna                                     pass, pass                 pass, pass
+IR drop                                          0.11%                      0.106% (1.9 mV)
+power_mw                                         142.21 mW                  142.72 mW
+mutants (control)                                93.3% (100%)               the same
+coverage, lines / branches                       99.46 / 98.91%             the same
+scan shift                                       8 chains flush             8 chains flush
+four-state reset check, floorplan and scan       pass                       pass
+LEF outline, 557 pins and 656 shapes             equal to 1.2               equal to 1.2
+throughput (hit, accept, fill; per kcycle)       4, 1, 8; 750 and 1,000     the same
+================================================ ========================== ==========================
 
 The worst pair at ss is a cache register at 3.584 ns, below a delay cell
 that the second ECO round put in front of its leaf (``cache_leaf_5``,
 trial aimed at 3.483 ns at most), against a ports register at 3.294 ns
 late (2.981 ns early) whose leaf had no room for a cell. ``make
-clock-pair`` agreed with the timer:
+clock-pair`` agreed with the timer::
 
     CLOCK-PAIR slow: 3.5842 late less 2.9805 early less (0.5252 less 0.4752) at the common pin = 0.5537 ns; clock report 0.554 ns
     CLOCK-PAIR fast: 1.3340 late less 1.0454 early less (0.1998 less 0.1808) at the common pin = 0.2696 ns; clock report 0.270 ns
@@ -368,7 +369,7 @@ clock network draws 0.49 mW more than in release 2.0, for the 114 cells
 and 40 smaller buffers of the balance.
 
 After the record commit (``42ac241``), ``signoff run --release`` on S15's
-build (22.7 minutes) ended:
+build (22.7 minutes) ended::
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS sunchales_xip: 30 passed; not applicable: frozen, rebuilt, levels, faults
