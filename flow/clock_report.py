@@ -307,6 +307,9 @@ gated = [row for row in flops if row["region"] not in ("free", "none")]
 share = len(gated) / len(flops) if flops else 0.0
 check(share >= arguments.gated,
       f"clk_mem flops behind a regional gate {len(gated)} of {len(flops)} = {share:.1%} >= {arguments.gated:.0%}")
+behind = [row for row in flops if row.get("register_gate")]
+behind_share = len(behind) / len(flops) if flops else 0.0
+say(f"info  clk_mem flops behind a register-level gate {len(behind)} of {len(flops)} = {behind_share:.1%}")
 
 # ----------------------------------------------------------------------------
 #  Taps and gate enables
@@ -434,6 +437,106 @@ for corner in corners:
 check(set(port_gates["slow"]) == set(port_gates["fast"]), "the same port gates at both corners")
 
 # ----------------------------------------------------------------------------
+#  Register-level gates
+# ----------------------------------------------------------------------------
+
+COPY = re.compile(r"_copy\d+$")
+
+
+def read_columns(name, columns):
+    with open(os.path.join(arguments.folder, name)) as text:
+        reader = csv.DictReader(text)
+        absent = [column for column in columns if column not in (reader.fieldnames or [])]
+        if absent:
+            raise ValueError(f"{name} has no column {' '.join(absent)}")
+        return list(reader)
+
+
+register_gates = {corner: {} for corner in corners}
+gate_cells = {corner: None for corner in corners}
+register_missing = {}
+cells_missing = {}
+register_unread = {corner: [] for corner in corners}
+for corner in corners:
+    try:
+        rows = read_columns(f"register_gates_{corner}.csv",
+                            ["gate", "original", "region", "registers", "clk_early_ns", "clk_late_ns",
+                             "enable_setup_ns", "enable_hold_ns"])
+    except (OSError, ValueError) as error:
+        register_missing[corner] = error
+        rows = []
+    for line, row in enumerate(rows, 2):
+        try:
+            if not row["gate"] or row["original"] != COPY.sub("", row["gate"]):
+                raise ValueError(f"gate {row['gate']!r} with original {row['original']!r}")
+            register_gates[corner][row["gate"]] = {
+                "original": row["original"], "region": row["region"], "registers": int(row["registers"]),
+                "early": timed(row["clk_early_ns"]), "late": timed(row["clk_late_ns"]),
+                "setup": timed(row["enable_setup_ns"]), "hold": timed(row["enable_hold_ns"])}
+        except (TypeError, ValueError) as error:
+            register_unread[corner].append(f"line {line}: {error}")
+    # The gates that the database holds, counted apart from the clock walk
+    try:
+        cells = read_columns(f"register_gate_cells_{corner}.csv", ["gate", "master"])
+        if not all(row["gate"] for row in cells):
+            raise ValueError(f"register_gate_cells_{corner}.csv has a row without a gate")
+        gate_cells[corner] = {row["gate"] for row in cells}
+    except (OSError, ValueError) as error:
+        cells_missing[corner] = error
+
+listed = next((register_gates[corner] for corner in corners if register_gates[corner]), {})
+gate_counts = []
+for region in gated_regions + ["all"]:
+    gates = [gate for gate, entry in listed.items() if region in ("all", entry["region"])]
+    if gates or region == "all":
+        copies = sum(1 for gate in gates if COPY.search(gate))
+        gate_counts.append((region, len(gates) - copies, copies, sum(listed[gate]["registers"] for gate in gates)))
+
+say()
+say("Register-level gates by region: gates, copies and the registers behind them")
+say(f"{'region':9s} {'gates':>6s} {'copies':>6s} {'registers':>9s}")
+for region, gates, copies, registers in gate_counts:
+    say(f"{region:9s} {gates:6d} {copies:6d} {registers:9d}")
+
+for corner in corners:
+    gates, cells = register_gates[corner], gate_cells[corner]
+    if corner in register_missing:
+        check(False, f"{corner}: register-level gates not measured ({register_missing[corner]})")
+    else:
+        check(not register_unread[corner], f"{corner}: every register-level gate row is read"
+              + (f" ({len(register_unread[corner])} not, {'; '.join(register_unread[corner][:3])})"
+                 if register_unread[corner] else ""))
+    if cells is None:
+        check(False, f"{corner}: {len(gates)} register-level gates found by the clock walk, none counted in "
+              f"the database ({cells_missing[corner]})")
+    else:
+        odd = sorted(set(gates) ^ cells)
+        check(not odd, f"{corner}: {len(gates)} register-level gates found by the clock walk, {len(cells)} in "
+              "the database" + (f" ({len(odd)} not in both, {' '.join(odd[:3])})" if odd else ""))
+    strays = sorted(gate for gate, entry in gates.items() if entry["region"] not in gated_regions)
+    check(not strays, f"{corner}: every register-level gate lies below a regional gate"
+          + (f" ({len(strays)} not, {' '.join(strays[:3])})" if strays else ""))
+    counted = {gate: entry["registers"] for gate, entry in gates.items() if entry["registers"]}
+    marked = {}
+    for row in arrivals[corner]:
+        if row["kind"] == "flop" and row.get("register_gate"):
+            marked[row["register_gate"]] = marked.get(row["register_gate"], 0) + 1
+    check(counted == marked, f"{corner}: {sum(counted.values())} registers behind register-level gates in the "
+          f"gate table, {sum(marked.values())} in the arrivals")
+    for side in ("setup", "hold"):
+        negative = sum(1 for entry in gates.values() if entry[side] < 0.0)
+        if gates:
+            worst = min(gates, key=lambda gate: gates[gate][side])
+            where = f"worst {gates[worst][side]:.3f} ns at {worst}"
+        elif cells == set():
+            where = "no register-level gate, none in the database"
+        else:
+            where = "no register-level gate read"
+        check(negative == 0 and (bool(gates) or cells == set()),
+              f"{corner}: register-level gate enable {side} slack >= 0 ({where}, {negative} negative)")
+check(set(register_gates["slow"]) == set(register_gates["fast"]), "the same register-level gates at both corners")
+
+# ----------------------------------------------------------------------------
 #  Clock-path slew
 # ----------------------------------------------------------------------------
 
@@ -471,6 +574,11 @@ def rst_table(header, body):
     return text + [rule]
 
 
+def paragraph(text):
+    # Words such as on-chip stay whole, as reStructuredText reads a line break as a space.
+    return textwrap.fill(text, 78, break_on_hyphens=False)
+
+
 def ns(value):
     return "" if math.isnan(value) else f"{value:.2f}"
 
@@ -498,14 +606,14 @@ slow, fast = corner_names["slow"], corner_names["fast"]
 table = [f".. Generated by flow/clock_report.py ({arguments.target}) from {database_stamp(arguments.database)}"
          f" of {'run ' + arguments.run if arguments.run else 'an unnamed run'}, checkout {checkout}.",
          ""]
-table += [textwrap.fill(
+table += [paragraph(
     f"The clock arrivals below are measured on the extracted layout at {slow} and {fast}, each mode and "
     "corner in a session of its own. Each figure is the late arrival in ns at the clock pin of a flop or "
     "SRAM, counted from the clock port, and the skew of a region is the spread of its late arrivals. "
-    "A register belongs to the region of the gate that clocks it, and "
-    "to the free branch where no gate does. The tap is the arrival at the gate's clock input, at the north "
-    "tap for the free branch and at the root mux output for the other trees. scan_clk is timed in shift "
-    "mode, below each root mux in turn.", 78), ""]
+    "A register belongs to the region of the regional gate above it, also behind a register-level gate, "
+    "and to the free branch where no regional gate is above it. The tap is the arrival at the gate's clock "
+    "input, at the north tap for the free branch and at the root mux output for the other trees. scan_clk is timed in shift "
+    "mode, below each root mux in turn."), ""]
 
 for corner in corners:
     body = []
@@ -545,14 +653,14 @@ for quantity, limit, key in (("clk_mem insertion, latest clock pin", arguments.i
     else:
         state = "met" if all(value <= limit for value in values) else "missed"
         rows.append([quantity, f"{limit:.1f}", ns(values[0]), ns(values[1]), state])
-table += [textwrap.fill(
+table += [paragraph(
     "The limits of the specification, section 7.3, stand beside the measured values below. The arrivals "
     "are timed with the SDC's derates, 5% added to every cell and net delay for the late arrival and 5% "
     "taken off for the early one, as sign-off times them. The insertion is the latest late arrival. A skew "
     "with on-chip variation is the largest, over every pair of clock pins of the clock, of the late "
     "arrival at one less the early arrival at the other less the variation on the path that the two "
     "share (late less early arrival at their last common pin). The spread of the late arrivals is the "
-    "figure that releases up to 2.0 held to the skew limits, and has no limit of its own.", 78), ""]
+    "figure that releases up to 2.0 held to the skew limits, and has no limit of its own."), ""]
 table += rst_table(["Quantity", "Limit", slow, fast, "State"], rows)
 table += [""]
 
@@ -560,18 +668,18 @@ for corner in corners:
     skew, late_row, early_row, common, shared = pairs[(corner, "clk_mem")]
     if late_row is None:
         continue
-    table += [textwrap.fill(
+    table += [paragraph(
         f"At {corner_names[corner]} the worst clk_mem pair is the late arrival at {late_row['pin']} "
         f"({late_row['region']}), {float(late_row['late_ns']):.3f} ns, against the early arrival at "
         f"{early_row['pin']} ({early_row['region']}), {float(early_row['early_ns']):.3f} ns. Their last "
         f"common pin is {common}, where the late and early arrivals differ by {shared:.3f} ns, so the skew "
-        f"with variation is {skew:.3f} ns.", 78), ""]
+        f"with variation is {skew:.3f} ns."), ""]
 
 body = [[late_region] + [ns(region_pairs[("slow", late_region, early_region)]) for early_region in clk_mem_regions]
         for late_region in clk_mem_regions]
-table += [textwrap.fill(
+table += [paragraph(
     f"The clk_mem skew with on-chip variation at {slow} by pair of regions is listed below, with the late "
-    "side in the row's region and the early side in the column's.", 78), ""]
+    "side in the row's region and the early side in the column's."), ""]
 table += rst_table(["Late, early"] + clk_mem_regions, body)
 table += [""]
 
@@ -579,10 +687,10 @@ rows = []
 for corner in corners:
     mean = means[corner]["clk_mem"]
     rows.append([corner_names[corner], f"{mean:.2f}", f"{mean - arguments.neighbor_clock:+.2f}"])
-table += [textwrap.fill(
+table += [paragraph(
     "The port budgets count from the mean clk_mem arrival at the registers, midway between early and late "
     f"and without SRAMs and gates. The top delivers the neighbor's clock {arguments.neighbor_clock} ns "
-    "after its root, and the offset below is how much later the block's mean arrival comes.", 78), ""]
+    "after its root, and the offset below is how much later the block's mean arrival comes."), ""]
 table += rst_table(["Corner", "Mean arrival", f"Offset from {arguments.neighbor_clock} ns"], rows)
 table += [""]
 
@@ -596,12 +704,40 @@ for gate in sorted(set(port_gates["slow"]) | set(port_gates["fast"])):
         else:
             row += ["", "", ""]
     rows.append(row)
-table += [textwrap.fill(
+table += [paragraph(
     "Each SRAM clock pin is driven by a port gate of its own, whose enable is the port's select. The port "
     "gates are listed below, with the insertion at the SRAM pin (the late arrival) and the setup and hold "
-    "slack of the enable, in ns.", 78), ""]
+    "slack of the enable, in ns."), ""]
 table += rst_table(["Gate", "SRAM pin"] + [f"{name} {quantity}" for name in (slow, fast)
                                            for quantity in ("insertion", "setup", "hold")], rows)
+table += [""]
+
+if listed:
+    body = [["all regions" if region == "all" else region, str(gates), str(copies), str(registers)]
+            for region, gates, copies, registers in gate_counts]
+    table += [paragraph(
+        "Register-level gates clock groups of registers below the regional gates. The clock tree stage copies "
+        "a gate whose registers spread over more than one leaf box, and each copy drives a share of them. The "
+        f"gates, their copies and the registers behind them are listed below by region. {len(behind)} of "
+        f"{len(flops)} clk_mem flops ({behind_share:.1%}) are behind a register-level gate."), ""]
+    table += rst_table(["Region", "Gates", "Copies", "Registers"], body)
+    table += [""]
+    rows = []
+    for corner in corners:
+        gates = register_gates[corner]
+        if not gates:
+            continue
+        setup = min(gates, key=lambda gate: gates[gate]["setup"])
+        hold = min(gates, key=lambda gate: gates[gate]["hold"])
+        rows.append([corner_names[corner], f"{gates[setup]['setup']:+.2f}", setup,
+                     f"{gates[hold]['hold']:+.2f}", hold])
+    table += [paragraph("The worst setup and hold slack of a register-level gate's enable at each corner is "
+                        "given below in ns, with the gate."), ""]
+    table += rst_table(["Corner", "Setup", "Gate", "Hold", "Gate"], rows)
+elif all(gate_cells[corner] == set() for corner in corners):
+    table += ["The database contains no register-level gates.", ""]
+else:
+    table += ["No register-level gate was measured.", ""]
 
 table_file = arguments.table or os.path.join(arguments.folder, "clock_table.rst")
 with open(table_file, "w") as text:

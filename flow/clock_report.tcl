@@ -66,25 +66,39 @@ proc sram_pins_of_gate {cell} {
     return $found
 }
 
+# A regional gate is known by its name and a port gate by the SRAM clock pin
+# that it drives. Any other sdlclkp is a register-level gate.
+proc gate_kind {cell} {
+    if {[regexp {^u_clocks\.u_gate_\w+\.u_cell$} [get_full_name $cell]]} {
+        return regional
+    } elseif {[llength [sram_pins_of_gate $cell]]} {
+        return port
+    } elseif {[regexp {__sdlclkp_} [get_property $cell ref_name]]} {
+        return register
+    }
+    return other
+}
+
 # Each clock pin is found from its port through buffers, inverters, delay
 # cells, root muxes and gates, with the last root mux and the last regional
 # gate on the way. A pin that no gate clocks belongs to the free branch. A
-# port gate passes its region on to its SRAM pin. Each pin is returned with
-# the output pin that drives its net (the clock port itself at the top) and
-# whether the clock is inverted there, and every output pin passed on the
-# way is entered in ::tree_nodes with the output pin above it, so that the
-# last pin that two clock paths share can be found.
+# port gate passes its region on to its SRAM pin, and a register-level gate
+# to its registers, which also carry the gate's name. Each pin is returned
+# with the output pin that drives its net (the clock port itself at the top)
+# and whether the clock is inverted there, and every output pin passed on
+# the way is entered in ::tree_nodes with the output pin above it, so that
+# the last pin that two clock paths share can be found.
 set ::tree_nodes [dict create]
 
 proc clock_pins_below {port} {
     set found {}
-    set front [list [list [get_nets -of_objects [get_ports $port]] none free $port 0]]
+    set front [list [list [get_nets -of_objects [get_ports $port]] none free $port 0 ""]]
     dict set ::tree_nodes $port [list "" 0]
     set seen [dict create]
     while {[llength $front]} {
         set next {}
         foreach item $front {
-            lassign $item net root region driver inverted
+            lassign $item net root region driver inverted gate
             if {[dict exists $seen [get_full_name $net]]} continue
             dict set seen [get_full_name $net] 1
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -94,19 +108,26 @@ proc clock_pins_below {port} {
                 set below_root $root
                 set below_region $region
                 set below_inverted $inverted
+                set below_gate $gate
                 if {[regexp {__s?dl?clkp} $master]} {
-                    lappend found [list $pin $root $region $driver $inverted]
-                    if {[regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> gated]} {
-                        set below_region $gated
-                    } elseif {![llength [sram_pins_of_gate $cell]]} {
-                        set below_region "gate $name"
+                    lappend found [list $pin $root $region $driver $inverted $gate]
+                    switch [gate_kind $cell] {
+                        regional {
+                            regexp {^u_clocks\.u_gate_(\w+)\.u_cell$} $name -> below_region
+                        }
+                        register {
+                            set below_gate $name
+                        }
+                        other {
+                            set below_region "gate $name"
+                        }
                     }
                 } elseif {[regexp {__mux2} $master]} {
                     regexp {^u_clocks\.u_mux_(\w+)\.u_cell$} $name -> below_root
                 } elseif {[regexp {__(clk)?inv} $master]} {
                     set below_inverted [expr {!$inverted}]
                 } elseif {![regexp {__(clk)?(buf|dlybuf|dlygate)} $master]} {
-                    lappend found [list $pin $root $region $driver $inverted]
+                    lappend found [list $pin $root $region $driver $inverted $gate]
                     continue
                 }
                 foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -114,7 +135,7 @@ proc clock_pins_below {port} {
                     if {$loaded ne "" && $loaded ne "NULL"} {
                         dict set ::tree_nodes [get_full_name $output] [list $driver $below_inverted]
                         lappend next [list $loaded $below_root $below_region [get_full_name $output] \
-                            $below_inverted]
+                            $below_inverted $below_gate]
                     }
                 }
             }
@@ -145,12 +166,13 @@ proc arrival {pin {inverted 0}} {
 
 set ports [expr {$mode eq "func" ? {clk_mem rck_ram rck_flash pclk} : {scan_clk}}]
 set table [open $out/arrivals_$suffix.csv w]
-puts $table "region,root,pin,kind,driver,clock,early_ns,late_ns"
+puts $table "region,root,pin,kind,driver,clock,early_ns,late_ns,register_gate"
 set seen [dict create]
 set gate_regions [dict create]
+set register_gates [dict create]
 foreach port $ports {
     foreach item [clock_pins_below $port] {
-        lassign $item pin root region driver inverted
+        lassign $item pin root region driver inverted gate
         set cell [get_cells -of_objects $pin]
         set name [get_full_name $pin]
         if {[regexp {__diode} [get_property $cell ref_name]]} {
@@ -171,13 +193,19 @@ foreach port $ports {
         }
         set time [arrival $pin $inverted]
         if {$time eq ""} {
-            puts $table "$region,$root,$name,$kind,$driver,none,,"
-        } else {
-            puts $table "$region,$root,$name,$kind,$driver,[join $time ,]"
+            set time {none {} {}}
         }
+        puts $table "$region,$root,$name,$kind,$driver,[join $time ,],$gate"
         dict set seen $name 1
         if {$kind eq "gate"} {
             dict set gate_regions [get_full_name $cell] $region
+            if {[gate_kind $cell] eq "register"} {
+                dict set register_gates [get_full_name $cell] [list $cell $region [lrange $time 1 2] 0]
+            }
+        } elseif {$kind eq "flop" && $gate ne ""} {
+            dict update register_gates $gate entry {
+                lset entry 3 [expr {[lindex $entry 3] + 1}]
+            }
         }
     }
 }
@@ -186,7 +214,11 @@ foreach port $ports {
 set main_clock [lindex $ports 0]
 foreach pin [all_registers -clock [get_clocks $main_clock] -clock_pins] {
     if {![dict exists $seen [get_full_name $pin]]} {
-        puts $table "none,none,[get_full_name $pin],flop,,[join [arrival $pin] ,]"
+        set time [arrival $pin]
+        if {$time eq ""} {
+            set time {none {} {}}
+        }
+        puts $table "none,none,[get_full_name $pin],flop,,[join $time ,],"
     }
 }
 close $table
@@ -300,6 +332,32 @@ if {$mode eq "func"} {
         set hold  [get_property [get_pins $gate/GATE] slack_min]
         puts $rows [format "%s,%s,%s,%d,%.1f,%s,%s,%s,%s" $gate $region [get_full_name $pin] [llength $pins] \
             $distance $early $late $setup $hold]
+    }
+    close $rows
+
+    # Register-level gates that the walk reached, with their registers, the
+    # arrival at CLK and the slack of the enable
+    set rows [open $out/register_gates_$corner.csv w]
+    puts $rows "gate,original,region,registers,clk_early_ns,clk_late_ns,enable_setup_ns,enable_hold_ns"
+    foreach gate [lsort [dict keys $register_gates]] {
+        lassign [dict get $register_gates $gate] cell region time registers
+        lassign $time early late
+        set enable [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+        regsub {_copy\d+$} $gate "" original
+        puts $rows [format "%s,%s,%s,%d,%s,%s,%s,%s" $gate $original $region $registers $early $late \
+            [get_property $enable slack_max] [get_property $enable slack_min]]
+    }
+    close $rows
+
+    # The same gates counted from the database's instances, apart from the walk
+    set rows [open $out/register_gate_cells_$corner.csv w]
+    puts $rows "gate,master"
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set cell [sta::db_inst_to_sta $inst]
+        if {[gate_kind $cell] eq "register"} {
+            puts $rows "[get_full_name $cell],[[$inst getMaster] getName]"
+        }
     }
     close $rows
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-#  test_clock_report.py    Port gate checks of the clock report
+#  test_clock_report.py    Gate and skew checks of the clock report
 # ============================================================================
 
 import pathlib
@@ -12,12 +12,19 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 REPORT = ROOT / "flow" / "clock_report.py"
 CASE = ROOT / "tests" / "cases" / "clock_report"
+GATED = CASE / "register_gates"
 
 
-def report(tmp_path, replace=None, remove=None):
-    """Run the report on the measured case, with one file replaced or removed."""
+def report(tmp_path, replace=None, remove=None, gated=False):
+    """Run the report on the measured case, with one file replaced or removed.
+    A gated case has register-level gates in the write buffer, cache and
+    register file, one of them with a copy."""
     folder = tmp_path / "clocks"
     shutil.copytree(CASE, folder)
+    if gated:
+        for source in GATED.glob("*.csv"):
+            if not source.name.startswith("bad_"):
+                shutil.copy(source, folder / source.name)
     if replace:
         source, target = replace
         shutil.copy(CASE / source, folder / target)
@@ -124,3 +131,85 @@ def test_missing_tree_fails(tmp_path):
     run, misses = report(tmp_path, remove="tree_fast.csv")
     assert run.returncode == 1
     assert misses[0].startswith("fast corner has no measurement")
+
+
+# ----------------------------------------------------------------------------
+#  Register-level gates
+# ----------------------------------------------------------------------------
+
+WBUF_GATE = "u_wbuf.g_entry[3].u_gate_entry.u_cell"
+
+
+def test_gated_case_passes_and_counts_the_gates_by_region(tmp_path):
+    run, misses = report(tmp_path, gated=True)
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert misses == []
+    lines = run.stdout.splitlines()
+    at = lines.index("Register-level gates by region: gates, copies and the registers behind them")
+    assert [line.split() for line in lines[at + 2:at + 6]] == [
+        ["ports", "1", "0", "2"], ["cache", "1", "0", "2"], ["wbuf", "1", "1", "4"], ["all", "3", "1", "8"]]
+    assert "pass  slow: 4 register-level gates found by the clock walk, 4 in the database" in lines
+    assert ("pass  fast: register-level gate enable hold slack >= 0 "
+            f"(worst 0.100 ns at {WBUF_GATE}, 0 negative)") in lines
+    # Registers behind a register-level gate stay in their regional gate's region.
+    assert "pass  clk_mem flops behind a regional gate 22 of 23 = 95.7% >= 90%" in lines
+    assert "info  clk_mem flops behind a register-level gate 8 of 23 = 34.8%" in lines
+    wbuf = next(line for line in lines if line.startswith("slow   wbuf "))
+    assert wbuf.split()[2:4] == ["6", "4"]
+    table = (tmp_path / "table.rst").read_text()
+    assert "wbuf        1     1      4" in table
+    assert f"slow   +0.80 {WBUF_GATE} +0.28 {WBUF_GATE}" in table
+
+
+def test_case_without_register_level_gates_says_so(tmp_path):
+    run, misses = report(tmp_path)
+    assert run.returncode == 0, run.stdout + run.stderr
+    lines = run.stdout.splitlines()
+    assert "pass  slow: 0 register-level gates found by the clock walk, 0 in the database" in lines
+    assert ("pass  fast: register-level gate enable setup slack >= 0 "
+            "(no register-level gate, none in the database, 0 negative)") in lines
+    assert "The database contains no register-level gates." in (tmp_path / "table.rst").read_text()
+
+
+def test_negative_enable_setup_fails(tmp_path):
+    run, misses = report(tmp_path, gated=True, replace=("register_gates/bad_slow_setup.csv",
+                                                        "register_gates_slow.csv"))
+    assert run.returncode == 1
+    assert misses == [
+        f"slow: register-level gate enable setup slack >= 0 (worst -0.035 ns at {WBUF_GATE}_copy1, 1 negative)"]
+
+
+def test_gate_count_apart_from_the_database_fails(tmp_path):
+    run, misses = report(tmp_path, gated=True, replace=("register_gates/bad_slow_cells.csv",
+                                                        "register_gate_cells_slow.csv"))
+    assert run.returncode == 1
+    assert misses == ["slow: 4 register-level gates found by the clock walk, 5 in the database "
+                      "(1 not in both, u_regs.g_region[6].u_gate_region.u_cell)"]
+
+
+def test_unread_register_gate_row_fails(tmp_path):
+    run, misses = report(tmp_path, gated=True, replace=("register_gates/bad_fast_unread.csv",
+                                                        "register_gates_fast.csv"))
+    assert run.returncode == 1
+    assert misses == [
+        "fast: every register-level gate row is read (1 not, line 3: untimed value INF)",
+        "fast: 3 register-level gates found by the clock walk, 4 in the database "
+        "(1 not in both, u_regs.g_region[7].u_gate_region.u_cell)",
+        "fast: 6 registers behind register-level gates in the gate table, 8 in the arrivals",
+        "the same register-level gates at both corners"]
+
+
+@pytest.mark.parametrize("gated, remove, expected", [
+    (True, "register_gates_fast.csv", [
+        "fast: register-level gates not measured",
+        "fast: 0 register-level gates found by the clock walk, 4 in the database",
+        "fast: register-level gate enable setup slack >= 0 (no register-level gate read, 0 negative)"]),
+    (False, "register_gate_cells_slow.csv", [
+        "slow: 0 register-level gates found by the clock walk, none counted in the database",
+        "slow: register-level gate enable setup slack >= 0 (no register-level gate read, 0 negative)"]),
+])
+def test_missing_register_gate_section_fails(tmp_path, gated, remove, expected):
+    run, misses = report(tmp_path, gated=gated, remove=remove)
+    assert run.returncode == 1
+    for text in expected:
+        assert any(miss.startswith(text) for miss in misses), (text, misses)
