@@ -40,7 +40,7 @@ proc late_arrival {pin} {
 }
 
 # Register and macro clock pins below a net, through the tree's buffers and
-# the SRAM port gates
+# the SRAM port and register-level gates
 proc sinks_below {net} {
     set found {}
     set front [list $net]
@@ -52,7 +52,7 @@ proc sinks_below {net} {
                 set master [get_property $cell ref_name]
                 if {[regexp {__diode} $master]} continue
                 if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]
-                        || [string match *.u_gate?.u_cell [get_full_name $cell]]} {
+                        || ([regexp {__sdlclkp_} $master] && ![string match u_clocks.u_gate_* [get_full_name $cell]])} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 } else {
                     lappend found $pin

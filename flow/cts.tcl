@@ -35,7 +35,7 @@ proc driven_net {inst} {
 }
 
 # Register and SRAM clock pins below a net, through the tree's buffers and
-# the port gates
+# the port and register-level gates
 proc sinks_below {net} {
     set found {}
     set front [list $net]
@@ -45,7 +45,8 @@ proc sinks_below {net} {
             foreach pin [get_pins -quiet -of_objects $each -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
                 if {[regexp {__(clk)?(buf|inv|dlybuf)} [get_property $cell ref_name]]
-                        || [dict exists $::port_gates [get_full_name $cell]]} {
+                        || [dict exists $::port_gates [get_full_name $cell]]
+                        || [dict exists $::register_gates [get_full_name $cell]]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 } else {
                     lappend found $pin
@@ -212,6 +213,90 @@ if {[llength $port_buffers]} {
         [$block findInst $name] setPlacementStatus FIRM
     }
 }
+
+# ----------------------------------------------------------------------------
+#  Register-level gates among their registers
+# ----------------------------------------------------------------------------
+
+# A register-level gate drives its registers directly, in the place of a
+# leaf buffer. It has the drive of a clkbuf_4, so its registers are split
+# into groups of at most REGISTER_GATE_SINKS within REGISTER_GATE_SPAN, and
+# each group after the largest gets a copy of the gate on the same clock,
+# enable and test enable.
+set register_gates [dict create]
+set gate_list {}
+set register_pins {}
+set sink_file [open $build/register_gates.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[string match u_clocks.u_gate_* $name] || [dict exists $port_gates $name]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        error "register gate $name drives nothing"
+    }
+    puts $sink_file "gate [llength $gate_list]"
+    lappend gate_list $inst
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            error "register gate $name drives an SRAM pin"
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        puts $sink_file [format "sink %d %.2f %.2f" [llength $register_pins] [micron $x] [micron $y]]
+        lappend register_pins $iterm
+    }
+}
+close $sink_file
+
+if {[llength $gate_list]} {
+    exec python3 flow/gate_groups.py $build/register_gates.txt $build/register_gates.tcl \
+        $::env(REGISTER_GATE_SINKS) $::env(REGISTER_GATE_SPAN) >@ stdout
+    source $build/register_gates.tcl
+    foreach entry $gate_groups {
+        lassign $entry index groups
+        set inst [lindex $gate_list $index]
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set output [$master findMTerm GCLK]
+        set offset_x [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
+        set offset_y [expr {([[$output getBBox] yMin] + [[$output getBBox] yMax]) / 2}]
+        set copy 0
+        foreach group $groups {
+            lassign $group place sinks
+            if {$copy == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block $master ${name}_copy$copy]
+                foreach pin {CLK GATE SCE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_copy$copy"]
+                [$gate findITerm GCLK] connect $net
+                foreach sink $sinks {
+                    set iterm [lindex $register_pins $sink]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            [[$gate findITerm GCLK] getNet] setSigType CLOCK
+            lassign $place x y
+            $gate setPlacementStatus PLACED
+            $gate setLocation [expr {round($x * $dbu) - $offset_x}] [expr {round($y * $dbu) - $offset_y}]
+            dict set register_gates [$gate getName] 1
+            incr copy
+        }
+    }
+    global_connect
+    detailed_placement
+    dict for {name unused} $register_gates {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+}
+puts [format "register gates %d with copies" [dict size $register_gates]]
 
 # ----------------------------------------------------------------------------
 #  Gates at the middle of their sinks
@@ -469,6 +554,8 @@ dict for {tap input} $tap_inputs {
             set kind far_port_gate
         } elseif {[dict exists $port_gates [$inst getName]]} {
             set kind port_gate
+        } elseif {[dict exists $register_gates [$inst getName]]} {
+            set kind register_gate
         } elseif {[[$inst getMaster] isBlock]} {
             set kind macro
         } else {
@@ -485,7 +572,8 @@ dict for {tap input} $tap_inputs {
 
     # Buffers go in from the leaves up. The names that the plan gives are
     # suffixed on insertion, so each plan name is mapped to its cell. A load
-    # given as a number is a sink, which above the leaves is a port gate.
+    # given as a number is a sink, which above the leaves is a port or
+    # register-level gate.
     set placed [dict create]
     foreach level $tree_levels {
         lassign $level kind buffers
@@ -667,8 +755,8 @@ set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells $shift_cells]
 delete_clock [get_clocks shift_balance]
 
-# Timing repair would otherwise resize the trees below the taps, port gates
-# included, and undo the balance.
+# Timing repair would otherwise resize the trees below the taps, port and
+# register-level gates included, and undo the balance.
 set tree_cells {}
 dict for {tap output} $tap_outputs {
     set front [list [get_nets -of_objects [get_pins $output]]]
@@ -678,7 +766,8 @@ dict for {tap output} $tap_outputs {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
                 if {[regexp {__clk(buf|dlybuf)} [get_property $cell ref_name]]
-                        || [dict exists $port_gates [get_full_name $cell]]} {
+                        || [dict exists $port_gates [get_full_name $cell]]
+                        || [dict exists $register_gates [get_full_name $cell]]} {
                     lappend tree_cells $cell
                     lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 }

@@ -8,10 +8,13 @@
 # later). Here, on the extracted routed wires, every clk_mem register or
 # SRAM clock pin that arrives more than ECO_CLOCK_WINDOW before the latest
 # one gets delay cells in front of it, or in front of the gate or tree
-# buffer above it, until it comes within ECO_CLOCK_AIM of the latest. The latest pin is not
-# touched, so insertion does not grow. The SRAM read paths that such a pin
-# launches had 1.0 ns or more of setup slack in S7, and the round's repair
-# follows the edit. The cells are clock buffers of drive 4 and up
+# buffer above it, until it comes within ECO_CLOCK_AIM of the latest. A
+# subtree delayed as a whole may hold the latest pin itself, so insertion can
+# grow by what routing adds to its cells (run S15 at ss: 3.502 ns before the
+# balance, 3.584 ns after); a later round swaps a cell that carried its
+# subtree past the latest pin before the balance. The SRAM read paths that
+# such a pin launches had 1.0 ns or more of setup slack in S7, and the
+# round's repair follows the edit. The cells are clock buffers of drive 4 and up
 # (ECO_CLOCK_CELLS), each held to the tree stage's sink slew in its trial:
 # in run F22 a clkbuf_1 that legalizing had placed away from its SRAM clock
 # pin gave that pin 1.79 ns of slew at ss.
@@ -67,9 +70,19 @@ puts [format "clock balance: %d clk_mem sinks, %.3f to %.3f ns, skew %.3f ns" \
 # 0.2 ns or more, and a smaller buffer 0.03 to 0.15 ns, held to the tree
 # stage's sink slew. An SRAM port gate is walked through, so that its SRAM
 # pin counts, and is never delayed as a whole, since that would move its
-# enable's timing. The tree is walked from the gates down, so that a
+# enable's timing. A register-level gate is walked through and may be
+# delayed as a whole, which gives its enable more setup time and the round's
+# hold repair covers the rest. The tree is walked from the gates down, so that a
 # subtree delayed higher up is not delayed again below, and a subtree whose
 # latest sink leaves no room is left to the levels below it.
+# A register-level gate is any sdlclkp that is neither a regional gate nor
+# an SRAM port gate (u_gate0, u_gate1 in the SRAM wrappers).
+proc register_gate {cell} {
+    set name [get_full_name $cell]
+    return [expr {[regexp {__sdlclkp_} [get_property $cell ref_name]]
+                  && ![string match u_clocks.u_gate_* $name] && ![string match *.u_gate?.u_cell $name]}]
+}
+
 proc subtree_sinks {cell} {
     set found {}
     set front [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
@@ -79,7 +92,7 @@ proc subtree_sinks {cell} {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set below [get_cells -of_objects $pin]
                 if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]
-                        || [string match *.u_gate?.u_cell [get_full_name $below]]} {
+                        || [string match *.u_gate?.u_cell [get_full_name $below]] || [register_gate $below]} {
                     lappend next [get_nets -of_objects [get_pins -of_objects $below -filter "direction == output"]]
                 } elseif {![regexp {__diode} [get_property $below ref_name]]} {
                     lappend found $pin
@@ -314,7 +327,7 @@ while {[llength $front]} {
         foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
                 -filter "direction == output"]] -filter "direction == input"] {
             set below [get_cells -of_objects $pin]
-            if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]]} {
+            if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]] || [register_gate $below]} {
                 lappend next $below
             }
         }

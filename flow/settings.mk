@@ -139,11 +139,21 @@ export TREE_MACRO_CLEARANCE  := 25
 # Tree levels whose nets get the spaced rule, besides the trunk and the gate
 # outputs
 export TREE_SPACED_LEVELS    :=
-export TREE_FANOUT           := 8
-export TREE_GATE_FANOUT      := 4
+# Twelve loads a level keep the write buffer's tree at two levels above its
+# register-level gates, about three times as many as its leaves of 24
+export TREE_FANOUT           := 12
+# Six roots beside a regional gate hold 6 x 12 x 12 loads in two levels,
+# where the write buffer needs about 580 gates, copies and leaves
+export TREE_GATE_FANOUT      := 6
 # Widest box (um) of the loads of a level below the roots; run S13's cache
 # mid over 704 um was its slowest stage
 export TREE_MID_SPAN         := 400
+
+# Register-level gates: registers on one gate or copy, and the side (um) of
+# their box. An sdlclkp_4 drives like a clkbuf_4, which at ss gives 0.20 ns
+# of slew into 0.035 pF, about eight clock pins and their wire.
+export REGISTER_GATE_SINKS   := 8
+export REGISTER_GATE_SPAN    := 50
 
 # SRAM port gates: a gate farther than this (um) from its SRAM clock pin
 # drives the pin through a buffer beside it

@@ -21,6 +21,7 @@ mid_span = float(sys.argv[9]) if len(sys.argv) > 9 else math.inf
 
 sinks = []
 port_gates = []
+register_gates = 0
 far_gates = []
 macros = []
 with open(sinks_file) as text:
@@ -35,13 +36,14 @@ with open(sinks_file) as text:
         elif word[0] == "macro":
             macros.append(tuple(float(value) for value in word[1:5]))
         elif word[0] == "sink":
-            if word[4] not in ("flop", "macro", "port_gate", "far_port_gate"):
+            if word[4] not in ("flop", "macro", "port_gate", "far_port_gate", "register_gate"):
                 sys.exit(f"tree.py: sink {word[1]} of unknown kind {word[4]}")
             if word[4] == "far_port_gate":
                 far_gates.append(int(word[1]))
                 continue
-            if word[4] == "port_gate":
+            if word[4] in ("port_gate", "register_gate"):
                 port_gates.append((float(word[2]), float(word[3]), 1.0, int(word[1])))
+                register_gates += word[4] == "register_gate"
                 continue
             weight = macro_weight if word[4] == "macro" else 1.0
             sinks.append((float(word[2]), float(word[3]), weight, int(word[1])))
@@ -125,10 +127,10 @@ if leaves:
                             for index, group in enumerate(leaves)]))
 lower = [f"{name}_leaf_{index}" for index in range(len(leaves))]
 
-# A port gate stands in for a leaf buffer. It joins the leaf buffers as a
-# load of the level above, and the gate's fanout counts it like a leaf, so
-# with few enough leaves and gates both hang on the gate itself. Its load is
-# written as its sink number.
+# A port or register-level gate stands in for a leaf buffer. It joins the
+# leaf buffers as a load of the level above, and the gate's fanout counts it
+# like a leaf, so with few enough leaves and gates both hang on the gate
+# itself. Its load is written as its sink number.
 for x, y, _, index in port_gates:
     buffers.append((x, y, 1.0, len(lower)))
     lower.append(index)
@@ -198,7 +200,9 @@ sizes = [len(group) for group in leaves] or [0]
 summary = (f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {min(sizes)} to {max(sizes)}, "
            f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
 if port_gates:
-    summary += f", {len(port_gates)} port gates on {gates_on}"
+    summary += f", {len(port_gates) - register_gates} port gates on {gates_on}"
+if register_gates:
+    summary += f", {register_gates} register-level gates on {gates_on}"
 if far_gates:
     summary += f", {len(far_gates)} far port gates on buffers of their own"
 print(summary)
