@@ -149,11 +149,11 @@ from   = ["u_regs.u_shim.address_q", "u_regs.u_shim.data_q", "u_regs.u_shim.writ
 reason = "The APB request words are held from before the request rises until the acknowledge falls, and are used only behind the synchronized request."
 
 # ----------------------------------------------------------------------------
-#  Goals of release 2.0
+#  Goals of release 2.2
 # ----------------------------------------------------------------------------
 
-# Workload power about 23% below release 1.2's 194.6 mW (specification,
-# section 19)
+# Workload power of release 2.1 (142.72 mW) less register-level clock
+# gating (specification, section 21)
 [[goal]]
 figure = "power_mw"
-max    = 150
+max    = 120
