@@ -128,7 +128,9 @@ lef-compare: views
 # Every step runs, and the target fails at the end if any of them failed.
 # The level is flat, so the sign-off run's timing is the flat timing.
 # SIGNOFF_FLAGS passes options to the sign-off command (--record, --release),
-# and SIGNOFF_RUN names the run in the generated tables.
+# and SIGNOFF_RUN names the run in the generated tables. The record changes
+# runs/signoff.csv before the power table is made, so that table lists the
+# changed files in its header.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN   ?=
 
@@ -145,7 +147,8 @@ signoff: final views
 	$(MAKE) sram-timing CLOCK_DB=$(FINAL_DB) SRAM_TIMING_OUT=$(BUILD)/signoff/sram_timing \
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed sram-timing"; \
-	$(MAKE) power-table POWER_OUT=$(BUILD)/signoff/power_table POWER_RUN="$(SIGNOFF_RUN)" || failed="$$failed power-table"; \
+	$(MAKE) power-table POWER_OUT=$(BUILD)/signoff/power_table POWER_RUN="$(SIGNOFF_RUN)" \
+	  POWER_FLAGS=--allow-changes || failed="$$failed power-table"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
