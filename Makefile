@@ -39,7 +39,8 @@ SYNTH_INPUTS     := $(SYNTH_SCRIPT) $(RTL_FILES) design.json constraints/func.sd
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(KIT_VIEWS) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
                     constraints/func.sdc flow/settings.mk
 SCAN_INPUTS      := $(FLOORPLAN_DB) flow/scan_swap.tcl flow/settings.mk
-PLACE_INPUTS     := $(SCAN_DB) $(KIT_VIEWS) flow/place.tcl constraints/func.sdc flow/settings.mk
+PLACE_INPUTS     := $(SCAN_DB) $(KIT_VIEWS) flow/place.tcl flow/scan_stitch.tcl flow/register_gates.tcl \
+                    flow/gate_groups.py constraints/func.sdc flow/settings.mk
 PICTURE_INPUTS   := $(PLACE_DB) flow/picture.py
 
 # ----------------------------------------------------------------------------
@@ -139,6 +140,7 @@ signoff: final views
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FINAL_DB) || failed="$$failed scan-shift"; \
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
+	$(MAKE) equiv-gating || failed="$$failed equiv-gating"; \
 	$(MAKE) clock_report CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(BUILD)/signoff/clocks CLOCK_RUN="$(SIGNOFF_RUN)" \
 	  CLOCK_SPEF_SLOW=$(VIEWS)/$(TOP)_ss_100C_1v60.spef \
 	  CLOCK_SPEF_FAST=$(VIEWS)/$(TOP)_ff_n40C_1v95.spef || failed="$$failed clock_report"; \
@@ -160,16 +162,17 @@ CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
 # The bench, its coverage and the mutants run first, because they find a
-# fault of the RTL ahead of the layout. The gate enable check reads inside
-# the design, which sign-off's mutant run cannot build, so it runs here on
-# its own. The layout is then built through
+# fault of the RTL ahead of the layout. The gate enable and register gate
+# checks read inside the design, which sign-off's mutant run cannot build,
+# so they run here on their own. The layout is then built through
 # routing and finishing, and its checks run on the final DEF, the placed DEF
 # and the routed netlist.
 ci:
 	rm -rf $(BUILD)/ci
 	mkdir -p $(BUILD)/ci
 	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
-	$(timed) tests/bench/run.sh verilator gates_ordering gates_resets_mem
+	$(timed) tests/bench/run.sh verilator gates_ordering gates_resets_mem regates_workload regates_cache \
+	  regates_cache_inv_fill
 	$(timed) $(PYTHON) -m pytest -q tests
 	$(timed) $(MAKE) final
 	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)

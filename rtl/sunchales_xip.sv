@@ -518,6 +518,7 @@ module sunchales_xip #(
         .clk_free           (clk_free),
         .clk_ports          (clk_ports),
         .rst_n              (rst_mem_sync_n),
+        .scan_en            (scan_en),
         .clk_pclk           (clk_pclk),
         .rst_apb_n          (rst_apb_sync_n),
         .rst_mem_direct_n   (rst_mem_direct_n),
@@ -597,6 +598,7 @@ module sunchales_xip #(
     xip_cache u_cache (
         .clk                     (clk_cache),
         .rst_n                   (rst_mem_sync_n),
+        .scan_en                 (scan_en),
         .rd_req                  (rd_req),
         .rd_device               (rd_device),
         .rd_addr                 (rd_addr),
@@ -683,6 +685,7 @@ module sunchales_xip #(
     ) u_wbuf (
         .clk             (clk_wbuf),
         .rst_n           (rst_mem_sync_n),
+        .scan_en         (scan_en),
         .wr_valid        (wb_wr_valid),
         .wr_addr         (wb_wr_addr),
         .wr_mask         (wb_wr_mask),

@@ -5,6 +5,7 @@
 module xip_cache (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic [2:0]        rd_req,
     input  logic [2:0]        rd_device,
     input  logic [3*23-1:0]   rd_addr,
@@ -54,7 +55,8 @@ module xip_cache (
     //  Declarations
     // ------------------------------------------------------------------------
 
-    localparam int SETS = 256;
+    localparam int SETS       = 256;
+    localparam int SET_GROUPS = SETS / 8;
 
     localparam logic [2:0] FILL_IDLE    = 3'd0;
     localparam logic [2:0] FILL_REQUEST = 3'd1;
@@ -475,6 +477,8 @@ module xip_cache (
 
     for (genvar d = 0; d < 2; d++) begin : g_fill
 
+        logic clk_fill;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 fill_state_q[d] <= FILL_IDLE;
@@ -532,10 +536,18 @@ module xip_cache (
             end
         end
 
+        // line assembly clock
+        xip_clock_gate u_gate_fill (
+            .clk         (clk),
+            .enable      (fifo_pop[d]),
+            .test_enable (scan_en),
+            .gclk        (clk_fill)
+        );
+
         // Line assembly: beats shift in from the top, so after eight beats
         // beat k holds bytes 2k and 2k+1. A whole-word update also keeps
         // simulators from splitting the write into bit writes of an array.
-        always_ff @(posedge clk) begin
+        always_ff @(posedge clk_fill) begin
             if (fifo_pop[d]) begin
                 fill_data_q[d] <= {fifo_data[d], fill_data_q[d][127:16]};
             end
@@ -686,12 +698,33 @@ module xip_cache (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            valid_q <= '0;
-        end else begin
-            valid_q <= valid_next;
+    // One gate clocks the 32 valid bits of eight sets. Its enable is every
+    // term of valid_next that can change a bit of the group.
+    for (genvar g = 0; g < SET_GROUPS; g++) begin : g_valid_group
+
+        logic enable_valid;
+        logic clk_valid;
+
+        assign enable_valid = cache_inv
+                              | (valid_write & (owner_set[7:3] == 5'(g)))
+                              | (|s4_start_q & (start_set[7:3] == 5'(g)))
+                              | (inval_clear_q & (inval_clear_set[7:3] == 5'(g)));
+
+        xip_clock_gate u_gate_valid (
+            .clk         (clk),
+            .enable      (enable_valid),
+            .test_enable (scan_en),
+            .gclk        (clk_valid)
+        );
+
+        always_ff @(posedge clk_valid or negedge rst_n) begin
+            if (!rst_n) begin
+                valid_q[g*32 +: 32] <= '0;
+            end else begin
+                valid_q[g*32 +: 32] <= valid_next[g*32 +: 32];
+            end
         end
+
     end
 
     // ------------------------------------------------------------------------
@@ -715,12 +748,29 @@ module xip_cache (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            plru_q <= '0;
-        end else begin
-            plru_q <= plru_next;
+    // One gate clocks the 24 PLRU bits of eight sets.
+    for (genvar g = 0; g < SET_GROUPS; g++) begin : g_plru_group
+
+        logic enable_plru;
+        logic clk_plru;
+
+        assign enable_plru = plru_update & (s4_set_q[7:3] == 5'(g));
+
+        xip_clock_gate u_gate_plru (
+            .clk         (clk),
+            .enable      (enable_plru),
+            .test_enable (scan_en),
+            .gclk        (clk_plru)
+        );
+
+        always_ff @(posedge clk_plru or negedge rst_n) begin
+            if (!rst_n) begin
+                plru_q[g*24 +: 24] <= '0;
+            end else begin
+                plru_q[g*24 +: 24] <= plru_next[g*24 +: 24];
+            end
         end
+
     end
 
     // ------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module xip_regs (
     input  logic              clk_free,
     input  logic              clk_ports,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              clk_pclk,
     input  logic              rst_apb_n,
     input  logic              rst_mem_direct_n,
@@ -331,7 +332,19 @@ module xip_regs (
     for (genvar region = 0; region < 32; region++) begin : g_region
         localparam logic BOOT = (region == 16) || (region == 24);
 
-        always_ff @(posedge clk_ports or negedge rst_n) begin
+        logic clk_region;
+
+        // The gate opens on any access, not on the decoded region, since the
+        // request address comes from pclk registers and a gate enable must
+        // start on clk_mem.
+        xip_clock_gate u_gate_region (
+            .clk         (clk_ports),
+            .enable      (access),
+            .test_enable (scan_en),
+            .gclk        (clk_region)
+        );
+
+        always_ff @(posedge clk_region or negedge rst_n) begin
             if (!rst_n) begin
                 enable_q[region] <= BOOT;
                 base_q[region]   <= BOOT ? BOOT_BASE : 20'd0;

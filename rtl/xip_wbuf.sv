@@ -7,6 +7,7 @@ module xip_wbuf #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic              wr_valid,
     input  logic [25:3]       wr_addr,
     input  logic [7:0]        wr_mask,
@@ -135,6 +136,7 @@ module xip_wbuf #(
     logic [1:0]            stage_word_q;
     logic [255:0]          drain_data_q;
     logic [31:0]           drain_mask_q;
+    logic                  clk_drain;
     logic                  drain_start;
     logic                  drain_free;
     logic                  fill_conflict;
@@ -275,6 +277,8 @@ module xip_wbuf #(
 
     for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_entry
 
+        logic clk_entry;
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 entry_valid_q[i]    <= 1'b0;
@@ -292,7 +296,15 @@ module xip_wbuf #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        // line and mask clock
+        xip_clock_gate u_gate_entry (
+            .clk         (clk),
+            .enable      (write_select[i]),
+            .test_enable (scan_en),
+            .gclk        (clk_entry)
+        );
+
+        always_ff @(posedge clk_entry) begin
             if (write_allocate && write_select[i]) begin
                 entry_line_q[i] <= w3_addr_q[25:5];
                 entry_mask_q[i] <= write_line_mask;
@@ -520,10 +532,18 @@ module xip_wbuf #(
         end
     end
 
+    // staging clock
+    xip_clock_gate u_gate_drain (
+        .clk         (clk),
+        .enable      (stage_pending_q),
+        .test_enable (scan_en),
+        .gclk        (clk_drain)
+    );
+
     // The words are read in order, so each shifts in from the top and word 0
     // ends at the bottom. The mask is taken after staging, when no merge can
     // reach the entry.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_drain) begin
         if (stage_pending_q) begin
             drain_data_q <= {data_hi, data_lo, drain_data_q[255:64]};
         end

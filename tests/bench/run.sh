@@ -40,23 +40,31 @@ kit="$sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram/sky130_sram_1kbyte_1rw1r_32
 gate_top=tests/bench/tb_gate_enables.sv
 { cat "$build/files.f"; echo "$gate_top"; } > "$build/files_gates.f"
 
+# The register gate check is built the same way around the bench.
+regate_top=tests/bench/tb_register_gates.sv
+{ cat "$build/files.f"; echo "$regate_top"; } > "$build/files_regates.f"
+
 # ============================================================================
 # Runs
 # ============================================================================
 
-# A run named gates_RUN is RUN under the gate enable check.
+# A run named gates_RUN is RUN under the gate enable check, and one named
+# regates_RUN is RUN under the register gate check.
 if [ $# -gt 0 ]; then
   runs=""
   gate_runs=""
+  regate_runs=""
   for run in "$@"; do
     case $run in
-      gates_*) gate_runs="$gate_runs ${run#gates_}" ;;
-      *)       runs="$runs $run" ;;
+      gates_*)   gate_runs="$gate_runs ${run#gates_}" ;;
+      regates_*) regate_runs="$regate_runs ${run#regates_}" ;;
+      *)         runs="$runs $run" ;;
     esac
   done
 else
   runs="workload resets_mem resets_apb errors registers wbuf_full fifo ordering ordering_fast regions cache cache_inv_fill"
   gate_runs="ordering resets_mem"
+  regate_runs="workload cache cache_inv_fill"
 fi
 
 plusargs_of() {
@@ -78,19 +86,22 @@ summary=""
 record() {
   result=$(grep -v '^- ' "$3" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
   case $2 in
-    gates_*) { grep -q '^gate checks: ' "$3" && grep -q '^port gate checks: ' "$3"; } || result="" ;;
+    gates_*)   { grep -q '^gate checks: ' "$3" && grep -q '^port gate checks: ' "$3"; } || result="" ;;
+    regates_*) grep -q '^register gate checks: ' "$3" || result="" ;;
   esac
   [ "$result" = "BENCH PASS" ] || { result="BENCH FAIL"; status=1; }
-  summary="$summary$(printf '%-10s %-16s %-11s %6.1f s' "$1" "$2" "$result" "$4")\n"
+  summary="$summary$(printf '%-10s %-22s %-11s %6.1f s' "$1" "$2" "$result" "$4")\n"
 }
 
 if [ "$which" = verilator ] || [ "$which" = all ]; then
   tops=""
   [ -n "$runs" ] && tops=tb_sunchales_xip
   [ -n "$gate_runs" ] && tops="$tops tb_gate_enables"
+  [ -n "$regate_runs" ] && tops="$tops tb_register_gates"
   for top in $tops; do
     extra=""
     [ $top = tb_gate_enables ] && extra=$gate_top
+    [ $top = tb_register_gates ] && extra=$regate_top
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
         --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
         --top-module $top -Mdir "$build/verilator_$top" \
@@ -113,6 +124,13 @@ if [ "$which" = verilator ] || [ "$which" = all ]; then
       > "$build/verilator_gates_$run.log" 2>&1
     end=$(date +%s.%N)
     record verilator "gates_$run" "$build/verilator_gates_$run.log" "$(echo "$end - $start" | bc)"
+  done
+  for run in $regate_runs; do
+    start=$(date +%s.%N)
+    "$build"/verilator_tb_register_gates/Vtb_register_gates $(plusargs_of "$run") +period_ns=10 \
+      > "$build/verilator_regates_$run.log" 2>&1
+    end=$(date +%s.%N)
+    record verilator "regates_$run" "$build/verilator_regates_$run.log" "$(echo "$end - $start" | bc)"
   done
 fi
 
@@ -139,6 +157,14 @@ if [ "$which" = simulator ] || [ "$which" = all ]; then
     $gate_cmd "$build/files_gates.f" $(plusargs_of "$run") +period_ns=10 > "$build/simulator_gates_$run.log" 2>&1
     end=$(date +%s.%N)
     record simulator "gates_$run" "$build/simulator_gates_$run.log" "$(echo "$end - $start" | bc)"
+  done
+
+  regate_cmd=$(echo "$SIM_CMD" | sed 's/\btb_sunchales_xip\b/tb_register_gates/')
+  for run in $regate_runs; do
+    start=$(date +%s.%N)
+    $regate_cmd "$build/files_regates.f" $(plusargs_of "$run") +period_ns=10 > "$build/simulator_regates_$run.log" 2>&1
+    end=$(date +%s.%N)
+    record simulator "regates_$run" "$build/simulator_regates_$run.log" "$(echo "$end - $start" | bc)"
   done
 fi
 
