@@ -5,7 +5,7 @@
 export CTS_DB  := $(BUILD)/cts/$(TOP).odb
 export CTS_DEF := $(BUILD)/cts/$(TOP).def
 
-CTS_INPUTS := $(PLACE_DB) $(KIT_VIEWS) flow/cts.tcl flow/trunk.py flow/tree.py flow/gate_groups.py flow/wire_model.tcl \
+CTS_INPUTS := $(PLACE_DB) $(KIT_VIEWS) flow/cts.tcl flow/trunk.py flow/tree.py flow/wire_model.tcl \
               constraints/func.sdc flow/settings.mk
 
 .PHONY: cts clock_report clock_path

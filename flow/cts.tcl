@@ -215,88 +215,28 @@ if {[llength $port_buffers]} {
 }
 
 # ----------------------------------------------------------------------------
-#  Register-level gates among their registers
+#  Register-level gates
 # ----------------------------------------------------------------------------
 
-# A register-level gate drives its registers directly, in the place of a
-# leaf buffer. It has the drive of a clkbuf_4, so its registers are split
-# into groups of at most REGISTER_GATE_SINKS within REGISTER_GATE_SPAN, and
-# each group after the largest gets a copy of the gate on the same clock,
-# enable and test enable.
+# The placement stage put the register-level gates and their copies among
+# their registers (flow/register_gates.tcl). Every sdlclkp that is neither
+# a regional nor a port gate is one, and each stays where it is.
 set register_gates [dict create]
-set gate_list {}
-set register_pins {}
-set sink_file [open $build/register_gates.txt w]
+set next_copy [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
     if {[string match u_clocks.u_gate_* $name] || [dict exists $port_gates $name]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        error "register gate $name drives nothing"
-    }
-    puts $sink_file "gate [llength $gate_list]"
-    lappend gate_list $inst
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            error "register gate $name drives an SRAM pin"
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-        puts $sink_file [format "sink %d %.2f %.2f" [llength $register_pins] [micron $x] [micron $y]]
-        lappend register_pins $iterm
+    dict set register_gates $name 1
+    [[$inst findITerm GCLK] getNet] setSigType CLOCK
+    $inst setPlacementStatus FIRM
+    set copy 0
+    regexp {^(.*)_copy(\d+)$} $name -> name copy
+    if {![dict exists $next_copy $name] || [dict get $next_copy $name] <= $copy} {
+        dict set next_copy $name [expr {$copy + 1}]
     }
 }
-close $sink_file
-
-if {[llength $gate_list]} {
-    exec python3 flow/gate_groups.py $build/register_gates.txt $build/register_gates.tcl \
-        $::env(REGISTER_GATE_SINKS) $::env(REGISTER_GATE_SPAN) >@ stdout
-    source $build/register_gates.tcl
-    foreach entry $gate_groups {
-        lassign $entry index groups
-        set inst [lindex $gate_list $index]
-        set name [$inst getName]
-        set master [$inst getMaster]
-        set output [$master findMTerm GCLK]
-        set offset_x [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
-        set offset_y [expr {([[$output getBBox] yMin] + [[$output getBBox] yMax]) / 2}]
-        set copy 0
-        foreach group $groups {
-            lassign $group place sinks
-            if {$copy == 0} {
-                set gate $inst
-            } else {
-                set gate [odb::dbInst_create $block $master ${name}_copy$copy]
-                foreach pin {CLK GATE SCE} {
-                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-                }
-                set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_copy$copy"]
-                [$gate findITerm GCLK] connect $net
-                foreach sink $sinks {
-                    set iterm [lindex $register_pins $sink]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
-            }
-            [[$gate findITerm GCLK] getNet] setSigType CLOCK
-            lassign $place x y
-            $gate setPlacementStatus PLACED
-            $gate setLocation [expr {round($x * $dbu) - $offset_x}] [expr {round($y * $dbu) - $offset_y}]
-            dict set register_gates [$gate getName] 1
-            incr copy
-        }
-    }
-    global_connect
-    detailed_placement
-    dict for {name unused} $register_gates {
-        [$block findInst $name] setPlacementStatus FIRM
-    }
-}
-puts [format "register gates %d with copies" [dict size $register_gates]]
+puts [format "register gates %d" [dict size $register_gates]]
 
 # ----------------------------------------------------------------------------
 #  Gates at the middle of their sinks
@@ -603,6 +543,117 @@ dict for {tap input} $tap_inputs {
 detailed_placement
 puts [format "tree cells %d" [llength $tree_cells]]
 
+# Legalizing the gates, the tree and the repair's cells pushes some
+# registers out of their groups (by up to 103 um in run H2), and their gates
+# then drove up to 0.28 ns of slew at ss. A gate whose registers see more
+# than CTS_SINK_SLEW is split in two along its longer side, with a copy for
+# the second half, and so is a leaf buffer. Legalizing only the moved cells
+# put them up to 370 um from their registers in the full south rows (run
+# H5), so the whole design is legalized again.
+proc output_pin {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            return [$mterm getName]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+proc split_slow_gates {stage} {
+    global register_gates next_copy
+    set block [ord::get_db_block]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        estimate_parasitics -placement
+        set split {}
+        dict for {name unused} [dict merge $register_gates $::leaf_buffers] {
+            set gate [$block findInst $name]
+            set worst 0.0
+            foreach iterm [[[$gate findITerm [output_pin $gate]] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst > $::env(CTS_SINK_SLEW)} {
+                lappend split $gate
+            }
+        }
+        puts [format "register gate slew %s pass %d: %d gates over %.3f ns" $stage $pass [llength $split] $::env(CTS_SINK_SLEW)]
+        if {![llength $split]} break
+        set moved [dict create]
+        foreach gate $split {
+            set net [[$gate findITerm [output_pin $gate]] getNet]
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $x $y $iterm]
+            }
+            if {[llength $sinks] < 2} continue
+            set xs [lmap sink $sinks {lindex $sink 0}]
+            set ys [lmap sink $sinks {lindex $sink 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sinks [lsort -integer -index $axis $sinks]
+            set half [expr {[llength $sinks] / 2}]
+            regsub {_copy\d+$} [$gate getName] "" first_name
+            set first [$block findInst $first_name]
+            if {![dict exists $next_copy $first_name]} {
+                dict set next_copy $first_name 1
+            }
+            set copy [dict get $next_copy $first_name]
+            dict set next_copy $first_name [expr {$copy + 1}]
+            set other [odb::dbInst_create $block [$gate getMaster] ${first_name}_copy$copy]
+            $other setDoNotTouch [$gate isDoNotTouch]
+            set output [output_pin $gate]
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$other findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            set other_net [odb::dbNet_create $block "[[[$first findITerm $output] getNet] getName]_copy$copy"]
+            $other_net setSigType CLOCK
+            [$other findITerm $output] connect $other_net
+            foreach sink [lrange $sinks $half end] {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $other_net
+            }
+            set output [[$gate getMaster] findMTerm $output]
+            set offset_x [expr {([[$output getBBox] xMin] + [[$output getBBox] xMax]) / 2}]
+            set offset_y [expr {([[$output getBBox] yMin] + [[$output getBBox] yMax]) / 2}]
+            foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $gate $other] {
+                set x [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part])}]
+                set y [expr {round([::tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part])}]
+                $inst setPlacementStatus PLACED
+                $inst setLocation [expr {$x - $offset_x}] [expr {$y - $offset_y}]
+                dict set moved [$inst getName] 1
+                if {[dict exists $register_gates [$gate getName]]} {
+                    dict set register_gates [$inst getName] 1
+                } else {
+                    dict set ::leaf_buffers [$inst getName] 1
+                }
+            }
+        }
+        global_connect
+        detailed_placement
+        dict for {name unused} $moved {
+            [$block findInst $name] setPlacementStatus FIRM
+        }
+    }
+    puts [format "register gates %d after the slew passes %s" [dict size $register_gates] $stage]
+}
+
+# Leaf buffers, which drive registers alone, are split in the same way.
+set leaf_buffers [dict create]
+foreach cell $tree_cells {
+    if {[string match *_leaf_* $cell]} {
+        dict set leaf_buffers [[$block findInst $cell] getName] 1
+    }
+}
+set_propagated_clock [all_clocks]
+split_slow_gates "after the tree"
+
 # The strobe, APB and scan roots keep the tree builder's small trees.
 set other_nets {}
 foreach root {u_mux_rck_ram u_mux_rck_flash u_mux_pclk} {
@@ -821,6 +872,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
+split_slow_gates "after repair"
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -84,6 +84,12 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     detailed_route -output_drc $build/route_drc.rpt -verbose 1
 }
 
+# A ring of wire that the router leaves is opened before the checks (run H7
+# left six on li1, on nets of the reset buffer trees).
+if {[check_wiring] > 0} {
+    finish_route
+}
+
 # ----------------------------------------------------------------------------
 #  Checks
 # ----------------------------------------------------------------------------

@@ -149,11 +149,17 @@ export TREE_GATE_FANOUT      := 6
 # mid over 704 um was its slowest stage
 export TREE_MID_SPAN         := 400
 
-# Register-level gates: registers on one gate or copy, and the side (um) of
-# their box. An sdlclkp_4 drives like a clkbuf_4, which at ss gives 0.20 ns
-# of slew into 0.035 pF, about eight clock pins and their wire.
-export REGISTER_GATE_SINKS   := 8
-export REGISTER_GATE_SPAN    := 50
+# Register-level gates: registers on one gate or copy, and the load (pF) of
+# their clock pins and wire, the wire taken as a Steiner estimate at the slow
+# corner's capacitance per um. An sdlclkp_4 drives like a clkbuf_4, which at
+# ss gives 0.20 ns of slew into 0.035 pF. Groups held to eight registers in
+# a 50 um box were 4.1 registers on average in run H1, since each gate's
+# registers spread over some 110 by 310 um, and 380 of the 1,845 groups
+# held a single register.
+export REGISTER_GATE_SINKS     := 12
+export REGISTER_GATE_LOAD      := 0.035
+export REGISTER_GATE_PIN_LOAD  := 0.002
+export REGISTER_GATE_WIRE_LOAD := 0.0002
 
 # SRAM port gates: a gate farther than this (um) from its SRAM clock pin
 # drives the pin through a buffer beside it
@@ -252,10 +258,13 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # 0.20 ns. The balance runs in the first ECO_CLOCK_ROUNDS func rounds, the
 # second on the routed wires of the first: a trial cell has no wire yet, and
 # routed cells came out up to 0.16 ns later than their trial (run V2).
+# Release 2.2's register-level gates deepen the trees by about 0.13 ns, and
+# release 2.1's spread of 0.29 ns would then give about 0.58 ns with
+# variation, so the window is 0.15 ns and the aim 0.07 ns.
 export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_clock_balance.tcl
-export ECO_CLOCK_WINDOW        := 0.20
-export ECO_CLOCK_AIM           := 0.10
+export ECO_CLOCK_WINDOW        := 0.15
+export ECO_CLOCK_AIM           := 0.07
 export ECO_CLOCK_ROUNDS        := 2
 export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
