@@ -85,6 +85,42 @@ equiv: $(SYNTH_NETLIST)
 	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
 
 # ----------------------------------------------------------------------------
+#  Equivalence of the gated netlist and release 2.1
+# ----------------------------------------------------------------------------
+
+# The reference is built from the RTL of release 2.1, taken from its commit,
+# and the netlist from the current RTL, which adds the register-level gates.
+# The checker reads every library clock gate as an enable.
+GATING_DIR    := $(BUILD)/equiv_gating
+GATING_INPUTS := $(GATING_DIR)/inputs
+GATING_GOLDEN := $(GATING_DIR)/golden
+GATING_BASE   := 25ddba8
+GATING_JOB    := tools/equiv_gating.yaml
+
+.PHONY: equiv-gating
+
+equiv-gating: $(SYNTH_NETLIST)
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_INPUTS) $(GATING_GOLDEN)/rtl
+	for file in $(RTL_FILES); do \
+	  git show $(GATING_BASE):$$file > $(GATING_GOLDEN)/$$file || exit 1; \
+	done
+	cp $(SYNTH_NETLIST) $(GATING_INPUTS)/netlist.v
+	cp -r $(BUILD)/synth/stages $(GATING_INPUTS)/stages
+	$(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(SRAM_MACROS),--blackbox $(macro)) \
+	  -o $(GATING_INPUTS)/reference.v --findings $(GATING_INPUTS)/reference.findings \
+	  $(addprefix $(GATING_GOLDEN)/,$(RTL_FILES)) > $(GATING_DIR)/reference.log 2>&1
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    $(GATING_JOB) > $(GATING_DIR)/job.yaml
+	cd $$(realpath $(GATING_DIR)) && \
+	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
+
+# ----------------------------------------------------------------------------
 #  Equivalence of the routed netlist and the RTL
 # ----------------------------------------------------------------------------
 
