@@ -507,7 +507,7 @@ dict for {tap input} $tap_inputs {
     close $sink_file
     exec python3 flow/tree.py $build/tree_$tap.txt $build/tree_$tap.tcl $::env(TREE_LEAF_SINKS) \
         $::env(TREE_LEAF_SPAN) $::env(TREE_FANOUT) $::env(TREE_GATE_FANOUT) $::env(TREE_MACRO_WEIGHT) \
-        $::env(TREE_MACRO_CLEARANCE) $::env(TREE_MID_SPAN) >@ stdout
+        $::env(TREE_MACRO_CLEARANCE) $::env(TREE_MID_SPAN) two-levels >@ stdout
     source $build/tree_$tap.tcl
 
     # Buffers go in from the leaves up. The names that the plan gives are

@@ -200,10 +200,13 @@ if {![info exists ::balance_reference]} {
         set latest   [expr {max($latest, $arrival)}]
         set earliest [expr {min($earliest, $arrival)}]
     }
-    set floor  [expr {$latest - $::env(ECO_CLOCK_WINDOW)}]
-    set wanted [expr {$latest - $::env(ECO_CLOCK_AIM)}]
     puts [format "clock balance: %d cells swapped, %.3f to %.3f ns against %.3f ns before the balance" \
         $trimmed $earliest $latest $::balance_reference]
+    # Sinks that stay past the reference are not followed, since lifting the
+    # rest to them took every region past 4.0 ns in run H7.
+    set latest [expr {min($latest, $::balance_reference)}]
+    set floor  [expr {$latest - $::env(ECO_CLOCK_WINDOW)}]
+    set wanted [expr {$latest - $::env(ECO_CLOCK_AIM)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -139,9 +139,10 @@ export TREE_MACRO_CLEARANCE  := 25
 # Tree levels whose nets get the spaced rule, besides the trunk and the gate
 # outputs
 export TREE_SPACED_LEVELS    :=
-# Twelve loads a level keep the write buffer's tree at two levels above its
-# register-level gates, about three times as many as its leaves of 24
-export TREE_FANOUT           := 12
+# A tree with more loads takes a larger fanout (flow/tree.py). Twelve loads
+# in every tree, with six roots, gave root and mid nets whose routed delay
+# came out up to 0.45 ns over the tree stage's estimate (run H8).
+export TREE_FANOUT           := 8
 # Six roots beside a regional gate hold 6 x 12 x 12 loads in two levels,
 # where the write buffer needs about 580 gates, copies and leaves
 export TREE_GATE_FANOUT      := 6

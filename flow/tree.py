@@ -14,6 +14,7 @@ gate_fanout = int(sys.argv[6])
 macro_weight = float(sys.argv[7])
 clearance = float(sys.argv[8])
 mid_span = float(sys.argv[9]) if len(sys.argv) > 9 else math.inf
+two_levels = len(sys.argv) > 10 and sys.argv[10] == "two-levels"
 
 # ----------------------------------------------------------------------------
 #  Sinks, gate and macros
@@ -152,6 +153,13 @@ def within_span(group):
     return within_span(group[:cut]) + within_span(group[cut:])
 
 
+# A tree with more loads than two levels of fanout hold under the gate's
+# roots takes a larger fanout, with a fifth to spare for the span cuts, so
+# that no third level is added (the write buffer's 690 gates and leaves of
+# run H6 take 11).
+if two_levels:
+    fanout = max(fanout, math.ceil(math.sqrt(1.2 * len(buffers) / gate_fanout)))
+
 depth = 1
 while len(buffers) > gate_fanout:
     groups = split(buffers, math.ceil(len(buffers) / fanout))
@@ -198,7 +206,7 @@ with open(plan_file, "w") as text:
 
 sizes = [len(group) for group in leaves] or [0]
 summary = (f"tree {name:10s} {len(sinks):5d} sinks, {len(leaves):4d} leaves of {min(sizes)} to {max(sizes)}, "
-           f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}")
+           f"levels {' '.join(f'{kind}:{len(level)}' for kind, level in levels)}, fanout {fanout}")
 if port_gates:
     summary += f", {len(port_gates) - register_gates} port gates on {gates_on}"
 if register_gates:
