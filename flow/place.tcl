@@ -29,6 +29,8 @@ set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 # ----------------------------------------------------------------------------
 
 buffer_ports
+set register_gate_step detach
+source flow/register_gates.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # The regions gather each unit's cells during global placement only. Repair
@@ -56,6 +58,8 @@ source flow/scan_stitch.tcl
 #  Register-level gates
 # ----------------------------------------------------------------------------
 
+detailed_placement
+set register_gate_step group
 source flow/register_gates.tcl
 
 # ----------------------------------------------------------------------------

@@ -2,8 +2,16 @@
 #  register_gates.tcl    Register-level clock gates among their registers
 # ============================================================================
 
-# Sourced by place.tcl after global placement, so that the copies are
-# legalized and repaired with the rest of the design.
+# Sourced twice by place.tcl. Before global placement the registers of a
+# gate with more than REGISTER_GATE_PLACE_PINS of them are moved onto the
+# gate's own clock, since such a net (128 and 288 pins) pulled its registers
+# together and away from their data (run H9: the capture-FIFO data reached
+# the fill line 0.81 ns over its 5 ns bound). Smaller gates keep their
+# registers, which the net holds together, since with every gate's
+# registers free 1,013 of 1,190 groups came out over the slew limit (run
+# H10). After global placement the registers are grouped and put on the
+# gates and their copies, which are legalized and repaired with the rest of
+# the design.
 
 # A register-level gate drives its registers directly, in the place of a
 # leaf buffer. It has the drive of a clkbuf_4, so its registers are split
@@ -38,6 +46,35 @@ foreach inst [$block getInsts] {
     dict lappend pools $key $inst
 }
 
+if {$register_gate_step eq "detach"} {
+    set ::gate_registers [dict create]
+    set detached 0
+    dict for {key insts} $pools {
+        foreach inst $insts {
+            set clock [[$inst findITerm CLK] getNet]
+            set loads {}
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    error "register gate [$inst getName] drives an SRAM pin"
+                }
+                lappend loads $iterm
+                dict lappend ::gate_registers [$inst getName] [list [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName]]
+            }
+            if {[llength $loads] <= $::env(REGISTER_GATE_PLACE_PINS)} continue
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $clock
+            }
+            incr detached
+        }
+    }
+    puts [format "register gates %d, %d with their registers moved onto the gate's clock for placement" \
+        [dict size $::gate_registers] $detached]
+    return
+}
+
 set register_pins {}
 set pool_gates {}
 set sink_file [open $build/register_gates.txt w]
@@ -45,11 +82,9 @@ dict for {key insts} $pools {
     puts $sink_file "gate [llength $pool_gates]"
     lappend pool_gates $insts
     foreach inst $insts {
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                error "register gate [$inst getName] drives an SRAM pin"
-            }
+        foreach register [dict get $::gate_registers [$inst getName]] {
+            lassign $register name pin
+            set iterm [[$block findInst $name] findITerm $pin]
             lassign [[$iterm getInst] getLocation] x y
             puts $sink_file [format "sink %d %.2f %.2f" [llength $register_pins] [expr {double($x) / $dbu}] \
                 [expr {double($y) / $dbu}]]

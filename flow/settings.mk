@@ -161,6 +161,9 @@ export REGISTER_GATE_SINKS     := 12
 export REGISTER_GATE_LOAD      := 0.035
 export REGISTER_GATE_PIN_LOAD  := 0.002
 export REGISTER_GATE_WIRE_LOAD := 0.0002
+# Gates with more registers than this leave them on the ungated clock
+# during global placement
+export REGISTER_GATE_PLACE_PINS := 64
 
 # SRAM port gates: a gate farther than this (um) from its SRAM clock pin
 # drives the pin through a buffer beside it
