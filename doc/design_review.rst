@@ -831,3 +831,118 @@ findings are listed below, with their status from the runs of
      - Corrected.
      - none needed
      - closed
+
+7 Release 2.2 Review
+====================
+
+The plan of release 2.2 (specification section 21: register-level clock
+gates, their place in the tree, the timing budgets and the expected power)
+was reviewed before the first layout run, by a reviewer who had no part in
+the plan and read only the requirements and the specification. The
+reviewer worked the gate and register counts against the tree's fanout,
+the gate stage's slew and delay, insertion and skew with variation at ss
+and ff, each gate's enable setup and hold, scan shift and capture, the
+equivalence claims, the power arithmetic and the ungated groups, and found
+three serious faults. The findings are listed below, with their status
+from the runs of ``runs/H1_register_gates.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The region gates' enable, an APB write of region r, decodes the
+       request address held in ``pclk`` registers, so 32 gate enables and
+       their copies would start on ``pclk``, which only an exception could
+       time, against the rule that every gate enable meets setup and hold
+       with no exceptions.
+     - serious
+     - Every region gate opens on ``access``, the ``clk_mem`` strobe of
+       any APB access, so every gate enable starts on ``clk_mem``. Section
+       21.2 names each enable's source.
+     - Clock report (register-level enable slack); sign-off slack.
+     - passed: every register-level enable +1.798 ns setup at ss, +0.563 ns hold at ff (S17)
+   * - G2
+     - With every group full the write buffer has 509 loads above its
+       leaves, and at the 84% fill of run F23 about 577, against 576 that
+       two levels of 12 under four roots hold; a third level adds about
+       0.56 ns and breaks the 4.0 ns insertion limit.
+     - serious
+     - Up to six roots beside a regional gate, and a tree that two levels
+       of 8 cannot hold takes the fanout that does (12 for the write
+       buffer). The tree stage prints each tree's levels, and a layout
+       with a third level above the gates is stopped there.
+     - Tree stage log; clock report (insertion).
+     - passed: two levels above the gates in every region, write buffer fanout 12 under 6 roots (S17); insertion missed for another cause: 4.080 ns at ss
+   * - G3
+     - The plan's 0.50 ns skew with variation at ss needs a spread of
+       0.22 ns, which the unchanged balance did not reach in release 2.1
+       (0.29 ns); with that spread the figure is about 0.57 ns.
+     - serious
+     - The ECO balance lifts sinks more than 0.15 ns before the latest to
+       within 0.07 ns (0.20 and 0.10 ns in release 2.1), and from the
+       second round on it no longer follows sinks that routing took past
+       the latest sink before the balance.
+     - Clock report at ss and ff on the final layout.
+     - open: 0.738 ns at ss, 0.294 ns at ff (S17); ECO cells land later once routed than in their trials
+   * - G4
+     - The port budgets count from the mean arrival, which moves with the
+       insertion; the ungated port registers move against it, and the
+       ``rst_mem_n`` recovery had +0.050 ns in release 2.1.
+     - minor
+     - Section 21.5 states the move and the margin to keep; sign-off's
+       clocks check holds the port registers to the mean.
+     - Sign-off slack and clocks.
+     - passed: sign-off clocks check; rst_mem_n and every setup +0.089 ns at ss (S17)
+   * - G5
+     - The CAM search launches from the gated entry registers into the
+       ungated decision registers and loses what a gate is slower than a
+       leaf.
+     - minor
+     - Budgeted at 0.03 ns (section 21.5); the round's setup repair covers
+       the rest.
+     - Sign-off slack at ss.
+     - passed: setup +0.089 ns at ss (S17)
+   * - G6
+     - The lookup and write pipeline loads in 14 to 28% of the cycles, not
+       in most cycles, so the stated reason for leaving it ungated is
+       wrong.
+     - minor
+     - The reason is corrected: about 2 mW for some 70 gates and copies
+       on the paths with the least margin.
+     - none needed
+     - closed
+   * - G7
+     - The power table leaves out the larger level above the gates and the
+       balance cells.
+     - minor
+     - Rows for both in section 21.6.
+     - ``make power-table``; sign-off ``power_mw``.
+     - passed: 106.29 mW, gates 3.61 mW (S17)
+   * - G8
+     - The +2.0 ns setup row does not fit the valid groups, whose
+       invalidation term leaves about +0.9 ns.
+     - minor
+     - A row for the valid groups in section 21.5.
+     - Clock report (register-level enable setup).
+     - passed: worst valid-group enable +1.798 ns at ss (S17)
+   * - G9
+     - Stage figures disagree with sections 13.5 and 19.6 (leaf 0.42 ns,
+       latch setup 0.29 and 0.44 ns).
+     - wording
+     - Corrected.
+     - none needed
+     - closed
+   * - G10
+     - Wrong section references, a unit table that adds to 9,745 and a
+       gated share counted against all registers.
+     - wording
+     - Corrected (9,043 ``clk_mem`` registers, 82.8% gated).
+     - none needed
+     - closed

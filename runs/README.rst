@@ -97,6 +97,19 @@ V3  b67c3ec ECO, final   +0.186   0        +0.180 (ff) 0        0        not rea
 V4  b67c3ec ECO, stopped n/a      n/a      n/a         0        not run  not read
 S14 b67c3ec sign-off     +0.050   0        +0.171 (ff) 0        0 (deck) 0.615
 S15 b67c3ec sign-off     +0.050   0        +0.171 (ff) 0        0 (deck) 0.615
+H1  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H2  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H3  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H4  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H5  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H6  7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+H7  7211b07 ECO, stopped -1.938   -2.824   +0.121 (ff) 0        0        not read
+H8  7211b07 ECO, stopped -0.003   -0.003   +0.064 (ff) 0        0        not read
+H9  7211b07 ECO, failed  -0.810   -2.130   +0.168 (ff) 0        0        not read
+H10 7211b07 clock tree   n/a      n/a      n/a         not run  not run  not read
+S16 7211b07 synthesis    n/a      n/a      n/a         not run  not run  not read
+S17 7211b07 sign-off     +0.089   0        +0.183 (ff) 0        0 (deck) 0.641
+H11 7211b07 ECO, final   +0.071   0        +0.176 (ff) 0        0        not read
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -130,7 +143,14 @@ clean-checkout ``make signoff`` of release 2.0. V1 to V4 are full flows
 of release 2.1's clock balance from synthesis (V2 read with ``--only
 slack,electrical,clocks``, V3 with the flow's own extraction), V1 and V4
 stopped in the ECO; S14 and S15 are clean-checkout ``make signoff`` runs,
-and S14 failed sign-off on one antenna. The ``sunchales_xip_eco1``
+and S14 failed sign-off on one antenna. H1 to H6 and H10 built the
+register-level gates of release 2.2 through the tree stage and were judged
+there; H7 to H9 are full flows whose figures are the ECO's own (H7 after its
+first round, H8 in its first round, H9 at its end, where it failed on
+setup), and H11 is S17's routed layout through the ECO with release 2.1's
+balance window. S16 was stopped at synthesis, and S17 is the
+clean-checkout ``make signoff`` of the release 2.2 candidate, which failed
+sign-off on the RTL register check. The ``sunchales_xip_eco1``
 rows of ``signoff.csv`` are run S12's for release 1.2, whose configuration
 stands at commit ``cec1e77``.
 
@@ -144,7 +164,8 @@ to F18), S5_release_signoff.rst (runs S5 to S7), S8_holes_and_skew.rst
 and S11), M2_port_retry_mutant.rst (the data-port retry mutant's
 equivalence runs), E1_cache_inv_eco.rst (runs E1 to E8 and S12) and
 W1_sram_port_gates.rst (runs B1, W1 to W8 and S13) and
-V1_skew_variation.rst (runs V1 to V4, S14 and S15).
+V1_skew_variation.rst (runs V1 to V4, S14 and S15) and
+H1_register_gates.rst (runs H1 to H11, S16 and S17).
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.

@@ -20,7 +20,29 @@ those of release 1.2.
 
 ## Status
 
-**Signed off. Release 2.1 is commit `25ddba8`.**
+**Signed off: release 2.1, commit `25ddba8`. The release 2.2 candidate
+(register-level clock gates, commit `0faa01a`, run S17) is not signed
+off.**
+
+The release 2.2 candidate gates 7,488 `clk_mem` register bits through 163
+clock gates in the RTL, which the layout copies to 1,316 gates among their
+registers (specification, section 21). It reaches 106.29 mW at the
+workload against the 120 mW target (release 2.1: 142.72 mW), meets setup
+(+0.089 ns at ss) and hold and every gate enable at both corners, and
+passes every check of the sign-off command but one. Its `clk_mem`
+insertion (4.080 ns at ss against 4.0 ns) and skew with on-chip variation
+(0.738 ns at ss against 0.6 ns) miss the specification, and sign-off's RTL
+register check cannot read its RTL. From a clean checkout of `0faa01a`
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_RUN=S17` (run S17, 71 minutes) ended:
+
+    SIGNOFF FAIL sunchales_xip (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: failed: signoff clock_report
+
+The two clock misses stand in `tb/pending`; the runs, the before-and-after
+table and the causes are in `runs/H1_register_gates.rst`, and the review
+of the plan in `doc/design_review.rst` section 7. `runs/signoff.csv` keeps
+release 2.1's recorded figures. The rest of this section is release 2.1's.
 Release 2.1 counts the skew limits of the specification (section 7.3)
 with on-chip variation, as the insertion limit is: over every pair of
 clock pins, the late arrival at one less the early arrival at the other,
@@ -46,6 +68,7 @@ record, documents, run records and generated tables.
 | 1.2 (ECO 1) | `cec1e77` | S12 | signed off (`--release`: 31 passed) | `make signoff` at `cec1e77`, which builds release 1.1 and then ECO 1 on its layout (`make eco1-final eco1-views`) |
 | 2.0 | `1251695` | S13 | signed off (`--release`: 30 passed); skew with variation 0.743 ns, over the limit that release 2.1 counts | `make signoff` at `1251695` |
 | 2.1 | `25ddba8` | S15 | signed off (`--release`: 30 passed) | `make signoff` at `25ddba8` |
+| 2.2 candidate | `0faa01a` | S17 | not signed off: insertion and skew with variation over their limits, RTL register check fails; 106.29 mW | `make signoff` at `0faa01a` |
 
 Release 2.1 changes only the layout flow. The tree plan holds each mid
 buffer's loads to a 400 um span, the ECO balances the clock on the
@@ -80,22 +103,50 @@ select at every edge. CI (`.ci/run`) passed from a fresh clone of
 checker proved the routed netlist equal to the RTL.
 
 The power of the releases at the workload is listed by group below
-(`make power-table` on the sign-off runs S12, S13 and S15; the SRAM figure
-of the limits is 6 mW for each 512x32 and 4 mW for each 256x32, which no
-design change reaches).
+(`make power-table` on the sign-off runs S12, S13, S15 and S17; the SRAM
+figure of the limits is 6 mW for each 512x32 and 4 mW for each 256x32,
+which no design change reaches).
 
-| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) |
-|---|---|---|---|
-| SRAM clock pins, from the SRAM views | 57.82 mW | 6.80 mW | 6.80 mW |
-| SRAM figure of the limits | 64.00 mW | 64.00 mW | 64.00 mW |
-| Clock network (2.0 and 2.1: 0.09 mW in the 24 port gates) | 26.18 mW | 25.07 mW | 25.56 mW |
-| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW |
-| Other register power | 0.40 mW | 0.41 mW | 0.41 mW |
-| Other logic | 7.16 mW | 6.84 mW | 6.85 mW |
-| Leakage | 0.18 mW | 0.18 mW | 0.18 mW |
-| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW |
+| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) | 2.2 candidate (S17) |
+|---|---|---|---|---|
+| SRAM clock pins, from the SRAM views | 57.82 mW | 6.80 mW | 6.80 mW | 6.80 mW |
+| SRAM figure of the limits | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW |
+| Clock network (2.0 to 2.2: 0.09 mW in the 24 port gates; 2.2: 3.61 mW in 1,316 register-level gates) | 26.18 mW | 25.07 mW | 25.56 mW | 20.41 mW |
+| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW | 7.29 mW |
+| Other register power | 0.40 mW | 0.41 mW | 0.41 mW | 0.41 mW |
+| Other logic | 7.16 mW | 6.84 mW | 6.85 mW | 7.21 mW |
+| Leakage | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW |
+| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW |
 
-Open points that are not misses (specification, sections 15, 19 and 20):
+Misses and open points of the release 2.2 candidate (run S17):
+
+- `clk_mem` insertion 4.080 ns at ss against 4.0 ns, and skew with on-chip
+  variation 0.738 ns at ss against 0.6 ns (0.294 ns at ff), after three
+  approaches (runs H7 to H9) and the release flow. The latest sinks lie
+  below cells of the ECO's clock balance, which come out later once
+  routed than in their trials; release 2.1's margin of 0.046 ns is lost.
+  Both are listed in `tb/pending`.
+- Sign-off's RTL register check fails: its reader keeps the write buffer's
+  entry arrays and the cache's fill lines, each element now on its own
+  gated clock, as memories (`$mem_v2`). The same cell kept the mutant run
+  from trying its survivors. The fix (registers declared inside each
+  generate block) has not been made.
+- Two mutants that the new draw brought in survive (1 and 15) beside 22
+  and 25, at the bar of 26 of 30; no better test was written for them.
+  The wider gate enable (mutant 104) survives the locked bench and fails
+  the register gate check.
+- The ECO took 34.9 minutes (12.7 in release 2.1), so CI, which builds the
+  layout through the ECO, takes about an hour against its aim of 30
+  minutes.
+- The layout scripts call four commands of the router's own outside
+  `tools/` (`check_wiring`, `finish_route`, `begin_trial`, `end_trial`),
+  which `tools/README.rst` lists.
+- The build folder of run S15 lost its stages from synthesis to the tree
+  by a mistaken rebuild, and they were rebuilt from `25ddba8`; the enable
+  survey came out the same from them.
+
+Open points of release 2.1 that are not misses (specification, sections
+15, 19 and 20):
 
 - The skew with on-chip variation meets its limit with 0.046 ns to spare
   at ss (0.554 ns), short of the plan's 0.46 ns. The ECO's balance cells
@@ -133,7 +184,9 @@ Open points that are not misses (specification, sections 15, 19 and 20):
   insertion (3.768 ns for release 2.0, 3.588 ns counted once).
 
 The table lists every target of the specification against its figure for
-release 2.0 (run S13) and release 2.1 (run S15). Timing at ss and ff,
+release 2.0 (run S13) and release 2.1 (run S15). The release 2.2
+candidate's figures against release 2.1's are in
+`runs/H1_register_gates.rst`, section 3. Timing at ss and ff,
 power and the IR drop rest on the SRAMs' typical-only Liberty with a 10%
 derate, so they are estimates.
 
@@ -144,7 +197,7 @@ derate, so they are estimates.
 | Line fill stream | 8 cycles | 8 cycles | 8 cycles | met |
 | Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | the same | recorded |
 | `CTRL.CACHE_INV` during a fill | no stale line after `PREADY` | passes | passes | met |
-| Power at the workload (`power_mw`) | 150 mW (release 2.0 goal) | 142.2 mW | 142.7 mW | met |
+| Power at the workload (`power_mw`) | 120 mW from release 2.2 (150 mW for 2.0 and 2.1) | 142.2 mW | 142.7 mW | met the 150 mW goal; the 2.2 candidate reads 106.3 mW (S17) |
 | Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | the same | met |
 | Outline and pins | release 1.2's | equal (`make lef-compare`) | equal | met |
 | Starting utilization | 55% | 56.1%; 58.4% placed | 56.1%; 58.6% placed | met |
@@ -192,7 +245,8 @@ files (`FLOW_HOME`) come from the environment.
                      # illegal macros, unconnected supplies, antennas, metal
                      # holes it cannot close and
                      # negative slack that tb/pending does not list;
-                     # the gate enable check; the floorplan and scan target
+                     # the gate enable and register gate checks; the
+                     # floorplan and scan target
                      # check; sign-off's early check on the placed DEF;
                      # equivalence of the routed netlist with the RTL
     make bench       # every testbench run in both simulators
