@@ -139,8 +139,7 @@ Misses and open points of the release 2.2 candidate (run S17):
   layout through the ECO, takes about an hour against its aim of 30
   minutes.
 - The layout scripts call four commands of the router's own outside
-  `tools/` (`check_wiring`, `finish_route`, `begin_trial`, `end_trial`),
-  which `tools/README.rst` lists.
+  `tools/`, which `tools/README.rst` lists.
 - The build folder of run S15 lost its stages from synthesis to the tree
   by a mistaken rebuild, and they were rebuilt from `25ddba8`; the enable
   survey came out the same from them.
