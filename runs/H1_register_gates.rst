@@ -220,6 +220,13 @@ test was written for 1 and 15 in this work. The gate enable mutant 104
 cannot see power, and fails the register gate check
 (``tests/cases/register_gates/mutant104_wider_enable.patch``).
 
+The routed equivalence (``make equiv-routed``, the last step of CI) gave
+no answer on S17's final netlist within its 900 s: in its replace mode, and
+with ``rst_mem_n`` and ``rst_apb_n`` named as resets in the replace and reset
+modes, no relation was found for some 4,000 registers of the RTL. With
+registers paired one to one, 1,178 registers had no partner beside the gate
+copies. The check fails, and CI with it.
+
 The ECO took 34.9 minutes in S17 against 12.7 in S15, so CI, which builds
 the layout through the ECO, runs about an hour rather than the 30 minutes
 that it aims at.

@@ -39,7 +39,8 @@ SIGNOFF_RUN=S17` (run S17, 71 minutes) ended:
     SIGNOFF FAIL sunchales_xip (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
     make signoff: failed: signoff clock_report
 
-The two clock misses stand in `tb/pending`; the runs, the before-and-after
+The two clock misses and the routed equivalence, which gave no answer,
+stand in `tb/pending`; the runs, the before-and-after
 table and the causes are in `runs/H1_register_gates.rst`, and the review
 of the plan in `doc/design_review.rst` section 7. `runs/signoff.csv` keeps
 release 2.1's recorded figures. The rest of this section is release 2.1's.
@@ -135,6 +136,12 @@ Misses and open points of the release 2.2 candidate (run S17):
   and 25, at the bar of 26 of 30; no better test was written for them.
   The wider gate enable (mutant 104) survives the locked bench and fails
   the register gate check.
+- The equivalence checker gave no answer within its 900 s budget on S17's
+  routed netlist against the RTL (the CI's last step), also with the
+  resets named; pairing registers one to one finds 1,178 without a
+  partner beside the gate copies. CI therefore fails on this step until
+  the proof is found (listed in `tb/pending`). Sign-off's equivalence of
+  the synthesized netlist and the gating proof against release 2.1 pass.
 - The ECO took 34.9 minutes (12.7 in release 2.1), so CI, which builds the
   layout through the ECO, takes about an hour against its aim of 30
   minutes.
