@@ -2,6 +2,7 @@
 #  test_clock_report.py    Gate and skew checks of the clock report
 # ============================================================================
 
+import os
 import pathlib
 import shutil
 import subprocess
@@ -30,8 +31,12 @@ def report(tmp_path, replace=None, remove=None, gated=False):
         shutil.copy(CASE / source, folder / target)
     if remove:
         (folder / remove).unlink()
+    # The corners are named "slow" and "fast" here; make exports the library names that the
+    # report would otherwise print in their place.
+    environment = {name: value for name, value in os.environ.items() if name not in ("LIB_SLOW", "LIB_FAST")}
     run = subprocess.run([sys.executable, str(REPORT), str(folder), "--tap-plan", str(CASE / "taps.tcl"),
-                          "--table", str(tmp_path / "table.rst")], capture_output=True, text=True)
+                          "--table", str(tmp_path / "table.rst")], capture_output=True, text=True,
+                         env=environment)
     misses = [line[6:] for line in run.stdout.splitlines() if line.startswith("MISS")]
     return run, misses
 
