@@ -138,7 +138,7 @@ module xip_cache (
     logic [1:0]          fill_gap_q;
     logic [1:0]          fill_done_q;
     logic [1:0]          fill_stale_q;
-    logic [127:0]        fill_data_q [2];
+    logic [127:0]        fill_data_q [2];   // from g_fill[d].data_q
     logic [1:0]          fill_busy;
     logic [1:0]          fill_idle;
     logic [1:0]          fill_ack;
@@ -547,11 +547,18 @@ module xip_cache (
         // Line assembly: beats shift in from the top, so after eight beats
         // beat k holds bytes 2k and 2k+1. A whole-word update also keeps
         // simulators from splitting the write into bit writes of an array.
+        // The line register is declared here, one to a gate, and the array
+        // above only reads it: an array written on several clocks is read
+        // as a memory by some RTL readers.
+        logic [127:0] data_q;
+
         always_ff @(posedge clk_fill) begin
             if (fifo_pop[d]) begin
-                fill_data_q[d] <= {fifo_data[d], fill_data_q[d][127:16]};
+                data_q <= {fifo_data[d], data_q[127:16]};
             end
         end
+
+        assign fill_data_q[d] = data_q;
 
     end
 

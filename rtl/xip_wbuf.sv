@@ -55,8 +55,8 @@ module xip_wbuf #(
     // entries
     logic [WB_ENTRIES-1:0] entry_valid_q;
     logic [WB_ENTRIES-1:0] entry_draining_q;
-    logic [20:0]           entry_line_q [WB_ENTRIES];   // line address bits 25:5
-    logic [31:0]           entry_mask_q [WB_ENTRIES];
+    logic [20:0]           entry_line_q [WB_ENTRIES];   // line address bits 25:5, from g_entry[i].line_q
+    logic [31:0]           entry_mask_q [WB_ENTRIES];   // from g_entry[i].mask_q
     logic [5:0]            head_q;
     logic [5:0]            tail_q;
     logic [5:0]            tail_after;
@@ -304,14 +304,23 @@ module xip_wbuf #(
             .gclk        (clk_entry)
         );
 
+        // The line and mask registers are declared here, one set to a gate,
+        // and the arrays above only read them: an array written on several
+        // clocks is read as a memory by some RTL readers.
+        logic [20:0] line_q;
+        logic [31:0] mask_q;
+
         always_ff @(posedge clk_entry) begin
             if (write_allocate && write_select[i]) begin
-                entry_line_q[i] <= w3_addr_q[25:5];
-                entry_mask_q[i] <= write_line_mask;
+                line_q <= w3_addr_q[25:5];
+                mask_q <= write_line_mask;
             end else if (write_select[i]) begin
-                entry_mask_q[i] <= entry_mask_q[i] | write_line_mask;
+                mask_q <= mask_q | write_line_mask;
             end
         end
+
+        assign entry_line_q[i] = line_q;
+        assign entry_mask_q[i] = mask_q;
 
     end
 
