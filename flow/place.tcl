@@ -31,7 +31,12 @@ set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 buffer_ports
 set register_gate_step detach
 source flow/register_gates.tcl
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability-driven: with the write buffer's entry registers renamed and
+# unchanged otherwise, timing-driven placement alone put the entries' masks
+# south, beside the cache and the mouth of bank 0's south channel, and global
+# routing left 32 gcells over (run H13); with the placer's own congestion
+# estimate the same netlist routed globally with none (run H14).
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The regions gather each unit's cells during global placement only. Repair
 # and tree buffers join no region and could not stand inside one, so the
