@@ -80,6 +80,21 @@ proc slew_violators {file} {
     return $count
 }
 
+# Markers in the router's report
+proc route_markers {file} {
+    set markers 0
+    if {[file exists $file]} {
+        set report [open $file]
+        while {[gets $report line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr markers
+            }
+        }
+        close $report
+    }
+    return $markers
+}
+
 # Repair trades area for slack. Area is cheap on this die (the rows are a
 # third full), and at the default rate the repair stopped 0.1 ns short.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
@@ -176,7 +191,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     # A round with no change keeps its wires, and the router is skipped.
     if {[dict size $touched] > 0} {
+        file delete -force $build/route_drc.rpt
         detailed_route -output_drc $build/route_drc.rpt -verbose 1
+        # A round that changes many cells can leave markers, shorts among
+        # them, which stop the extraction (run H15: 1,934 balance cells,
+        # 20 markers left); the router then runs again on its own wires,
+        # up to three more times.
+        for {set pass 1} {$pass <= 3 && [route_markers $build/route_drc.rpt] > 0} {incr pass} {
+            puts [format "router pass %d with %d markers" [expr {$pass + 1}] [route_markers $build/route_drc.rpt]]
+            file delete -force $build/route_drc.rpt
+            detailed_route -output_drc $build/route_drc.rpt -verbose 1
+        }
         if {[check_antennas] > 0} {
             repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
             detailed_route -output_drc $build/route_drc.rpt -verbose 1
