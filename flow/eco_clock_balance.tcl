@@ -7,7 +7,7 @@
 # F28: the banks came 0.15 to 0.3 ns earlier, the largest regions 0.15 ns
 # later). Here, on the extracted routed wires, every clk_mem register or
 # SRAM clock pin that arrives more than ECO_CLOCK_WINDOW before the latest
-# one gets delay cells in front of it, or before or after the gate or tree
+# one gets delay cells in front of it, or in front of the gate or tree
 # buffer above it, until it comes within ECO_CLOCK_AIM of the latest. A
 # subtree delayed as a whole may hold the latest pin itself, so insertion can
 # grow by what routing adds to its cells (run S15 at ss: 3.502 ns before the
@@ -63,12 +63,18 @@ puts [format "clock balance: %d clk_mem sinks, %.3f to %.3f ns, skew %.3f ns" \
 #  Whole subtrees
 # ----------------------------------------------------------------------------
 
-# A gate or tree buffer whose sinks all lie before the window is delayed as
-# a whole, by delay cells that each add 0.2 ns or more or clock buffers
-# that add less, as long as its own latest sink stays within the aim. That
-# takes one cell where the pins below it would take one each. Where the
-# edit may go is said at the walk below. A register-level gate delayed so
-# keeps its enable's timing, as the cell goes after it.
+# A gate or tree buffer with a sink before the window is delayed as a whole,
+# in front of its clock input or, for a tree buffer, by a smaller buffer in
+# its place, as long as its own latest sink stays within the aim. That takes
+# one cell where the pins below it would take one each. A delay cell adds
+# 0.2 ns or more, and a smaller buffer 0.03 to 0.15 ns, held to the tree
+# stage's sink slew. An SRAM port gate is walked through, so that its SRAM
+# pin counts, and is never delayed as a whole, since that would move its
+# enable's timing. A register-level gate is walked through and may be
+# delayed as a whole, which gives its enable more setup time and the round's
+# hold repair covers the rest. The tree is walked from the gates down, so that a
+# subtree delayed higher up is not delayed again below, and a subtree whose
+# latest sink leaves no room is left to the levels below it.
 # A register-level gate is any sdlclkp that is neither a regional gate nor
 # an SRAM port gate (u_gate0, u_gate1 in the SRAM wrappers).
 proc register_gate {cell} {
@@ -118,6 +124,21 @@ proc subtree_latest {cell} {
     return [lindex [subtree_span $cell] 1]
 }
 
+# Smaller clock buffers that may stand in for a tree buffer
+proc smaller_sizes {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {__clkbuf_(\d+)$} $master -> drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach size $::env(ECO_CLOCK_SIZES) {
+        if {[regexp {__clkbuf_(\d+)$} $size -> smaller] && $smaller < $drive} {
+            lappend sizes $size
+        }
+    }
+    return $sizes
+}
+
 # ----------------------------------------------------------------------------
 #  Cells of an earlier round past the first latest sink
 # ----------------------------------------------------------------------------
@@ -125,14 +146,8 @@ proc subtree_latest {cell} {
 # The latest sink before any balance is the reference. A cell that an
 # earlier round put in and that carried its subtree past the reference once
 # routed (run V2: up to 0.16 ns past it, which set the block's latest sink)
-# is swapped for the cell that brings the subtree closest below it. Each
-# trial is corrected by what routing added to the cell's own trial in its
-# round (::balance_trial holds the subtree's latest sink as that trial saw
-# it), since a trial times the new nets without wire. A sink whose slew is
-# already over the tree stage's limit may keep that slew.
-if {![info exists ::balance_trial]} {
-    set ::balance_trial [dict create]
-}
+# is swapped for the cell that brings the subtree closest below it. A sink
+# whose slew is already over the tree stage's limit may keep that slew.
 if {![info exists ::balance_reference]} {
     set ::balance_reference $latest
 } elseif {$latest > $::balance_reference} {
@@ -150,17 +165,12 @@ if {![info exists ::balance_reference]} {
         set best_high 0.0
         set fastest $original
         set fastest_high $high
-        set correction 0.0
-        if {[dict exists $::balance_trial [$inst getName]]} {
-            set correction [expr {$high - [dict get $::balance_trial [$inst getName]]}]
-        }
         foreach master [lsort -unique [concat $::env(CTS_DELAY_CELLS) $::env(ECO_CLOCK_CELLS)]] {
             if {$master eq $original} continue
             replace_cell $cell $master
             lassign [subtree_span $cell] -> trial_high slew
             replace_cell $cell $original
             if {$slew > $slew_limit} continue
-            set trial_high [expr {$trial_high + $correction}]
             if {$trial_high <= $::balance_reference && $trial_high > $best_high} {
                 set best $master
                 set best_high $trial_high
@@ -176,9 +186,8 @@ if {![info exists ::balance_reference]} {
         if {$best ne $original} {
             replace_cell $cell $best
             incr trimmed
-            puts [format "clock balance: %s %s -> %s, subtree latest %.3f -> %.3f ns (%+.3f ns for its wires)" \
-                [$inst getName] $original $best $high [expr {[lindex [subtree_span $cell] 1] + $correction}] \
-                $correction]
+            puts [format "clock balance: %s %s -> %s, subtree latest %.3f -> %.3f ns" [$inst getName] \
+                $original $best $high [lindex [subtree_span $cell] 1]]
         }
         if {$held_cell} {
             set_dont_touch $cell
@@ -213,49 +222,10 @@ proc note_gain {master gain} {
     }
 }
 
-# A cell is delayed only where the edit changes no net of the tree above
-# it, since the router lays every changed net anew and a changed tree net
-# came out later than its extracted wires for every sink below it (run H12
-# on run S17's layout: the sinks that no edit lifted came out 0.05 to 0.11 ns
-# later once routed, and the lifted ones 0.05 ns later than their trials on
-# the mean, up to 0.20 ns). The new cell goes in front of the cell's clock
-# input where that input's net drives the cell alone ("input"), or after
-# the cell's output where the output drives sinks only ("output": a
-# register-level gate, a leaf buffer, or a cell of an earlier round); the
-# first cell after an output drives the sinks and is held to the sink slew,
-# and each later one goes between the cell and it. Tree buffers are not
-# resized, and an SRAM port gate is walked through, since that would move
-# its enable's timing. Other cells are walked through.
-proc tree_cell {cell} {
-    return [expr {[regexp {__(clk)?(buf|dlybuf)} [get_property $cell ref_name]]
-                  || [string match *.u_gate?.u_cell [get_full_name $cell]] || [register_gate $cell]}]
-}
-
-proc edit_side {cell} {
-    if {[string match *.u_gate?.u_cell [get_full_name $cell]]} {
-        return ""
-    }
-    set input [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"]
-    if {$input eq ""} {
-        set input [get_pins -of_objects $cell -filter "direction == input"]
-    }
-    if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == input"]] == 1} {
-        return input
-    }
-    set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    foreach pin [get_pins -quiet -of_objects $output -filter "direction == input"] {
-        if {[tree_cell [get_cells -of_objects $pin]]} {
-            return ""
-        }
-    }
-    return output
-}
-
 set front [concat [get_cells -quiet u_clocks.u_gate_*.u_cell] [get_cells -quiet tap_free*]]
 set subtree_cells 0
 set subtrees 0
-set shapes [dict create]
-set trials 0
+set resized 0
 while {[llength $front]} {
     set next {}
     foreach cell $front {
@@ -263,11 +233,9 @@ while {[llength $front]} {
         if {$input eq ""} {
             set input [get_pins -of_objects $cell -filter "direction == input"]
         }
-        set output [get_pins -of_objects $cell -filter "direction == output"]
         lassign [subtree_span $cell] start_early start
-        set side [edit_side $cell]
         # Antenna buffers on a clock net clock nothing below them.
-        if {$side ne "" && $start > 0.0 && $start_early < $floor} {
+        if {$start > 0.0 && $start_early < $floor} {
             set place [lmap value [[$block findInst [get_full_name $cell]] getLocation] {expr {double($value) / $dbu}}]
             # The tree stage holds its cells and nets; the hold is lifted for
             # the change and put back after.
@@ -275,11 +243,7 @@ while {[llength $front]} {
             unset_dont_touch $cell
             set changes 0
             while {1} {
-                if {$side eq "input"} {
-                    set held [get_nets -of_objects $input]
-                } else {
-                    set held [get_nets -of_objects $output]
-                }
+                set held [get_nets -of_objects $input]
                 unset_dont_touch $held
                 lassign [subtree_span $cell] now_early now base_slew
                 if {$now_early >= $floor} {
@@ -290,6 +254,7 @@ while {[llength $front]} {
                 set best_gain 0.0
                 set least ""
                 set least_gain 1e9
+                set original [get_property $cell ref_name]
                 # Room below the aim, and below the latest sink less half the
                 # aim for a subtree still wholly before the window; a cell
                 # whose smallest gain so far exceeds both is not tried.
@@ -297,57 +262,34 @@ while {[llength $front]} {
                 if {$now < $floor} {
                     set room [expr {max($room, $latest - $::env(ECO_CLOCK_AIM) / 2.0 - $now)}]
                 }
-                # The first cell after an output drives the sinks; later ones
-                # drive that cell alone.
-                set drives_sinks [expr {$side eq "output" && $changes == 0}]
-                if {$drives_sinks} {
-                    set candidates $::env(ECO_CLOCK_CELLS)
-                } else {
-                    set candidates $::env(CTS_DELAY_CELLS)
-                }
-                # After an output, a cell's gain and sink slew depend on the
-                # cell, the loads it takes over and their cells; a trial is
-                # timed once for each such shape and its result reused, since
-                # each trial retimes the design (run H14: 21 subtrees a minute
-                # with every trial timed).
-                if {$side eq "output"} {
-                    set loads [get_pins -quiet -of_objects $held -filter "direction == input"]
-                    set shape [list [get_property $cell ref_name] [llength $loads] \
-                        [lsort -unique [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}]]]
-                }
-                foreach delay $candidates {
-                    set key "$side $drives_sinks $delay"
-                    if {[dict exists $smallest $key] && [dict get $smallest $key] > $room} continue
-                    if {$side eq "output" && [dict exists $shapes [list $delay $shape]]} {
-                        lassign [dict get $shapes [list $delay $shape]] gain slew
-                        set slew_limit [expr {max($::env(CTS_SINK_SLEW), $base_slew)}]
-                    } else {
-                        begin_trial
-                        if {$side eq "input"} {
-                            insert_buffer -buffer_cell $delay -load_pins $input -location $place
-                            lassign [subtree_span $cell] -> after
-                            set slew [get_property $input slew_max]
-                            set slew_limit $::env(CTS_SINK_SLEW)
-                        } else {
-                            insert_buffer -buffer_cell $delay -net $held -location $place
-                            lassign [subtree_span $cell] -> after slew
-                            set slew_limit [expr {max($::env(CTS_SINK_SLEW), $base_slew)}]
-                        }
-                        end_trial -undo
-                        set gain [expr {$after - $now}]
-                        if {$side eq "output"} {
-                            dict set shapes [list $delay $shape] [list $gain $slew]
-                            incr trials
-                        }
-                    }
-                    note_gain $key $gain
-                    if {$slew > $slew_limit} continue
+                foreach size [smaller_sizes $cell] {
+                    if {[dict exists $smallest $size] && [dict get $smallest $size] > $room} continue
+                    replace_cell $cell $size
+                    lassign [subtree_span $cell] -> after slew
+                    replace_cell $cell $original
+                    set gain [expr {$after - $now}]
+                    note_gain $size $gain
+                    if {$slew > max($::env(CTS_SINK_SLEW), $base_slew)} continue
                     if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
-                        set best $delay
+                        set best [list size $size]
+                        set best_gain $gain
+                    }
+                }
+                foreach delay $::env(CTS_DELAY_CELLS) {
+                    if {[dict exists $smallest $delay] && [dict get $smallest $delay] > $room} continue
+                    begin_trial
+                    insert_buffer -buffer_cell $delay -load_pins $input -location $place
+                    set gain [expr {[subtree_latest $cell] - $now}]
+                    set slew [get_property $input slew_max]
+                    end_trial -undo
+                    note_gain $delay $gain
+                    if {$slew > $::env(CTS_SINK_SLEW)} continue
+                    if {$now + $gain <= $wanted + $::env(CTS_BALANCE_TOLERANCE) && $gain > $best_gain} {
+                        set best [list delay $delay]
                         set best_gain $gain
                     }
                     if {$gain > 0.0 && $gain < $least_gain} {
-                        set least $delay
+                        set least [list delay $delay]
                         set least_gain $gain
                     }
                 }
@@ -362,16 +304,16 @@ while {[llength $front]} {
                     set_dont_touch $held
                     break
                 }
-                if {$side eq "input"} {
-                    insert_buffer -buffer_cell $best -load_pins $input -location $place \
+                lassign $best kind master
+                if {$kind eq "size"} {
+                    replace_cell $cell $master
+                    incr resized
+                } else {
+                    insert_buffer -buffer_cell $master -load_pins $input -location $place \
                         -buffer_name clock_eco_tree_$subtree_cells -net_name clock_eco_tree_${subtree_cells}_clock
                     set_dont_touch [get_nets -of_objects $input]
-                } else {
-                    insert_buffer -buffer_cell $best -net $held -location $place \
-                        -buffer_name clock_eco_tree_$subtree_cells -net_name clock_eco_tree_${subtree_cells}_clock
-                    set_dont_touch [get_nets -of_objects $output]
+                    incr subtree_cells
                 }
-                incr subtree_cells
                 set_dont_touch $held
                 incr changes
             }
@@ -381,21 +323,22 @@ while {[llength $front]} {
             if {$changes} {
                 incr subtrees
                 lassign [subtree_span $cell] end_early end
-                puts [format "clock balance: subtree of %-30s %.3f to %.3f -> %.3f to %.3f ns (%s, %d cells)" \
-                    [get_full_name $cell] $start_early $start $end_early $end $side $changes]
+                puts [format "clock balance: subtree of %-30s %.3f to %.3f -> %.3f to %.3f ns" \
+                    [get_full_name $cell] $start_early $start $end_early $end]
             }
         }
-        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
+                -filter "direction == output"]] -filter "direction == input"] {
             set below [get_cells -of_objects $pin]
-            if {[tree_cell $below] && ![string match *.u_gate?.u_cell [get_full_name $below]]} {
+            if {[regexp {__(clk)?(buf|dlybuf)} [get_property $below ref_name]] || [register_gate $below]} {
                 lappend next $below
             }
         }
     }
     set front $next
 }
-puts [format "clock balance: %d subtrees delayed with %d cells, %d trials after outputs for %d shapes" \
-    $subtrees $subtree_cells $trials [dict size $shapes]]
+puts [format "clock balance: %d subtrees delayed with %d cells and %d smaller buffers" \
+    $subtrees $subtree_cells $resized]
 
 # ----------------------------------------------------------------------------
 #  Single pins
@@ -482,11 +425,3 @@ foreach pin $early {
     }
 }
 puts [format "clock balance: %d delay cells, %d sinks stay before the window" $added $stays]
-
-# Each new cell's subtree as this round's trials leave it, for the next
-# round's correction
-foreach inst [$block getInsts] {
-    if {[string match clock_eco* [$inst getName]] && ![dict exists $::balance_trial [$inst getName]]} {
-        dict set ::balance_trial [$inst getName] [subtree_latest [get_cells [$inst getName]]]
-    }
-}

@@ -264,17 +264,13 @@ export CELL_GDS                := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/g
 # routed cells came out up to 0.16 ns later than their trial (run V2).
 # Release 2.2's register-level gates deepen the trees by about 0.13 ns, and
 # release 2.1's spread of 0.29 ns would then give about 0.58 ns with
-# variation, so the window is 0.15 ns and the aim 0.07 ns. The cells go
-# where they change no net of the tree above them (eco_clock_balance.tcl),
-# and a tree buffer is no longer resized: a changed tree net is laid anew
-# by the router and came out later for every sink below it (run H12).
-# ECO_CLOCK_CELLS drive the sinks after a gate or leaf buffer, and the
-# tree stage's delay cells go in front of them.
+# variation, so the window is 0.15 ns and the aim 0.07 ns.
 export ECO_PARASITICS          ?=
 export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.15
 export ECO_CLOCK_AIM           := 0.07
 export ECO_CLOCK_ROUNDS        := 2
+export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16
 export ECO_SHIFT_EDITS         ?= flow/eco_shift_balance.tcl
