@@ -890,7 +890,7 @@ from the runs of ``runs/H1_register_gates.rst``.
        second round on it no longer follows sinks that routing took past
        the latest sink before the balance.
      - Clock report at ss and ff on the final layout.
-     - open: 0.738 ns at ss, 0.294 ns at ff (S17); ECO cells land later once routed than in their trials
+     - open: 0.738 ns at ss, 0.294 ns at ff (S17); 1.018 ns at ss, 0.344 ns at ff (S19); ECO cells land later once routed than in their trials, as every tree net that an edit changes is laid anew (run H12)
    * - G4
      - The port budgets count from the mean arrival, which moves with the
        insertion; the ungated port registers move against it, and the

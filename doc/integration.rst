@@ -425,17 +425,18 @@ driven through an added buffer, which the antenna stage placed beside it.
 12 Release 2.2 Candidate
 ========================
 
-The release 2.2 candidate (run S17) gates 7,488 ``clk_mem`` register bits
+The release 2.2 candidates (runs S17 and S19) gate 7,488 ``clk_mem`` register bits
 through 163 clock gates in the RTL, which the layout copies to about 1,300
 gates among their registers (specification, section 21). It changes
 nothing at the pins, the outline, the grid or the register map, and every
 gate's test enable is ``scan_en``, so shift and the scan chains are as in
 release 2.1. The deeper gated trees move the mean ``clk_mem`` arrival, and
 every timing view differs from release 2.1's, so a top that takes the
-candidate must take the alignment from its clock table. The candidate is
-not signed off: its ``clk_mem`` insertion and skew with on-chip variation
-miss the specification's limits (README, status), so a top should stay on
-release 2.1.
+candidate must take the alignment from its clock table. Neither candidate
+is signed off: their ``clk_mem`` insertion and skew with on-chip variation
+miss the specification's limits, and the second candidate's layout also
+misses setup at ss and two slew limits (README, status), so a top should
+stay on release 2.1.
 
 13 Items Not Checked
 ====================

@@ -704,6 +704,10 @@ From release 2.0 one placement region is used. Global placement first
 gathers the ports unit (ports, remappers, register file and write arbiter)
 in a box of its band at the north edge, and once the box is removed an
 incremental global placement spreads the cells at the design's density.
+From release 2.2 the first global placement is also routability-driven: with
+the write buffer's entry registers renamed (section 21.3), timing-driven
+placement alone put the entries' masks beside the cache and the mouth of
+bank 0's south channel, and global routing left 32 gcells over (run H13).
 Without the box the placer of run W6 put the write buffer in the north band
 and the ports in the middle of the column, and the AHB address inputs
 missed setup by 0.37 ns. Boxes kept to the end of global placement held the
@@ -2449,6 +2453,14 @@ gate never drops a change of its bits, since those enables are derived from
 the next-state terms. The other enables are the load conditions themselves
 or, for the region registers, wider.
 
+Where a gate's registers are the elements of an array, they are declared in
+the gate's generate block, and the array is a wire that reads them: the
+write buffer's ``g_entry[i].line_q`` and ``mask_q`` and the cache's
+``g_fill[d].data_q``. Written element by element on several clocks and read
+at a variable index, the arrays were kept as memory cells by a plain read of
+the RTL, which sign-off's RTL register check could not use (run S17);
+``tests/test_rtl_memories.py`` fails on any memory cell in the RTL.
+
 21.4 Gates in the tree
 ----------------------
 
@@ -2577,4 +2589,19 @@ the latest sink below delay cells of the ECO's balance. Sign-off's RTL
 register check could not read the RTL, whose per-element gated arrays its
 reader keeps as memories. Release 2.2 is therefore not declared. The
 figures against release 2.1 are listed in the run record.
+
+Run S19 built the second candidate (commit ``4f0373e``,
+``runs/H12_balance_edits.rst``), with the gated array registers in their
+generate blocks (section 21.3) and routability-driven placement (section
+7.1). Sign-off's RTL register check passes on it, and the mutant run kills
+28 of 30 mutants. Its layout misses more than S17's: setup at ss by
+0.044 ns (the ports' regional gate enable from ``u_cache.busy_q``), the
+clock slew limit of 1.0 ns at ss on 12 pins (1.037 ns at two write-buffer
+mid buffers), the
+150 ps clock-pin slew at tt on 28 pins (155.6 ps), and the ``clk_mem`` insertion (4.355 ns at ss) and skew with on-chip
+variation (1.018 ns at ss; 0.344 ns at ff) by more than S17. The
+ECO balance's trials come out later once routed, for the reasons run H12
+found: every tree net that an edit changes is laid anew. A balance that
+changes no tree net (edits after the gates) took some 1,900 cells and
+left the router short of tracks at bank 0's south channel (run S18).
 

@@ -110,6 +110,13 @@ H10 7211b07 clock tree   n/a      n/a      n/a         not run  not run  not rea
 S16 7211b07 synthesis    n/a      n/a      n/a         not run  not run  not read
 S17 7211b07 sign-off     +0.089   0        +0.183 (ff) 0        0 (deck) 0.641
 H11 7211b07 ECO, final   +0.071   0        +0.176 (ff) 0        0        not read
+H12 7211b07 ECO, stopped n/a      n/a      n/a         0        not read not read
+H13 cfe836f route        n/a      n/a      n/a         49       not run  not read
+H14 cfe836f ECO, failed  n/a      n/a      +0.060 (ff) 0        31       not read
+H15 cfe836f ECO, failed  n/a      n/a      +0.060 (ff) 0        20       not read
+H16 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        not read not read
+S18 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        88       not read
+S19 cfe836f sign-off     -0.044   -0.044   +0.164 (ff) 0        0 (deck) 0.642
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -165,7 +172,10 @@ and S11), M2_port_retry_mutant.rst (the data-port retry mutant's
 equivalence runs), E1_cache_inv_eco.rst (runs E1 to E8 and S12) and
 W1_sram_port_gates.rst (runs B1, W1 to W8 and S13) and
 V1_skew_variation.rst (runs V1 to V4, S14 and S15) and
-H1_register_gates.rst (runs H1 to H11, S16 and S17).
+H1_register_gates.rst (runs H1 to H11, S16 and S17) and
+H12_balance_edits.rst (runs H12 to H16, S18 and S19; H14 to S18 stopped or
+failed in the ECO's first round, whose hold column is the ECO's own figure
+before it, and their DRC column the router's markers left).
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.

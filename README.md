@@ -20,29 +20,40 @@ those of release 1.2.
 
 ## Status
 
-**Signed off: release 2.1, commit `25ddba8`. The release 2.2 candidate
-(register-level clock gates, commit `0faa01a`, run S17) is not signed
-off.**
+**Signed off: release 2.1, commit `25ddba8`. The release 2.2 candidates
+(register-level clock gates; commit `0faa01a`, run S17, and commit
+`4f0373e`, run S19) are not signed off.**
 
-The release 2.2 candidate gates 7,488 `clk_mem` register bits through 163
-clock gates in the RTL, which the layout copies to 1,316 gates among their
-registers (specification, section 21). It reaches 106.29 mW at the
-workload against the 120 mW target (release 2.1: 142.72 mW), meets setup
-(+0.089 ns at ss) and hold and every gate enable at both corners, and
-passes every check of the sign-off command but one. Its `clk_mem`
-insertion (4.080 ns at ss against 4.0 ns) and skew with on-chip variation
-(0.738 ns at ss against 0.6 ns) miss the specification, and sign-off's RTL
-register check cannot read its RTL. From a clean checkout of `0faa01a`
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_RUN=S17` (run S17, 71 minutes) ended:
+The release 2.2 candidates gate 7,488 `clk_mem` register bits through 163
+clock gates in the RTL, which the layout copies to some 1,300 gates among
+their registers (specification, section 21), and meet the 120 mW power
+target (S17: 106.29 mW; release 2.1: 142.72 mW). The second candidate
+(`4f0373e`) declares the gated array registers inside their generate
+blocks, so that sign-off's RTL register check passes, and places with the
+placer's congestion estimate. Its layout misses the clock limits by more
+than the first: from a clean checkout of `4f0373e` with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S19` (run S19)
+ended:
 
-    SIGNOFF FAIL sunchales_xip (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL sunchales_xip (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
     make signoff: failed: signoff clock_report
 
-The two clock misses and the routed equivalence, which gave no answer,
-stand in `tb/pending`; the runs, the before-and-after
-table and the causes are in `runs/H1_register_gates.rst`, and the review
-of the plan in `doc/design_review.rst` section 7. `runs/signoff.csv` keeps
+S19 reaches 107.30 mW. It failed the sign-off command's electrical check
+(12 clock pins over the 1.0 ns slew at ss, the worst 1.037 ns at two
+write-buffer mid buffers; the cause was not read), its slack check (setup at ss -0.044 ns,
+`u_cache.busy_q` into the ports' regional gate enable) and its clocks
+check (28 clock pins over the 150 ps slew at tt, the worst 155.6 ps at
+`scan_lockup_0_0`), and the project's clock report (`clk_mem` insertion 4.355 ns and skew with on-chip variation 1.018 ns at ss against 4.0 and 0.6 ns, and clock-path slew 1.034 ns at ss against 1.0 ns). The RTL register check, the
+equivalence, the mutants (28 of 30) and the other checks passed. No ECO
+was run on S19's layout for these misses. The first candidate's run S17
+ended `SIGNOFF FAIL ... failed: rtl` and `make signoff: failed: signoff
+clock_report` (insertion 4.080 ns, skew with variation 0.738 ns at ss).
+
+The misses and the routed equivalence, which gave no answer, stand in
+`tb/pending`; the runs are in `runs/H1_register_gates.rst` (S17, with the
+before-and-after table) and `runs/H12_balance_edits.rst` (S19, with what
+the ECO balance's trials miss and a balance tried after the gates), and the
+review of the plan in `doc/design_review.rst` section 7. `runs/signoff.csv` keeps
 release 2.1's recorded figures. The rest of this section is release 2.1's.
 Release 2.1 counts the skew limits of the specification (section 7.3)
 with on-chip variation, as the insertion limit is: over every pair of
@@ -70,6 +81,7 @@ record, documents, run records and generated tables.
 | 2.0 | `1251695` | S13 | signed off (`--release`: 30 passed); skew with variation 0.743 ns, over the limit that release 2.1 counts | `make signoff` at `1251695` |
 | 2.1 | `25ddba8` | S15 | signed off (`--release`: 30 passed) | `make signoff` at `25ddba8` |
 | 2.2 candidate | `0faa01a` | S17 | not signed off: insertion and skew with variation over their limits, RTL register check fails; 106.29 mW | `make signoff` at `0faa01a` |
+| 2.2 candidate 2 | `4f0373e` | S19 | not signed off: insertion, skew with variation, setup at ss and two slew limits missed; RTL register check passes; 107.30 mW | `make signoff` at `4f0373e` |
 
 Release 2.1 changes only the layout flow. The tree plan holds each mid
 buffer's loads to a 400 um span, the ECO balances the clock on the
@@ -119,32 +131,40 @@ which no design change reaches).
 | Leakage | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW |
 | `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW |
 
-Misses and open points of the release 2.2 candidate (run S17):
+Misses and open points of the release 2.2 candidates (runs S17 and S19):
 
-- `clk_mem` insertion 4.080 ns at ss against 4.0 ns, and skew with on-chip
-  variation 0.738 ns at ss against 0.6 ns (0.294 ns at ff), after three
-  approaches (runs H7 to H9) and the release flow. The latest sinks lie
-  below cells of the ECO's clock balance, which come out later once
-  routed than in their trials; release 2.1's margin of 0.046 ns is lost.
-  Both are listed in `tb/pending`.
-- Sign-off's RTL register check fails: its reader keeps the write buffer's
-  entry arrays and the cache's fill lines, each element now on its own
-  gated clock, as memories (`$mem_v2`). The same cell kept the mutant run
-  from trying its survivors. The fix (registers declared inside each
-  generate block) has not been made.
-- Two mutants that the new draw brought in survive (1 and 15) beside 22
-  and 25, at the bar of 26 of 30; no better test was written for them.
-  The wider gate enable (mutant 104) survives the locked bench and fails
-  the register gate check.
-- The equivalence checker gave no answer within its 900 s budget on S17's
-  routed netlist against the RTL (the CI's last step), also with the
-  resets named; pairing registers one to one finds 1,178 without a
-  partner beside the gate copies. CI therefore fails on this step until
-  the proof is found (listed in `tb/pending`). Sign-off's equivalence of
-  the synthesized netlist and the gating proof against release 2.1 pass.
-- The ECO took 34.9 minutes (12.7 in release 2.1), so CI, which builds the
-  layout through the ECO, takes about an hour against its aim of 30
-  minutes.
+- `clk_mem` insertion and skew with on-chip variation at ss: 4.080 and
+  0.738 ns in S17, 4.355 and 1.018 ns in S19, against 4.0 and 0.6 ns
+  (0.294 and 0.344 ns at ff). The ECO's clock balance lifts early subtrees
+  with cells whose trials come out later once routed: every tree net that
+  an edit changes is laid anew, later for every sink below it (run H12).
+  A balance that changes no tree net took some 1,900 cells and left the
+  router short of tracks at bank 0's south channel (run S18). Listed in
+  `tb/pending`.
+- S19 also misses setup at ss by 0.044 ns (`u_cache.busy_q` into the ports'
+  regional gate enable), the 1.0 ns clock slew at ss on 12 pins (1.037 ns)
+  and the 150 ps clock-pin slew at tt on 28 pins (155.6 ps), all listed in
+  `tb/pending`; no ECO was run on its layout for them.
+- Sign-off's RTL register check failed on S17, whose RTL wrote each element
+  of three arrays on its own gated clock, which a plain read keeps as
+  memories (`$mem_v2`). The second candidate declares those registers in
+  their generate blocks, and the check passes on S19;
+  `tests/test_rtl_memories.py` fails on any memory cell in the RTL.
+- Mutants: S17's run could not try some mutants for the memory cells; on
+  the second candidate's RTL 28 of 30 are killed (93.3%) and every control
+  mutant, and the survivors are release 2.1's two. The wider gate enable
+  (mutant 104) survives the locked bench and fails the register gate
+  check.
+- The equivalence checker gave no answer within its 900 s budget on the
+  routed netlists of S17 and S19 against the RTL (the CI's last step); on
+  S19's it found no relation between the registers in 811 s and asked for
+  the resets to be named, which on S17's layout gave no answer either.
+  CI therefore fails on this step (listed in `tb/pending`). Sign-off's
+  equivalence of the synthesized netlist, its RTL register check (S19)
+  and the gating proof against release 2.1 pass.
+- The ECO took 34.9 minutes in S17 (12.7 in release 2.1) and about 45 in
+  S19, so CI, which builds the layout through the ECO, takes about an hour
+  against its aim of 30 minutes.
 - The layout scripts call four commands of the router's own outside
   `tools/`, which `tools/README.rst` lists.
 - The build folder of run S15 lost its stages from synthesis to the tree
