@@ -159,7 +159,13 @@ missed the insertion, the skew with variation and the clock-network slew
 at ss. The routed equivalence
 (``make equiv-routed``, run on S19's build beside its sign-off) ended
 without an answer: no relation between the registers was found in 811 s,
-and the checker asked for the resets to be named. The setup miss, the two
+and the checker asked for the resets to be named. Three more jobs on the
+same inputs, each with 900 s, gave no answer either: the resets
+``rst_mem_n`` and ``rst_apb_n`` named in replace mode, the settled mode, and
+registers paired one to one, which left 1,457 registers without a partner
+(the four scan lockup latches, the gate copies and the regional gates among
+them). Sign-off's own equivalence and RTL register checks passed on this
+netlist. The setup miss, the two
 slew misses and the clock misses stand in ``tb/pending``; no ECO was run
 on S19's layout for them, and release 2.2 is not declared.
 ``H12_layout_S19.png`` is S19's final layout.

@@ -157,8 +157,9 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   check.
 - The equivalence checker gave no answer within its 900 s budget on the
   routed netlists of S17 and S19 against the RTL (the CI's last step); on
-  S19's it found no relation between the registers in 811 s and asked for
-  the resets to be named, which on S17's layout gave no answer either.
+  S19's it found no relation between the registers in its replace mode, nor
+  with the two resets named, nor in its settled mode, and registers paired
+  one to one leave 1,457 without a partner.
   CI therefore fails on this step (listed in `tb/pending`). Sign-off's
   equivalence of the synthesized netlist, its RTL register check (S19)
   and the gating proof against release 2.1 pass.
