@@ -161,7 +161,8 @@ at ss. The routed equivalence
 without an answer: no relation between the registers was found in 811 s,
 and the checker asked for the resets to be named. Three more jobs on the
 same inputs, each with 900 s, gave no answer either: the resets
-``rst_mem_n`` and ``rst_apb_n`` named in replace mode, the settled mode, and
+``rst_mem_n`` and ``rst_apb_n`` named in replace mode (also with registers
+that no reset sets chosen after it), the settled mode, and
 registers paired one to one, which left 1,457 registers without a partner
 (the four scan lockup latches, the gate copies and the regional gates among
 them). Sign-off's own equivalence and RTL register checks passed on this
