@@ -126,43 +126,94 @@ equiv-gating: $(SYNTH_NETLIST)
 
 # The netlist is written from the final database without the tap, decap and
 # fill cells. The stitched chains drive the scan outputs, which the RTL ties
-# low, so these ports are taken off the reference and off a copy of the
-# netlist, and the scan controls are held low.
+# low, so these ports are taken off the reference, the synthesized netlist
+# and the routed netlist, and the scan controls are held low.
+#
+# The layout copies clock gates among their registers and moves registers
+# between gates that synthesis gave one enable, which leaves a one-job proof
+# without an answer (run S19: no relation between the registers within
+# 900 s). The proof therefore goes in four steps, each of which must end with
+# exit 0, through netlists in which flow/merge_gate_copies.py merges each
+# such group of gates, and each copy, into one gate:
+#
+#   1 rtl_synth       RTL against the synthesized netlist, registers free
+#   2 synth_merged    the merged synthesized netlist against the synthesized
+#                     netlist, register by register, the group's other gates
+#                     taken as copies
+#   3 merged          the merged synthesized netlist against the merged
+#                     routed netlist, registers free (scan lockup latches)
+#   4 routed          the merged routed netlist against the routed netlist,
+#                     register by register, the copies taken as copies
+#
+# Each power-up of the routed netlist then acts as one of the RTL, given that
+# a copy of a gate powers up as its gate (the register-by-register steps
+# assume it; each gate's latch takes its enable in the first low phase of its
+# clock).
 EQUIV_ROUTED_DIR    := $(BUILD)/equiv_routed
-EQUIV_ROUTED_INPUTS := $(EQUIV_ROUTED_DIR)/inputs
-EQUIV_ROUTED_JOB    := tools/equiv_routed.yaml
+EQUIV_ROUTED_NETS   := $(EQUIV_ROUTED_DIR)/netlists
+EQUIV_ROUTED_STEPS  := rtl_synth synth_merged merged routed
 SCAN_OUTPUT_PORT    := scan_out
 SCAN_HELD_PORTS     := $(SCAN_ENABLE_PORT) scan_mode
 PHYSICAL_CELLS      := $(TAP_CELL) $(DECAP_CELLS) $(FILL_CELLS)
 yaml_held           = $(subst @,$(space),$(subst $(space),$(comma)$(space),$(addsuffix :@0,$(strip $(1)))))
+drop_scan_output    = perl -0pe 's/\n\s*$(SCAN_OUTPUT_PORT),\n/\n/; s/,\n\s*$(SCAN_OUTPUT_PORT)\);/);/; s/,\s*$(SCAN_OUTPUT_PORT)\);/);/;' \
+                        -e 's/^ *output (\[\d+:\d+\] )?$(SCAN_OUTPUT_PORT);/ wire $$1$(SCAN_OUTPUT_PORT);/m' $(1) > $(2) && \
+                      ! grep -q '^ *output .*\b$(SCAN_OUTPUT_PORT);' $(2)
+
+# Step NAME: golden, candidate and job template
+EQUIV_STEP_rtl_synth    := reference.v synth.v tools/equiv_routed.yaml
+EQUIV_STEP_synth_merged := synth_merged.v synth.v tools/equiv_routed_paired.yaml
+EQUIV_STEP_merged       := synth_merged.v routed_merged.v tools/equiv_routed_free.yaml
+EQUIV_STEP_routed       := routed_merged.v routed.v tools/equiv_routed_paired.yaml
 
 .PHONY: equiv-routed
 
-equiv-routed: $(FINAL_DB)
+equiv-routed: $(FINAL_DB) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_ROUTED_DIR)
-	mkdir -p $(EQUIV_ROUTED_INPUTS)
+	mkdir -p $(EQUIV_ROUTED_NETS)
 	echo 'read_db $(FINAL_DB)' > $(EQUIV_ROUTED_DIR)/netlist.tcl
 	echo 'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(EQUIV_ROUTED_DIR)/routed.v' \
 	  >> $(EQUIV_ROUTED_DIR)/netlist.tcl
 	$(PNR_CMD) $(PNR_OPTS) -log $(EQUIV_ROUTED_DIR)/netlist.log $(EQUIV_ROUTED_DIR)/netlist.tcl
-	perl -0pe 's/\n\s*$(SCAN_OUTPUT_PORT),\n/\n/; s/,\n\s*$(SCAN_OUTPUT_PORT)\);/);/;' \
-	     -e 's/^ output (\[\d+:\d+\] )?$(SCAN_OUTPUT_PORT);/ wire $$1$(SCAN_OUTPUT_PORT);/m' \
-	  $(EQUIV_ROUTED_DIR)/routed.v > $(EQUIV_ROUTED_INPUTS)/netlist.v
-	! grep -q '^ *output .*\b$(SCAN_OUTPUT_PORT);' $(EQUIV_ROUTED_INPUTS)/netlist.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_ROUTED_INPUTS)/stages
+	$(call drop_scan_output,$(EQUIV_ROUTED_DIR)/routed.v,$(EQUIV_ROUTED_NETS)/routed.v)
+	$(call drop_scan_output,$(SYNTH_NETLIST),$(EQUIV_ROUTED_NETS)/synth.v)
+	$(PYTHON) flow/merge_gate_copies.py $(EQUIV_ROUTED_NETS)/synth.v \
+	  $(EQUIV_ROUTED_NETS)/synth_merged.v --groups $(EQUIV_ROUTED_NETS)/synth.v
+	$(PYTHON) flow/merge_gate_copies.py $(EQUIV_ROUTED_NETS)/routed.v \
+	  $(EQUIV_ROUTED_NETS)/routed_merged.v --groups $(EQUIV_ROUTED_NETS)/synth.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_ROUTED_NETS)/stages
 	$(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach macro,$(SRAM_MACROS),--blackbox $(macro)) --remove-port $(SCAN_OUTPUT_PORT) \
-	  -o $(EQUIV_ROUTED_INPUTS)/reference.v --findings $(EQUIV_ROUTED_INPUTS)/reference.findings \
+	  -o $(EQUIV_ROUTED_NETS)/reference.v --findings $(EQUIV_ROUTED_NETS)/reference.findings \
 	  $(RTL_FILES) > $(EQUIV_ROUTED_DIR)/reference.log 2>&1
-	sed -e "s|@TOP@|$(TOP)|" \
-	    -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
-	    -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
-	    -e "s|@HELD@|$(call yaml_held,$(SCAN_HELD_PORTS))|" \
-	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-	    $(EQUIV_ROUTED_JOB) > $(EQUIV_ROUTED_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_ROUTED_DIR)) && \
-	  /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' equiv.log; exit $$status
+	failed=""; \
+	for step in $(EQUIV_ROUTED_STEPS); do \
+	  case $$step in \
+	    rtl_synth)    set -- $(EQUIV_STEP_rtl_synth) ;; \
+	    synth_merged) set -- $(EQUIV_STEP_synth_merged) ;; \
+	    merged)       set -- $(EQUIV_STEP_merged) ;; \
+	    routed)       set -- $(EQUIV_STEP_routed) ;; \
+	  esac; \
+	  dir=$(EQUIV_ROUTED_DIR)/$$step; \
+	  mkdir -p $$dir/inputs || exit 1; \
+	  cp $(EQUIV_ROUTED_NETS)/$$1 $$dir/inputs/golden.v || exit 1; \
+	  cp $(EQUIV_ROUTED_NETS)/$$2 $$dir/inputs/candidate.v || exit 1; \
+	  cp $(EQUIV_ROUTED_NETS)/reference.v.boxes $$dir/inputs/boxes.v || exit 1; \
+	  if [ $$step = rtl_synth ]; then cp -r $(EQUIV_ROUTED_NETS)/stages $$dir/inputs/stages || exit 1; fi; \
+	  sed -e "s|@TOP@|$(TOP)|" \
+	      -e "s|@LIBS@|$(call yaml_list,$(abspath $(EQUIV_LIBS)))|" \
+	      -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" \
+	      -e "s|@HELD@|$(call yaml_held,$(SCAN_HELD_PORTS))|" \
+	      -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	      $$3 > $$dir/job.yaml || exit 1; \
+	  ( cd $$(realpath $$dir) && \
+	    /usr/bin/time -v -o time.log $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 ); \
+	  status=$$?; \
+	  echo "equiv-routed $$step: exit $$status"; grep -h 'Verdict' $$dir/equiv.log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "equiv-routed: failed:$$failed"; exit 1; fi; \
+	echo "equiv-routed: the four steps passed"
 
 # ----------------------------------------------------------------------------
 #  Testbench in the project's simulator and in Verilator
