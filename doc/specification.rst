@@ -2446,8 +2446,18 @@ with the checker's rule that a library clock gate may stand for an enable
 (``make equiv-gating``), which holds where each register's load implies
 its gate's enable. Sign-off's equivalence proves the synthesized netlist
 against the new RTL, and the routed netlist is proved against the RTL
-with the rule that a register may sit behind a copy of its gate, since the
-tree stage copies gates (section 21.4). A testbench check
+in four steps (``make equiv-routed``): the RTL against the synthesized
+netlist, each of these two netlists against a copy in which every copy of
+a gate, and every gate of a group that synthesis gave one enable, test
+enable and clock, is merged into one gate (register by register, the
+other gates taken as copies of it), and the two merged netlists against
+each other. The placement and tree stages copy gates (section 21.4) and
+the placement stage may move a register to another gate of its group (the
+register file's 32 regional gates share one enable), which left a single
+job without an answer (run H17, ``runs/H17_routed_equivalence.rst``). The
+register-by-register steps assume that a copy powers up as its gate; each
+gate's latch takes its enable in the first low phase of its clock. A
+testbench check
 (``tests/bench/tb_register_gates.sv``) asserts that a closed valid or PLRU
 gate never drops a change of its bits, since those enables are derived from
 the next-state terms. The other enables are the load conditions themselves

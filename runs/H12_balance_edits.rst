@@ -166,7 +166,8 @@ that no reset sets chosen after it), the settled mode, and
 registers paired one to one, which left 1,457 registers without a partner
 (the four scan lockup latches, the gate copies and the regional gates among
 them). Sign-off's own equivalence and RTL register checks passed on this
-netlist. The setup miss, the two
+netlist. Run H17 (``runs/H17_routed_equivalence.rst``) found the cause and
+proved S19's routed netlist against the RTL in four steps. The setup miss, the two
 slew misses and the clock misses stand in ``tb/pending``; no ECO was run
 on S19's layout for them, and release 2.2 is not declared.
 ``H12_layout_S19.png`` is S19's final layout.

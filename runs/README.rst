@@ -117,6 +117,7 @@ H15 cfe836f ECO, failed  n/a      n/a      +0.060 (ff) 0        20       not rea
 H16 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        not read not read
 S18 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        88       not read
 S19 cfe836f sign-off     -0.044   -0.044   +0.164 (ff) 0        0 (deck) 0.642
+H17 cfe836f equivalence  n/a      n/a      n/a         n/a      n/a      n/a
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -175,7 +176,9 @@ V1_skew_variation.rst (runs V1 to V4, S14 and S15) and
 H1_register_gates.rst (runs H1 to H11, S16 and S17) and
 H12_balance_edits.rst (runs H12 to H16, S18 and S19; H14 to S18 stopped or
 failed in the ECO's first round, whose hold column is the ECO's own figure
-before it, and their DRC column the router's markers left).
+before it, and their DRC column the router's markers left) and
+H17_routed_equivalence.rst (run H17, the routed equivalence of S19's
+netlist in four steps, with the jobs that gave no answer).
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.

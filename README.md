@@ -49,11 +49,17 @@ was run on S19's layout for these misses. The first candidate's run S17
 ended `SIGNOFF FAIL ... failed: rtl` and `make signoff: failed: signoff
 clock_report` (insertion 4.080 ns, skew with variation 0.738 ns at ss).
 
-The misses and the routed equivalence, which gave no answer, stand in
-`tb/pending`; the runs are in `runs/H1_register_gates.rst` (S17, with the
-before-and-after table) and `runs/H12_balance_edits.rst` (S19, with what
-the ECO balance's trials miss and a balance tried after the gates), and the
-review of the plan in `doc/design_review.rst` section 7. `runs/signoff.csv` keeps
+The misses stand in `tb/pending`; the runs are in
+`runs/H1_register_gates.rst` (S17, with the before-and-after table) and
+`runs/H12_balance_edits.rst` (S19, with what the ECO balance's trials miss
+and a balance tried after the gates), and the review of the plan in
+`doc/design_review.rst` section 7. The routed equivalence, which gave no
+answer as one job on the layouts with register-level gates, proves S19's
+routed netlist against the RTL in four steps (`make equiv-routed`, run H17,
+`runs/H17_routed_equivalence.rst`): the placement and tree stages copy
+gates and move registers between gates that synthesis gave one enable, so
+the steps go through netlists in which each such group of gates is merged
+into one. `runs/signoff.csv` keeps
 release 2.1's recorded figures. The rest of this section is release 2.1's.
 Release 2.1 counts the skew limits of the specification (section 7.3)
 with on-chip variation, as the insertion limit is: over every pair of
