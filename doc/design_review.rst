@@ -867,7 +867,7 @@ from the runs of ``runs/H1_register_gates.rst``.
        any APB access, so every gate enable starts on ``clk_mem``. Section
        21.2 names each enable's source.
      - Clock report (register-level enable slack); sign-off slack.
-     - passed: every register-level enable +1.798 ns setup at ss, +0.563 ns hold at ff (S17)
+     - passed: every register-level enable +1.798 ns setup at ss, +0.563 ns hold at ff (S17); +2.111 ns and +0.636 ns (S19)
    * - G2
      - With every group full the write buffer has 509 loads above its
        leaves, and at the 84% fill of run F23 about 577, against 576 that
@@ -879,7 +879,7 @@ from the runs of ``runs/H1_register_gates.rst``.
        buffer). The tree stage prints each tree's levels, and a layout
        with a third level above the gates is stopped there.
      - Tree stage log; clock report (insertion).
-     - passed: two levels above the gates in every region, write buffer fanout 12 under 6 roots (S17); insertion missed for another cause: 4.080 ns at ss
+     - passed: two levels above the gates in every region, write buffer fanout 12 under 6 roots (S17); insertion missed for another cause: 4.080 ns at ss (S17), 4.355 ns (S19)
    * - G3
      - The plan's 0.50 ns skew with variation at ss needs a spread of
        0.22 ns, which the unchanged balance did not reach in release 2.1
@@ -899,7 +899,7 @@ from the runs of ``runs/H1_register_gates.rst``.
      - Section 21.5 states the move and the margin to keep; sign-off's
        clocks check holds the port registers to the mean.
      - Sign-off slack and clocks.
-     - passed: sign-off clocks check; rst_mem_n and every setup +0.089 ns at ss (S17)
+     - passed: sign-off clocks check; rst_mem_n and every setup +0.089 ns at ss (S17); S19 missed setup at ss by 0.044 ns from ``u_cache.busy_q`` into the ports' regional gate enable, another path (in ``tb/pending``)
    * - G5
      - The CAM search launches from the gated entry registers into the
        ungated decision registers and loses what a gate is slower than a
@@ -924,14 +924,14 @@ from the runs of ``runs/H1_register_gates.rst``.
      - minor
      - Rows for both in section 21.6.
      - ``make power-table``; sign-off ``power_mw``.
-     - passed: 106.29 mW, gates 3.61 mW (S17)
+     - passed: 106.29 mW, gates 3.61 mW (S17); 107.30 mW, gates 3.47 mW (S19)
    * - G8
      - The +2.0 ns setup row does not fit the valid groups, whose
        invalidation term leaves about +0.9 ns.
      - minor
      - A row for the valid groups in section 21.5.
      - Clock report (register-level enable setup).
-     - passed: worst valid-group enable +1.798 ns at ss (S17)
+     - passed: worst valid-group enable +1.798 ns at ss (S17); every register-level enable +2.111 ns or more (S19)
    * - G9
      - Stage figures disagree with sections 13.5 and 19.6 (leaf 0.42 ns,
        latch setup 0.29 and 0.44 ns).

@@ -170,4 +170,7 @@ netlist. Run H17 (``runs/H17_routed_equivalence.rst``) found the cause and
 proved S19's routed netlist against the RTL in four steps. The setup miss, the two
 slew misses and the clock misses stand in ``tb/pending``; no ECO was run
 on S19's layout for them, and release 2.2 is not declared.
-``H12_layout_S19.png`` is S19's final layout.
+``H12_layout_S19.png`` is S19's final layout. S19's power tables stand in
+``doc/power/candidate_2_2_second/`` as ``make signoff`` generated them, and
+its clock table in ``doc/clock/candidate_2_2_second.rst`` (``make
+clock_table`` on S19's build from a clean checkout of ``4f0373e``).

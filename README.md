@@ -122,20 +122,20 @@ select at every edge. CI (`.ci/run`) passed from a fresh clone of
 checker proved the routed netlist equal to the RTL.
 
 The power of the releases at the workload is listed by group below
-(`make power-table` on the sign-off runs S12, S13, S15 and S17; the SRAM
+(`make power-table` on the sign-off runs S12, S13, S15, S17 and S19; the SRAM
 figure of the limits is 6 mW for each 512x32 and 4 mW for each 256x32,
 which no design change reaches).
 
-| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) | 2.2 candidate (S17) |
-|---|---|---|---|---|
-| SRAM clock pins, from the SRAM views | 57.82 mW | 6.80 mW | 6.80 mW | 6.80 mW |
-| SRAM figure of the limits | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW |
-| Clock network (2.0 to 2.2: 0.09 mW in the 24 port gates; 2.2: 3.61 mW in 1,316 register-level gates) | 26.18 mW | 25.07 mW | 25.56 mW | 20.41 mW |
-| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW | 7.29 mW |
-| Other register power | 0.40 mW | 0.41 mW | 0.41 mW | 0.41 mW |
-| Other logic | 7.16 mW | 6.84 mW | 6.85 mW | 7.21 mW |
-| Leakage | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW |
-| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW |
+| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) | 2.2 candidate (S17) | 2.2 candidate 2 (S19) |
+|---|---|---|---|---|---|
+| SRAM clock pins, from the SRAM views | 57.82 mW | 6.80 mW | 6.80 mW | 6.80 mW | 6.80 mW |
+| SRAM figure of the limits | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW |
+| Clock network (2.0 to 2.2: 0.09 mW in the 24 port gates; 2.2: 3.61 mW in 1,316 register-level gates in S17, 3.47 mW in 1,263 in S19) | 26.18 mW | 25.07 mW | 25.56 mW | 20.41 mW | 21.65 mW |
+| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW | 7.29 mW | 7.29 mW |
+| Other register power | 0.40 mW | 0.41 mW | 0.41 mW | 0.41 mW | 0.40 mW |
+| Other logic | 7.16 mW | 6.84 mW | 6.85 mW | 7.21 mW | 6.98 mW |
+| Leakage | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW |
+| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW | 107.30 mW |
 
 Misses and open points of the release 2.2 candidates (runs S17 and S19):
 
@@ -161,14 +161,16 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   mutant, and the survivors are release 2.1's two. The wider gate enable
   (mutant 104) survives the locked bench and fails the register gate
   check.
-- The equivalence checker gave no answer within its 900 s budget on the
-  routed netlists of S17 and S19 against the RTL (the CI's last step); on
-  S19's it found no relation between the registers in its replace mode, nor
-  with the two resets named, nor in its settled mode, and registers paired
-  one to one leave 1,457 without a partner.
-  CI therefore fails on this step (listed in `tb/pending`). Sign-off's
-  equivalence of the synthesized netlist, its RTL register check (S19)
-  and the gating proof against release 2.1 pass.
+- The routed netlist against the RTL (the CI's last step): as one job the
+  equivalence checker gave no answer within 900 s on the routed netlists
+  of S17 and S19, since the layout copies gates (1,100 copies in S19) and
+  moves registers between gates that synthesis gave one enable (558
+  register file bits among the 32 regional gates of `u_regs`). Run H17
+  proves S19's routed netlist in four steps through netlists in which each
+  such group is merged into one gate (28 s); the register-by-register
+  steps assume that a copy powers up as its gate. Sign-off's equivalence
+  of the synthesized netlist, its RTL register check (S19) and the gating
+  proof against release 2.1 pass.
 - The ECO took 34.9 minutes in S17 (12.7 in release 2.1) and about 45 in
   S19, so CI, which builds the layout through the ECO, takes about an hour
   against its aim of 30 minutes.
@@ -217,41 +219,43 @@ Open points of release 2.1 that are not misses (specification, sections
   insertion (3.768 ns for release 2.0, 3.588 ns counted once).
 
 The table lists every target of the specification against its figure for
-release 2.0 (run S13) and release 2.1 (run S15). The release 2.2
+release 2.0 (run S13), release 2.1 (run S15) and the second release 2.2
+candidate (run S19, `4f0373e`), with its misses in bold. The first
 candidate's figures against release 2.1's are in
-`runs/H1_register_gates.rst`, section 3. Timing at ss and ff,
+`runs/H1_register_gates.rst`, section 3, and the two candidates side by
+side in `runs/H12_balance_edits.rst`, section 4. Timing at ss and ff,
 power and the IR drop rest on the SRAMs' typical-only Liberty with a 10%
 derate, so they are estimates.
 
-| Target (specification) | Limit | Release 2.0 (S13) | Release 2.1 (S15) | State |
-|---|---|---|---|---|
-| Read hit latency | 5 cycles | 4 cycles | 4 cycles | met |
-| Posted write acceptance | 1 cycle | 1 cycle | 1 cycle | met |
-| Line fill stream | 8 cycles | 8 cycles | 8 cycles | met |
-| Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | the same | recorded |
-| `CTRL.CACHE_INV` during a fill | no stale line after `PREADY` | passes | passes | met |
-| Power at the workload (`power_mw`) | 120 mW from release 2.2 (150 mW for 2.0 and 2.1) | 142.2 mW | 142.7 mW | met the 150 mW goal; the 2.2 candidate reads 106.3 mW (S17) |
-| Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | the same | met |
-| Outline and pins | release 1.2's | equal (`make lef-compare`) | equal | met |
-| Starting utilization | 55% | 56.1%; 58.4% placed | 56.1%; 58.6% placed | met |
-| Cells | 130,000 ceiling | 64,764 synthesized, 62,818 placed | 64,764 synthesized, 63,367 placed | met |
-| Setup, func, ss / tt / ff | 0 ns | +0.171 / +2.152 / +2.562 ns | +0.050 / +2.068 / +2.509 ns | met |
-| Hold, func, ss / tt / ff | 0 ns | +0.664 / +0.313 / +0.175 ns | +0.603 / +0.305 / +0.171 ns | met |
-| Setup and hold, shift | 0 ns | setup +1.321 ns (ss), hold +0.180 ns (ff) | setup +1.341 ns (ss), hold +0.179 ns (ff) | met |
-| Clock-pin slew, typical | 150 ps | 147.3 ps | 146.1 ps | met |
-| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.666 ns (ss), 0.274 ns (ff) | 0.687 ns (ss), 0.286 ns (ff) | met |
-| clk_mem insertion, latest late arrival with the 5% derate | 4.0 ns | 3.588 ns (ss), 1.270 ns (ff); 3.768 ns as 2.0 counted it | 3.584 ns (ss), 1.334 ns (ff) | met |
-| clk_mem skew with on-chip variation | 0.6 ns | 0.743 ns (ss), 0.277 ns (ff) | 0.554 ns (ss), 0.270 ns (ff) | met in 2.1, missed in 2.0 |
-| clk_mem spread of the late arrivals (the skew count up to 2.0) | none from 2.1 | 0.499 ns (ss), 0.194 ns (ff) | 0.290 ns (ss), 0.179 ns (ff) | recorded |
-| rck_ram and rck_flash skew with on-chip variation | 0.5 ns | 0.102 and 0.175 ns (ss) | 0.101 and 0.177 ns (ss), 0.049 and 0.078 ns (ff) | met |
-| Flops behind a regional gate | 90% | 97.4% | 97.4% | met |
-| One gate at each tap; gate enables at both corners | no exception | all met, port gates +0.945 ns setup, +0.556 ns hold | all met, port gates +0.873 ns setup, +0.487 ns hold | met |
-| Routing on met1 to met5 | no overflow, no DRC | no overflow, 0 router violations, 0 deck markers | the same | met |
-| Antenna | none | none | none | met |
-| Static IR per rail | 2% | 0.11% (1.9 mV) | 0.11% (1.9 mV) | met |
-| Mutants caught | sign-off's bar | 93.3% (control 100%), 2 survive | the same | met |
-| Coverage | sign-off's bar | 99.46% lines, 98.91% branches | the same | met |
-| Scan chains | 8, about equal | 1,211 or 1,212 flops, all flush | the same | met |
+| Target (specification) | Limit | Release 2.0 (S13) | Release 2.1 (S15) | 2.2 candidate 2 (S19) | State |
+|---|---|---|---|---|---|
+| Read hit latency | 5 cycles | 4 cycles | 4 cycles | 4 cycles | met |
+| Posted write acceptance | 1 cycle | 1 cycle | 1 cycle | 1 cycle | met |
+| Line fill stream | 8 cycles | 8 cycles | 8 cycles | 8 cycles | met |
+| Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | the same | the same | recorded |
+| `CTRL.CACHE_INV` during a fill | no stale line after `PREADY` | passes | passes | passes | met |
+| Power at the workload (`power_mw`) | 120 mW from release 2.2 (150 mW for 2.0 and 2.1) | 142.2 mW | 142.7 mW | 107.3 mW | 2.0 and 2.1 met the 150 mW goal; both 2.2 candidates meet 120 mW (S17 106.3 mW) |
+| Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | the same | the same | met |
+| Outline and pins | release 1.2's | equal (`make lef-compare`) | equal | equal | met |
+| Starting utilization | 55% | 56.1%; 58.4% placed | 56.1%; 58.6% placed | 56.5%; 61.1% placed | met |
+| Cells | 130,000 ceiling | 64,764 synthesized, 62,818 placed | 64,764 synthesized, 63,367 placed | 64,919 synthesized, 65,099 placed | met |
+| Setup, func, ss / tt / ff | 0 ns | +0.171 / +2.152 / +2.562 ns | +0.050 / +2.068 / +2.509 ns | **-0.044** / +2.055 / +2.491 ns | met by 2.0 and 2.1; S19 misses at ss |
+| Hold, func, ss / tt / ff | 0 ns | +0.664 / +0.313 / +0.175 ns | +0.603 / +0.305 / +0.171 ns | +0.567 / +0.284 / +0.164 ns | met |
+| Setup and hold, shift | 0 ns | setup +1.321 ns (ss), hold +0.180 ns (ff) | setup +1.341 ns (ss), hold +0.179 ns (ff) | setup +1.186 ns (ss), hold +0.164 ns (ff) | met |
+| Clock-pin slew, typical | 150 ps | 147.3 ps | 146.1 ps | **155.6 ps** | met by 2.0 and 2.1; S19 misses |
+| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.666 ns (ss), 0.274 ns (ff) | 0.687 ns (ss), 0.286 ns (ff) | **1.034 ns** (ss; sign-off 1.037 ns), 0.405 ns (ff) | met by 2.0 and 2.1; S19 misses at ss |
+| clk_mem insertion, latest late arrival with the 5% derate | 4.0 ns | 3.588 ns (ss), 1.270 ns (ff); 3.768 ns as 2.0 counted it | 3.584 ns (ss), 1.334 ns (ff) | **4.355 ns** (ss), 1.497 ns (ff) | met by 2.0 and 2.1; S19 misses at ss (S17 4.080 ns) |
+| clk_mem skew with on-chip variation | 0.6 ns | 0.743 ns (ss), 0.277 ns (ff) | 0.554 ns (ss), 0.270 ns (ff) | **1.018 ns** (ss), 0.344 ns (ff) | met in 2.1, missed in 2.0 and S19 (S17 0.738 ns) |
+| clk_mem spread of the late arrivals (the skew count up to 2.0) | none from 2.1 | 0.499 ns (ss), 0.194 ns (ff) | 0.290 ns (ss), 0.179 ns (ff) | 0.744 ns (ss), 0.259 ns (ff) | recorded |
+| rck_ram and rck_flash skew with on-chip variation | 0.5 ns | 0.102 and 0.175 ns (ss) | 0.101 and 0.177 ns (ss), 0.049 and 0.078 ns (ff) | 0.101 and 0.193 ns (ss), 0.049 and 0.074 ns (ff) | met |
+| Flops behind a regional gate | 90% | 97.4% | 97.4% | 97.4%; 82.8% behind a register-level gate | met |
+| One gate at each tap; gate enables at both corners | no exception | all met, port gates +0.945 ns setup, +0.556 ns hold | all met, port gates +0.873 ns setup, +0.487 ns hold | one at each tap; clock report: regional +0.124 ns, port gates +0.624 ns, register-level +2.111 ns setup (ss), hold +0.446 ns (ff); sign-off: **-0.044 ns** into the ports gate | met by 2.0 and 2.1; S19 misses the ports gate's setup in sign-off's timing |
+| Routing on met1 to met5 | no overflow, no DRC | no overflow, 0 router violations, 0 deck markers | the same | the same | met |
+| Antenna | none | none | none | none | met |
+| Static IR per rail | 2% | 0.11% (1.9 mV) | 0.11% (1.9 mV) | 0.14% (2.6 mV) | met |
+| Mutants caught | sign-off's bar | 93.3% (control 100%), 2 survive | the same | the same | met |
+| Coverage | sign-off's bar | 99.46% lines, 98.91% branches | the same | the same | met |
+| Scan chains | 8, about equal | 1,211 or 1,212 flops, all flush | the same | the same | met |
 
 The block's mean `clk_mem` arrival at the registers is 3.27 ns at ss and
 1.17 ns at ff in release 2.1 (3.06 ns and 1.10 ns in release 2.0), 0.53 ns
@@ -328,6 +332,7 @@ against the clock at the block pin (specification, section 17).
 | Timing model of the `func` mode at each corner | `sunchales_xip_CORNER.lib` | `make views` |
 | Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` |
 | Clock insertion, skew with on-chip variation and spread by region, port gates included (committed, release 2.1) | `doc/clock_table.rst` | `make clock_table` (release 1.2's: `make eco1-clock-table` at `cec1e77`) |
+| The same for the second release 2.2 candidate, register-level gates included (committed, run S19 at `4f0373e`) | `doc/clock/candidate_2_2_second.rst` | `make clock_table CLOCK_RUN=S19 CLOCK_TABLE=...` at `4f0373e` |
 
 `make views-check` reads every view back in OpenSTA and compares it with
 the block's own constraints and netlist. It passed on the views of
