@@ -170,6 +170,25 @@ netlist. Run H17 (``runs/H17_routed_equivalence.rst``) found the cause and
 proved S19's routed netlist against the RTL in four steps. The setup miss, the two
 slew misses and the clock misses stand in ``tb/pending``; no ECO was run
 on S19's layout for them, and release 2.2 is not declared.
+
+The causes of the three smaller misses were read afterwards from S19's
+final database, netlist and sign-off reports (no run):
+
+* Clock slew at ss: the first ECO round resized the root ``wbuf_root_3``
+  from ``clkbuf_16`` (tree stage and route stage) to ``clkbuf_8``. A
+  resize trial holds the slew at the register clock pins of the subtree to
+  the tree stage's sink slew, but not the slew of the resized cell's own
+  net, which drives 11 mid and balance cells and read 1.036 ns at ss in
+  sign-off's extraction.
+* Clock-pin slew at tt: ``scan_lockup_0_0`` stands at (965, 44) um, some
+  100 um from the ``sdlclkp_4`` of ``u_cache.g_plru_group[2]`` at (1059,
+  68) um, whose net clocks it beside four PLRU registers; the other 27
+  pins over the limit were not read.
+* Setup at ss: the launch clock of ``u_cache.busy_q`` passes
+  ``cache_root_5`` (0.49 pF, 0.74 ns of slew) and the balance cell
+  ``clock_eco_tree_55`` (0.60 ns), 3.83 ns in all, while the ports'
+  regional gate is clocked at its tap (1.52 ns at the capture edge); the
+  path's logic takes 6.99 ns.
 ``H12_layout_S19.png`` is S19's final layout. S19's power tables stand in
 ``doc/power/candidate_2_2_second/`` as ``make signoff`` generated them, and
 its clock table in ``doc/clock/candidate_2_2_second.rst`` (``make

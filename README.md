@@ -148,9 +148,13 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   router short of tracks at bank 0's south channel (run S18). Listed in
   `tb/pending`.
 - S19 also misses setup at ss by 0.044 ns (`u_cache.busy_q` into the ports'
-  regional gate enable), the 1.0 ns clock slew at ss on 12 pins (1.037 ns)
-  and the 150 ps clock-pin slew at tt on 28 pins (155.6 ps), all listed in
-  `tb/pending`; no ECO was run on its layout for them.
+  regional gate enable, launched below a balance cell of 0.60 ns), the
+  1.0 ns clock slew at ss on 12 pins (1.037 ns: the balance resized the
+  root `wbuf_root_3` to a `clkbuf_8`, and its trial held only the slew at
+  the register clock pins below it) and the 150 ps clock-pin slew at tt on
+  28 pins (155.6 ps, worst at a scan lockup latch some 100 um from the
+  PLRU gate whose net clocks it), all listed in `tb/pending`; no ECO was
+  run on its layout for them.
 - Sign-off's RTL register check failed on S17, whose RTL wrote each element
   of three arrays on its own gated clock, which a plain read keeps as
   memories (`$mem_v2`). The second candidate declares those registers in
