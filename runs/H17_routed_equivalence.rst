@@ -109,3 +109,25 @@ carries the changed register too; the chain catches it one step earlier.
 ``tests/test_merge_gate_copies.py`` checks the merge on a small block and
 that the script stops on a copy without its gate, on a netlist with nothing
 to merge and on groups read from a netlist with copies.
+
+4 CI with the four steps
+========================
+
+``.ci/run`` ran from a fresh clone of commit ``3628e19`` with an empty
+``HOME`` and passed in 60.3 minutes. Its build of the layout gave a final
+DEF that is the same file as run S19's (MD5 ``e5395b63db98...``), and
+``make equiv-routed`` proved it in 32 s, with the same merges (45 gates of
+the synthesized netlist and 1,145 gates and copies of the routed netlist
+into 149 gates). Its step times:
+
+============================================================ =========
+Step                                                         Time (s)
+============================================================ =========
+bench, coverage and mutants (sign-off command, ``--only``)   312.4
+gate enable and register gate checks                         381.8
+tests (pytest)                                               22.2
+``make final``                                               2,770.9
+floorplan check                                              4.4
+``make early``                                               90.3
+``make equiv-routed``                                        31.9
+============================================================ =========

@@ -176,8 +176,8 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   of the synthesized netlist, its RTL register check (S19) and the gating
   proof against release 2.1 pass.
 - The ECO took 34.9 minutes in S17 (12.7 in release 2.1) and about 45 in
-  S19, so CI, which builds the layout through the ECO, takes about an hour
-  against its aim of 30 minutes.
+  S19, so CI, which builds the layout through the ECO, took 60.3 minutes
+  from a fresh clone of `3628e19` against its aim of about 30 minutes.
 - The layout scripts call four commands of the router's own outside
   `tools/`, which `tools/README.rst` lists.
 - The build folder of run S15 lost its stages from synthesis to the tree
@@ -309,7 +309,13 @@ files (`FLOW_HOME`) come from the environment.
 minutes at commit `25ddba8`, beside run S15 (bench, coverage and mutants
 4.0 minutes, the gate enable check 2.5 minutes, the flow to the final
 layout 16.9 minutes with S15 sharing the cores, early sign-off 1.9
-minutes, routed equivalence 19 seconds). Where python3 lacks pytest or
+minutes, routed equivalence 19 seconds). With the register-level gates,
+from a fresh clone of `3628e19` with an empty `HOME` and the cores to
+itself, `.ci/run` passed in 60.3 minutes (bench, coverage and mutants 5.2
+minutes, the gate enable and register gate checks 6.4 minutes, tests 22
+seconds, the flow to the final layout 46.2 minutes, whose final DEF is the
+same file as run S19's, early sign-off 1.5 minutes, the routed equivalence
+in four steps 32 seconds). Where python3 lacks pytest or
 the klayout module, it installs them into a virtual environment in the
 build folder. `make signoff SIGNOFF_FLAGS=--record` also records the run's
 figures in `runs/signoff.csv`. `make clock_path` lists the stages of the
