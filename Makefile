@@ -161,20 +161,28 @@ signoff: final views
 CI_TIMES := $(BUILD)/ci/times.log
 timed     = /usr/bin/time -a -o $(CI_TIMES) -f '%e s  %C'
 
-# The bench, its coverage and the mutants run first, because they find a
-# fault of the RTL ahead of the layout. The gate enable and register gate
-# checks read inside the design, which sign-off's mutant run cannot build,
-# so they run here on their own. The layout is then built through
-# routing and finishing, and its checks run on the final DEF, the placed DEF
-# and the routed netlist.
+# The bench, its coverage and the mutants, the gate enable and register
+# gate checks (which read inside the design, so sign-off's mutant run cannot
+# build them) and the tests run beside the layout, which takes most of CI's
+# time; their log follows the layout's, and either failing fails the run
+# once both have ended. The layout's checks then run on the final DEF, the
+# placed DEF and the routed netlist.
+CI_CHECKS := $(BUILD)/ci/checks.log
+
 ci:
 	rm -rf $(BUILD)/ci
 	mkdir -p $(BUILD)/ci
-	$(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench
-	$(timed) tests/bench/run.sh verilator gates_ordering gates_resets_mem regates_workload regates_cache \
-	  regates_cache_inv_fill
-	$(timed) $(PYTHON) -m pytest -q tests
-	$(timed) $(MAKE) final
+	( $(timed) signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/ci/bench && \
+	  $(timed) tests/bench/run.sh verilator gates_ordering gates_resets_mem regates_workload \
+	    regates_cache regates_cache_inv_fill && \
+	  $(timed) $(PYTHON) -m pytest -q tests ) > $(CI_CHECKS) 2>&1 & checks=$$!; \
+	$(timed) $(MAKE) final; layout=$$?; \
+	wait $$checks; status=$$?; \
+	echo "---- checks beside the layout ($(CI_CHECKS))"; cat $(CI_CHECKS); \
+	if [ $$status -ne 0 ]; then echo "make ci: the bench, gate checks or tests failed"; fi; \
+	if [ $$layout -ne 0 ]; then echo "make ci: the layout failed"; fi; \
+	[ $$status -eq 0 ] && [ $$layout -eq 0 ]
 	$(timed) $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(SCAN_DEF)
 	$(timed) $(MAKE) early
 	$(timed) $(MAKE) equiv-routed
