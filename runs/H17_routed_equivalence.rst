@@ -131,3 +131,10 @@ floorplan check                                              4.4
 ``make early``                                               90.3
 ``make equiv-routed``                                        31.9
 ============================================================ =========
+
+From commit ``e6ccc38`` the bench, coverage and mutants, the gate checks
+and the tests run beside the layout. ``.ci/run`` from a fresh clone of
+that commit passed in 54.8 minutes: the checks took 12.5 minutes, ``make
+final`` 52.3 minutes (its ECO stage 39.6 minutes against 35.0 alone) with
+the same final DEF, ``make early`` 114.6 s and ``make equiv-routed``
+29.7 s.

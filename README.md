@@ -177,7 +177,8 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   proof against release 2.1 pass.
 - The ECO took 34.9 minutes in S17 (12.7 in release 2.1) and about 45 in
   S19, so CI, which builds the layout through the ECO, took 60.3 minutes
-  from a fresh clone of `3628e19` against its aim of about 30 minutes.
+  from a fresh clone of `3628e19`, and 54.8 minutes from `e6ccc38` with
+  the checks beside the layout, against its aim of about 30 minutes.
 - The layout scripts call four commands of the router's own outside
   `tools/`, which `tools/README.rst` lists.
 - The build folder of run S15 lost its stages from synthesis to the tree
@@ -279,14 +280,14 @@ runs, in `tools/README.rst`. The kit (`PDK_ROOT`) and the flow's platform
 files (`FLOW_HOME`) come from the environment.
 
     make ci          # the test command (.ci/run calls it): lock, design,
-                     # bench, coverage and mutants; model tests; the flow at
+                     # bench, coverage and mutants, the gate enable and
+                     # register gate checks and the tests, beside the flow at
                      # full size through routing, ECO and finishing, which
                      # stops on overflow, router DRC, unrouted nets,
                      # unconstrained endpoints, unmatched constraint names,
                      # illegal macros, unconnected supplies, antennas, metal
                      # holes it cannot close and
-                     # negative slack that tb/pending does not list;
-                     # the gate enable and register gate checks; the
+                     # negative slack that tb/pending does not list; then the
                      # floorplan and scan target
                      # check; sign-off's early check on the placed DEF;
                      # equivalence of the routed netlist with the RTL
@@ -315,7 +316,11 @@ itself, `.ci/run` passed in 60.3 minutes (bench, coverage and mutants 5.2
 minutes, the gate enable and register gate checks 6.4 minutes, tests 22
 seconds, the flow to the final layout 46.2 minutes, whose final DEF is the
 same file as run S19's, early sign-off 1.5 minutes, the routed equivalence
-in four steps 32 seconds). Where python3 lacks pytest or
+in four steps 32 seconds). With the bench, gate checks and tests beside
+the layout, `.ci/run` passed from a fresh clone of `e6ccc38` in 54.8
+minutes (the flow to the final layout 52.3 minutes, slowed from 46.2 by
+the 12.5 minutes of checks beside it, with the same final DEF; early
+sign-off 1.9 minutes; routed equivalence 30 seconds). Where python3 lacks pytest or
 the klayout module, it installs them into a virtual environment in the
 build folder. `make signoff SIGNOFF_FLAGS=--record` also records the run's
 figures in `runs/signoff.csv`. `make clock_path` lists the stages of the
