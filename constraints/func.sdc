@@ -116,15 +116,18 @@ set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks rck_flash]
 #  Register handshake crossings
 # ----------------------------------------------------------------------------
 
-# Request, address and write data into clk_mem. The words are held from
-# before the request toggles until it has passed its two-flop synchronizer,
-# so two clk_mem periods bound their settling and decode.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_mem]
+# Request, address and write data into clk_mem. The words are loaded at the
+# pclk edge that raises the request and are first sampled two clk_mem edges
+# after the request synchronizer's first stage takes it. One clk_mem period
+# therefore settles them with a period to spare, whatever the request's delay.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_mem]
 # Hold is meaningless between asynchronous clocks; the bound above stays.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_mem]
-# Acknowledge and read data into pclk. The data is held until the
-# acknowledge has passed its synchronizer, so one pclk period bounds it.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks pclk]
+# Acknowledge and read data into pclk. The response word is loaded at the
+# clk_mem edge that raises the acknowledge and is first sampled one pclk edge
+# after the acknowledge synchronizer's first stage takes it, so one clk_mem
+# period settles it with a pclk period to spare.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks pclk]
 # Hold is meaningless between asynchronous clocks; the bound above stays.
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks pclk]
 

@@ -76,6 +76,7 @@ module xip_ahb_port #(
     logic        write_held_q;
     logic        write_grant_q;
     logic        busy_front_q;
+    logic        first_q;
 
     logic        cap_valid_d;
     logic        hreadyout_d;
@@ -103,6 +104,7 @@ module xip_ahb_port #(
 
     logic        pend_device_q;
     logic [25:12] pend_page_q;
+    logic [25:12] request_page;
 
     logic [DATA_WIDTH-1:0] hit_word;
     logic [DATA_WIDTH-1:0] fwd_word;
@@ -181,6 +183,7 @@ module xip_ahb_port #(
             write_held_q  <= 1'b0;
             write_grant_q <= 1'b0;
             busy_front_q  <= 1'b0;
+            first_q       <= 1'b0;
         end else begin
             cap_valid_q   <= cap_valid_d;
             hreadyout_q   <= hreadyout_d;
@@ -190,6 +193,7 @@ module xip_ahb_port #(
             write_held_q  <= write_held_d;
             write_grant_q <= write_grant_d;
             busy_front_q  <= busy_front_d;
+            first_q       <= take;
         end
     end
 
@@ -215,7 +219,7 @@ module xip_ahb_port #(
     // ------------------------------------------------------------------------
 
     assign wr_valid = write_grant_q;
-    assign wr_addr  = cap_dev_addr[25:3];
+    assign wr_addr  = {request_page, cap_haddr_q[11:3]};
     assign wr_mask  = byte_mask;
 
     generate
@@ -236,17 +240,19 @@ module xip_ahb_port #(
     //  Read request
     // ------------------------------------------------------------------------
 
-    // The first request of a read goes out in cycle 1 through the remapper.
-    // Later requests reuse the page and device resolved then, so a region
-    // change never moves a read that waits for a fill or a drain.
-    assign fresh     = read_start_q & ready;
-    assign rd_req    = fresh | retry_request_q;
-    assign rd_device = fresh ? cap_device : pend_device_q;
-    assign rd_addr   = {(fresh ? cap_dev_addr[25:12] : pend_page_q), cap_haddr_q[11:3]};
-    assign grant_now = rd_req & rd_grant;
+    // The remapper resolves the page in cycle 1 from the live OFFSET. A read
+    // or write that is served later, after a wait for ready, room, a fill or
+    // a drain, uses the page and device held from cycle 1, so a region
+    // change never moves a request that waits.
+    assign fresh        = read_start_q & ready;
+    assign request_page = first_q ? cap_dev_addr[25:12] : pend_page_q;
+    assign rd_req       = fresh | retry_request_q;
+    assign rd_device    = first_q ? cap_device : pend_device_q;
+    assign rd_addr      = {request_page, cap_haddr_q[11:3]};
+    assign grant_now    = rd_req & rd_grant;
 
     always_ff @(posedge clk_ports) begin
-        if (fresh) begin
+        if (first_q) begin
             pend_device_q <= cap_device;
             pend_page_q   <= cap_dev_addr[25:12];
         end

@@ -51,7 +51,12 @@ module xip_capture_fifo (
     logic [15:0] beat_data;
     logic        beat_valid;
     logic        full;
+    logic        dropped;
     logic        overflow_toggle;
+    logic        overflow_pending;
+    logic        overflow_return;
+    logic        overflow_open;
+    logic        overflow_seen_wr;
 
     // Beat k is taken into the input flops at strobe edge k and written into
     // storage at edge k+1, so two trailing edges finish a read.
@@ -90,16 +95,39 @@ module xip_capture_fifo (
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            wr_binary       <= '0;
-            wr_gray         <= '0;
-            overflow_toggle <= 1'b0;
-        end else if (beat_valid) begin
-            if (full) begin
-                overflow_toggle <= ~overflow_toggle;
-            end else begin
-                wr_binary <= wr_binary_next;
-                wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
-            end
+            wr_binary <= '0;
+            wr_gray   <= '0;
+        end else if (beat_valid && !full) begin
+            wr_binary <= wr_binary_next;
+            wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+        end
+    end
+
+    // overflow handshake
+    // Each toggle is held until the sequencer side returns it, so no drop is
+    // lost when drops come at the clk_mem rate. Drops in the meantime are
+    // kept as one pending toggle, sent once the strobe runs on.
+    xip_sync #(
+        .WIDTH (1)
+    ) u_sync_overflow_return (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (overflow_seen_wr),
+        .q     (overflow_return)
+    );
+
+    assign dropped       = beat_valid & full;
+    assign overflow_open = (overflow_toggle == overflow_return);
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            overflow_toggle  <= 1'b0;
+            overflow_pending <= 1'b0;
+        end else if (overflow_open && (dropped || overflow_pending)) begin
+            overflow_toggle  <= ~overflow_toggle;
+            overflow_pending <= 1'b0;
+        end else if (dropped) begin
+            overflow_pending <= 1'b1;
         end
     end
 
@@ -188,6 +216,8 @@ module xip_capture_fifo (
         .d     (overflow_toggle),
         .q     (overflow_toggle_sync)
     );
+
+    assign overflow_seen_wr = overflow_toggle_seen;
 
     always_ff @(posedge sync_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin

@@ -170,8 +170,10 @@ module xip_regs (
 
     assign busy_sync = busy_sync_q;
 
-    // Request address, data and write cross without synchronizers. They are
-    // held from before the request rises until after the acknowledge falls.
+    // Request address, data and write cross without synchronizers. They load
+    // at the pclk edge that raises the request, hold until the acknowledge
+    // falls, and are first used two edges after the synchronizer's first
+    // stage takes the request. The constraints bound them to one period.
     assign access        = busy_sync_q & ~acknowledge_q;
     assign write         = access & request_write;
     assign acknowledge_d = access | (acknowledge_q & request_sync);

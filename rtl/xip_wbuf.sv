@@ -96,6 +96,10 @@ module xip_wbuf #(
     logic [WB_ENTRIES-1:0] lookup_match;
     logic [WB_ENTRIES-1:0] lookup_open;
     logic [WB_ENTRIES-1:0] lookup_cover;
+    logic                  update_line;
+    logic                  lookup_update;
+    logic [31:0]           lookup_need;
+    logic                  update_cover;
     logic                  lookup_ram;
     logic                  lookup_drained;
     logic [5:0]            forward_entry;
@@ -379,12 +383,23 @@ module xip_wbuf #(
 
     assign lookup_line_mask = 32'(l2_mask_q) << {l2_addr_q[4:3], 3'b000};
 
+    // The write in the update stage may be the one whose data phase ended in
+    // the read's address phase, and it lands at this edge. One that allocates
+    // is not in the CAM yet, so it is searched beside the entries as the open
+    // entry of its line, since no other entry of that line is open. One that
+    // merges writes the open entry of its line, so its bytes count towards
+    // that entry's cover.
+    assign update_line   = w3_valid_q & &(w3_addr_q[25:5] ~^ l2_addr_q[25:5]);
+    assign lookup_update = update_line & w3_allocate_q;
+    assign lookup_need   = lookup_line_mask & ~(write_line_mask & {32{update_line}});
+    assign update_cover  = lookup_update & ~|lookup_need;
+
     always_comb begin
-        forward_entry = 6'd0;
+        forward_entry = w3_entry_q & {6{lookup_update}};
         for (int i = 0; i < WB_ENTRIES; i++) begin
             lookup_match[i] = entry_valid_q[i] & &(entry_line_q[i] ~^ l2_addr_q[25:5]);
             lookup_open[i]  = lookup_match[i] & ~entry_draining_q[i];
-            lookup_cover[i] = lookup_open[i] & &(entry_mask_q[i] | ~lookup_line_mask);
+            lookup_cover[i] = lookup_open[i] & &(entry_mask_q[i] | ~lookup_need);
         end
         for (int b = 0; b < 6; b++) begin
             for (int i = 0; i < WB_ENTRIES; i++) begin
@@ -425,11 +440,11 @@ module xip_wbuf #(
             f4_retry_q  <= 1'b0;
             f4_port_q   <= 2'd0;
         end else begin
-            cam_match_q <= lookup_ram & |lookup_match;
-            l3_open_q   <= |lookup_open;
+            cam_match_q <= lookup_ram & (|lookup_match | lookup_update);
+            l3_open_q   <= |lookup_open | lookup_update;
             l3_head_q   <= head_q;
             l3_freed_q  <= drain_free;
-            f3_valid_q  <= lookup_ram & |lookup_cover;
+            f3_valid_q  <= lookup_ram & (|lookup_cover | update_cover);
             f3_entry_q  <= forward_entry;
             f3_word_q   <= l2_addr_q[4:3];
             f3_port_q   <= l2_port_q;

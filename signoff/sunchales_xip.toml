@@ -135,8 +135,8 @@ reason = "rst_mem_n is the AHB reset of the masters and is released synchronousl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ram_fifo.wr_gray", "u_ram_fifo.rd_gray", "u_ram_fifo.overflow_toggle", "u_flash_fifo.wr_gray", "u_flash_fifo.rd_gray", "u_flash_fifo.overflow_toggle", "u_regs.u_shim.request_q", "u_regs.acknowledge_q", "u_regs.response_q", "u_regs.ready_q"]
-reason = "Gray pointers and toggle flags of the capture FIFOs, and the request, acknowledge, response word and ready flag of the APB handshake, each through a two-flop synchronizer. The response word is held from the acknowledge until the request falls, so it is stable when used."
+from   = ["u_ram_fifo.wr_gray", "u_ram_fifo.rd_gray", "u_ram_fifo.overflow_toggle", "u_ram_fifo.overflow_toggle_seen", "u_flash_fifo.wr_gray", "u_flash_fifo.rd_gray", "u_flash_fifo.overflow_toggle", "u_flash_fifo.overflow_toggle_seen", "u_regs.u_shim.request_q", "u_regs.acknowledge_q", "u_regs.response_q", "u_regs.ready_q"]
+reason = "Gray pointers of the capture FIFOs, the overflow handshake of each FIFO (the strobe side holds each toggle until the clk_mem side's seen flop returns it through a two-flop synchronizer on the strobe, so every toggle is seen however fast drops come), and the request, acknowledge, response word and ready flag of the APB handshake, each through a two-flop synchronizer. The response word loads at the clk_mem edge that raises the acknowledge and holds until the request falls. The constraints bound it to one clk_mem period, and it is first sampled a pclk period after the acknowledge synchronizer's first stage takes the acknowledge, so it is stable when used."
 
 [[crossing]]
 scheme = "qualified"
@@ -146,7 +146,7 @@ reason = "FIFO words are read only behind the synchronized write pointer."
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_shim.address_q", "u_regs.u_shim.data_q", "u_regs.u_shim.write_q"]
-reason = "The APB request words are held from before the request rises until the acknowledge falls, and are used only behind the synchronized request."
+reason = "The APB request words load at the pclk edge that raises the request and hold until the acknowledge falls. The constraints bound them to one clk_mem period, and the clk_mem side first uses them two edges after the request synchronizer's first stage takes the request, so they are stable when used."
 
 # ----------------------------------------------------------------------------
 #  Goals of release 2.2
