@@ -10,12 +10,10 @@ Sunchales-XIP Integration Notes
 ==================
 
 Sunchales-XIP is handed over as one flat hard block, ``sunchales_xip``, in
-sky130hd with 12 SRAMs. The current release is 1.2, release 1.1 with ECO 1
-(specification, section 18), and its layout figures are those of ECO 1's
-final layout in run S12. Releases 1.0 (run S7) and 1.1 (run S11) have the
-same outline, pins and keep-outs, and release 1.2 differs from 1.1 in 12
-cells. The outline is listed below, with the origin at the lower left
-corner of the die.
+sky130hd with 12 SRAMs. The current release is 2.1 (run S15, section 11).
+Every release from 1.0 (run S7) on has the same outline, pins and
+keep-outs, which are listed below, with the origin at the lower left corner
+of the die.
 
 =============== ============================================================
 Figure          Value
@@ -159,8 +157,9 @@ the AHB port flops and the ``clk_mem`` reset synchronizer. Its clears of the
 ``pclk`` reset synchronizer and of the capture FIFO write sides are
 asynchronous and only bounded, at 5 ns from the pin. ``func.sdc`` writes
 that bound as 13.5 ns from the ``clk_mem`` edge at the clock port, through
-the 4.0 ns insertion limit and the 4.5 ns budget. The strobes must be quiet
-whenever ``rst_mem_n`` changes (section 4). ``rst_apb_n`` reaches only the
+the 4.0 ns insertion limit and the 4.5 ns budget. The strobes are quiet at
+every release of ``rst_mem_n``, because its 16-cycle minimum covers the
+strobe tail after the chip selects rise at the assertion (section 4). ``rst_apb_n`` reaches only the
 ``pclk`` reset synchronizer and is bounded at 10 ns. In shift mode the
 tester holds both resets released.
 
@@ -185,10 +184,13 @@ rst_mem_n   Every ``clk_mem`` register takes its reset   The block is ready thre
             ``apb_pslverr`` and has no effect, unless    normally.
             its ``apb_pready`` is already high.
 rst_apb_n   Only the APB shim is reset. ``apb_pready``,  A transfer may start in the first
-            ``apb_pslverr`` and ``apb_prdata`` are 0 and ``pclk`` cycle after the release.
-            a transfer in flight is abandoned. The       An abandoned write is complete or
-            registers and the AHB and PHY ports are not  absent in its register, never
-            affected.                                    partly written.
+            ``apb_pslverr`` and ``apb_prdata`` are 0 and ``pclk`` cycle after the release, and
+            a transfer in flight is abandoned. The       its access phase can then last one
+            registers and the AHB and PHY ports are not  cycle longer (interface
+            affected.                                    specification, section 7.1). An
+                                                         abandoned write is complete or
+                                                         absent in its register, never
+                                                         partly written.
 =========== ============================================ ================================
 
 4 PHY Read Strobes

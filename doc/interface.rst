@@ -67,7 +67,8 @@ synchronous to ``clk_mem`` as the AHB protocol requires. The release has the
 timing of an AHB input, from the ``clk_mem`` edge to 4.5 ns after it, counted
 at the mean clock arrival at the block's registers. ``clk_mem`` must run
 during the whole reset. ``pclk`` must run during ``rst_apb_n`` and for at least
-4 cycles of any ``rst_mem_n``. The 16-cycle minimum covers the internal
+4 cycles of any ``rst_mem_n``. Outside these windows ``pclk`` may stop while
+no APB transfer is in flight. The 16-cycle minimum covers the internal
 reset synchronizer, the strobe tail of section 5.4 and the APB handshake.
 
 2.3 What each reset does
@@ -180,12 +181,13 @@ read, forwarded from write buffer   5          newest match covers every byte re
 posted write                        1          write buffer has four free entries
 write ERROR                         2          section 4.3
 read ERROR                          2          section 4.3
-read miss, HyperRAM                 34 + L     device idle, L = ``LATENCY``
-read miss, flash                    34 + D     device idle, D = ``DUMMY``
+read miss, HyperRAM                 <= 38 + L  device idle, L = ``LATENCY``
+read miss, flash                    <= 38 + D  device idle, D = ``DUMMY``
 =================================== ========== ===========================
 
-The read-miss counts are those of the bench's PHY models at the reset
-values, within a cycle. The read-hit latency is 4 against the
+The read-miss figures are bounds for any strobe timing that section 5.4
+allows: 3 cycles to the start of the fill, 30 + L (or 30 + D) to its tag
+write and 5 to the end of the data phase. The read-hit latency is 4 against the
 specification's limit of 5. Three
 ports together reach at most 0.75 read hits a cycle, because each port has one
 transfer outstanding. The block accepts one read lookup and one write every
@@ -200,8 +202,9 @@ A port holds a data phase in wait states in the following cases:
   fill when ``CTRL.CACHE_INV`` left that fill's line invalid (section 7.3);
 * a read matched a write-buffer entry that does not cover it alone
   (section 4.5), and waits for the matching entries to drain;
-* a write found fewer than four free write-buffer entries, or another port
-  was granted the write path in the same cycle;
+* a write found fewer than four free write-buffer entries, or another
+  port's write, one that ends in ERROR included, was granted the write path
+  in the same cycle;
 * the block is not ready after ``rst_mem_n`` (section 2.3).
 
 Ports are served round robin when they meet on the read lookup or on the
@@ -244,15 +247,19 @@ The following transfers end with an ERROR response and have no other effect:
 * any write on the instruction port.
 
 Every transfer is decoded in its address phase, so its ERROR starts in cycle
-1 and a write that ends in ERROR creates no write-buffer entry. An ERROR read
+1 and a write that ends in ERROR creates no write-buffer entry. An address
+phase taken before the block is ready (section 2.3) gets its ERROR once the
+block is ready, in place of cycle 1. An ERROR read
 returns ``hrdata`` = 0.
 
 4.4 Register changes under traffic
 ----------------------------------
 
 A region register write takes effect for every address phase that starts
-after the APB transfer that wrote it has completed. An address phase in the
-same cycle as the completion, or earlier, may see the old or the new value.
+after the APB transfer that wrote it has completed. An address phase before
+the ``pclk`` edge that samples the transfer's setup phase sees the old value,
+and one from that edge to the cycle of the completion sees the old or the
+new value.
 A request that waits for a fill or a drain keeps the device address that it
 resolved first.
 
@@ -265,14 +272,15 @@ design) that each hold one 32-byte write-buffer line with a byte mask. A
 completed write is visible to every read whose address phase starts after the
 write's data phase has ended, on any port:
 
-* a read whose line has no write-buffer entry is served from the cache, or
+* a read whose write-buffer line has no entry is served from the cache, or
   fetched from the device;
-* a read whose line has an entry is forwarded from the newest entry when that
-  entry alone holds every byte of the read's bus word, in 5 cycles;
-* otherwise the read waits until the entries that its line held when the
-  read stalled have been written to the HyperRAM, and is then served from the
-  cache or the device. Entries that the line gets after the stall are not
-  waited for.
+* a read whose write-buffer line has an entry is forwarded from the newest
+  entry when that entry alone holds every byte of the read's bus word, in 5
+  cycles;
+* otherwise the read waits until the entries that its write-buffer line held
+  when the read stalled have been written to the HyperRAM, and is then
+  served from the cache or the device. Entries that the write-buffer line
+  gets after the stall are not waited for.
 
 The cache holds only data that equals the device or an older value that no
 entry overrides, so the flash never needs a write-back. Software that changes
@@ -466,7 +474,8 @@ apb_pslverr     1      out    error, valid with apb_pready
 =============== ====== ====== =================================================
 
 Every access crosses to ``clk_mem`` and back, so an access phase lasts
-between 3 and 8 ``pclk`` cycles. An access to an address that is not in the
+between 3 and 8 ``pclk`` cycles, and up to 9 for a transfer whose setup
+phase is in the first ``pclk`` cycle after ``rst_apb_n`` rises. An access to an address that is not in the
 map below ends with ``apb_pslverr`` = 1 and has no effect, as does any access
 while ``clk_mem`` logic is in reset (section 2.3). Writes to read-only fields
 are ignored. Fields not listed read 0.
@@ -480,7 +489,7 @@ The registers are listed by address.
 Address             Name             Access   Contents
 =================== ================ ======== =======================================
 0x000               ID               RO       0x5843_0100
-0x004               CTRL             WO       bit 0 CACHE_INV: 1 invalidates every line
+0x004               CTRL             WO       bit 0 CACHE_INV: 1 invalidates every line. Reads 0
 0x008               STATUS           RO       write buffer and sequencer state
 0x00C               FIFO_FLAGS       RW1C     capture FIFO flags
 0x010               RAM_TIMING       RW       bits 4:0 LATENCY, reset 12
@@ -490,10 +499,17 @@ Address             Name             Access   Contents
 0x100 to 0x2FC      REGION           RW       32 regions of four words, section 7.5
 =================== ================ ======== =======================================
 
+``RAM_TIMING`` and ``FLASH_TIMING`` are written only while no master
+accesses that device and its sequencer is idle (``STATUS.RAM_BUSY`` or
+``STATUS.FLASH_BUSY`` = 0). The HyperRAM sequencer takes ``LATENCY`` when its
+command beats end.
+
 7.3 STATUS and CTRL
 -------------------
 
-STATUS reports the following state, sampled in ``clk_mem``.
+STATUS reports the following state. A read samples it in one ``clk_mem``
+cycle between the ``pclk`` edge that samples the read's setup phase and
+``PREADY``.
 
 ======= ================== ===================================================
 Bits    Field              Meaning
@@ -577,7 +593,8 @@ overwrites them. Software that changes HyperRAM content behind the block
 waits for ``STATUS.WB_EMPTY`` first.
 
 Each write that lands in a fill adds that fill's time to the wait of every
-read that waits for it. Software must leave at least 1 us between two writes of ``CTRL.CACHE_INV``,
+read that waits for it. Software must leave at least 1 us between the setup phases of two writes
+of ``CTRL.CACHE_INV``,
 which is longer than a fill of either device at any ``LATENCY`` and
 ``DUMMY``. Writes that follow more closely can hold such a read, and
 with it the write buffer's drains, for as long as they go on.
@@ -614,7 +631,8 @@ higher level holds back the last group of a fill for good. An ``AE_LEVEL``
 below 3 lets a fill take a beat
 from an empty FIFO: the beat is then the last one taken, the pointer does not
 move, the underflow flag is set and the line is filled with wrong data. An
-``AF_LEVEL`` of 0 stops the sequencer. Beats that a PHY returns beyond a
+``AF_LEVEL`` of 0 stops the sequencer's reads, and the HyperRAM drains go
+on. Beats that a PHY returns beyond a
 read stay in the FIFO and are taken by the next fill, so a PHY fault is
 cleared only by ``rst_mem_n``.
 

@@ -210,7 +210,10 @@ grant can stall.
      - The port decodes a legal write (a RAM data-window region hit, not on
        ``ahb_i_``). The write arbiter grants at most one new or held write,
        round robin, and only while ``wb_room`` is 1. The grant is registered
-       at e0 on the free-running clock.
+       at e0 on the free-running clock. The write request leaves out the
+       legality decode, to keep the region compare off the grant path, so a
+       write that ends in ERROR can take the grant of its address-phase
+       cycle, which then goes unused.
    * - 1
      - data
      - ``HREADYOUT`` = 1 ends the data phase. The port presents the remapped
@@ -230,7 +233,8 @@ grant can stall.
 
 A write that is not granted is held by its port with ``HREADYOUT`` = 0 and
 competes again in every following cycle. A write that fails the decode
-receives ERROR from cycle 1 and never reaches the write buffer.
+receives ERROR from cycle 1 and never reaches the write buffer, even when it
+took the grant of its address-phase cycle.
 
 3 Address Map and Remapping
 ===========================
@@ -261,8 +265,9 @@ A transfer ends with an AHB ERROR in the following cases:
 * any write on the instruction port
 
 Reads and writes alike are decoded in the address phase, so the ERROR
-response starts in cycle 1. A write that ends in ERROR is never granted and
-creates no entry. A region register write applies to every address phase
+response starts in cycle 1. A write that ends in ERROR creates no entry. It
+can still take the write grant of its address-phase cycle (section 2.3),
+which then goes unused, and a rival write waits one cycle. A region register write applies to every address phase
 that starts after its APB transfer has completed. A request that waits for a
 fill or a drain keeps the device address that it resolved first, because the
 port holds it in its request registers.
@@ -883,7 +888,9 @@ The behaviour of each port during and after each reset is given below.
      - rst_apb_n
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0. A transfer
        in flight is abandoned.
-     - The next transfer is normal. The abandoned write is complete or
+     - The next transfer is normal, though one whose setup phase is in the
+       first ``pclk`` cycle can last one cycle longer (interface
+       specification, section 7.1). The abandoned write is complete or
        absent in the register.
    * - ahb\_, ram\_, flash\_
      - rst_apb_n
@@ -934,11 +941,12 @@ The read strobes toggle only while a device returns read data, so a reset
 synchronizer clocked by a strobe would never release and the first miss
 after reset would hang. The write sides are therefore cleared and released
 by ``rst_mem_n`` directly, and that release, like the one into the ``pclk``
-reset synchronizer of the APB shim, is only bounded (section 13.4). This is
-safe because the strobe is quiet while the sequencer is in reset and the
-device deselected, which is an integration requirement of the interface
-specification, section 5.4. The minimum length
-covers the strobe tail. The crossing is listed in the clock-domain report
+reset synchronizer of the APB shim, is only bounded (section 13.4). The strobe may
+still run for 8 ``clk_mem`` cycles after the chip select rises (interface
+specification, section 5.4), and the chip select rises at the assertion, so
+the assertion can meet a strobe edge. The release cannot, because the
+16-cycle minimum length covers that strobe tail, so the strobe is quiet at
+every release. The crossing is listed in the clock-domain report
 with this reason.
 
 9 Modes and Scan

@@ -124,7 +124,7 @@ scheme = "other"
 from   = ["rst_mem_n"]
 to     = ["u_ram_fifo.*", "u_flash_fifo.*"]
 modes  = ["func"]
-reason = "Review finding R5: the capture FIFO write sides take rst_mem_n directly, because their strobe toggles only around read data and a synchronizer on it would never release. The strobe is quiet whenever rst_mem_n changes (interface specification, section 5.4), so no edge meets the release."
+reason = "Review finding R5: the capture FIFO write sides take rst_mem_n directly, because their strobe toggles only around read data and a synchronizer on it would never release. The strobe may run for 8 clk_mem cycles after the chip select rises at the assertion (interface specification, section 5.4), and the 16-cycle minimum length of rst_mem_n covers that tail, so the strobe is quiet at every release and no edge meets it."
 
 [[crossing]]
 scheme = "other"
