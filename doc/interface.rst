@@ -177,7 +177,7 @@ which ``hreadyout`` = 1 ends the data phase.
 Transfer                            Cycles     Condition
 =================================== ========== ===========================
 read, cache hit                     4          no write-buffer match
-read, forwarded from write buffer   5          newest match covers every byte read
+read, forwarded from write buffer   5          newest match covers the read's bus word
 posted write                        1          write buffer has four free entries
 write ERROR                         2          section 4.3
 read ERROR                          2          section 4.3
@@ -187,8 +187,11 @@ read miss, flash                    <= 38 + D  device idle, D = ``DUMMY``
 
 The read-miss figures are bounds for any strobe timing that section 5.4
 allows: 3 cycles to the start of the fill, 30 + L (or 30 + D) to its tag
-write and 5 to the end of the data phase. The read-hit latency is 4 against the
-specification's limit of 5. Three
+write and 5 to the end of the data phase. A read whose address phase is in the
+cycle in which its port's write ends its data phase has the same
+latencies, and is forwarded in 5 cycles when the write buffer's newest entry
+of its line, with that write's bytes, covers its bus word. The read-hit latency is 4
+against the specification's limit of 5. Three
 ports together reach at most 0.75 read hits a cycle, because each port has one
 transfer outstanding. The block accepts one read lookup and one write every
 cycle.
@@ -270,7 +273,9 @@ Reads of either device are cached in 16-byte lines. Writes go only to the
 HyperRAM, through a posted write buffer of ``WB_ENTRIES`` entries (64 in this
 design) that each hold one 32-byte write-buffer line with a byte mask. A
 completed write is visible to every read whose address phase starts after the
-write's data phase has ended, on any port:
+write's data phase has ended, on any port, and to a read of the write's own
+port whose address phase is in the cycle in which the write's data phase
+ends:
 
 * a read whose write-buffer line has no entry is served from the cache, or
   fetched from the device;
@@ -299,8 +304,12 @@ two ports write the same bytes, address      granted round robin. Both complete,
 phases in one cycle                          order, and the later grant's data is kept
 write completes, then a read of its bytes    read returns the written bytes
 starts on another port
+read address phase in the cycle in which a   read returns the written bytes
+write's data phase ends, on the write's own
+port
 read address phase in the cycle in which a   free: old or new bytes, never a mix within
-write's data phase ends, or earlier          one written transfer
+write's data phase ends, or earlier, on      one written transfer
+another port
 read of a line whose only entries drain      read waits until the drain is complete
 write to the bytes of a read that waits for  free: old or new bytes, never a mix within one
 the entries of its line                      written transfer. The read does not wait for
@@ -634,7 +643,10 @@ move, the underflow flag is set and the line is filled with wrong data. An
 ``AF_LEVEL`` of 0 stops the sequencer's reads, and the HyperRAM drains go
 on. Beats that a PHY returns beyond a
 read stay in the FIFO and are taken by the next fill, so a PHY fault is
-cleared only by ``rst_mem_n``.
+cleared only by ``rst_mem_n``. Every dropped beat sets the overflow flag. A
+beat dropped within a few cycles after an earlier drop can be reported only
+at the device's next read, and then sets the flag again even when software
+cleared it in between.
 
 7.5 Region registers
 --------------------

@@ -268,9 +268,10 @@ Reads and writes alike are decoded in the address phase, so the ERROR
 response starts in cycle 1. A write that ends in ERROR creates no entry. It
 can still take the write grant of its address-phase cycle (section 2.3),
 which then goes unused, and a rival write waits one cycle. A region register write applies to every address phase
-that starts after its APB transfer has completed. A request that waits for a
-fill or a drain keeps the device address that it resolved first, because the
-port holds it in its request registers.
+that starts after its APB transfer has completed. A request that waits keeps the
+device address that it resolved in cycle 1, because the port holds that page
+in its request registers for every later request: a read's retries, a read
+that waited for ready and a write held for room alike.
 
 4 Cache and Write Buffer
 ========================
@@ -357,7 +358,8 @@ has at most one non-draining entry, and that entry is the newest of the line.
 
 A read of a RAM line that has entries forwards only from the newest entry,
 and only when that entry's mask alone covers every byte of the read's bus
-word. The newest entry must also not be draining. In every other case the
+word. The mask includes the bytes of a write that reaches the entry in the
+cycle of the search (section 4.6). The newest entry must also not be draining. In every other case the
 read stalls (RETRY). A read is never assembled from two entries, or from an
 entry and the cache.
 
@@ -373,9 +375,9 @@ of the line exist. The record is cleared when the read returns its data.
 Each port holds one record of 8 flops (waiting, released and the entry
 number).
 
-Every write that completed before the read's address phase has its entry
-by the read's first lookup (section 4.6), so a released read never returns
-older data. A write to the same bytes that is accepted after the stall may
+Every write that completed before the read's address phase, or in its
+cycle on the read's own port, is found by the read's first lookup (section
+4.6), so a released read never returns older data. A write to the same bytes that is accepted after the stall may
 or may not be seen, as the interface specification, section 4.6, allows.
 
 No drain starts while a released read is outstanding. A fill of its line
@@ -431,12 +433,24 @@ The grant in the address phase also makes every accepted write visible. A
 granted write ends its data phase at e1 and owns its entry at e3, because the
 stages after the grant never stall and only one write arrives a cycle. A read
 whose address phase starts after the write ended is captured at e2 at the
-earliest, and its CAM search is in the cycle after e3, so it always finds the
-entry. The CAM search therefore covers allocated entries only, and writes
-that are held or granted but not yet allocated need no comparison. A read
-whose address phase starts in the cycle in which the write's data phase ends,
-or earlier, may see either value, as the interface specification, section
-4.6, allows.
+earliest, and its CAM search is in the cycle after e3, so it finds the
+entry.
+
+A port that writes and then reads places the read's address phase in the
+write's data phase, so the read is captured at e1 and searches in cycle 3,
+while the write is in the allocate stage. The search therefore also compares
+the write in the allocate stage with the read's line. A write that allocates
+counts as the open entry of its line (none other is open, or it would have
+merged): it cancels a cache hit, the read forwards from it when its bytes
+cover the read, and otherwise the read records it for its stall. A write
+that merges adds its bytes to the cover of the open entry that it writes. A
+back-to-back load thus sees its port's store with the hit, forward and stall
+latencies of an ordinary read. Writes that are held, or granted and still
+in the data or search stage, need no comparison, because a read of the same
+port cannot have its address phase before the write's data phase ends. A
+read on another port whose address phase is in that cycle also sees the
+write, and one whose address phase is earlier may see either value, as the
+interface specification, section 4.6, allows.
 
 4.7 Retry and wake
 ------------------
@@ -603,8 +617,16 @@ needs two ``clk_mem`` stages to be seen, so the word is stable before it is
 read.
 
 A beat that arrives while the FIFO is full is dropped and toggles a flop on
-the strobe side. The toggle is synchronized on the free-running branch and
-sets the sticky overflow flag. A read while the FIFO is empty leaves the
+the strobe side. The toggle passes a two-stage synchronizer on the
+free-running branch, and the flop after it sets the sticky overflow flag
+whenever the two differ. That flop returns to the strobe side through a
+two-stage synchronizer on the strobe, and the strobe side toggles again
+only once the returned value equals its toggle. Each toggle is therefore
+held until ``clk_mem`` has seen it, however fast beats are dropped. A drop
+that comes while a toggle is on its way is kept in one pending flop and
+sent at a strobe edge after the return, which may be in the next read's
+burst. Such a drop is therefore reported then, after a clear of the flag
+that came in between. A read while the FIFO is empty leaves the
 pointer unchanged and sets the sticky underflow flag. Both flags are cleared
 by a write of 1 to ``FIFO_FLAGS``.
 
@@ -1134,7 +1156,10 @@ assertions are active in every run. Its runs are listed below.
        the next cycle, about 300 writes against 64 entries
    * - fifo
      - the almost-full and almost-empty levels, overflow from surplus beats,
-       underflow with a low almost-empty level, and write-one-to-clear
+       underflow with a low almost-empty level, and write-one-to-clear. Each
+       FIFO then drops two beats on consecutive strobe edges between two
+       ``clk_mem`` edges, with ``clk_mem`` at 10.002 ns, and the overflow
+       flag must be set
    * - ordering
      - forward from the newest entry, stall on partial cover, writes during
        a drain, victim fetch during a fill, misses to both devices in one
@@ -1146,10 +1171,17 @@ assertions are active in every run. Its runs are listed below.
        message model (word 1 written by two ports, word 0 read), a port
        that writes part of the read's own bus word, the line cached or not,
        and a read that stalls on a draining entry in the cycles around its
-       free, with the writes starting after the read's decision.
+       free, with the writes starting after the read's decision. A load
+       whose address phase is in its own store's data-phase cycle, on the
+       data and system ports, with the line cached and with an older entry
+       of the line draining, must return the stored bytes, forwarded in 5
+       cycles where they cover its bus word.
    * - regions
      - every region alone at pages on and beside its bounds, and the first
-       match among sixteen overlapping regions
+       match among sixteen overlapping regions. A system port write held for
+       room must drain to the device address of its cycle 1 while its
+       region's ``OFFSET`` is written, and while the whole region is
+       rewritten
    * - cache
      - RAM and flash lines in every way of every set, invalidation by
        drains and by ``CTRL.CACHE_INV``, four lines of an invalidated set
