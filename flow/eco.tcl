@@ -47,7 +47,6 @@ report_corner_slack $build
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 remove_fillers
 foreach inst [$block getInsts] {
     if {[string match "FILLER_*" [$inst getName]]} {
@@ -129,25 +128,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         unset_case_analysis [get_ports {scan_en scan_mode}]
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
-        # The design repair moves a cell that it makes larger out of full
-        # rows, up to 526 um away in run H18, whose longer wires then cost
-        # 4.27 ns of setup at ss. Such a cell goes back to where it stood,
-        # and legalization, with no cell held, lets its neighbours give way.
-        set returned 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-            lassign [lindex [dict get $before $name] 1] x y
-            lassign [$inst getLocation] now_x now_y
-            if {abs($now_x - $x) + abs($now_y - $y) > $::env(ECO_MOVE_LIMIT) * $dbu} {
-                $inst setLocation $x $y
-                incr returned
-            }
-        }
-        puts [format "cells put back      %d" $returned]
-        if {$returned > 0} {
-            detailed_placement
-        }
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     } elseif {[worst_slack -min] < 0} {

@@ -56,6 +56,25 @@ if {$overflow > 0 && "global_route_overflow" ni [pending_keys]} {
 }
 
 # ----------------------------------------------------------------------------
+#  Design repair on the global routes
+# ----------------------------------------------------------------------------
+
+# The placement's estimate misses the long scan enable nets among the
+# register-level gates: on run H18's global routes 2,060 scan enable pins
+# were over the 1.0 ns slew limit, up to 3.56 ns, and the ECO's design
+# repair then met them in full rows on the routed layout, moved the cells it
+# resized up to 526 um and lost 4.27 ns of setup. Slew and capacitance are
+# therefore repaired here, with the scan controls freed and the ECO's
+# margin, while cells still move freely.
+global_route -start_incremental
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
 #  Antennas
 # ----------------------------------------------------------------------------
 

@@ -287,10 +287,6 @@ export ECO_ROUNDS              := 5
 export ECO_SETUP_EXIT          := 0.05
 # Slew and capacitance margin of the ECO's design repair, in percent
 export ECO_SLEW_MARGIN         := 25
-# Farthest that the design repair may move a cell, in um, before the cell is
-# put back where it stood; legalization then moves its neighbours a few
-# sites (run H18)
-export ECO_MOVE_LIMIT          := 20
 # The SDC's slew limit (set_max_transition), against which the ECO counts
 # the pins over the limit less the margin
 export ECO_MAX_TRANSITION      := 1.0
