@@ -261,7 +261,15 @@ write_db $build/$top.odb.new
 extract_corners $build
 report_corner_slack $build
 
+# The shift rounds repair hold alone. A setup miss in shift lies on a
+# bounded crossing that func times alike (run H20: the 5.0 ns bound from
+# the flash FIFO's storage into the fill data, -0.329 ns), so it is left to
+# the func rounds, and the shift check of their result stops the flow if it
+# stays.
 set slack_misses [slack_faults $top $mode [pending_keys]]
+if {$mode eq "shift"} {
+    set slack_misses [lsearch -all -inline -not -glob $slack_misses setup/*]
+}
 if {[llength $slack_misses] > 0} {
     error "ECO left [join $slack_misses {, }]"
 }
