@@ -36,7 +36,16 @@ source flow/register_gates.tcl
 # south, beside the cache and the mouth of bank 0's south channel, and global
 # routing left 32 gcells over (run H13); with the placer's own congestion
 # estimate the same netlist routed globally with none (run H14).
+# Every cell keeps a site free at each side during global placement only,
+# so that legalization leaves room beside it for the resizing of later
+# repairs. Without it, the repaired RTL's placement filled 35 bins of 50 um
+# to 95% or more in the cache's south logic (run H20), where the ECO's design
+# repair moved the cells that it resized up to 526 um and the router did not
+# close; with it, 5 bins (run S19's netlist: 6).
+set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 
 # The regions gather each unit's cells during global placement only. Repair
 # and tree buffers join no region and could not stand inside one, so the
