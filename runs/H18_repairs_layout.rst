@@ -1,0 +1,94 @@
+.. ============================================================================
+.. H18_repairs_layout.rst    Layout of the repaired RTL
+.. ============================================================================
+
+=================================
+Layout of the repaired RTL
+=================================
+
+Four faults were repaired in the RTL and the constraints at commit
+``1b06790``: a load right after a store on its own port now sees the
+store, a request that waits keeps the page it resolved in cycle 1, the
+capture FIFO overflow flag sees every dropped beat, and the handshake words
+between ``pclk`` and ``clk_mem`` are bounded to one ``clk_mem`` period.
+The layout of release 2.2 candidate 2 (run S19) was not kept on this
+machine, so the repaired design was laid out anew through the flow of
+``4f0373e``. That flow did not close on the new netlist, and runs H18 to
+H21 found why and changed it.
+
+1 First layout (run H18)
+========================
+
+Run H18 is ``make final`` at ``1b06790``. It stopped in the ECO's first
+round: the router left 1,687 markers after four passes, and extraction
+refused the shorts. The round had changed 2,848 cells. Before it, setup at
+ss read -0.685 ns on the extracted wires (33 endpoints), which the ECO
+normally repairs. After the clock balance, the design repair with the scan
+controls freed found 521 slew and 181 capacitance violations and stopped
+early (``More nets miss their limits after a pass than before it``). The
+setup repair then started from -4.272 ns at ``u_cache.s3_plru_q[1]``, kept
+none of its steps, and hold repair added 1,153 buffers.
+
+The path showed the cause::
+
+    u_cache._11582_/Y (a221oi_1)    slew 3.644 ns   delay 3.156 ns
+    u_cache._14529_/Y (nand4_4)     slew 1.395 ns   delay 1.903 ns
+    ...
+    slack (VIOLATED)                                -4.272
+
+The design repair had resized ``_14529_`` from ``nand4_1`` to ``nand4_4`` and
+moved it 357 um, so the ``a221oi_1`` before it drove the new wire. Comparing
+the database before and after the repair, 51 cells had moved more than
+200 um (the farthest 526 um), all of them cells that the repair resized.
+The placement had filled 35 bins of 50 um to 95% or more in the cache's
+south logic (x 700 to 1150 um, y 50 to 400 um), against 6 for candidate 2's
+netlist through the same flow (its placement was rebuilt from ``4f0373e``
+for this count), so a resized cell found no room beside it.
+
+Of the 2,428 slew violations on the extracted wires, 2,164 were scan enable
+pins of the register-level gates and their copies, up to 4.03 ns. The
+global routes of the tree stage's database already showed 2,060 of them (up
+to 3.56 ns), which the placement's estimate had not.
+
+2 Flow changes (runs H19 to H21, P4 to P6)
+==========================================
+
+Each change below went into the next run.
+
+- H19 (``15fec91``): the ECO put every cell that the design repair moved
+  more than 20 um back in place and legalized with no cell held. 118 cells
+  went back, but legalization moved 9,604 cells and touched 14,796 nets, the
+  router left 1,787 markers, and setup read -3.27 ns at
+  ``u_cache.almost_full_q`` of the flash FIFO. The change was taken out.
+- H20 (``cbc5601``, ``d391193``): the route stage repairs slew and
+  capacitance on the global routes with the scan controls freed and the
+  ECO's 25% margin (450 slew and 111 capacitance violations, 384 buffers).
+  The shift ECO then stopped on setup in shift (-0.329 ns, the 5.0 ns bound
+  from the flash FIFO's storage into the fill data, which func times with
+  the same bound), so the shift rounds now leave setup to the func rounds
+  and the shift check after them. The func ECO met 358 slew violations,
+  read -5.120 ns at ``u_cache.s3_plru_q[1]`` again and the router left
+  3,968 markers.
+- P4 to P6 judged the placement of the same netlist by the count of full
+  bins: an incremental global placement after the setup repair left 38
+  (P4), a target density of 0.55 was raised by the placer to 0.67 and left
+  35 (P5), and one site of padding on each side of every cell during global
+  placement alone left 5, with +0.84 ns of setup at placement (P6).
+- H21 (``6a3565f``): P6's padding. The route stage then stopped on one
+  antenna violation that its five repair rounds left on a write-buffer SRAM
+  mask input (met4 side area 10,551 against 400). The antenna stage after
+  the ECO gives such a pin a buffer of its own and fails unless its last
+  check finds none, so the route and ECO stages now report the count and
+  pass it on (``a55e880``).
+
+=============================== ========== ========== ========== ==========
+Figure                          H18        H20        H21        Unit
+=============================== ========== ========== ========== ==========
+bins of 50 um at 95% or more    35         35         5          bins
+global routes, setup at ss      -0.79      -1.07      -0.83      ns
+ECO start, setup at ss          -0.685     -0.973     see below  ns
+ECO design repair, slew pins    521        358        see below  pins
+setup after the design repair   -4.272     -5.120     see below  ns
+changed cells, round 1          2,848      1,488      see below  cells
+router markers left             1,687      3,968      see below  markers
+=============================== ========== ========== ========== ==========
