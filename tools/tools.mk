@@ -89,13 +89,15 @@ equiv: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 # The reference is built from the RTL of release 2.1, taken from its commit,
-# and the netlist from the current RTL, which adds the register-level gates.
-# The checker reads every library clock gate as an enable.
-GATING_DIR    := $(BUILD)/equiv_gating
-GATING_INPUTS := $(GATING_DIR)/inputs
-GATING_GOLDEN := $(GATING_DIR)/golden
-GATING_BASE   := 25ddba8
-GATING_JOB    := tools/equiv_gating.yaml
+# with the four repairs of candidate 3 applied as their commit changed the
+# RTL, and the netlist from the current RTL, which adds the register-level
+# gates. The checker reads every library clock gate as an enable.
+GATING_DIR     := $(BUILD)/equiv_gating
+GATING_INPUTS  := $(GATING_DIR)/inputs
+GATING_GOLDEN  := $(GATING_DIR)/golden
+GATING_BASE    := 25ddba8
+GATING_REPAIRS := cedfa82 1b06790
+GATING_JOB     := tools/equiv_gating.yaml
 
 .PHONY: equiv-gating
 
@@ -105,6 +107,7 @@ equiv-gating: $(SYNTH_NETLIST)
 	for file in $(RTL_FILES); do \
 	  git show $(GATING_BASE):$$file > $(GATING_GOLDEN)/$$file || exit 1; \
 	done
+	git diff $(GATING_REPAIRS) -- rtl/ | patch -d $(GATING_GOLDEN) -p1 > $(GATING_DIR)/repairs.log
 	cp $(SYNTH_NETLIST) $(GATING_INPUTS)/netlist.v
 	cp -r $(BUILD)/synth/stages $(GATING_INPUTS)/stages
 	$(SYNTH_CMD) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
