@@ -1749,6 +1749,18 @@ placement of the logic column depends on the ports' box of section 7.1:
 without it the write buffer took the north band and the AHB inputs missed
 setup (run W6).
 
+The testbench's random traffic still accepts the old or the new bytes for
+a read whose address phase is in the cycle in which a write's data phase
+ends, on any port, so only the directed load-after-store cases of the
+ordering run hold a read to its own port's store. They cover the data and
+system ports with a word or doubleword store that covers the read, and a
+word read of the system port that waits for the drain. The cycle-1 page
+is tested only for a held write. Reads that wait for ready, and read
+retries, use the same page register without a directed test. The
+overflow case of the fifo run places two drops 1 ps after and 1 ps before
+two ``clk_mem`` edges in a zero-delay simulation, so it finds the toggle
+fault only at that timing.
+
 16 RTL Freeze
 =============
 
@@ -2654,4 +2666,21 @@ ECO balance's trials come out later once routed, for the reasons run H12
 found: every tree net that an edit changes is laid anew. A balance that
 changes no tree net (edits after the gates) took some 1,900 cells and
 left the router short of tracks at bank 0's south channel (run S18).
+
+Run S20 ran sign-off on candidate 3 (commit ``b1e4872``,
+``runs/H18_repairs_layout.rst``), which repairs four faults of the RTL and
+constraints (sections 3, 4.4, 4.6 and 6). Its netlist needed four changes
+to the flow before it routed through the ECO: one site of padding at each
+side of every cell during global placement, so that the repairs find room
+beside the cells they resize (35 full bins of 50 um without it, 5 with it),
+a design repair on the global routes with the scan controls freed, which
+takes the long scan enable nets among the register-level gates off the
+ECO, shift setup left to the func ECO and its shift check, and antenna
+violations passed on from the route and ECO stages to the antenna stage.
+Sign-off passes the electrical check that S19 failed and meets the power
+target (108.41 mW), but setup at ss misses by 0.375 ns (the block-ready
+flag through the reset tree into a bank 1 port gate enable), the
+clock-pin slew at tt by 9.2 ps, the ``clk_mem`` insertion by 0.029 ns and
+the skew with on-chip variation by 0.189 ns at ss, and the rows hold 63.8%
+placed against the placement density of 62%.
 

@@ -118,6 +118,14 @@ H16 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        not read not rea
 S18 cfe836f ECO, stopped n/a      n/a      +0.060 (ff) 0        88       not read
 S19 cfe836f sign-off     -0.044   -0.044   +0.164 (ff) 0        0 (deck) 0.642
 H17 cfe836f equivalence  n/a      n/a      n/a         n/a      n/a      n/a
+H18 1b06790 ECO, failed  -4.272   -163.9   +0.050 (ff) 0        1,687    not read
+H19 1b06790 ECO, failed  -3.267   -141.2   +0.050 (ff) 0        1,787    not read
+H20 1b06790 ECO, failed  -5.120   -106.0   +0.097 (ff) 0        3,968    not read
+P4  1b06790 placement    not read not read not read    not run  not run  not read
+P5  1b06790 placement    not read not read not read    not run  not run  not read
+P6  1b06790 placement    +0.84    0        +0.27       not run  not run  not read
+H21 1b06790 ECO, final   -0.448   -23.260  +0.174 (ff) 0        0        not read
+S20 1b06790 sign-off     -0.375   -13.91   +0.169 (ff) 0        0 (deck) 0.671
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -178,7 +186,14 @@ H12_balance_edits.rst (runs H12 to H16, S18 and S19; H14 to S18 stopped or
 failed in the ECO's first round, whose hold column is the ECO's own figure
 before it, and their DRC column the router's markers left) and
 H17_routed_equivalence.rst (run H17, the routed equivalence of S19's
-netlist in four steps, with the jobs that gave no answer).
+netlist in four steps, with the jobs that gave no answer) and
+H18_repairs_layout.rst (runs H18 to H21, P4 to P6 and S20, the layout of
+the repaired RTL; H18 to H20 failed in the ECO's first round, and their
+WNS and TNS are those of its setup repair after the design repair, their
+hold column the ECO's start and their DRC column the router's markers
+left; P4 to P6 were judged by the count of full placement bins, P6's
+timing is the placement stage's own). S20 is ``make signoff`` at
+``b1e4872`` on run H21's build folder.
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.
