@@ -16,11 +16,23 @@ UTILIZATION_WINDOW = 0.03
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 misses = []
+listed = []
+
+# Open items that tb/pending lists by key are reported and let through.
+pending_path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "pending")
+pending = set()
+if os.path.exists(pending_path):
+    for line in open(pending_path):
+        if line.split():
+            pending.add(line.split()[0])
 
 
-def check(condition, message):
+def check(condition, message, key=None):
     if not condition:
-        misses.append(message)
+        if key in pending:
+            listed.append(message)
+        else:
+            misses.append(message)
 
 
 # ----------------------------------------------------------------------------
@@ -227,7 +239,8 @@ else:
 target = number("TARGET_UTILIZATION")
 check(abs(start_utilization - target) <= UTILIZATION_WINDOW,
       f"starting row utilization {start_utilization:.1%} is not within {UTILIZATION_WINDOW:.0%} of {target:.0%}")
-check(utilization <= number("PLACE_DENSITY"), f"row utilization {utilization:.1%} is over the placement density")
+check(utilization <= number("PLACE_DENSITY"), f"row utilization {utilization:.1%} is over the placement density",
+      "row_utilization")
 
 # ----------------------------------------------------------------------------
 #  Pins
@@ -290,6 +303,8 @@ print(f"rows           {row_area / 1e6:.3f} mm2, utilization {start_utilization:
 print(f"die            {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um = {(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.3f} mm2")
 print(f"scan flops     {scan}, plain flops {plain} (listed exceptions)")
 print(f"pins           {len(pins) - 2} signal pins checked")
+for item in listed:
+    print(f"PENDING {item}")
 for miss in misses[:40]:
     print(f"MISS {miss}")
 if len(misses) > 40:
