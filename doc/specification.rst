@@ -1175,7 +1175,9 @@ assertions are active in every run. Its runs are listed below.
        whose address phase is in its own store's data-phase cycle, on the
        data and system ports, with the line cached and with an older entry
        of the line draining, must return the stored bytes, forwarded in 5
-       cycles where they cover its bus word.
+       cycles where they cover its bus word. Every entry then holds a line with one byte lane missing
+       from three bus words, and the reads of those words must wait for
+       the drain.
    * - regions
      - every region alone at pages on and beside its bounds, and the first
        match among sixteen overlapping regions. A system port write held for
@@ -1759,7 +1761,10 @@ is tested only for a held write. Reads that wait for ready, and read
 retries, use the same page register without a directed test. The
 overflow case of the fifo run places two drops 1 ps after and 1 ps before
 two ``clk_mem`` edges in a zero-delay simulation, so it finds the toggle
-fault only at that timing.
+fault only at that timing. The ordering run probes the write buffer's
+cover with one byte lane missing at a time in 192 of the 2,048 pairs of
+entry and lane, so a fault in one entry's lane can pass (sign-off's mutant
+28 of run S20, entry 3 and lane 11).
 
 16 RTL Freeze
 =============
