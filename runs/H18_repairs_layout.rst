@@ -167,8 +167,7 @@ IR drop (%)                                     0.14             0.14           
 
 Not done in this work: the causes of the clock-pin slew at tt and of the
 row utilization were not read, and no ECO was run on S20's layout for its
-misses. CI was not run from a fresh clone of these commits on this
-machine; its checks beside the layout passed on ``b1e4872`` (the gate
-enable and register gate runs and 118 tests), and the routed equivalence
-passed on H21's build.
+misses. ``.ci/run`` passed from a fresh clone of ``60617e3`` with an
+empty ``HOME`` in 38.8 minutes, with the same final DEF as H21 (MD5
+``e39cf546bfc2...``).
 

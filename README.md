@@ -102,11 +102,13 @@ Open points of candidate 3 beside its misses:
   software cleared it in between (interface specification, section 7.4).
 - The causes of the clock-pin slew at tt and of the row utilization were
   not read, and no ECO was run on S20's layout for its misses.
-- CI was not run from a fresh clone of these commits on this machine. Its
-  checks beside the layout passed on `b1e4872` (the gate enable and
-  register gate runs and 118 tests), sign-off's bench, coverage and
-  mutants passed within S20, and the routed equivalence of CI's last step
-  proved H21's netlist in its four steps.
+- CI (`.ci/run`) passed from a fresh clone of `60617e3` with an empty
+  `HOME` in 38.8 minutes (bench, coverage and mutants 3.6 minutes, gate
+  checks 5.3 minutes and tests 13 seconds beside the flow, the flow to the
+  final layout 37.3 minutes, early sign-off 1.1 minutes, the routed
+  equivalence in four steps 19 seconds). Its final DEF is the same file as
+  run H21's (MD5 `e39cf546bfc2...`), and its floorplan check reports the
+  listed row utilization as pending.
 
 
 ### Candidates 1 and 2 and release 2.1
