@@ -865,7 +865,11 @@ domain through ``u_clocks.u_rst_mem``, which asserts at once and releases
 through two flops on the free branch. The release of ``rst_mem_n`` is timed
 into the synchronizer and the AHB port flops like an AHB input (section 13.4),
 so all of them see it at the same edge, and the block is ready three cycles
-after ``rst_mem_n`` rises. The capture FIFO write sides take ``rst_mem_n``
+after ``rst_mem_n`` rises. The synchronizer's output is also the ports'
+ready flag (``ready`` in ``rtl/xip_ahb_port.sv``), which some ten logic
+pins read; the placement stage gives the 4,391 clear and preset pins a
+buffer of their own, so that the flag reaches the logic without passing
+the reset's buffer tree. The capture FIFO write sides take ``rst_mem_n``
 directly for assertion and release alike (section 8.4). A ``clk_mem`` reset clears
 every register, every valid flop and every write-buffer entry, so posted
 writes that have not reached the device are lost.
@@ -2551,7 +2555,13 @@ with the design. A gate's registers spread over some 110 by 310 um, so the
 (runs H2 and H6). The tree stage splits a gate, or a leaf buffer, whose
 registers see more than 0.22 ns of slew at ss, before and after its
 repair. Each gate is a load of the tree plan's level above the leaves, as
-an SRAM port gate is.
+an SRAM port gate is. The routed wires read more slew than the placement
+estimate, and later edits of the ECO's clock balance can raise a leaf's
+input slew, so every func ECO round checks the register clock pins again on
+its last extraction: a gate or leaf buffer whose registers see more than
+0.22 ns at ss takes the next larger cell of its kind (``sdlclkp`` 1 to 4,
+``clkbuf`` 2 to 16), and a ``clkbuf_16`` leaf of 8 sinks or more is split
+in two (``flow/eco_clock_slew.tcl``).
 
 The write buffer then has about 690 loads on that level (640 gates and
 copies, 45 leaves of ungated registers and 4 port gates), which two levels

@@ -9,6 +9,7 @@
 # crossings.
 
 source flow/corners.tcl
+source flow/eco_clock_slew.tcl
 
 set top   $::env(TOP)
 set mode  $::env(ECO_MODE)
@@ -118,6 +119,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         source $::env(ECO_SHIFT_EDITS)
     }
     if {$mode eq "func"} {
+        clock_slew_guard
         if {$round <= $::env(ECO_CLOCK_ROUNDS) && $::env(ECO_EDITS) ne ""} {
             source $::env(ECO_EDITS)
         }
@@ -214,6 +216,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$mode eq "func"} {
         set slews [slew_violators $build/slew_round_$round.rpt]
         puts [format "pins over the slew target %d" $slews]
+        # A register clock pin over the sink slew under a buffer that can
+        # grow calls for another round.
+        incr slews [dict size [clock_slew_fixable [clock_slew_misses]]]
     }
     # The clock balance runs again on the wires of its first cells.
     if {$mode eq "func" && $::env(ECO_EDITS) ne "" && $round < $::env(ECO_CLOCK_ROUNDS)} {

@@ -29,6 +29,36 @@ set_placement_padding -masters $::env(PAD_MASTERS) -left 1 -right 1
 # ----------------------------------------------------------------------------
 
 buffer_ports
+
+# The clk_mem reset's synchronizer output is also the AHB ports' ready flag
+# (ready is the port's rst_n in rtl/xip_ahb_port.sv) and feeds ten logic pins
+# besides 4,391 clear and preset pins. On one net, design repair built the
+# clear pins' buffer tree with the logic pins at its leaves, so the flag
+# reached the read request through 4.0 ns of that tree (run S20: -0.375 ns
+# at ss into the bank 1 port gate enable). A net with RESET_SPLIT_MIN or more
+# clear and preset pins and any other load hands those pins to a buffer of
+# their own, which the repair then buffers apart from the logic pins.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set clears {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+            lappend clears "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } else {
+            incr others
+        }
+    }
+    if {[llength $clears] >= $::env(RESET_SPLIT_MIN) && $others > 0} {
+        set pins [lmap name $clears {get_pins $name}]
+        insert_buffer -buffer_cell $::env(RESET_SPLIT_BUFFER) -load_pins $pins \
+            -buffer_name reset_split -net_name reset_split
+        puts [format "reset split: %s keeps %d logic pins, %d clear and preset pins moved" \
+            [$net getName] $others [llength $clears]]
+    }
+}
+
 set register_gate_step detach
 source flow/register_gates.tcl
 # Routability-driven: with the write buffer's entry registers renamed and

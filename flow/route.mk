@@ -25,9 +25,9 @@ export FINAL_SOURCE_DB := $(HOLES_DB)
 # ----------------------------------------------------------------------------
 
 ROUTE_INPUTS := $(CTS_DB) $(KIT_VIEWS) flow/route.tcl flow/corners.tcl constraints/func.sdc flow/settings.mk
-SHIFT_INPUTS := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl $(ECO_SHIFT_EDITS) \
+SHIFT_INPUTS := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl flow/eco_clock_slew.tcl $(ECO_SHIFT_EDITS) \
                 constraints/shift.sdc flow/settings.mk
-ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/corners.tcl \
+ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/corners.tcl flow/eco_clock_slew.tcl \
                 constraints/func.sdc constraints/shift.sdc flow/settings.mk \
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
 ANTENNA_INPUTS := $(ECO_DB) $(KIT_VIEWS) flow/antenna_check.tcl flow/eco_antenna.tcl flow/settings.mk

@@ -106,6 +106,10 @@ export PLACE_THREADS      := 8
 export PAD_MASTERS        := sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 export PLACE_DENSITY      := 0.62
 export SETUP_SLACK_MARGIN := 0.1
+# Reset nets that feed logic too: the clear and preset pins get a buffer of
+# their own where a net has this many of them (place.tcl)
+export RESET_SPLIT_MIN    := 16
+export RESET_SPLIT_BUFFER := sky130_fd_sc_hd__buf_8
 export FLOW_DONT_USE      := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
                              sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
@@ -270,6 +274,9 @@ export ECO_EDITS               ?= flow/eco_clock_balance.tcl
 export ECO_CLOCK_WINDOW        := 0.15
 export ECO_CLOCK_AIM           := 0.07
 export ECO_CLOCK_ROUNDS        := 2
+# A clkbuf_16 leaf with this many sinks or more is split where its register
+# clock pins stay over CTS_SINK_SLEW on the routed wires (eco_clock_slew.tcl)
+export ECO_CLOCK_SPLIT_MIN     := 8
 export ECO_CLOCK_SIZES         := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 export ECO_CLOCK_CELLS         := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
                                   sky130_fd_sc_hd__clkbuf_16
