@@ -6,19 +6,28 @@ KLAYOUT ?= klayout
 
 export ROUTE_DB   := $(BUILD)/route/$(TOP).odb
 export ECO_DB     := $(BUILD)/eco/$(TOP).odb
+export TRIM_DB    := $(BUILD)/eco_trim/$(TOP).odb
 export SHIFT_DB   := $(BUILD)/eco_shift/$(TOP).odb
 export FINAL_DB   := $(BUILD)/final/$(TOP).odb
 export FINAL_DEF  := $(BUILD)/final/$(TOP).def
 export FINAL_GDS  := $(BUILD)/final/$(TOP).gds
 export VIEWS      := $(BUILD)/views
 
-# The final layout always comes from the ECO stages, shift first and then
-# func, each of which passes its database through when it has nothing to
-# repair. Shift only adds delay on scan_clk's own mux inputs and, where it
-# misses, hold buffers; func then repairs what those touched.
+# The final layout always comes from the ECO stages, shift first, then func
+# and then the clk_mem trim, each of which passes its database through when
+# it has nothing to repair. Shift only adds delay on scan_clk's own mux
+# inputs and, where it misses, hold buffers; func then repairs what those
+# touched, and the trim takes the latest clk_mem sinks that the func ECO's
+# balance left past ECO_TRIM_LATEST (the 4.0 ns insertion limit at ss with
+# the 5% late derate, as the balance's arrivals count it) back to it where
+# it can, trying at most ECO_TRIM_ROUNDS rounds and taking a step of
+# ECO_TRIM_STEP or more where the limit is out of reach.
 export ANTENNA_DB      := $(BUILD)/eco_antenna/$(TOP).odb
 export HOLES_DB        := $(BUILD)/eco_holes/$(TOP).odb
 export FINAL_SOURCE_DB := $(HOLES_DB)
+export ECO_TRIM_LATEST := 4.0
+export ECO_TRIM_STEP   := 0.01
+export ECO_TRIM_ROUNDS := 2
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
@@ -30,7 +39,9 @@ SHIFT_INPUTS := $(ROUTE_DB) $(KIT_VIEWS) flow/eco.tcl flow/corners.tcl flow/eco_
 ECO_INPUTS   := $(SHIFT_DB) $(KIT_VIEWS) flow/eco.tcl flow/slack_check.tcl flow/corners.tcl flow/eco_clock_slew.tcl \
                 constraints/func.sdc constraints/shift.sdc flow/settings.mk \
                 $(ECO_EDITS) $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef))
-ANTENNA_INPUTS := $(ECO_DB) $(KIT_VIEWS) flow/antenna_check.tcl flow/eco_antenna.tcl flow/settings.mk
+TRIM_INPUTS  := $(ECO_DB) $(KIT_VIEWS) flow/eco_trim.tcl flow/eco_clock_trim.tcl flow/corners.tcl \
+                flow/slack_check.tcl constraints/func.sdc constraints/shift.sdc flow/settings.mk flow/route.mk
+ANTENNA_INPUTS := $(TRIM_DB) $(KIT_VIEWS) flow/antenna_check.tcl flow/eco_antenna.tcl flow/settings.mk
 HOLES_INPUTS := $(ANTENNA_DB) $(KIT_VIEWS) flow/holes.py flow/eco_holes.tcl flow/settings.mk
 FINAL_INPUTS := $(FINAL_SOURCE_DB) flow/final.tcl flow/settings.mk
 GDS_INPUTS   := $(FINAL_DB) $(KIT_VIEWS) flow/gds.py flow/settings.mk
@@ -40,6 +51,7 @@ VIEWS_INPUTS := $(FINAL_DB) $(KIT_VIEWS) flow/views.tcl flow/view_sdc.tcl constr
 $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco:   $(ECO_INPUTS) FORCE
 $(STAMPS)/eco_shift: $(SHIFT_INPUTS) FORCE
+$(STAMPS)/eco_trim: $(TRIM_INPUTS) FORCE
 $(STAMPS)/eco_antenna: $(ANTENNA_INPUTS) FORCE
 $(STAMPS)/eco_holes: $(HOLES_INPUTS) FORCE
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
@@ -50,13 +62,15 @@ $(STAMPS)/views: $(VIEWS_INPUTS) FORCE
 #  Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: route eco eco-shift final views
+.PHONY: route eco eco-shift eco-trim final views
 
 route: $(ROUTE_DB)
 
 eco: $(ECO_DB)
 
 eco-shift: $(SHIFT_DB)
+
+eco-trim: $(TRIM_DB)
 
 final: $(FINAL_GDS) $(BUILD)/final/layout.png
 
@@ -93,7 +107,17 @@ $(ECO_DB): $(STAMPS)/eco
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco/shift_check.log flow/slack_check.tcl || \
 	  { rm -f $(ECO_DB); exit 1; }
 
-# Diodes at the pins that sign-off's antenna check finds on the ECO result,
+# clk_mem trim on the func ECO's result, then shift slack again
+$(TRIM_DB): $(STAMPS)/eco_trim
+	mkdir -p $(BUILD)/eco_trim
+	/usr/bin/time -v -o $(BUILD)/eco_trim/time.log \
+	  env TRIM_SOURCE_DB=$(ECO_DB) TRIM_FOLDER=$(BUILD)/eco_trim \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_trim/eco.log flow/eco_trim.tcl
+	env CHECK_MODE=shift CHECK_DB=$(TRIM_DB) CHECK_FOLDER=$(BUILD)/eco_trim/shift \
+	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_trim/shift_check.log flow/slack_check.tcl || \
+	  { rm -f $(TRIM_DB); exit 1; }
+
+# Diodes at the pins that sign-off's antenna check finds on the trim result,
 # then a buffer at each pin that the check still finds, and the check once
 # more, which must find none
 antenna_check = env ANTENNA_DEF=$(1) ANTENNA_FOLDER=$(2) \
@@ -102,9 +126,9 @@ antenna_check = env ANTENNA_DEF=$(1) ANTENNA_FOLDER=$(2) \
 $(ANTENNA_DB): $(STAMPS)/eco_antenna
 	rm -rf $(BUILD)/eco_antenna
 	mkdir -p $(BUILD)/eco_antenna/again $(BUILD)/eco_antenna/last
-	$(call antenna_check,$(BUILD)/eco/$(TOP).def,$(BUILD)/eco_antenna)
+	$(call antenna_check,$(BUILD)/eco_trim/$(TOP).def,$(BUILD)/eco_antenna)
 	/usr/bin/time -v -o $(BUILD)/eco_antenna/time.log \
-	  env ANTENNA_FIX=diodes ANTENNA_IN_DB=$(ECO_DB) ANTENNA_PINS=$(BUILD)/eco_antenna/pins.txt \
+	  env ANTENNA_FIX=diodes ANTENNA_IN_DB=$(TRIM_DB) ANTENNA_PINS=$(BUILD)/eco_antenna/pins.txt \
 	  $(PNR_CMD) $(PNR_OPTS) -log $(BUILD)/eco_antenna/eco.log flow/eco_antenna.tcl
 	$(call antenna_check,$(BUILD)/eco_antenna/$(TOP).def,$(BUILD)/eco_antenna/again)
 	env ANTENNA_FIX=buffers ANTENNA_IN_DB=$(ANTENNA_DB) ANTENNA_PINS=$(BUILD)/eco_antenna/again/pins.txt \
