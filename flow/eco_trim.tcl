@@ -3,11 +3,17 @@
 # ============================================================================
 
 # Each round trims the latest clk_mem sinks (flow/eco_clock_trim.tcl) on the
-# last extraction, repairs setup and hold in func, routes the touched nets
-# and extracts again, as a func ECO round does. A trimmed subtree comes
-# earlier, so the registers below it capture earlier and launch earlier;
-# the round's repairs cover both. Rounds stop once a round changes no cell
-# or the trim leaves no sink past ECO_TRIM_LATEST with setup and hold met.
+# last extraction, repairs slew, capacitance, setup and hold in func,
+# routes the touched nets and extracts again, as a func ECO round does. A
+# trimmed subtree comes earlier, so the registers below it capture earlier
+# and launch earlier; the round's repairs cover both. A hold buffer that a
+# round puts in front of an output port can miss the port's slew limit
+# (run H26: a hold buffer at ram_ck_en, 1.838 ns at ss), which the next
+# round's design repair mends. Rounds stop once a round changes no cell,
+# or once the trim leaves no sink past ECO_TRIM_LATEST with setup and hold
+# met and no pin over the slew target. A pin that is still over the SDC's
+# own slew or capacitance limit after ECO_TRIM_ROUNDS rounds gets one more
+# round of design repair alone.
 
 source flow/corners.tcl
 source flow/eco_clock_trim.tcl
@@ -36,6 +42,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Pins over the SDC's slew limit less the repair margin, with the scan
+# controls freed as sign-off times them
+proc trim_slew_violators {file margin} {
+    set limit [expr {$::env(ECO_MAX_TRANSITION) / (1.0 + $margin / 100.0)}]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set count 0
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[string match "*VIOLATED*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
 proc trim_route_markers {file} {
     set markers 0
     if {[file exists $file]} {
@@ -52,17 +78,34 @@ proc trim_route_markers {file} {
 
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 
-for {set round 1} {$round <= $::env(ECO_TRIM_ROUNDS)} {incr round} {
-    puts "trim round $round"
+for {set round 1} {$round <= $::env(ECO_TRIM_ROUNDS) + 1} {incr round} {
+    set design_only [expr {$round > $::env(ECO_TRIM_ROUNDS)}]
+    if {$design_only} {
+        set over [trim_slew_violators $build/slew_limit.rpt 0]
+        puts [format "pins over the slew or capacitance limit %d" $over]
+        if {$over == 0} {
+            break
+        }
+        puts "trim round $round: design repair alone"
+    } else {
+        puts "trim round $round"
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
     global_route -start_incremental
-    clock_trim
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {!$design_only} {
+        clock_trim
+    }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    if {!$design_only} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
 
     # Only new and changed cells move in legalization.
     set locked {}
@@ -127,16 +170,24 @@ for {set round 1} {$round <= $::env(ECO_TRIM_ROUNDS)} {incr round} {
 
     extract_corners $build
     report_corner_slack $build
-    if {$changed == 0} {
+    if {$design_only} {
         break
+    }
+    # The rounds end here; the check of the SDC's own limits follows.
+    if {$changed == 0} {
+        set round $::env(ECO_TRIM_ROUNDS)
+        continue
     }
     set late [llength [lmap pin [trim_sinks] {
         if {[trim_arrival $pin] <= $::env(ECO_TRIM_LATEST)} continue
         set pin
     }]]
+    set slews [trim_slew_violators $build/slew_round_$round.rpt $::env(ECO_SLEW_MARGIN)]
     puts [format "sinks past %.3f ns  %d" $::env(ECO_TRIM_LATEST) $late]
-    if {$late == 0 && [worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0} {
-        break
+    puts [format "pins over the slew target %d" $slews]
+    if {$late == 0 && $slews == 0 && [worst_slack -max] >= $::env(ECO_SETUP_EXIT) && [worst_slack -min] >= 0} {
+        set round $::env(ECO_TRIM_ROUNDS)
+        continue
     }
 }
 

@@ -27,7 +27,7 @@ export HOLES_DB        := $(BUILD)/eco_holes/$(TOP).odb
 export FINAL_SOURCE_DB := $(HOLES_DB)
 export ECO_TRIM_LATEST := 4.0
 export ECO_TRIM_STEP   := 0.01
-export ECO_TRIM_ROUNDS := 2
+export ECO_TRIM_ROUNDS := 3
 
 # ----------------------------------------------------------------------------
 #  Stage inputs
