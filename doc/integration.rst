@@ -440,15 +440,18 @@ miss the specification's limits, and the second candidate's layout also
 misses setup at ss and two slew limits (README, status), so a top should
 stay on release 2.1.
 
-Candidate 3 (run S20) adds four repairs that change what the ports show
+Candidate 3 (run S23) adds four repairs that change what the ports show
 and nothing at the pins, the outline or the register map. A load whose
 address phase is in its own store's data-phase cycle returns the stored
 bytes, a write held for room keeps the device address of its cycle 1 when
 its region is rewritten, and the overflow flag is set by every dropped
 beat (interface specification, sections 4.4 to 4.6 and 7.4). Release 2.1
-has none of these repairs. Candidate 3 is not signed off either: setup at
-ss, the clock-pin slew at tt, the ``clk_mem`` insertion and skew at ss
-and the row utilization miss (README, status).
+has none of these repairs. Candidate 3 passes the sign-off command, but its
+``clk_mem`` insertion (4.030 ns) and skew with on-chip variation (0.656 ns)
+at ss miss the specification's limits, so it is not a release; its mean
+``clk_mem`` arrival and timing views differ from release 2.1's, and a top
+that takes it must take the alignment from its clock table
+(``doc/clock/candidate_2_2_third.rst``; README, status).
 
 13 Items Not Checked
 ====================

@@ -2682,20 +2682,19 @@ found: every tree net that an edit changes is laid anew. A balance that
 changes no tree net (edits after the gates) took some 1,900 cells and
 left the router short of tracks at bank 0's south channel (run S18).
 
-Run S20 ran sign-off on candidate 3 (commit ``b1e4872``,
-``runs/H18_repairs_layout.rst``), which repairs four faults of the RTL and
-constraints (sections 3, 4.4, 4.6 and 6). Its netlist needed four changes
-to the flow before it routed through the ECO: one site of padding at each
-side of every cell during global placement, so that the repairs find room
-beside the cells they resize (35 full bins of 50 um without it, 5 with it),
-a design repair on the global routes with the scan controls freed, which
-takes the long scan enable nets among the register-level gates off the
-ECO, shift setup left to the func ECO and its shift check, and antenna
-violations passed on from the route and ECO stages to the antenna stage.
-Sign-off passes the electrical check that S19 failed and meets the power
-target (108.41 mW), but setup at ss misses by 0.375 ns (the block-ready
-flag through the reset tree into a bank 1 port gate enable), the
-clock-pin slew at tt by 9.2 ps, the ``clk_mem`` insertion by 0.029 ns and
-the skew with on-chip variation by 0.189 ns at ss, and the rows hold 63.8%
-placed against the placement density of 62%.
+Candidate 3 (commit ``e56c3aa``, run S23, ``runs/H22_ready_and_clock_slew.rst``
+after ``runs/H18_repairs_layout.rst``) repairs four faults of the RTL and
+constraints (sections 3, 4.4, 4.6 and 6). Its layout keeps a site free at
+each side of every cell during global placement, gives the reset's clear
+and preset pins a buffer of their own (section 8.1), repairs slew and
+capacitance on the global routes with the scan controls freed, holds the
+register clock-pin slew in every func ECO round (section 21.4) and trims
+the latest ``clk_mem`` sinks after the func ECO without taking any sink
+before the block's earliest. The sign-off command passes on it: setup at
+ss +0.185 ns, every gate enable met at both corners, the clock-pin slew at
+tt 137.4 ps, the rows 61.2% placed, 106.14 mW. The ``clk_mem`` insertion
+(4.030 ns at ss) and the skew with on-chip variation (0.656 ns at ss) miss
+their limits of section 7.3; the latest sinks lie below the cache root,
+whose subtree spans 0.34 ns below balance cells of the ECO's first round
+that no faster cell can replace. Release 2.2 is therefore not declared.
 

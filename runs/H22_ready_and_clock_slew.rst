@@ -175,3 +175,61 @@ design repair alone followed. By the stage's extraction the ``clk_mem``
 sinks span 3.648 to 4.030 ns, setup at ss is +0.123 ns and hold at ff
 +0.184 ns, with no DRC marker, antenna violation or wiring fault; the rows
 hold 61.2%, and the final DEF has MD5 ``1dea17d4e95d...``.
+
+5 Sign-off of H27 (run S23)
+===========================
+
+S23 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S23`` at
+``e56c3aa`` on H27's build. It ended::
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: failed: clock_report
+
+The clock report missed the ``clk_mem`` insertion (4.030 ns at ss, at
+``u_cache.g_fill[1].data_q[22]``) and the skew with on-chip variation
+(0.656 ns at ss: late ``u_wbuf.g_entry[50].mask_q[2]`` 4.009 ns, early
+``u_cache.plru_q[447]`` 3.301 ns). The gating proof, the floorplan check,
+the scan shift (8 chains flush), the four-state reset check, the
+abstract's pins and the power table passed or were written. The figures
+against the runs before:
+
+================================== ========== ========== ========== ========== ==========
+Figure                             S19        S20        S21        S23        Limit
+================================== ========== ========== ========== ========== ==========
+setup, func, ss (ns)               -0.044     -0.375     +0.183     +0.185     0
+setup, func, tt / ff (ns)          +2.055 /   +2.092 /   +1.940 /   +1.935 /   0
+                                   +2.491     +2.516     +2.414     +2.411
+hold, func, ss / tt / ff (ns)      +0.567 /   +0.578 /   +0.562 /   +0.570 /   0
+                                   +0.284 /   +0.296 /   +0.314 /   +0.314 /
+                                   +0.164     +0.169     +0.182     +0.182
+shift setup ss / hold ff (ns)      +1.186 /   +0.976 /   +1.345 /   +1.345 /   0
+                                   +0.164     +0.169     +0.181     +0.182
+SRAM port gate enables, worst      +0.624     -0.447     +0.766     +0.767     0
+setup at ss (ns)
+clock-pin slew at tt (ps)          155.6      159.2      137.4      137.4      150
+clock-path slew at ss (ns)         1.034      0.892      0.864      0.822      1.0
+clk_mem insertion, ss (ns)         4.355      4.029      4.189      4.030      4.0
+clk_mem skew with variation,       1.018      0.789      0.811      0.656      0.6
+ss (ns)
+rows placed (%)                    61.1       63.8       61.2       61.2       62
+power_mw                           107.30     108.41     106.11     106.14     120
+IR drop (%)                        0.14       0.14       0.117      0.117      2
+electrical check                   fail       pass       pass       pass
+================================== ========== ========== ========== ========== ==========
+
+Every SRAM port gate enable meets setup at ss (worst +0.767 ns at
+``u_bank0.u_way1_hi.u_gate1``) and hold at ff (worst +0.483 ns at
+``u_wbuf.u_data_lo.u_gate0``), the regional gate enables keep +0.484 ns of
+setup at ss (the cache's) and the register-level ones +1.902 ns, with
++0.610 ns of hold at ff. DRC 0, LVS and antenna pass; the mutant run
+killed 27 of 30 (the survivors 24, 27 and 28 of S20) and every control
+mutant; coverage 99.46% of lines and 98.92% of branches. The layout
+picture is ``H22_layout_S23.png``.
+
+The insertion is 1 ps over S20's 4.029 ns and 30 ps over the limit. The
+latest sinks lie below ``cache_root_0``, whose subtree spans 0.34 ns from
+its earliest to its latest sink; its latest part hangs below ``clkbuf_16``
+balance cells of the first ECO round that no faster cell can replace, and
+a larger shift of the whole subtree would take its earliest sink before the
+block's earliest and raise the skew. The skew with on-chip variation is
+0.133 ns better than S20's and 0.056 ns over the limit.

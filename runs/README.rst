@@ -126,6 +126,15 @@ P5  1b06790 placement    not read not read not read    not run  not run  not rea
 P6  1b06790 placement    +0.84    0        +0.27       not run  not run  not read
 H21 1b06790 ECO, final   -0.448   -23.260  +0.174 (ff) 0        0        not read
 S20 1b06790 sign-off     -0.375   -13.91   +0.169 (ff) 0        0 (deck) 0.671
+H22 1b06790 ECO, stopped -0.247   -1.674   +0.028 (ff) 0        not read not read
+H23 1b06790 ECO, failed  -0.247   -1.674   +0.028 (ff) 0        not read not read
+H24 1b06790 ECO, final   +0.071   0        +0.184 (ff) 0        0        not read
+S21 1b06790 sign-off     +0.183   0        +0.181 (sh) 0        0 (deck) 0.643
+H25 1b06790 ECO, failed  +0.072   0        +0.163 (ff) 0        0        not read
+H26 1b06790 trim, final  +0.120   0        +0.184 (ff) 0        0        not read
+S22 1b06790 sign-off     not read not read not read    0        not run  not read
+H27 1b06790 trim, final  +0.123   0        +0.184 (ff) 0        0        not read
+S23 1b06790 sign-off     +0.185   0        +0.182 (ff) 0        0 (deck) 0.643
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -193,7 +202,12 @@ WNS and TNS are those of its setup repair after the design repair, their
 hold column the ECO's start and their DRC column the router's markers
 left; P4 to P6 were judged by the count of full placement bins, P6's
 timing is the placement stage's own). S20 is ``make signoff`` at
-``b1e4872`` on run H21's build folder.
+``b1e4872`` on run H21's build folder. H22_ready_and_clock_slew.rst
+(runs H22 to H27 and S21 to S23, the layout of candidate 3 against S20's
+regressions; H22 and H23 stopped in the ECO's first round and their
+figures are the ECO's start, H25 stopped on a wiring fault at the ECO's
+end, H26 and H27 are the clk_mem trim stage's own figures after the ECO of
+H24, and S22 was stopped after its electrical check failed).
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.
