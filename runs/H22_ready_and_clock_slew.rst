@@ -233,3 +233,20 @@ balance cells of the first ECO round that no faster cell can replace, and
 a larger shift of the whole subtree would take its earliest sink before the
 block's earliest and raise the skew. The skew with on-chip variation is
 0.133 ns better than S20's and 0.056 ns over the limit.
+
+6 CI's layout (run H28)
+=======================
+
+``.ci/run`` passed from a fresh clone of ``d1db6aa`` with an empty
+``HOME`` in 36.1 minutes. Its stages up to placement gave the same files
+as H27's, but its tree stage did not: the tree planner ``flow/tree.py``
+places each mid buffer at the weighted centre of its loads with Python's
+built-in ``sum``, which adds floats with compensation from Python 3.12
+on. CI runs the system's Python 3.13.5 and H27 was built with Python
+3.11.7, and three plans (cache, ports and write buffer) differ by 0.01 um
+in some mid buffers (``cache_mid1_8`` at 940.77 against 940.78 um), so
+legalization and everything after it differ. On CI's layout (H28, final
+DEF MD5 ``fe981ec6c236...``) the func ECO ended at +0.110 ns of setup at
+ss and +0.156 ns of hold at ff, the trim stage took the latest sink from
+4.253 to 4.092 ns with 21 sinks still past 4.0 ns, and the rows hold
+61.4%. H28 was not signed off.

@@ -20,10 +20,12 @@ those of release 1.2.
 
 ## Status
 
-**Signed off: release 2.1, commit `25ddba8`. The release 2.2 candidates
-(register-level clock gates; commit `0faa01a`, run S17, commit `4f0373e`,
-run S19, and the repaired candidate 3, commit `b1e4872`, run S20) are not
-signed off.**
+**Signed off: release 2.1, commit `25ddba8`. Release 2.2 (register-level
+clock gates) is not declared: its candidate 3 (commit `e56c3aa`, run S23)
+passes the sign-off command but misses the specification's `clk_mem`
+insertion and skew limits in the project's clock report; candidates 1 and
+2 (commit `0faa01a`, run S17, commit `4f0373e`, run S19) are not signed
+off.**
 
 ### Candidate 3: four repairs
 
@@ -46,50 +48,73 @@ store when the store's bytes cover its bus word), posted write 1, one
 lookup and one write a cycle, and the wait bound of specification 4.7.
 
 The repaired netlist did not close through candidate 2's flow (runs H18
-to H20, `runs/H18_repairs_layout.rst`): its placement filled the cache's
-south logic, the ECO's design repair moved the cells it resized out of
-the full rows (up to 526 um, -4.27 ns of setup) and the router did not
-close. The flow now keeps a site free at each side of every cell during
-global placement, repairs slew and capacitance on the global routes with
-the scan controls freed, leaves shift setup misses to the func ECO and
-its shift check, and passes antenna violations from the route and ECO
-stages on to the antenna stage, whose last check must find none. The
-layout of candidate 3 is run H21 (`make final` at `a55e880`), and run S20
-is `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S20` at `b1e4872` on
-that build folder (the layout's inputs are the same at both commits).
-From that build folder the run ended:
+to H20, `runs/H18_repairs_layout.rst`), and its first layout (run H21,
+sign-off run S20) read worse than candidate 2's (run S19) in setup at ss,
+the clock-pin slew at tt and the rows placed. Runs H22 to H27
+(`runs/H22_ready_and_clock_slew.rst`) read the cause of each and changed
+the flow:
 
-    SIGNOFF FAIL sunchales_xip (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
-    make signoff: failed: signoff equiv-gating clock_report floorplan
+- Setup at ss. The reset synchronizer's output is also the AHB ports'
+  ready flag, and the placement's design repair had put its ten logic
+  pins at the leaves of the buffer tree of its 4,391 clear pins (4.0 ns
+  into a bank 1 port gate enable, -0.375 ns). The placement stage now
+  gives the clear and preset pins a buffer of their own
+  (`flow/place.tcl`).
+- Clock-pin slew at tt. The ECO's clock balance had made a leaf buffer
+  smaller, and a later edit of the same round slowed its input (159.2 ps
+  at tt). Every func ECO round now checks the register clock pins on its
+  extraction and enlarges or splits their drivers
+  (`flow/eco_clock_slew.tcl`).
+- Rows placed. With the ready flag off the reset tree, the ECO's setup
+  repair adds no buffer (2,379 in H21), and the rows hold 61.2%.
+- The new layout's `clk_mem` insertion then read 4.189 ns (run S21): the
+  balance had made the cache root a `clkbuf_8`, whose net carried 0.87 ns
+  of slew. A stage after the func ECO trims the latest sinks back toward
+  4.0 ns without taking any sink before the block's earliest
+  (`flow/eco_trim.tcl`, `flow/eco_clock_trim.tcl`).
 
-S20 reaches 108.41 mW and passes the electrical check that S19 failed,
-but misses setup at ss by 0.375 ns (82 endpoints: the block-ready flag
-through the `clk_mem` reset's buffer tree into the bank 1 port gate
-enable), the 150 ps clock-pin slew at tt (159.2 ps on 23 pins), the
-`clk_mem` insertion (4.029 ns at ss) and skew with on-chip variation
-(0.789 ns at ss), and the floorplan check's row utilization (63.8% placed
-against the 62% placement density), all listed with their figures in
-`tb/pending`. Its gating proof had no answer against release 2.1's RTL,
-which lacks the repairs; the check now applies the repairs' RTL change to
-that reference (`89aef85`) and proves on S20's build. The mutant run
-killed 27 of 30 mutants; the new survivor is bit 11 of the write buffer's
-cover mask held at 1. The figures of S20 are in the table below, and the
+The layout of candidate 3 is run H27 (`make final` at `e56c3aa`), and run
+S23 is `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RUN=S23` at `e56c3aa`
+on that build folder. It ended:
+
+    SIGNOFF PASS sunchales_xip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: failed: clock_report
+
+The sign-off command passes on S23: setup at ss +0.185 ns (S20 -0.375 ns,
+S19 -0.044 ns), every gate enable met at both corners (SRAM port gates
++0.767 ns setup at ss, +0.483 ns hold at ff), the clock-pin slew at tt
+137.4 ps (S20 159.2 ps), the clock-path slew 0.822 ns at ss, 106.14 mW,
+the electrical check and DRC, LVS and IR drop (0.117%). The gating proof
+and the floorplan check (61.2% of the rows placed) pass. The project's
+clock report misses the specification's `clk_mem` insertion, 4.030 ns at
+ss against 4.0 ns (S20 4.029 ns), and its skew with on-chip variation,
+0.656 ns against 0.6 ns (S20 0.789 ns); `tb/pending` lists both with
+their cause. So release 2.2 is not declared, and release 2.1 stays the
+signed-off release. The figures of S23 are in the table below, and the
 rest of this section is the earlier candidates' and release 2.1's.
 
 Open points of candidate 3 beside its misses:
 
+- The insertion is 1 ps over S20's and 30 ps over the limit. The latest
+  sinks lie below the cache root `cache_root_0`, whose subtree spans
+  0.34 ns under `clkbuf_16` balance cells that no faster cell can
+  replace; the trim stops where a larger shift of the whole subtree would
+  take its earliest sink before the block's earliest. A trim inside the
+  balance's own rounds (run H25) ended later and left a wiring fault.
+- 125 register clock pins under `sdlclkp_4` gates, the largest, stay over
+  the ECO's 0.22 ns aim at ss on its extraction (up to 0.243 ns); they
+  read at most 137.4 ps at tt in S23.
 - Mutant 28 of S20's mutant run (bit 11 of the write buffer's cover mask,
-  `~lookup_need`, held at 1) survived the bench of `b1e4872`: no test read
-  a bus word whose newest entry lacked exactly that byte while the entry's
-  storage held a different value. The ordering run now probes the cover
-  of every entry with one lane missing at a time (commit `1661365`: all 32
+  `~lookup_need`, held at 1) survives, as in S23's run: no test read a
+  bus word whose newest entry lacked exactly that byte while the entry's
+  storage held a different value. The ordering run probes the cover of
+  every entry with one lane missing at a time (commit `1661365`: all 32
   lanes, 192 of the 2,048 entry and lane pairs, each read waiting for a
-  drain and a fill), which fails when any lane is taken as covered in every
-  entry, but mutant 28 holds one entry's lane only (entry 3, lane 11), a
-  pair that the probes miss, and it still survives (27 of 30 after the
-  change, with sign-off's bench, coverage and mutant checks passing). A
-  sweep of every pair would add about 110,000 cycles, beyond the bench's
-  40 s budget.
+  drain and a fill), which fails when any lane is taken as covered in
+  every entry, but mutant 28 holds one entry's lane only (entry 3, lane
+  11), a pair that the probes miss (27 of 30, with sign-off's bench,
+  coverage and mutant checks passing). A sweep of every pair would add
+  about 110,000 cycles, beyond the bench's 40 s budget.
 - The bench's random traffic still accepts either value for a read whose
   address phase is in the cycle in which a write's data phase ends, so
   only the directed cases hold a load to its own port's store. The cycle-1
@@ -100,15 +125,25 @@ Open points of candidate 3 beside its misses:
 - A beat dropped while an earlier drop is still on its way to `clk_mem` is
   reported at the device's next read, and then sets the flag again even if
   software cleared it in between (interface specification, section 7.4).
-- The causes of the clock-pin slew at tt and of the row utilization were
-  not read, and no ECO was run on S20's layout for its misses.
-- CI (`.ci/run`) passed from a fresh clone of `60617e3` with an empty
-  `HOME` in 38.8 minutes (bench, coverage and mutants 3.6 minutes, gate
-  checks 5.3 minutes and tests 13 seconds beside the flow, the flow to the
-  final layout 37.3 minutes, early sign-off 1.1 minutes, the routed
-  equivalence in four steps 19 seconds). Its final DEF is the same file as
-  run H21's (MD5 `e39cf546bfc2...`), and its floorplan check reports the
-  listed row utilization as pending.
+- No ECO script or metal patch of H21's layout is kept: the repairs went
+  into a new layout from synthesis.
+- The layout depends on the Python that runs the tree planner
+  (`flow/tree.py`, called by the tree stage). H27 and S23 were built with
+  Python 3.11.7. From Python 3.12 the built-in sum of floats is
+  compensated, which moves some mid buffers of the cache, ports and
+  write-buffer tree plans by 0.01 um, and the rest of the layout follows.
+  CI, on the system's Python 3.13.5, built another layout from the same
+  flow (run H28, final DEF MD5 `fe981ec6c236...`): its trim stage ended at
+  4.092 ns with 21 sinks past 4.0 ns, setup at ss +0.110 ns and hold at ff
+  +0.156 ns by the flow's extraction, rows 61.4%. H28 has not been signed
+  off. Summing with `math.fsum` would give one plan under both, but
+  changes the layout, so it was not done here.
+- CI (`.ci/run`) passed from a fresh clone of `d1db6aa` with an empty
+  `HOME` in 36.1 minutes (bench, coverage and mutants 4.0 minutes, gate
+  checks 6.7 minutes and tests 14 seconds beside the flow, the flow to the
+  final layout 34.3 minutes, early sign-off 1.3 minutes, the routed
+  equivalence in four steps 22 seconds); the commits after it change
+  documents only. Its layout is H28, above.
 
 
 ### Candidates 1 and 2 and release 2.1
@@ -177,7 +212,8 @@ record, documents, run records and generated tables.
 | 2.1 | `25ddba8` | S15 | signed off (`--release`: 30 passed) | `make signoff` at `25ddba8` |
 | 2.2 candidate | `0faa01a` | S17 | not signed off: insertion and skew with variation over their limits, RTL register check fails; 106.29 mW | `make signoff` at `0faa01a` |
 | 2.2 candidate 2 | `4f0373e` | S19 | not signed off: insertion, skew with variation, setup at ss and two slew limits missed; RTL register check passes; 107.30 mW | `make signoff` at `4f0373e` |
-| 2.2 candidate 3 (four repairs) | `b1e4872` | S20 | not signed off: setup at ss, clock-pin slew at tt, insertion, skew with variation and row utilization missed; 108.41 mW | `make signoff` at `b1e4872` |
+| 2.2 candidate 3 (four repairs), first layout | `b1e4872` | S20 | not signed off: setup at ss, clock-pin slew at tt, insertion, skew with variation and row utilization missed; 108.41 mW | `make signoff` at `b1e4872` |
+| 2.2 candidate 3 (four repairs) | `e56c3aa` | S23 | sign-off command passes (29 passed); insertion (4.030 ns) and skew with variation (0.656 ns) over the specification's limits in the clock report, so not declared; 106.14 mW | `make signoff` at `e56c3aa` or later |
 
 Release 2.1 changes only the layout flow. The tree plan holds each mid
 buffer's loads to a 400 um span, the ECO balances the clock on the
@@ -213,20 +249,20 @@ select at every edge. CI (`.ci/run`) passed from a fresh clone of
 checker proved the routed netlist equal to the RTL.
 
 The power of the releases at the workload is listed by group below
-(`make power-table` on the sign-off runs S12, S13, S15, S17, S19 and S20; the SRAM
+(`make power-table` on the sign-off runs S12, S13, S15, S17, S19 and S23; the SRAM
 figure of the limits is 6 mW for each 512x32 and 4 mW for each 256x32,
 which no design change reaches).
 
-| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) | 2.2 candidate (S17) | 2.2 candidate 2 (S19) | 2.2 candidate 3 (S20) |
+| Group | 1.2 (S12) | 2.0 (S13) | 2.1 (S15) | 2.2 candidate (S17) | 2.2 candidate 2 (S19) | 2.2 candidate 3 (S23) |
 |---|---|---|---|---|---|---|
 | SRAM clock pins, from the SRAM views | 57.82 mW | 6.80 mW | 6.80 mW | 6.80 mW | 6.80 mW | 6.80 mW |
 | SRAM figure of the limits | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW | 64.00 mW |
-| Clock network (2.0 to 2.2: 0.09 mW in the 24 port gates; 2.2: 3.61 mW in 1,316 register-level gates in S17, 3.47 mW in 1,263 in S19, 3.52 mW in 1,280 in S20) | 26.18 mW | 25.07 mW | 25.56 mW | 20.41 mW | 21.65 mW | 22.14 mW |
-| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW | 7.29 mW | 7.29 mW | 7.31 mW |
-| Other register power | 0.40 mW | 0.41 mW | 0.41 mW | 0.41 mW | 0.40 mW | 0.45 mW |
-| Other logic | 7.16 mW | 6.84 mW | 6.85 mW | 7.21 mW | 6.98 mW | 7.53 mW |
+| Clock network (2.0 to 2.2: 0.09 mW in the 24 port gates; 2.2: 3.61 mW in 1,316 register-level gates in S17, 3.47 mW in 1,263 in S19, 3.57 mW in 1,299 in S23) | 26.18 mW | 25.07 mW | 25.56 mW | 20.41 mW | 21.65 mW | 20.58 mW |
+| Register clock pins | 38.92 mW | 38.91 mW | 38.91 mW | 7.29 mW | 7.29 mW | 7.30 mW |
+| Other register power | 0.40 mW | 0.41 mW | 0.41 mW | 0.41 mW | 0.40 mW | 0.41 mW |
+| Other logic | 7.16 mW | 6.84 mW | 6.85 mW | 7.21 mW | 6.98 mW | 6.86 mW |
 | Leakage | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW | 0.18 mW |
-| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW | 107.30 mW | 108.41 mW |
+| `power_mw` | 194.65 mW | 142.21 mW | 142.72 mW | 106.29 mW | 107.30 mW | 106.14 mW |
 
 Misses and open points of the release 2.2 candidates (runs S17 and S19):
 
@@ -237,7 +273,7 @@ Misses and open points of the release 2.2 candidates (runs S17 and S19):
   an edit changes is laid anew, later for every sink below it (run H12).
   A balance that changes no tree net took some 1,900 cells and left the
   router short of tracks at bank 0's south channel (run S18). Listed in
-  `tb/pending` with S20's figures (4.029 and 0.789 ns).
+  `tb/pending` with candidate 3's figures (S23: 4.030 and 0.656 ns).
 - S19 also misses setup at ss by 0.044 ns (`u_cache.busy_q` into the ports'
   regional gate enable, launched below a balance cell of 0.60 ns), the
   1.0 ns clock slew at ss on 12 pins (1.037 ns: the balance resized the
@@ -316,7 +352,7 @@ Open points of release 2.1 that are not misses (specification, sections
 
 The table lists every target of the specification against its figure for
 release 2.0 (run S13), release 2.1 (run S15), the second release 2.2
-candidate (run S19, `4f0373e`) and candidate 3 (run S20, `b1e4872`), with
+candidate (run S19, `4f0373e`) and candidate 3 (run S23, `e56c3aa`), with
 their misses in bold. The first
 candidate's figures against release 2.1's are in
 `runs/H1_register_gates.rst`, section 3, and the two candidates side by
@@ -324,33 +360,33 @@ side in `runs/H12_balance_edits.rst`, section 4. Timing at ss and ff,
 power and the IR drop rest on the SRAMs' typical-only Liberty with a 10%
 derate, so they are estimates.
 
-| Target (specification) | Limit | Release 2.0 (S13) | Release 2.1 (S15) | 2.2 candidate 2 (S19) | 2.2 candidate 3 (S20) | State |
+| Target (specification) | Limit | Release 2.0 (S13) | Release 2.1 (S15) | 2.2 candidate 2 (S19) | 2.2 candidate 3 (S23) | State |
 |---|---|---|---|---|---|---|
 | Read hit latency | 5 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | met |
 | Posted write acceptance | 1 cycle | 1 cycle | 1 cycle | 1 cycle | 1 cycle | met |
 | Line fill stream | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | met |
 | Read hits and writes per kilocycle | one of each per cycle | 750 and 1,000 at the workload's load | the same | the same | the same | recorded |
 | `CTRL.CACHE_INV` during a fill | no stale line after `PREADY` | passes | passes | passes | passes | met |
-| Power at the workload (`power_mw`) | 120 mW from release 2.2 (150 mW for 2.0 and 2.1) | 142.2 mW | 142.7 mW | 107.3 mW | 108.4 mW | 2.0 and 2.1 met the 150 mW goal; both 2.2 candidates meet 120 mW (S17 106.3 mW) |
+| Power at the workload (`power_mw`) | 120 mW from release 2.2 (150 mW for 2.0 and 2.1) | 142.2 mW | 142.7 mW | 107.3 mW | 106.1 mW (S20 108.4 mW) | 2.0 and 2.1 met the 150 mW goal; the 2.2 candidates meet 120 mW (S17 106.3 mW) |
 | Die area (locked limit) | 4,400,000 um2 | 4,370,748 um2 (2416.38 x 1808.80 um) | the same | the same | the same | met |
 | Outline and pins | release 1.2's | equal (`make lef-compare`) | equal | equal | equal | met |
-| Starting utilization | 55% | 56.1%; 58.4% placed | 56.1%; 58.6% placed | 56.5%; 61.1% placed | 56.8%; **63.8% placed** | met at the start; S20's placed rows exceed the 62% placement density (floorplan check) |
-| Cells | 130,000 ceiling | 64,764 synthesized, 62,818 placed | 64,764 synthesized, 63,367 placed | 64,919 synthesized, 65,099 placed | 65,212 synthesized, 68,492 placed | met |
-| Setup, func, ss / tt / ff | 0 ns | +0.171 / +2.152 / +2.562 ns | +0.050 / +2.068 / +2.509 ns | **-0.044** / +2.055 / +2.491 ns | **-0.375** / +2.092 / +2.516 ns | met by 2.0 and 2.1; S19 and S20 miss at ss |
-| Hold, func, ss / tt / ff | 0 ns | +0.664 / +0.313 / +0.175 ns | +0.603 / +0.305 / +0.171 ns | +0.567 / +0.284 / +0.164 ns | +0.578 / +0.296 / +0.169 ns | met |
-| Setup and hold, shift | 0 ns | setup +1.321 ns (ss), hold +0.180 ns (ff) | setup +1.341 ns (ss), hold +0.179 ns (ff) | setup +1.186 ns (ss), hold +0.164 ns (ff) | setup +0.976 ns (ss), hold +0.169 ns (ff) | met |
-| Clock-pin slew, typical | 150 ps | 147.3 ps | 146.1 ps | **155.6 ps** | **159.2 ps** | met by 2.0 and 2.1; S19 and S20 miss |
-| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.666 ns (ss), 0.274 ns (ff) | 0.687 ns (ss), 0.286 ns (ff) | **1.034 ns** (ss; sign-off 1.037 ns), 0.405 ns (ff) | 0.892 ns (ss), 0.376 ns (ff) | met by 2.0, 2.1 and S20; S19 misses at ss |
-| clk_mem insertion, latest late arrival with the 5% derate | 4.0 ns | 3.588 ns (ss), 1.270 ns (ff); 3.768 ns as 2.0 counted it | 3.584 ns (ss), 1.334 ns (ff) | **4.355 ns** (ss), 1.497 ns (ff) | **4.029 ns** (ss), 1.405 ns (ff) | met by 2.0 and 2.1; S19 and S20 miss at ss (S17 4.080 ns) |
-| clk_mem skew with on-chip variation | 0.6 ns | 0.743 ns (ss), 0.277 ns (ff) | 0.554 ns (ss), 0.270 ns (ff) | **1.018 ns** (ss), 0.344 ns (ff) | **0.789 ns** (ss), 0.284 ns (ff) | met in 2.1, missed in 2.0, S19 and S20 (S17 0.738 ns) |
-| clk_mem spread of the late arrivals (the skew count up to 2.0) | none from 2.1 | 0.499 ns (ss), 0.194 ns (ff) | 0.290 ns (ss), 0.179 ns (ff) | 0.744 ns (ss), 0.259 ns (ff) | 0.505 ns (ss), 0.188 ns (ff) | recorded |
-| rck_ram and rck_flash skew with on-chip variation | 0.5 ns | 0.102 and 0.175 ns (ss) | 0.101 and 0.177 ns (ss), 0.049 and 0.078 ns (ff) | 0.101 and 0.193 ns (ss), 0.049 and 0.074 ns (ff) | 0.202 and 0.085 ns (ss), 0.093 and 0.042 ns (ff) | met |
+| Starting utilization | 55% | 56.1%; 58.4% placed | 56.1%; 58.6% placed | 56.5%; 61.1% placed | 56.8%; 61.2% placed (S20 63.8%) | met; the placed rows are within the 62% placement density (floorplan check; S20 missed it) |
+| Cells | 130,000 ceiling | 64,764 synthesized, 62,818 placed | 64,764 synthesized, 63,367 placed | 64,919 synthesized, 65,099 placed | 65,212 synthesized, 65,328 placed | met |
+| Setup, func, ss / tt / ff | 0 ns | +0.171 / +2.152 / +2.562 ns | +0.050 / +2.068 / +2.509 ns | **-0.044** / +2.055 / +2.491 ns | +0.185 / +1.935 / +2.411 ns (S20 **-0.375** at ss) | met by 2.0, 2.1 and candidate 3 (S23); S19 and S20 missed at ss |
+| Hold, func, ss / tt / ff | 0 ns | +0.664 / +0.313 / +0.175 ns | +0.603 / +0.305 / +0.171 ns | +0.567 / +0.284 / +0.164 ns | +0.570 / +0.314 / +0.182 ns | met |
+| Setup and hold, shift | 0 ns | setup +1.321 ns (ss), hold +0.180 ns (ff) | setup +1.341 ns (ss), hold +0.179 ns (ff) | setup +1.186 ns (ss), hold +0.164 ns (ff) | setup +1.345 ns (ss), hold +0.182 ns (ff) | met |
+| Clock-pin slew, typical | 150 ps | 147.3 ps | 146.1 ps | **155.6 ps** | 137.4 ps (S20 **159.2 ps**) | met by 2.0, 2.1 and candidate 3 (S23); S19 and S20 missed |
+| Clock-path slew, every clock-network pin | 1.0 ns (SDC) | 0.666 ns (ss), 0.274 ns (ff) | 0.687 ns (ss), 0.286 ns (ff) | **1.034 ns** (ss; sign-off 1.037 ns), 0.405 ns (ff) | 0.822 ns (ss), 0.352 ns (ff) | met by 2.0, 2.1 and candidate 3; S19 missed at ss |
+| clk_mem insertion, latest late arrival with the 5% derate | 4.0 ns | 3.588 ns (ss), 1.270 ns (ff); 3.768 ns as 2.0 counted it | 3.584 ns (ss), 1.334 ns (ff) | **4.355 ns** (ss), 1.497 ns (ff) | **4.030 ns** (ss), 1.465 ns (ff) (S20 4.029 ns) | met by 2.0 and 2.1; missed by S19, S20 and candidate 3 at ss (S17 4.080 ns, S21 4.189 ns) |
+| clk_mem skew with on-chip variation | 0.6 ns | 0.743 ns (ss), 0.277 ns (ff) | 0.554 ns (ss), 0.270 ns (ff) | **1.018 ns** (ss), 0.344 ns (ff) | **0.656 ns** (ss), 0.308 ns (ff) (S20 0.789 ns) | met in 2.1; missed in 2.0, S19, S20 and candidate 3 (S17 0.738 ns) |
+| clk_mem spread of the late arrivals (the skew count up to 2.0) | none from 2.1 | 0.499 ns (ss), 0.194 ns (ff) | 0.290 ns (ss), 0.179 ns (ff) | 0.744 ns (ss), 0.259 ns (ff) | 0.381 ns (ss), 0.208 ns (ff) | recorded |
+| rck_ram and rck_flash skew with on-chip variation | 0.5 ns | 0.102 and 0.175 ns (ss) | 0.101 and 0.177 ns (ss), 0.049 and 0.078 ns (ff) | 0.101 and 0.193 ns (ss), 0.049 and 0.074 ns (ff) | 0.161 and 0.087 ns (ss), 0.076 and 0.044 ns (ff) | met |
 | Flops behind a regional gate | 90% | 97.4% | 97.4% | 97.4%; 82.8% behind a register-level gate | 97.4%; 82.8% behind a register-level gate | met |
-| One gate at each tap; gate enables at both corners | no exception | all met, port gates +0.945 ns setup, +0.556 ns hold | all met, port gates +0.873 ns setup, +0.487 ns hold | one at each tap; clock report: regional +0.124 ns, port gates +0.624 ns, register-level +2.111 ns setup (ss), hold +0.446 ns (ff); sign-off: **-0.044 ns** into the ports gate | one at each tap; clock report: regional +1.525 ns, port gates **-0.447 ns** (9 gates), register-level +1.440 ns setup (ss), hold +0.532 ns (ff); sign-off: **-0.375 ns** into a bank 1 port gate | met by 2.0 and 2.1; S19 and S20 miss a gate enable's setup |
+| One gate at each tap; gate enables at both corners | no exception | all met, port gates +0.945 ns setup, +0.556 ns hold | all met, port gates +0.873 ns setup, +0.487 ns hold | one at each tap; clock report: regional +0.124 ns, port gates +0.624 ns, register-level +2.111 ns setup (ss), hold +0.446 ns (ff); sign-off: **-0.044 ns** into the ports gate | one at each tap; clock report: regional +0.484 ns, port gates +0.767 ns, register-level +1.902 ns setup (ss), hold +0.483 ns (ff); sign-off: all met (S20: **-0.375 ns** into a bank 1 port gate) | met by 2.0, 2.1 and candidate 3 (S23); S19 and S20 missed a gate enable's setup |
 | Routing on met1 to met5 | no overflow, no DRC | no overflow, 0 router violations, 0 deck markers | the same | the same | no overflow, 0 router violations, 0 deck markers | met |
 | Antenna | none | none | none | none | none | met |
-| Static IR per rail | 2% | 0.11% (1.9 mV) | 0.11% (1.9 mV) | 0.14% (2.6 mV) | 0.14% (2.6 mV) | met |
-| Mutants caught | sign-off's bar | 93.3% (control 100%), 2 survive | the same | the same | 90.0% (control 100%), 3 survive | met (S20's new survivor is listed under the open points) |
+| Static IR per rail | 2% | 0.11% (1.9 mV) | 0.11% (1.9 mV) | 0.14% (2.6 mV) | 0.12% (2.1 mV) | met |
+| Mutants caught | sign-off's bar | 93.3% (control 100%), 2 survive | the same | the same | 90.0% (control 100%), 3 survive | met (candidate 3's survivor 28 is listed under its open points) |
 | Coverage | sign-off's bar | 99.46% lines, 98.91% branches | the same | the same | 99.46% lines, 98.92% branches | met |
 | Scan chains | 8, about equal | 1,211 or 1,212 flops, all flush | the same | the same | 1,212 or 1,213 flops, all flush | met |
 
@@ -440,7 +476,7 @@ against the clock at the block pin (specification, section 17).
 | Constraints of `func` and `shift` at each corner | `sunchales_xip_MODE_CORNER.sdc` | `make views` |
 | Clock insertion, skew with on-chip variation and spread by region, port gates included (committed, release 2.1) | `doc/clock_table.rst` | `make clock_table` (release 1.2's: `make eco1-clock-table` at `cec1e77`) |
 | The same for the second release 2.2 candidate, register-level gates included (committed, run S19 at `4f0373e`) | `doc/clock/candidate_2_2_second.rst` | `make clock_table CLOCK_RUN=S19 CLOCK_TABLE=...` at `4f0373e` |
-| The same for candidate 3 (committed, run S20's layout at `e51a28e`) | `doc/clock/candidate_2_2_third.rst` | `make clock_table CLOCK_RUN=S20 CLOCK_TABLE=...` |
+| The same for candidate 3 (committed, run S23's layout at `e56c3aa`) | `doc/clock/candidate_2_2_third.rst` | `make clock_table CLOCK_RUN=S23 CLOCK_TABLE=...` |
 
 `make views-check` reads every view back in OpenSTA and compares it with
 the block's own constraints and netlist. It passed on the views of
