@@ -135,6 +135,7 @@ H26 1b06790 trim, final  +0.120   0        +0.184 (ff) 0        0        not rea
 S22 1b06790 sign-off     not read not read not read    0        not run  not read
 H27 1b06790 trim, final  +0.123   0        +0.184 (ff) 0        0        not read
 S23 1b06790 sign-off     +0.185   0        +0.182 (ff) 0        0 (deck) 0.643
+H28 1b06790 trim, final  +0.110   0        +0.156 (ff) 0        0        not read
 === ======= ============ ======== ======== =========== ======== ======== ==========
 
 Runs F1 to F18 are on the 55% floorplan; their WNS and TNS are the route
@@ -207,7 +208,8 @@ timing is the placement stage's own). S20 is ``make signoff`` at
 regressions; H22 and H23 stopped in the ECO's first round and their
 figures are the ECO's start, H25 stopped on a wiring fault at the ECO's
 end, H26 and H27 are the clk_mem trim stage's own figures after the ECO of
-H24, and S22 was stopped after its electrical check failed).
+H24, S22 was stopped after its electrical check failed, and H28 is CI's layout
+of ``d1db6aa``, built with another Python).
 ``signoff.csv`` holds the figures that run S15 recorded (``signoff run
 --record``). The RTL column names the last commit that changed
 the RTL before the run.
